@@ -1,0 +1,97 @@
+# Iksano-ROI scan shift mode
+
+set shift_period 10000
+set core_period 888.88
+
+# Core clock
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Register clock
+create_clock -name clk_reg -period $shift_period [get_ports clk_reg]
+set_clock_uncertainty -setup 150 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+
+# Test controls
+# Hold scan_en and scan_mode high, because the chains shift on every clock
+# edge and each reset pin reaches its flops directly in this mode.
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Widen the derate on the SRAM macros to 10%, because their Liberty has only a
+# typical view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set reg_clock [at_mean_arrival clk_reg]
+
+# Test ports
+# The tester drives and strobes the test ports within 4 ns of the 10 ns shift
+# period, which leaves 6 ns for the wiring between the pins and the chain ends.
+# Chain 15 holds the clk_reg flops, so its ports follow clk_reg.
+set core_test_inputs [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock -max 4000 $core_test_inputs
+set_input_delay {*}$core_clock -min 0 $core_test_inputs
+set_output_delay {*}$core_clock -max 4000 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$reg_clock -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_clock -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[15]}]
+
+# Functional ports
+# Keep the functional budgets on the other ports, so that every path that the
+# shift clocks reach stays constrained.
+set stream_inputs [get_ports {pix_tdata[*] pix_tvalid pix_tlast pix_tuser pix_tid[*] wgt_tdata[*] wgt_tvalid wgt_tlast}]
+set stream_outputs [get_ports {pix_tready wgt_tready}]
+set_input_delay {*}$core_clock -max 355 $stream_inputs
+set_input_delay {*}$core_clock -min 0 $stream_inputs
+set_output_delay {*}$core_clock -max 355 $stream_outputs
+set_output_delay {*}$core_clock -min 0 $stream_outputs
+
+set map_inputs [get_ports {map_rd_en map_rd_addr[*]}]
+set map_outputs [get_ports {map_rd_data[*]}]
+set_input_delay {*}$core_clock -max 445 $map_inputs
+set_input_delay {*}$core_clock -min 0 $map_inputs
+set_output_delay {*}$core_clock -max 445 $map_outputs
+set_output_delay {*}$core_clock -min 0 $map_outputs
+
+set register_inputs [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] irq}]
+set_input_delay {*}$reg_clock -max 2250 $register_inputs
+set_input_delay {*}$reg_clock -min 0 $register_inputs
+set_output_delay {*}$reg_clock -max 2250 $register_outputs
+set_output_delay {*}$reg_clock -min 0 $register_outputs
+
+# Clock crossings
+# Bound every crossing between the two asynchronous clocks to one functional
+# clk_core period, as in functional mode, so that the shift clocks do not
+# loosen the bound on the synchronizer inputs. Hold has no meaning across
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# Reset inputs
+set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+set_input_delay {*}$reg_clock 0 [get_ports rst_reg_n]
+# Bound the reset pins to one functional clk_core period into their
+# synchronizers and flops, and leave their hold unchecked, because they are
+# asynchronous inputs.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix that the
+specification now carries (or the reason for none), and the bench run or flow
+run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+Rows 1 to 19 come from the first review of the plan, rows 20 to 25 from a
+second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - Output tiles of 10x10 that abut give two detections, or none, for a
+       face whose peak straddles a tile border.
+     - serious
+     - Tiles step by 8 pixels and the decoder judges only the inner 8x8
+       pixels, 84 tiles a frame.
+     - ``test=decoder``, peaks on both sides of a tile border
+   * - 2
+     - A plateau of saturated scores keeps neither pixel under a strict
+       maximum and both under greater-or-equal.
+     - serious
+     - Strictly greater than earlier raster neighbours, greater or equal
+       against later ones.
+     - ``test=decoder``, 2x2 plateau of 127
+   * - 3
+     - The weight bank cannot hold an 8-16-16-4 detector with its constants.
+     - serious
+     - Reference network 4-16-16-4, 8x2 and 4x4 word layouts, 231 of 256
+       words with three constant words a pass.
+     - ``test=workload`` loads and runs the whole reference network
+   * - 4
+     - Units behind a closed clock gate miss their synchronous reset.
+     - serious
+     - Every clock gate's enable includes the synchronized reset.
+     - four-state reset simulation, ``test=reset`` from a random start
+   * - 5
+     - State held in the SRAMs survives a reset, so old tracks and a half
+       built map are used.
+     - serious
+     - Valid flags for the 128 track entries, written flags for the maps and
+       the weights-loaded flag, all in registers that reset clears.
+     - ``test=reset``, core reset mid-frame with live tracks, map read after
+       reset
+   * - 6
+     - One requantizer stage of about 810 ps against array stages of about
+       450 ps breaks the 12% stage balance.
+     - serious
+     - Three requantizer stages, each stage at most 600 ps of logic, latency
+       2 x ``PIXELS`` + 5.
+     - stage slack table at placement and after routing
+   * - 7
+     - Two detections in one gate filter a track twice in a frame.
+     - moderate
+     - A matched flag for each track, cleared at frame start.
+     - ``test=tracker``, two detections inside one gate
+   * - 8
+     - The budget summed block offsets instead of region offsets.
+     - moderate
+     - Region offsets of the valid tracks are summed as magnitudes and
+       shifted toward zero, at most 8 times.
+     - ``test=map``, budget needing k = 3 and budget of 0
+   * - 9
+     - A register reset clears ``irq`` while the core's status stays set.
+     - moderate
+     - The pending flag lives in the core, and its level is synchronized to
+       drive ``irq``.
+     - ``test=reset``, each reset alone with an interrupt pending
+   * - 10
+     - A map read burst spanning the swap returns two frames' offsets.
+     - moderate
+     - Swap only after a release, and each read carries its map select.
+     - ``test=mapport``, burst across a frame end and reads at the swap edge
+   * - 11
+     - A weight load straddling a tile start runs a tile on mixed weights.
+     - moderate
+     - Weights load between frames, and a started load holds tile starts
+       until its last beat.
+     - ``test=stream``, weight load racing a tile start
+   * - 12
+     - A register reset cannot undo a request that the core has performed.
+     - moderate
+     - The request completes in the core, the master sees no acknowledge and
+       repeats it.
+     - ``test=reset``, register reset in each cycle of a handshake
+   * - 13
+     - A hand-built clock trunk leaves gated branches unbalanced.
+     - moderate
+     - The tree builder builds the whole tree from the pin, SRAM clocks join
+       the register tree afterwards.
+     - skew and insertion report after clock tree synthesis
+   * - 14
+     - Sizing on synthesized cells misses the placed count by 10 to 16%.
+     - moderate
+     - ``PIXELS`` is set from the placed count of the trial run.
+     - cell counts at synthesis and placement in the runs table
+   * - 15
+     - Stages of 700 ps leave no room for clock skew.
+     - minor
+     - At most 600 ps of logic a stage.
+     - placed and post-route slack
+   * - 16
+     - The requantizer's scale register drives 25 partial-product gates a
+       bit.
+     - minor
+     - Scale-digit and bias registers are copied so that no register drives
+       more than 24 sinks.
+     - own fanout check on the placed netlist
+   * - 17
+     - Unbounded filter fraction bits, and a floor shift that stalls a box
+       0.75 pixel short.
+     - minor
+     - Two fraction bits and a quarter step rounded half up.
+     - ``test=tracker``, convergence from below and from above
+   * - 18
+     - 12% of 888.88 ps is 106.67 ps, not 107.
+     - minor
+     - The spread bound is 106.6 ps.
+     - stage slack table
+   * - 19
+     - The track table was said to ship no model, though its Liberty exists.
+     - none
+     - No change, since its Verilog model is an empty stub and an own
+       behavioural model is still needed.
+     - every bench run uses the own model
+   * - 20
+     - After a core reset the tail of an interrupted weight load is taken as
+       a complete load, with words in the wrong places.
+     - serious
+     - The weights-loaded flag is set only when ``wgt_tlast`` ends a load at
+       exactly ``2 N`` beats, otherwise the weight error flag is set. After a
+       reset, pixel beats are discarded until ``pix_tuser``.
+     - ``test=reset``, core reset during a weight load and during a frame
+   * - 21
+     - A release repeated after a register reset releases the next map while
+       it is still being read.
+     - serious
+     - ``MAP_RELEASE`` and ``IRQ_ACK`` carry the front map's sequence number,
+       and a write with another number has no effect.
+     - ``test=mapport``, repeated and stale releases
+   * - 22
+     - Two faces closer than the gate can never both be tracked, because the
+       second always finds the first one's matched track.
+     - moderate
+     - Only tracks not yet matched in the frame are searched, and a new track
+       is marked matched.
+     - ``test=tracker``, two faces inside one gate
+   * - 23
+     - Scores outside the frame suppress detections at its edges, and rows 54
+       and 55 give detections outside it.
+     - moderate
+     - Positions outside 96x54 are neither candidates nor neighbours.
+     - ``test=decoder``, face at the top edge, peaks in rows 54 and 55
+   * - 24
+     - A core reset during a register read can give ``reg_ack`` with cleared
+       read data, and a write acknowledged into a register that was cleared.
+     - serious
+     - ``rst_core_n`` is synchronized into ``clk_reg`` to block acknowledges,
+       and the core's own reset is delayed by 32 cycles so that the block is
+       in place first. A blocked request is performed after the reset.
+     - ``test=reset``, core reset in each cycle of a register handshake
+   * - 25
+     - The offset-map output budget was said to omit the clock insertion
+       delay, leaving about 20 ps.
+     - none
+     - No change. Port budgets are counted from the mean clock arrival at the
+       block's registers, so the insertion delay is already taken out and
+       about 416 ps remain for clock-to-output, buffer and wire, less skew.
+     - ``map_*`` output slack after clock tree synthesis

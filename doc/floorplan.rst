@@ -1,0 +1,229 @@
+Iksano-ROI floorplan
+====================
+
+The block is a rectangle twice as wide as tall. The eight SRAMs stand upright
+along the south edge, and every signal pin is on the north edge, where the
+encoder partition abuts. The logic fills the band between the bank row and
+the pins, the middle of the core east of the bank row, and the east part
+above the offset maps. Scripts find every macro by its master name and an
+instance name pattern, and every pin by its port name, so the floorplan
+follows the RTL without a fixed instance list.
+
+Figures marked *(first run)* come from the first full-size run of the RTL
+at ``PIXELS`` = 4, synthesized and placed by ``make place``. They rest on the
+abstract SRAM views and are estimates.
+
+Outline
+-------
+
+The core is sized for 54% utilization from the synthesized cell area plus the
+macro area. Each plain flop is counted at the area of the scan flop that
+replaces it right after the floorplan is made, so that the floorplan that you
+check reads close to 54% with the scan flops in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - value *(first run)*
+   * - cell area, flops as scan flops
+     - from the synthesized netlist
+     - 9,365 um2
+   * - macro area
+     - 5 x 16.72 x 84.0 + 2 x 16.72 x 42.0 + 16.72 x 21.6
+     - 8,788 um2
+   * - core area
+     - (cells + macros) / 0.54
+     - 33,617 um2
+   * - core height
+     - square root of half the core area, rounded up to whole rows of 0.27 um
+     - 129.87 um (481 rows)
+   * - core width
+     - twice the height
+     - 259.74 um
+   * - die
+     - core plus 4 rows at the top and bottom and 2.16 um at each side, so
+       that the die is 2:1 as well
+     - 264.06 x 132.03 um
+   * - utilization at the floorplan
+     - cells, taps and macros over the core
+     - 53.1%
+
+The floorplan step repairs timing before the scan swap, which takes back a
+little of the counted area, so the utilization reads slightly under the
+target.
+
+Macros
+------
+
+Every SRAM has all its signal pins on one long edge on M4, the west edge in
+R0 and the east edge in MY. Macros keep R0, MY, MX or R180, so that their M4
+pins keep the preferred direction. The five 256x128 macros are taller than
+half the core, so they stand in one row along the south edge, flush with the
+core, and never come near the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - position *(first run)*
+     - faces
+   * - feature bank 0
+     - MY
+     - west edge of the core
+     - channel 1
+   * - feature bank 1
+     - R0
+     - channel 1 to its west
+     - channel 1
+   * - feature bank 2
+     - MY
+     - back to back with bank 1
+     - channel 2
+   * - feature bank 3
+     - R0
+     - channel 2 to its west
+     - channel 2
+   * - weight bank
+     - MY
+     - back to back with bank 3
+     - the array, to the east
+   * - offset map 0
+     - MY
+     - under the centre of the offset-map pins, west of channel 3
+     - channel 3
+   * - offset map 1
+     - R0
+     - east of channel 3
+     - channel 3
+   * - track table
+     - R0
+     - back to back with offset map 0
+     - the tracker, to the west
+
+A channel is 20 um between the pin edges of the two macros that face it. Two
+256x128 banks bring 2 x 267 signal nets into a channel, and these must turn
+north through it. Across 20 um, M3, M5 and M7 offer 555, 416 and 312 vertical
+tracks, so the 534 nets take under half of them. That leaves room for the
+power straps and for the hold buffers that every SRAM input needs (about five
+each), which are placed in the channel.
+
+Each macro has a 2 um halo, and no standard cell row comes within 2 um of a
+macro. A soft placement blockage covers the mouth of each channel, from 20 um
+below the macro tops to 4 um above them, so that the placer does not pack the
+channel ends with logic, where the nets of both banks leave.
+
+Pins
+----
+
+All 325 signal pins are on the north edge on M5, in the order of the abutting
+partition, from west to east: pixel stream, weight stream, offset-map port,
+register port, interrupt, clocks and resets, and test. Within a bus the most
+significant bit comes first. Pins are at least four M5 tracks (0.192 um)
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - span of the north edge
+     - pitch *(first run)*
+   * - pixel stream
+     - 71
+     - from the west end of the core to feature bank 2, above banks 0 and 1
+     - 0.74 um
+   * - weight stream
+     - 67
+     - above banks 2 and 3 and the weight bank
+     - 1.05 um
+   * - offset-map port, register port, interrupt, clocks and resets, test
+     - 73 + 75 + 1 + 4 + 34
+     - the last 71.8 um before the east end of the core, eight tracks apart
+     - 0.384 um
+
+The offset maps stand under the centre of the offset-map pins. The register
+pins follow them toward the north-east corner, where the register port
+adapter sits, and the clock, reset and test pins close the row at the east.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width and pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um, 0.54 um for each net
+   * - M5
+     - vertical straps that lift the rails
+     - 0.12 um, a pair every 10.8 um (2.2% of the M5 tracks)
+   * - M8
+     - horizontal mesh
+     - 1.6 um, a pair every 10.8 um
+   * - M9
+     - vertical mesh and the block's supply pins
+     - 1.6 um, a pair every 10.8 um
+
+Via stacks join the rails to the M5 straps, the M5 straps to the M8 mesh, and
+the mesh layers to each other. Signals route on M1 to M7, so the M5 straps
+are kept sparse. Over each SRAM the M5 straps cross its M4 supply straps at
+least once per net, and a macro grid joins them there. The stack through V6
+uses a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, since the stock
+via arrays break the deck's spacing rules on those layers.
+
+Scan
+----
+
+Right after the floorplan is made, every plain flop is replaced by the scan
+flop of the same drive and threshold flavour, with its scan enable on
+``scan_en``. After global placement the flops are stitched by location into
+16 chains: chains 0 to 14 hold the ``clk_core`` flops, split evenly, and
+chain 15 holds the ``clk_reg`` flops, so that no chain crosses domains. Each
+chain runs from ``scan_in[n]`` to ``scan_out[n]``, and the flops follow a
+serpentine over bands ten rows high. A chain never ends on a flop whose data
+input comes from a port or from the other clock, which covers the first stage
+of every synchronizer. Each scan port gets a buffer at its pin.
+
+Checking the floorplan
+----------------------
+
+``make check-floorplan`` holds the placed database and the flow's settings to
+the targets below, and stops with an error when one is missed. ``make
+ci-place`` runs the same check after global placement, followed by the setup
+checks of each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+   * - utilization
+     - 54% at the floorplan, within 2 points
+   * - outline
+     - core and die twice as wide as tall
+   * - macros
+     - eight, in R0, MY, MX or R180, fixed inside the core, the 256x128 banks
+       on the south edge
+   * - keep-outs
+     - a 2 um halo on every macro, no row within it, a soft blockage at each
+       channel mouth
+   * - pins
+     - every signal pin on the north edge on M5, in the order above, at least
+       four tracks apart
+   * - layers
+     - signals on M1 to M7, rails on M1 and M2, mesh on M8 and M9, lower
+       straps under 5% of a layer
+   * - scan
+     - every flop a scan flop, and once stitched, 16 chains that cover every
+       flop with the clock domains above
+
+To see the check fail, run ``make check-floorplan-broken``. It writes a copy
+of the placed database with one pixel pin moved to the south edge and a
+feature bank turned on its side, runs the check on the copy, and succeeds only
+when the check reports the faults.

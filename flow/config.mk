@@ -1,0 +1,74 @@
+# Iksano-ROI flow settings
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_SCRIPTS
+export PROJECT_DIR := $(abspath $(FLOW_SCRIPTS)/..)
+
+export DESIGN_NAME = iksano_roi
+export PLATFORM = asap7
+
+# Design
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SDC_FILE = $(PROJECT_DIR)/constraints/iksano_roi_func.sdc
+
+# The platform parses the period out of the SDC, which holds it in a variable
+export ABC_CLOCK_PERIOD_IN_PS = 888.88
+
+# Leave scan_en and scan_mode free, so that repair also sees the shift paths
+export FLOW_TEST_CONTROLS_FREE = 1
+
+# SRAM macros
+MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Libraries and corners
+# LVT comes first, because the first flavour gives the flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+# The platform defaults to the fast corner, so synthesize at the slow one
+export CORNER = WC
+# Repair both corners, with the macros' typical views in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Clock wires on M5 rather than the platform's average, and M8 and M9 resistance
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc.tcl
+
+# Synthesis
+# Keep every module, so that cells carry their unit's name and small arithmetic
+# modules are mapped apart
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The stock full-adder map and the early ABC pass give slower multipliers
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# Outline from the synthesized area, with the flops counted as scan flops
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_ASPECT = 2
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_HALO = 2
+export MACRO_CHANNEL = 20
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_CHAINS = 16
+
+# Clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Port budgets follow the built tree, so time and repair after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export BLOCK_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,11 @@
+# Iksano-ROI timing repair after the clock tree
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize the repair cells
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,1 @@
+# Iksano-ROI reference model

@@ -1,0 +1,1715 @@
+// Iksano-ROI testbench
+
+`timescale 1ns / 1ps
+
+module iksano_roi_tb;
+
+    import sram_probe_pkg::*;
+
+    // Register addresses
+    localparam logic [7:0] ADDR_WEIGHT_WORDS = 8'h06;
+    localparam logic [7:0] ADDR_GATE = 8'h08;
+
+    // Pipeline offsets seen at the banks
+    localparam int NEXT_LAYER_OFFSET = 17;
+    localparam int LATENCY_BOUND = 16;
+    localparam int MAP_LATENCY = 3;
+
+    // Reset timing in clock edges
+    localparam int CORE_STOP_EDGES = 4;
+    localparam int CORE_RELEASE_EDGES = 35;
+    localparam int REG_BLOCK_EDGES = 4;
+    localparam int CORE_RESET_MIN = 48;
+    localparam int REG_RESET_MIN = 4;
+
+    localparam int REG_TIMEOUT = 400;
+    localparam int MAX_ERRORS = 10;
+
+    // Clocks
+    real core_period = 0.88889;
+    logic clk_core = 1'b0;
+    logic clk_reg = 1'b0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", core_period));
+        forever #(core_period / 2.0) clk_core = ~clk_core;
+    end
+
+    // Start the register clock at an odd phase, since the two clocks are asynchronous.
+    initial begin
+        #1.37;
+        forever #2.5 clk_reg = ~clk_reg;
+    end
+
+    // Ports
+    logic rst_core_n = 1'b0;
+    logic rst_reg_n = 1'b0;
+
+    logic [63:0] pix_tdata = '0;
+    logic pix_tvalid = 1'b0;
+    wire pix_tready;
+    logic pix_tlast = 1'b0;
+    logic pix_tuser = 1'b0;
+    logic [2:0] pix_tid = '0;
+
+    logic [63:0] wgt_tdata = '0;
+    logic wgt_tvalid = 1'b0;
+    wire wgt_tready;
+    logic wgt_tlast = 1'b0;
+
+    logic map_rd_en = 1'b0;
+    logic [7:0] map_rd_addr = '0;
+    wire [63:0] map_rd_data;
+
+    logic reg_req = 1'b0;
+    logic reg_wr = 1'b0;
+    logic [7:0] reg_addr = '0;
+    logic [31:0] reg_wdata = '0;
+    wire reg_ack;
+    wire [31:0] reg_rdata;
+    wire irq;
+
+    wire [15:0] scan_out;
+
+    iksano_roi dut (
+        .pix_tdata   (pix_tdata),
+        .pix_tvalid  (pix_tvalid),
+        .pix_tready  (pix_tready),
+        .pix_tlast   (pix_tlast),
+        .pix_tuser   (pix_tuser),
+        .pix_tid     (pix_tid),
+        .wgt_tdata   (wgt_tdata),
+        .wgt_tvalid  (wgt_tvalid),
+        .wgt_tready  (wgt_tready),
+        .wgt_tlast   (wgt_tlast),
+        .map_rd_en   (map_rd_en),
+        .map_rd_addr (map_rd_addr),
+        .map_rd_data (map_rd_data),
+        .reg_req     (reg_req),
+        .reg_wr      (reg_wr),
+        .reg_addr    (reg_addr),
+        .reg_wdata   (reg_wdata),
+        .reg_ack     (reg_ack),
+        .reg_rdata   (reg_rdata),
+        .irq         (irq),
+        .clk_core    (clk_core),
+        .rst_core_n  (rst_core_n),
+        .clk_reg     (clk_reg),
+        .rst_reg_n   (rst_reg_n),
+        .scan_mode   (1'b0),
+        .scan_en     (1'b0),
+        .scan_in     (16'b0),
+        .scan_out    (scan_out)
+    );
+
+    // Edge counters
+    longint core_edge = 0;
+    longint reg_edge = 0;
+
+    always @(posedge clk_core) begin
+        core_edge <= core_edge + 1;
+    end
+
+    always @(posedge clk_reg) begin
+        reg_edge <= reg_edge + 1;
+    end
+
+    // Errors
+    int error_count = 0;
+    string first_error = "";
+    string test_name = "workload";
+
+    bit finished = 1'b0;
+
+    // Print the verdict once, since Verilator completes the time step after $finish
+    function automatic void finish_bench();
+        if (finished) begin
+            return;
+        end
+        finished = 1'b1;
+        $display("%s: %0d pixel and %0d weight beats, %0d tiles, %0d layer outputs checked, %0d map answers",
+                 test_name, pix_beats_accepted, wgt_beats_accepted, tiles_total, expect_checked, map_answers);
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end
+        else begin
+            $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+        end
+        $finish;
+    endfunction
+
+    function automatic void fail(string message);
+        if (finished) begin
+            return;
+        end
+        error_count = error_count + 1;
+        if (error_count == 1) begin
+            first_error = message;
+        end
+        $display("ERROR at core edge %0d: %s", core_edge, message);
+        if (error_count >= MAX_ERRORS) begin
+            finish_bench();
+        end
+    endfunction
+
+    // Watchdog
+    longint watchdog_edges = 2_000_000;
+
+    always @(posedge clk_core) begin
+        if (core_edge > watchdog_edges) begin
+            fail($sformatf("watchdog after %0d core edges", watchdog_edges));
+            finish_bench();
+        end
+    end
+
+    // Core reset pin as seen at the core edges
+    longint core_low_edges = 0;
+    longint core_release_edge = -1000;
+    bit core_ready = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (rst_core_n !== 1'b1) begin
+            core_low_edges <= core_low_edges + 1;
+        end
+        else begin
+            if (core_low_edges != 0) begin
+                core_release_edge <= core_edge;
+            end
+            core_low_edges <= 0;
+        end
+    end
+
+    // True at an edge where a core reset forbids the streams to accept
+    function automatic bit core_blocked();
+        if (core_low_edges >= CORE_STOP_EDGES) begin
+            return 1'b1;
+        end
+        if (rst_core_n === 1'b1 && core_low_edges != 0) begin
+            return 1'b1;
+        end
+        return core_edge <= core_release_edge + CORE_RELEASE_EDGES;
+    endfunction
+
+    // Reset pins as seen at the register edges
+    bit reg_pin_low = 1'b1;
+    longint reg_fall_edge = 0;
+    longint reg_rise_edge = -1000;
+    bit reg_core_pin_low = 1'b1;
+    longint reg_core_fall_edge = 0;
+    longint reg_core_rise_edge = -1000;
+    bit reg_ack_before = 1'b0;
+
+    // Register port protocol, with the windows in which a reset forbids an acknowledge
+    always @(posedge clk_reg) begin
+        bit adapter_blocked;
+        bit core_blocked_here;
+        if (rst_reg_n !== 1'b1 && !reg_pin_low) begin
+            reg_pin_low = 1'b1;
+            reg_fall_edge = reg_edge;
+        end
+        else if (rst_reg_n === 1'b1 && reg_pin_low) begin
+            reg_pin_low = 1'b0;
+            reg_rise_edge = reg_edge;
+        end
+        if (rst_core_n !== 1'b1 && !reg_core_pin_low) begin
+            reg_core_pin_low = 1'b1;
+            reg_core_fall_edge = reg_edge;
+        end
+        else if (rst_core_n === 1'b1 && reg_core_pin_low) begin
+            reg_core_pin_low = 1'b0;
+            reg_core_rise_edge = reg_edge;
+        end
+        adapter_blocked = reg_pin_low ? reg_edge >= reg_fall_edge + REG_BLOCK_EDGES
+                                      : reg_edge <= reg_rise_edge + 3;
+        core_blocked_here = reg_core_pin_low ? reg_edge >= reg_core_fall_edge + REG_BLOCK_EDGES
+                                             : reg_edge <= reg_core_rise_edge + 2;
+        if (core_ready) begin
+            // The adapter still answers during the first edges of its own reset, while the master has let go.
+            if (reg_ack === 1'b1 && !reg_ack_before && reg_req !== 1'b1
+                    && !(reg_pin_low && reg_edge < reg_fall_edge + REG_BLOCK_EDGES)) begin
+                fail("reg_ack rose without a request");
+            end
+            if (reg_ack === 1'b1 && !reg_ack_before && core_blocked_here) begin
+                fail("reg_ack rose while the core is in reset");
+            end
+            if (adapter_blocked && (reg_ack === 1'b1 || irq === 1'b1)) begin
+                fail($sformatf("reg_ack %b, irq %b during a register reset", reg_ack, irq));
+            end
+            if (reg_ack === 1'bx || irq === 1'bx) begin
+                fail("reg_ack or irq unknown after reset");
+            end
+        end
+        reg_ack_before = (reg_ack === 1'b1);
+    end
+
+    // Register port master
+    bit reg_abort = 1'b0;
+    longint reg_ack_core_edge = 0;
+
+    task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit acked);
+        int waited;
+        acked = 1'b0;
+        read_data = '0;
+
+        // Raise the request
+        @(negedge clk_reg);
+        reg_req = 1'b1;
+        reg_wr = write;
+        reg_addr = address;
+        reg_wdata = data;
+
+        // Wait for the acknowledge
+        waited = 0;
+        while (!reg_abort) begin
+            @(posedge clk_reg);
+            if (reg_abort) begin
+                break;
+            end
+            if (reg_ack === 1'b1) begin
+                acked = 1'b1;
+                read_data = reg_rdata;
+                reg_ack_core_edge = core_edge;
+                break;
+            end
+            waited = waited + 1;
+            if (waited > REG_TIMEOUT) begin
+                fail($sformatf("no reg_ack for %s of 0x%02h", write ? "write" : "read", address));
+                break;
+            end
+        end
+        if (acked && write && read_data !== 32'b0) begin
+            fail($sformatf("reg_rdata 0x%08h on a write to 0x%02h", read_data, address));
+        end
+
+        // Lower the request and wait for the acknowledge to fall
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+        waited = 0;
+        while (acked && !reg_abort) begin
+            @(posedge clk_reg);
+            if (reg_ack !== 1'b1) begin
+                break;
+            end
+            waited = waited + 1;
+            if (waited > REG_TIMEOUT) begin
+                fail($sformatf("reg_ack stuck high after 0x%02h", address));
+                break;
+            end
+        end
+        reg_wr = 1'b0;
+        reg_addr = '0;
+        reg_wdata = '0;
+        if (acked && write) begin
+            note_register_write(address, data);
+        end
+    endtask
+
+    task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+        logic [31:0] read_data;
+        bit acked;
+        reg_access(1'b1, address, data, read_data, acked);
+    endtask
+
+    task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+        bit acked;
+        reg_access(1'b0, address, '0, data, acked);
+    endtask
+
+    task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask);
+        logic [31:0] data;
+        reg_read(address, data);
+        if ((data & mask) !== (expected & mask)) begin
+            fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                           address, data, expected, mask));
+        end
+    endtask
+
+    // Registers that the bench mirrors
+    int weight_words = 0;
+    logic [31:0] layer_register[3] = '{32'b0, 32'b0, 32'b0};
+
+    function automatic void note_register_write(logic [7:0] address, logic [31:0] data);
+        if (address == ADDR_WEIGHT_WORDS) begin
+            weight_words = data[8:0];
+        end
+        if (address >= 8'h10 && address <= 8'h12) begin
+            layer_register[address - 8'h10] = data;
+        end
+    endfunction
+
+    // Pixel stream source
+    logic [63:0] pix_queue_data[$];
+    bit pix_queue_user[$];
+    bit pix_queue_last[$];
+    logic [2:0] pix_queue_id[$];
+    int pix_gap_percent = 0;
+    bit pix_pause = 1'b0;
+    bit pix_taken = 1'b0;
+    bit pix_presented = 1'b0;
+    bit pix_force = 1'b0;
+
+    always @(negedge clk_core) begin
+        if (pix_taken) begin
+            void'(pix_queue_data.pop_front());
+            void'(pix_queue_user.pop_front());
+            void'(pix_queue_last.pop_front());
+            void'(pix_queue_id.pop_front());
+            pix_taken = 1'b0;
+            pix_presented = 1'b0;
+        end
+        if (!pix_presented) begin
+            if (pix_queue_data.size() > 0 && !pix_pause && (pix_force || $urandom_range(99) >= pix_gap_percent)) begin
+                pix_force = 1'b0;
+                pix_tdata = pix_queue_data[0];
+                pix_tuser = pix_queue_user[0];
+                pix_tlast = pix_queue_last[0];
+                pix_tid = pix_queue_id[0];
+                pix_tvalid = 1'b1;
+                pix_presented = 1'b1;
+            end
+            else begin
+                pix_tvalid = 1'b0;
+            end
+        end
+    end
+
+    function automatic void pixel_flush();
+        pix_queue_data.delete();
+        pix_queue_user.delete();
+        pix_queue_last.delete();
+        pix_queue_id.delete();
+        pix_taken = 1'b0;
+        pix_presented = 1'b0;
+        pix_tvalid = 1'b0;
+    endfunction
+
+    // Weight stream source
+    logic [63:0] wgt_queue_data[$];
+    bit wgt_queue_last[$];
+    int wgt_gap_percent = 0;
+    bit wgt_pause = 1'b0;
+    bit wgt_taken = 1'b0;
+    bit wgt_presented = 1'b0;
+    bit wgt_force = 1'b0;
+
+    always @(negedge clk_core) begin
+        if (wgt_taken) begin
+            void'(wgt_queue_data.pop_front());
+            void'(wgt_queue_last.pop_front());
+            wgt_taken = 1'b0;
+            wgt_presented = 1'b0;
+        end
+        if (!wgt_presented) begin
+            if (wgt_queue_data.size() > 0 && !wgt_pause && (wgt_force || $urandom_range(99) >= wgt_gap_percent)) begin
+                wgt_force = 1'b0;
+                wgt_tdata = wgt_queue_data[0];
+                wgt_tlast = wgt_queue_last[0];
+                wgt_tvalid = 1'b1;
+                wgt_presented = 1'b1;
+            end
+            else begin
+                wgt_tvalid = 1'b0;
+            end
+        end
+    end
+
+    function automatic void weight_flush();
+        wgt_queue_data.delete();
+        wgt_queue_last.delete();
+        wgt_taken = 1'b0;
+        wgt_presented = 1'b0;
+        wgt_tvalid = 1'b0;
+    endfunction
+
+    // Frame and load state that the bench follows
+    bit pix_discarding = 1'b1;
+    int frame_beat = 0;
+    bit frame_active = 1'b0;
+    bit frame_all_tiles = 1'b0;
+    int frame_map_writes = 0;
+    logic [63:0] ingest_beats[$];
+    longint pix_beats_accepted = 0;
+
+    bit load_active = 1'b0;
+    int load_beat = 0;
+    logic [63:0] load_low_half = '0;
+    bit weights_loaded = 1'b0;
+    int weight_expect_address[$];
+    logic [127:0] weight_expect_data[$];
+    longint wgt_beats_accepted = 0;
+
+    // Stream monitors, weights first so that a weight beat sees the frame state before this edge
+    bit rules_on = 1'b1;
+    bit pix_hold = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (core_blocked() && (pix_tready === 1'b1 || wgt_tready === 1'b1)) begin
+            fail($sformatf("stream ready while the core is in reset (pix %b, wgt %b)", pix_tready, wgt_tready));
+        end
+        if (core_ready && (pix_tready === 1'bx || wgt_tready === 1'bx)) begin
+            fail("stream ready unknown after reset");
+        end
+
+        // Weight beat
+        if (wgt_tvalid === 1'b1 && wgt_tready === 1'b1) begin
+            wgt_taken = 1'b1;
+            wgt_beats_accepted = wgt_beats_accepted + 1;
+            if (rules_on && frame_active && !load_active) begin
+                fail("weight beat accepted during an active frame with no load in progress");
+            end
+            if (!load_active) begin
+                load_active = 1'b1;
+                load_beat = 0;
+                weights_loaded = 1'b0;
+            end
+            if (load_beat[0] == 1'b0) begin
+                load_low_half = wgt_tdata;
+            end
+            else if (load_beat / 2 < weight_words) begin
+                weight_expect_address.push_back(load_beat / 2);
+                weight_expect_data.push_back({wgt_tdata, load_low_half});
+            end
+            if (wgt_tlast) begin
+                load_active = 1'b0;
+                if (weight_words >= 1 && load_beat == 2 * weight_words - 1) begin
+                    weights_loaded = 1'b1;
+                end
+            end
+            load_beat = load_beat + 1;
+        end
+
+        // Pixel beat
+        if (pix_tvalid === 1'b1 && pix_tready === 1'b1) begin
+            pix_taken = 1'b1;
+            pix_beats_accepted = pix_beats_accepted + 1;
+            if (pix_hold) begin
+                fail("pixel beat of a further frame accepted before the maps swapped");
+            end
+            if (rules_on && frame_all_tiles) begin
+                fail("pixel beat accepted after the frame's 84th tile and before its swap");
+            end
+            if (pix_tuser) begin
+                pix_discarding = 1'b0;
+                frame_beat = 0;
+                frame_active = 1'b1;
+                frame_map_writes = 0;
+            end
+            if (!pix_discarding) begin
+                ingest_beats.push_back(pix_tdata);
+                frame_beat = frame_beat + 1;
+                if (frame_beat == 84 * 256) begin
+                    frame_all_tiles = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Offset-map port reader
+    localparam int MAP_MODE_NONE = 0;
+    localparam int MAP_MODE_EXACT = 1;
+    localparam int MAP_MODE_SWAP = 2;
+
+    bit map_pipe_valid[MAP_LATENCY];
+    int map_pipe_address[MAP_LATENCY];
+    int map_pipe_mode[MAP_LATENCY];
+    logic [63:0] map_pipe_expect[MAP_LATENCY];
+    int map_issue_mode = MAP_MODE_NONE;
+    logic [63:0] map_issue_expect = '0;
+    int map_answers = 0;
+
+    logic [63:0] map_old[256];
+    logic [63:0] map_new[256];
+    int map_old_count = 0;
+    int map_new_count = 0;
+    bit map_stream_on = 1'b0;
+    int map_stream_address = 0;
+
+    always @(posedge clk_core) begin
+        int last;
+        last = MAP_LATENCY - 1;
+
+        // Check the answer to the request of three edges ago
+        if (core_ready) begin
+            if (!map_pipe_valid[last]) begin
+                if (map_rd_data !== 64'b0) begin
+                    fail($sformatf("map_rd_data 0x%016h in a cycle that answers no request", map_rd_data));
+                end
+            end
+            else if (map_pipe_mode[last] == MAP_MODE_EXACT) begin
+                map_answers = map_answers + 1;
+                if (map_rd_data !== map_pipe_expect[last]) begin
+                    fail($sformatf("map word %0d reads 0x%016h, expected 0x%016h",
+                                   map_pipe_address[last], map_rd_data, map_pipe_expect[last]));
+                end
+            end
+            else if (map_pipe_mode[last] == MAP_MODE_SWAP) begin
+                map_answers = map_answers + 1;
+                if (map_rd_data === map_new[map_pipe_address[last]]) begin
+                    map_new_count = map_new_count + 1;
+                end
+                else if (map_rd_data === map_old[map_pipe_address[last]] && map_new_count == 0) begin
+                    map_old_count = map_old_count + 1;
+                end
+                else begin
+                    fail($sformatf("map word %0d reads 0x%016h across the swap (old 0x%016h, new 0x%016h, %0d new answers before)",
+                                   map_pipe_address[last], map_rd_data, map_old[map_pipe_address[last]],
+                                   map_new[map_pipe_address[last]], map_new_count));
+                end
+            end
+        end
+
+        // Shift the request pipeline
+        for (int stage = last; stage > 0; stage--) begin
+            map_pipe_valid[stage] = map_pipe_valid[stage - 1];
+            map_pipe_address[stage] = map_pipe_address[stage - 1];
+            map_pipe_mode[stage] = map_pipe_mode[stage - 1];
+            map_pipe_expect[stage] = map_pipe_expect[stage - 1];
+        end
+        map_pipe_valid[0] = (map_rd_en === 1'b1);
+        map_pipe_address[0] = map_rd_addr;
+        map_pipe_mode[0] = map_issue_mode;
+        map_pipe_expect[0] = map_issue_expect;
+    end
+
+    // Issue one map read at the next edge
+    task automatic map_issue(input int address, input int mode, input logic [63:0] expected);
+        @(negedge clk_core);
+        map_rd_en = 1'b1;
+        map_rd_addr = address[7:0];
+        map_issue_mode = mode;
+        map_issue_expect = expected;
+    endtask
+
+    task automatic map_idle(input int edges);
+        @(negedge clk_core);
+        map_rd_en = 1'b0;
+        map_rd_addr = '0;
+        map_issue_mode = MAP_MODE_NONE;
+        repeat (edges) @(negedge clk_core);
+    endtask
+
+    // Read the front map in one burst and compare it
+    task automatic map_check(input logic [63:0] expected[256]);
+        for (int address = 0; address < 256; address++) begin
+            map_issue(address, MAP_MODE_EXACT, address == 255 ? 64'b0 : expected[address]);
+        end
+        map_idle(MAP_LATENCY + 1);
+    endtask
+
+    // Stream reads at every edge while the maps swap
+    always @(negedge clk_core) begin
+        if (map_stream_on) begin
+            map_rd_en = 1'b1;
+            map_rd_addr = map_stream_address[7:0];
+            map_issue_mode = MAP_MODE_SWAP;
+            map_stream_address = (map_stream_address + 37) % 255;
+        end
+    end
+
+    // SRAM instances
+    int feature_bank_id[4];
+    int weight_bank_id = -1;
+    int track_table_id = -1;
+    int offset_map_id[2];
+
+    function automatic int bank_index(int id);
+        for (int bank = 0; bank < 4; bank++) begin
+            if (feature_bank_id[bank] == id) begin
+                return bank;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Sort instance names so that bank numbers follow the design's own names
+    function automatic void find_instances();
+        string names[$];
+        int ids[$];
+        int map_count;
+        map_count = 0;
+        foreach (instance_name[id]) begin
+            $display("SRAM %0d: %s", id, instance_name[id]);
+            if (instance_kind[id] == KIND_128X64) begin
+                track_table_id = id;
+            end
+            else if (instance_kind[id] == KIND_256X64) begin
+                if (map_count < 2) begin
+                    offset_map_id[map_count] = id;
+                end
+                map_count = map_count + 1;
+            end
+            else if (instance_kind[id] == KIND_256X128) begin
+                string lower;
+                lower = instance_name[id].tolower();
+                if (has_text(lower, "weight") || has_text(lower, "wgt")) begin
+                    weight_bank_id = id;
+                end
+                else begin
+                    names.push_back(instance_name[id]);
+                    ids.push_back(id);
+                end
+            end
+        end
+        if (names.size() != 4 || weight_bank_id < 0 || track_table_id < 0 || map_count != 2) begin
+            fail($sformatf("expected 4 feature banks, a weight bank, a track table and 2 maps, found %0d, %0d, %0d, %0d",
+                           names.size(), weight_bank_id >= 0, track_table_id >= 0, map_count));
+            return;
+        end
+        for (int bank = 0; bank < 4; bank++) begin
+            int best;
+            best = 0;
+            for (int other = 1; other < names.size(); other++) begin
+                if (names[other] < names[best]) begin
+                    best = other;
+                end
+            end
+            feature_bank_id[bank] = ids[best];
+            names.delete(best);
+            ids.delete(best);
+        end
+        for (int kind = 0; kind < KINDS; kind++) begin
+            set_log(kind, 1'b1);
+        end
+    endfunction
+
+    function automatic bit has_text(string text, string part);
+        for (int start = 0; start + part.len() <= text.len(); start++) begin
+            if (text.substr(start, start + part.len() - 1) == part) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // Feature bank sessions
+    localparam int ROLE_NONE = 0;
+    localparam int ROLE_LOADED = 1;
+    localparam int ROLE_OUTPUT = 2;
+    localparam int ROLE_SOURCE = 3;
+    localparam int ROLE_DECODE = 4;
+
+    bit bank_writing[4];
+    int bank_kind[4];
+    int bank_count[4];
+    int bank_role[4];
+    int bank_layer[4];
+    longint bank_last_write[4];
+    int bank_pending_address[4][$];
+    logic [127:0] bank_pending_data[4][$];
+    int bank_expect_entry[4];
+    int bank_expect_offset[4];
+
+    // Expected layer outputs, in tile order, keyed by the tile's place in its frame
+    int expect_tile[$];
+    int expect_layer[$];
+    int expect_count[$];
+    int expect_offset[$];
+    logic [127:0] expect_words[$];
+    int expect_checked = 0;
+
+    // Layer timing
+    bit probe_suspend = 1'b0;
+    int tiles_started = 0;
+    int tiles_done = 0;
+    int tiles_total = 0;
+    int layers_checked = 0;
+    int latency_max = -1;
+    int latency_samples = 0;
+    longint layer_first_read[1:3] = '{-1, -1, -1};
+    int layer_reads[1:3];
+    int pattern_count = 0;
+    int pattern_previous = 0;
+    bit pattern_done = 1'b0;
+    int layers_timed = 0;
+    int pixels_found = 0;
+    int cycles_per_pixel_numerator = -1;
+    int cycles_per_pixel_reads = 0;
+
+    function automatic int session_width(int kind);
+        case (kind)
+            0: return 16;
+            1: return 14;
+            2: return 12;
+            default: return 10;
+        endcase
+    endfunction
+
+    function automatic void bank_reset_state();
+        for (int bank = 0; bank < 4; bank++) begin
+            bank_writing[bank] = 1'b0;
+            bank_kind[bank] = -1;
+            bank_count[bank] = 0;
+            bank_role[bank] = ROLE_NONE;
+            bank_layer[bank] = 0;
+            bank_pending_address[bank].delete();
+            bank_pending_data[bank].delete();
+            bank_expect_entry[bank] = -1;
+        end
+        expect_tile.delete();
+        expect_layer.delete();
+        expect_count.delete();
+        expect_offset.delete();
+        expect_words.delete();
+        ingest_beats.delete();
+        weight_expect_address.delete();
+        weight_expect_data.delete();
+    endfunction
+
+    // Check one write of a classified session
+    function automatic void bank_check_write(int bank, int index, int address, logic [127:0] data);
+        int width;
+        int expected_address;
+        width = session_width(bank_kind[bank]);
+        expected_address = 16 * (index / width) + index % width;
+        if (address != expected_address) begin
+            fail($sformatf("bank %0d write %0d of a %0dx%0d session at address %0d, expected %0d",
+                           bank, index, width, width, address, expected_address));
+        end
+        if (bank_kind[bank] == 0) begin
+            if (ingest_beats.size() == 0) begin
+                fail($sformatf("bank %0d ingest write at %0d with no accepted beat left", bank, address));
+            end
+            else begin
+                logic [63:0] beat;
+                beat = ingest_beats.pop_front();
+                if (data !== {64'b0, beat}) begin
+                    fail($sformatf("bank %0d ingest word %0d is 0x%032h, expected 0x%032h",
+                                   bank, address, data, {64'b0, beat}));
+                end
+            end
+        end
+        else if (bank_expect_entry[bank] >= 0) begin
+            logic [127:0] expected;
+            expected = expect_words[bank_expect_offset[bank] + index];
+            if (data !== expected) begin
+                fail($sformatf("tile %0d layer %0d bank %0d word %0d (pixel %0d,%0d) is 0x%032h, expected 0x%032h",
+                               (tiles_started - 1) % 84, bank_kind[bank], bank, address, address % 16, address / 16,
+                               data, expected));
+            end
+        end
+    endfunction
+
+    function automatic void expect_pop();
+        void'(expect_tile.pop_front());
+        void'(expect_layer.pop_front());
+        void'(expect_count.pop_front());
+        void'(expect_offset.pop_front());
+    endfunction
+
+    // Decide the kind of a session from the first address of its second row
+    function automatic void bank_classify(int bank, int address);
+        int index;
+        index = bank_pending_address[bank].size() - 1;
+        if (address < 16) begin
+            if (index >= 16) begin
+                fail($sformatf("bank %0d session writes %0d words inside row 0", bank, index + 1));
+            end
+            return;
+        end
+        case (index)
+            16: bank_kind[bank] = 0;
+            14: bank_kind[bank] = 1;
+            12: bank_kind[bank] = 2;
+            10: bank_kind[bank] = 3;
+            default: begin
+                fail($sformatf("bank %0d session reaches address %0d after %0d writes", bank, address, index));
+                bank_kind[bank] = 3;
+            end
+        endcase
+
+        // Take the expected output of this tile and layer, if the case gives it
+        bank_expect_entry[bank] = -1;
+        if (bank_kind[bank] != 0) begin
+            int tile;
+            tile = (tiles_started - 1) % 84;
+            while (expect_layer.size() > 0 && (expect_tile[0] < tile || (expect_tile[0] == tile && expect_layer[0] < bank_kind[bank]))) begin
+                fail($sformatf("tile %0d layer %0d output was expected but not written", expect_tile[0], expect_layer[0]));
+                expect_pop();
+            end
+            if (expect_layer.size() > 0 && expect_tile[0] == tile && expect_layer[0] == bank_kind[bank]) begin
+                if (expect_count[0] != session_width(bank_kind[bank]) ** 2) begin
+                    fail($sformatf("case gives %0d words for layer %0d", expect_count[0], bank_kind[bank]));
+                end
+                bank_expect_entry[bank] = expect_checked;
+                bank_expect_offset[bank] = expect_offset[0];
+                expect_pop();
+                expect_checked = expect_checked + 1;
+            end
+        end
+        for (int pending = 0; pending < bank_pending_address[bank].size(); pending++) begin
+            bank_check_write(bank, pending, bank_pending_address[bank][pending], bank_pending_data[bank][pending]);
+        end
+        bank_pending_address[bank].delete();
+        bank_pending_data[bank].delete();
+    endfunction
+
+    function automatic void bank_write(int bank, int address, logic [127:0] data, longint stamp);
+        int width;
+        if (!bank_writing[bank]) begin
+            if (address != 0) begin
+                fail($sformatf("bank %0d write session starts at address %0d", bank, address));
+            end
+            if (bank_role[bank] == ROLE_LOADED) begin
+                fail($sformatf("bank %0d written while it holds a tile that has not started", bank));
+            end
+            bank_writing[bank] = 1'b1;
+            bank_kind[bank] = -1;
+            bank_count[bank] = 0;
+            bank_role[bank] = ROLE_NONE;
+        end
+        if (bank_kind[bank] < 0) begin
+            bank_pending_address[bank].push_back(address);
+            bank_pending_data[bank].push_back(data);
+            bank_classify(bank, address);
+        end
+        else begin
+            bank_check_write(bank, bank_count[bank], address, data);
+        end
+        bank_count[bank] = bank_count[bank] + 1;
+        bank_last_write[bank] = stamp;
+        if (bank_kind[bank] >= 0) begin
+            width = session_width(bank_kind[bank]);
+            if (bank_count[bank] == width * width) begin
+                bank_writing[bank] = 1'b0;
+                if (bank_kind[bank] == 0) begin
+                    bank_role[bank] = ROLE_LOADED;
+                end
+                else begin
+                    bank_role[bank] = ROLE_OUTPUT;
+                    bank_layer[bank] = bank_kind[bank];
+                    layers_checked = layers_checked + 1;
+                    if (bank_kind[bank] == 3) begin
+                        tiles_done = tiles_done + 1;
+                        tiles_total = tiles_total + 1;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    // Accumulate cycles that the schedule gives a layer with a square output of the given width
+    function automatic int layer_cycles(int layer, int width);
+        int c_in;
+        int c_out;
+        int passes;
+        int groups;
+        int step;
+        c_in = layer_register[layer - 1][4:0] + 1;
+        c_out = layer_register[layer - 1][9:5] + 1;
+        passes = c_out > 4 ? (c_out + 7) / 8 : 1;
+        groups = (width * width + pixels_found - 1) / pixels_found;
+        step = c_in > pixels_found ? c_in : pixels_found;
+        return groups * passes * 9 * step;
+    endfunction
+
+    function automatic void layer_start(int layer, int bank, longint stamp);
+        layer_first_read[layer] = stamp;
+        layer_reads[layer] = 0;
+        pattern_count = 0;
+        pattern_done = 1'b0;
+        if (layer == 1) begin
+            layer_first_read[2] = -1;
+            layer_first_read[3] = -1;
+            tiles_started = tiles_started + 1;
+            if (load_active) begin
+                fail($sformatf("tile %0d starts during a weight load", tiles_started - 1));
+            end
+            if (!weights_loaded) begin
+                fail($sformatf("tile %0d starts without a complete weight load", tiles_started - 1));
+            end
+            return;
+        end
+
+        // Latency of the previous layer
+        begin
+            int latency;
+            latency = int'(bank_last_write[bank] - (stamp - NEXT_LAYER_OFFSET));
+            latency_samples = latency_samples + 1;
+            if (latency > latency_max) begin
+                latency_max = latency;
+            end
+            if (latency > LATENCY_BOUND) begin
+                fail($sformatf("layer %0d last word written %0d cycles after its last accumulate", layer - 1, latency));
+            end
+        end
+
+        // Duration of the previous layer against the schedule
+        if (pixels_found > 0 && layer_first_read[layer - 1] >= 0) begin
+            int measured;
+            int expected;
+            measured = int'((stamp - NEXT_LAYER_OFFSET) - (layer_first_read[layer - 1] + pixels_found + 4) + 1);
+            expected = layer_cycles(layer - 1, layer == 2 ? 14 : 12);
+            layers_timed = layers_timed + 1;
+            if (measured != expected) begin
+                fail($sformatf("tile %0d layer %0d took %0d accumulate cycles, the schedule gives %0d",
+                               (tiles_started - 1) % 84, layer - 1, measured, expected));
+            end
+            if (layer == 3 && layer_register[1][9:0] == 10'h1EF && cycles_per_pixel_numerator < 0) begin
+                cycles_per_pixel_numerator = measured;
+                cycles_per_pixel_reads = layer_reads[2];
+            end
+        end
+    endfunction
+
+    function automatic void bank_read(int bank, int address, longint stamp);
+        if (bank_writing[bank]) begin
+            fail($sformatf("bank %0d read at %0d during its write session", bank, address));
+            return;
+        end
+        case (bank_role[bank])
+            ROLE_LOADED: begin
+                bank_role[bank] = ROLE_SOURCE;
+                bank_layer[bank] = 1;
+                layer_start(1, bank, stamp);
+            end
+            ROLE_OUTPUT: begin
+                if (bank_layer[bank] == 3) begin
+                    bank_role[bank] = ROLE_DECODE;
+                end
+                else begin
+                    bank_role[bank] = ROLE_SOURCE;
+                    bank_layer[bank] = bank_layer[bank] + 1;
+                    layer_start(bank_layer[bank], bank, stamp);
+                end
+            end
+            ROLE_NONE: begin
+                fail($sformatf("bank %0d read at %0d while it holds no data", bank, address));
+            end
+            default: begin
+            end
+        endcase
+
+        // Count the pixel lanes: the first tap step reads pixels 0 to PIXELS - 1, the next one starts again at 1
+        if (bank_role[bank] == ROLE_SOURCE) begin
+            layer_reads[bank_layer[bank]] = layer_reads[bank_layer[bank]] + 1;
+            if (!pattern_done) begin
+                if (pattern_count > 0 && address <= pattern_previous) begin
+                    pattern_done = 1'b1;
+                    if (pixels_found == 0) begin
+                        pixels_found = pattern_count;
+                    end
+                    else if (pattern_count != pixels_found) begin
+                        fail($sformatf("layer %0d reads %0d pixels in its first tap step, earlier layers %0d",
+                                       bank_layer[bank], pattern_count, pixels_found));
+                    end
+                end
+                pattern_previous = address;
+                pattern_count = pattern_count + 1;
+            end
+        end
+    endfunction
+
+    // Track table as written
+    logic [63:0] track_shadow[128];
+
+    // Weight bank writes against the weight stream
+    function automatic void weight_bank_write(int address, logic [127:0] data);
+        if (weight_expect_address.size() == 0) begin
+            fail($sformatf("weight bank write at %0d with no weight beat pair pending", address));
+            return;
+        end
+        if (address != weight_expect_address[0] || data !== weight_expect_data[0]) begin
+            fail($sformatf("weight word %0d is 0x%032h, expected word %0d 0x%032h", address, data,
+                           weight_expect_address[0], weight_expect_data[0]));
+        end
+        void'(weight_expect_address.pop_front());
+        void'(weight_expect_data.pop_front());
+    endfunction
+
+    // SRAM probe monitor
+    always @(negedge clk_core) begin
+        longint stamp;
+        stamp = core_edge - 1;
+        while (log_id.size() > 0) begin
+            int id;
+            int bank;
+            id = log_id[0];
+            if (!probe_suspend && rules_on) begin
+                bank = bank_index(id);
+                if (bank >= 0) begin
+                    if (log_write[0]) begin
+                        bank_write(bank, log_address[0], log_data[0], stamp);
+                    end
+                    else begin
+                        bank_read(bank, log_address[0], stamp);
+                    end
+                end
+                else if (id == weight_bank_id) begin
+                    if (log_write[0]) begin
+                        weight_bank_write(log_address[0], log_data[0]);
+                    end
+                end
+                else if (id == track_table_id) begin
+                    if (log_write[0]) begin
+                        track_shadow[log_address[0] % 128] = log_data[0][63:0];
+                    end
+                end
+                else if (id == offset_map_id[0] || id == offset_map_id[1]) begin
+                    if (log_write[0]) begin
+                        frame_map_writes = frame_map_writes + 1;
+                        if (frame_all_tiles && frame_map_writes == 255) begin
+                            frame_all_tiles = 1'b0;
+                        end
+                    end
+                end
+            end
+            pop_record();
+        end
+    end
+
+    // Frame end: the last map write lower-bounds the swap
+    always @(negedge clk_core) begin
+        if (frame_active && !frame_all_tiles && frame_beat == 84 * 256 && frame_map_writes >= 255) begin
+            frame_active = 1'b0;
+        end
+    end
+
+    // Reset drivers
+    function automatic void bench_core_reset_state();
+        pix_discarding = 1'b1;
+        frame_beat = 0;
+        frame_active = 1'b0;
+        frame_all_tiles = 1'b0;
+        frame_map_writes = 0;
+        load_active = 1'b0;
+        load_beat = 0;
+        weights_loaded = 1'b0;
+        weight_words = 0;
+        layer_register = '{32'b0, 32'b0, 32'b0};
+        tiles_started = 0;
+        tiles_done = 0;
+        bank_reset_state();
+    endfunction
+
+    // Hold rst_core_n low for a number of core edges, starting between two edges
+    longint core_rise_edge = 0;
+
+    task automatic core_reset(input int core_edges, input bit flush);
+        longint start_reg_edge;
+        @(negedge clk_core);
+        #(core_period * ($urandom_range(10, 40) / 100.0));
+        rst_core_n = 1'b0;
+        probe_suspend = 1'b1;
+        start_reg_edge = reg_edge;
+        if (flush) begin
+            pixel_flush();
+            weight_flush();
+        end
+        repeat (core_edges) @(posedge clk_core);
+        while (reg_edge - start_reg_edge < REG_RESET_MIN + 1) begin
+            @(posedge clk_core);
+        end
+        #(core_period * ($urandom_range(10, 40) / 100.0));
+        rst_core_n = 1'b1;
+        core_rise_edge = core_edge;
+
+        // Forget the bench's view of the engine once the design has been reset
+        fork
+            begin
+                repeat (3) @(posedge clk_core);
+                bench_core_reset_state();
+                probe_suspend = 1'b0;
+            end
+        join_none
+    endtask
+
+    // Hold rst_reg_n low for a number of register edges
+    task automatic reg_reset(input int reg_edges);
+        @(negedge clk_reg);
+        #($urandom_range(5, 20) / 10.0);
+        rst_reg_n = 1'b0;
+        reg_abort = 1'b1;
+        reg_req = 1'b0;
+        repeat (reg_edges) @(posedge clk_reg);
+        #($urandom_range(5, 20) / 10.0);
+        rst_reg_n = 1'b1;
+        reg_abort = 1'b0;
+    endtask
+
+    task automatic both_reset(input int core_edges, input int reg_edges);
+        fork
+            core_reset(core_edges, 1'b1);
+            reg_reset(reg_edges);
+        join
+    endtask
+
+    // Wait until the streams accept again after a core reset
+    task automatic wait_core_ready();
+        repeat (2) @(posedge clk_core);
+        while (core_edge <= core_release_edge + CORE_RELEASE_EDGES || rst_core_n !== 1'b1) begin
+            @(posedge clk_core);
+        end
+    endtask
+
+    // Stream readiness after a core reset
+    always @(posedge clk_core) begin
+        if (core_release_edge >= 0 && core_edge == core_release_edge + CORE_RELEASE_EDGES + 1 && rst_core_n === 1'b1) begin
+            if (pix_tready !== 1'b1 || wgt_tready !== 1'b1) begin
+                fail($sformatf("streams not ready %0d edges after the core reset ends (pix %b, wgt %b)",
+                               CORE_RELEASE_EDGES + 1, pix_tready, wgt_tready));
+            end
+        end
+    end
+
+    // Case file interpreter
+    int case_file = 0;
+    logic [63:0] frame_pixels[54][96];
+    int frame_camera = 0;
+
+    task automatic queue_tiles(input int first, input int count);
+        for (int tile = first; tile < first + count; tile++) begin
+            int tx;
+            int ty;
+            tx = tile % 12;
+            ty = tile / 12;
+            for (int j = 0; j < 16; j++) begin
+                for (int i = 0; i < 16; i++) begin
+                    int x;
+                    int y;
+                    x = 8 * tx - 4 + i;
+                    y = 8 * ty - 4 + j;
+                    if (x >= 0 && x < 96 && y >= 0 && y < 54) begin
+                        pix_queue_data.push_back(frame_pixels[y][x]);
+                    end
+                    else begin
+                        pix_queue_data.push_back(64'b0);
+                    end
+                    pix_queue_user.push_back(tile == 0 && i == 0 && j == 0);
+                    pix_queue_last.push_back(i == 15 && j == 15);
+                    pix_queue_id.push_back(frame_camera[2:0]);
+                end
+            end
+        end
+    endtask
+
+    function automatic int read_int();
+        int value;
+        if ($fscanf(case_file, "%d", value) != 1) begin
+            fail("case file: expected a number");
+        end
+        return value;
+    endfunction
+
+    function automatic logic [127:0] read_hex();
+        logic [127:0] value;
+        if ($fscanf(case_file, "%h", value) != 1) begin
+            fail("case file: expected a hex word");
+        end
+        return value;
+    endfunction
+
+    task automatic wait_edges(input int edges);
+        repeat (edges) @(posedge clk_core);
+    endtask
+
+    // Wait until a register matches, polling every few hundred core cycles
+    task automatic poll_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                 input int timeout_edges);
+        logic [31:0] data;
+        longint start;
+        start = core_edge;
+        while (1) begin
+            reg_read(address, data);
+            if ((data & mask) === (expected & mask)) begin
+                break;
+            end
+            if (core_edge - start > timeout_edges) begin
+                fail($sformatf("register 0x%02h still 0x%08h after %0d edges, waiting for 0x%08h under 0x%08h",
+                               address, data, timeout_edges, expected, mask));
+                break;
+            end
+            wait_edges(200);
+        end
+    endtask
+
+    task automatic wait_streams(input int timeout_edges);
+        longint start;
+        start = core_edge;
+        while (pix_queue_data.size() > 0 || wgt_queue_data.size() > 0) begin
+            @(posedge clk_core);
+            if (core_edge - start > timeout_edges) begin
+                fail($sformatf("streams not drained after %0d edges (%0d pixel and %0d weight beats left)",
+                               timeout_edges, pix_queue_data.size(), wgt_queue_data.size()));
+                break;
+            end
+        end
+    endtask
+
+    task automatic wait_tiles(input int count, input int timeout_edges);
+        longint start;
+        start = core_edge;
+        while (tiles_done < count) begin
+            @(posedge clk_core);
+            if (core_edge - start > timeout_edges) begin
+                fail($sformatf("%0d tiles done after %0d edges, waiting for %0d", tiles_done, timeout_edges, count));
+                break;
+            end
+        end
+    endtask
+
+    function automatic bit expected_session_open();
+        for (int bank = 0; bank < 4; bank++) begin
+            if (bank_writing[bank] && (bank_kind[bank] < 0 || bank_expect_entry[bank] >= 0)) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // Wait until every expected layer output has been written
+    task automatic wait_expected(input int timeout_edges);
+        longint start;
+        start = core_edge;
+        while (expect_layer.size() > 0 || (expected_session_open() && expect_checked > 0)) begin
+            @(posedge clk_core);
+            if (core_edge - start > timeout_edges) begin
+                fail($sformatf("%0d expected layer outputs not written after %0d edges", expect_layer.size(),
+                               timeout_edges));
+                break;
+            end
+        end
+    endtask
+
+    // Wait for the interrupt level, which crosses two synchronizers
+    task automatic irq_expect(input bit level);
+        int waited;
+        waited = 0;
+        while (irq !== level) begin
+            @(posedge clk_reg);
+            waited = waited + 1;
+            if (waited > 12) begin
+                fail($sformatf("irq is %b, expected %b", irq, level));
+                break;
+            end
+        end
+    endtask
+
+    // Register reset alone: irq is low during it and follows the pending flag again after it
+    task automatic irq_register_reset(input bit level);
+        reg_reset(REG_RESET_MIN);
+        repeat (7) @(posedge clk_reg);
+        if (irq !== level) begin
+            fail($sformatf("irq is %b six register cycles after a register reset, expected %b", irq, level));
+        end
+    endtask
+
+    // Reset in each register cycle of a handshake, for a write and a read of GATE
+    task automatic handshake_sweep(input string kind, input int phases);
+        for (int phase = 0; phase < phases; phase++) begin
+            for (int write = 1; write >= 0; write--) begin
+                logic [31:0] value;
+                logic [31:0] read_data;
+                logic [31:0] expected;
+                logic [31:0] gate;
+                bit acked;
+                bit early;
+                value = 32'h40 + phase;
+                wait_core_ready();
+                reg_write(ADDR_GATE, 32'h11);
+
+                // Start the access and the reset together
+                fork
+                    reg_access(write[0], ADDR_GATE, value, read_data, acked);
+                    begin
+                        @(negedge clk_reg);
+                        repeat (phase) @(posedge clk_reg);
+                        if (kind == "reg") begin
+                            reg_reset(REG_RESET_MIN);
+                        end
+                        else if (kind == "core") begin
+                            core_reset(CORE_RESET_MIN, 1'b0);
+                        end
+                        else begin
+                            both_reset(CORE_RESET_MIN, REG_RESET_MIN);
+                        end
+                    end
+                join
+
+                // Decide the outcome from when the acknowledge came
+                early = acked && (kind != "core" || reg_ack_core_edge < core_rise_edge);
+                if (kind == "core" && !acked) begin
+                    fail($sformatf("core reset at handshake cycle %0d lost the request", phase));
+                end
+                if (!acked) begin
+                    reg_access(write[0], ADDR_GATE, value, read_data, acked);
+                end
+                if (kind == "reg") begin
+                    expected = write ? value : 32'h11;
+                end
+                else begin
+                    expected = write ? (early ? 32'h0 : value) : 32'h0;
+                end
+                if (!write) begin
+                    logic [31:0] read_expected;
+                    read_expected = (kind == "reg" || early) ? 32'h11 : 32'h0;
+                    if (read_data !== read_expected) begin
+                        fail($sformatf("%s reset at handshake cycle %0d: read of GATE gave 0x%0h, expected 0x%0h",
+                                       kind, phase, read_data, read_expected));
+                    end
+                end
+                wait_core_ready();
+                reg_read(ADDR_GATE, gate);
+                if (gate !== expected) begin
+                    fail($sformatf("%s reset at handshake cycle %0d of a %s: GATE is 0x%0h, expected 0x%0h",
+                                   kind, phase, write ? "write" : "read", gate, expected));
+                end
+            end
+        end
+        core_reset(CORE_RESET_MIN, 1'b1);
+        wait_core_ready();
+    endtask
+
+    // Drive every port at random, to leave the design in an arbitrary state
+    task automatic random_traffic(input int seed, input int edges);
+        longint stop;
+        void'($urandom(seed));
+        stop = core_edge + edges;
+        for (int beat = 0; beat < edges / 2; beat++) begin
+            pix_queue_data.push_back({$urandom, $urandom});
+            pix_queue_user.push_back($urandom_range(99) < 2);
+            pix_queue_last.push_back($urandom_range(99) < 2);
+            pix_queue_id.push_back(3'($urandom_range(7)));
+        end
+        for (int beat = 0; beat < edges / 4; beat++) begin
+            wgt_queue_data.push_back({$urandom, $urandom});
+            wgt_queue_last.push_back($urandom_range(99) < 4);
+        end
+        fork
+            begin
+                while (core_edge < stop) begin
+                    logic [31:0] data;
+                    bit acked;
+                    reg_access(1'($urandom_range(1)), 8'($urandom_range(8'h14)), $urandom, data, acked);
+                end
+            end
+            begin
+                while (core_edge < stop) begin
+                    if ($urandom_range(3) == 0) begin
+                        map_issue($urandom_range(255), MAP_MODE_NONE, 64'b0);
+                    end
+                    else begin
+                        map_idle(0);
+                    end
+                end
+                map_idle(0);
+            end
+        join
+    endtask
+
+    task automatic print_figures();
+        real cycles_per_pixel;
+        if (pixels_found == 0 || cycles_per_pixel_numerator < 0) begin
+            fail("no 16-to-16 layer was measured");
+            return;
+        end
+        cycles_per_pixel = cycles_per_pixel_numerator / 144.0;
+        $display("%s: 16-to-16 layer: %0d accumulate cycles, %0d source reads, %0d pixels per group, %0d layers timed",
+                 test_name, cycles_per_pixel_numerator, cycles_per_pixel_reads, pixels_found, layers_timed);
+        $display("FIGURE cycles_per_pixel %0.3f", cycles_per_pixel);
+        $display("FIGURE pixels_parallel %0d", pixels_found);
+        $display("FIGURE requant_latency_cycles %0d", latency_max);
+        if (latency_samples == 0) begin
+            fail("no layer boundary was measured");
+        end
+    endtask
+
+    task automatic run_command(input string command);
+        string text;
+        case (command)
+            "#": begin
+                void'($fgets(text, case_file));
+            end
+            "log": begin
+                void'($fgets(text, case_file));
+                $write("%s: edge %0d:%s", test_name, core_edge, text);
+            end
+            "watchdog": begin
+                watchdog_edges = read_int();
+            end
+            "wr": begin
+                logic [7:0] address;
+                logic [31:0] data;
+                address = read_hex();
+                data = read_hex();
+                reg_write(address, data);
+            end
+            "rd": begin
+                logic [7:0] address;
+                logic [31:0] data;
+                logic [31:0] mask;
+                address = read_hex();
+                data = read_hex();
+                mask = read_hex();
+                reg_expect(address, data, mask);
+            end
+            "poll": begin
+                logic [7:0] address;
+                logic [31:0] data;
+                logic [31:0] mask;
+                int timeout;
+                address = read_hex();
+                data = read_hex();
+                mask = read_hex();
+                timeout = read_int();
+                poll_register(address, data, mask, timeout);
+            end
+            "weights": begin
+                int words;
+                int last;
+                words = read_int();
+                last = read_int();
+                for (int word = 0; word < words; word++) begin
+                    logic [127:0] value;
+                    value = read_hex();
+                    for (int half = 0; half < 2; half++) begin
+                        if (2 * word + half <= last) begin
+                            wgt_queue_data.push_back(half ? value[127:64] : value[63:0]);
+                            wgt_queue_last.push_back(2 * word + half == last);
+                        end
+                    end
+                end
+                for (int beat = 2 * words; beat <= last; beat++) begin
+                    wgt_queue_data.push_back(64'b0);
+                    wgt_queue_last.push_back(beat == last);
+                end
+            end
+            "frame": begin
+                int count;
+                logic [63:0] background;
+                frame_camera = read_int();
+                count = read_int();
+                background = read_hex();
+                foreach (frame_pixels[y, x]) begin
+                    frame_pixels[y][x] = background;
+                end
+                for (int pixel = 0; pixel < count; pixel++) begin
+                    int y;
+                    int x;
+                    y = read_int();
+                    x = read_int();
+                    frame_pixels[y][x] = read_hex();
+                end
+            end
+            "tiles": begin
+                int first;
+                int count;
+                first = read_int();
+                count = read_int();
+                queue_tiles(first, count);
+            end
+            "gaps": begin
+                pix_gap_percent = read_int();
+                wgt_gap_percent = read_int();
+            end
+            "sync": begin
+                wait_streams(read_int());
+            end
+            "expect": begin
+                int tile;
+                int layer;
+                int count;
+                tile = read_int();
+                layer = read_int();
+                count = read_int();
+                expect_tile.push_back(tile);
+                expect_layer.push_back(layer);
+                expect_count.push_back(count);
+                expect_offset.push_back(expect_words.size());
+                for (int word = 0; word < count; word++) begin
+                    expect_words.push_back(read_hex());
+                end
+            end
+            "beat": begin
+                logic [63:0] data;
+                data = read_hex();
+                pix_queue_data.push_back(data);
+                pix_queue_user.push_back(read_int() != 0);
+                pix_queue_last.push_back(read_int() != 0);
+                pix_queue_id.push_back(frame_camera[2:0]);
+            end
+            "together": begin
+                pix_force = 1'b1;
+                wgt_force = 1'b1;
+            end
+            "ppause": begin
+                pix_pause = read_int() != 0;
+            end
+            "wpause": begin
+                wgt_pause = read_int() != 0;
+            end
+            "pflush": begin
+                pixel_flush();
+            end
+            "wflush": begin
+                weight_flush();
+            end
+            "pix_hold": begin
+                pix_hold = read_int() != 0;
+            end
+            "monitor": begin
+                rules_on = read_int() != 0;
+            end
+            "esync": begin
+                wait_expected(read_int());
+            end
+            "tiles_done": begin
+                int count;
+                count = read_int();
+                wait_tiles(count, read_int());
+            end
+            "map": begin
+                logic [63:0] expected[256];
+                for (int address = 0; address < 255; address++) begin
+                    expected[address] = read_hex();
+                end
+                expected[255] = '0;
+                map_check(expected);
+            end
+            "map_stream_start": begin
+                for (int address = 0; address < 255; address++) begin
+                    map_old[address] = read_hex();
+                end
+                for (int address = 0; address < 255; address++) begin
+                    map_new[address] = read_hex();
+                end
+                map_old_count = 0;
+                map_new_count = 0;
+                @(negedge clk_core);
+                map_stream_on = 1'b1;
+            end
+            "map_stream_stop": begin
+                int old_minimum;
+                int new_minimum;
+                old_minimum = read_int();
+                new_minimum = read_int();
+                @(negedge clk_core);
+                map_stream_on = 1'b0;
+                map_idle(MAP_LATENCY + 1);
+                $display("%s: %0d reads from the old map, then %0d from the new one", test_name, map_old_count,
+                         map_new_count);
+                if (map_old_count < old_minimum || map_new_count < new_minimum) begin
+                    fail($sformatf("%0d old and %0d new map answers, expected at least %0d and %0d", map_old_count,
+                                   map_new_count, old_minimum, new_minimum));
+                end
+            end
+            "map_zero": begin
+                int edges;
+                edges = read_int();
+                for (int edge_index = 0; edge_index < edges; edge_index++) begin
+                    map_issue(edge_index % 256, MAP_MODE_EXACT, 64'b0);
+                end
+                map_idle(MAP_LATENCY + 1);
+            end
+            "tracks": begin
+                int camera;
+                int count;
+                camera = read_int();
+                count = read_int();
+                $display("%s: edge %0d: %0d tracks of camera %0d, %0d track table writes so far", test_name, core_edge,
+                         count, camera, write_count[track_table_id]);
+                for (int track = 0; track < count; track++) begin
+                    int index;
+                    logic [63:0] word;
+                    index = read_int();
+                    word = read_hex();
+                    if (track_shadow[16 * camera + index] !== word) begin
+                        fail($sformatf("camera %0d track %0d is 0x%016h, expected 0x%016h", camera, index,
+                                       track_shadow[16 * camera + index], word));
+                    end
+                end
+            end
+            "cycles": begin
+                wait_edges(read_int());
+            end
+            "core_reset": begin
+                int edges;
+                edges = read_int();
+                core_reset(edges, read_int() != 0);
+            end
+            "reg_reset": begin
+                reg_reset(read_int());
+            end
+            "both_reset": begin
+                int core_edges;
+                core_edges = read_int();
+                both_reset(core_edges, read_int());
+            end
+            "sweep": begin
+                string kind;
+                void'($fscanf(case_file, "%s", kind));
+                handshake_sweep(kind, read_int());
+            end
+            "random_traffic": begin
+                int seed;
+                seed = read_int();
+                random_traffic(seed, read_int());
+            end
+            "irq": begin
+                irq_expect(read_int() != 0);
+            end
+            "irq_reg_reset": begin
+                irq_register_reset(read_int() != 0);
+            end
+            "ready": begin
+                wait_core_ready();
+            end
+            "figures": begin
+                print_figures();
+            end
+            "end": begin
+                finish_bench();
+            end
+            default: begin
+                fail($sformatf("case file: unknown command '%s'", command));
+                finish_bench();
+            end
+        endcase
+    endtask
+
+    // Main sequence
+    initial begin : main
+        string path;
+        string command;
+        void'($value$plusargs("test=%s", test_name));
+        begin
+            int seed;
+            if ($value$plusargs("seed=%d", seed)) begin
+                void'($urandom(seed));
+            end
+        end
+        path = {"tests/cases/", test_name, ".txt"};
+        case_file = $fopen(path, "r");
+        if (case_file == 0) begin
+            fail($sformatf("cannot open %s", path));
+            finish_bench();
+        end
+        $display("%s: reading %s", test_name, path);
+
+        // Find the macros
+        #1;
+        find_instances();
+        bank_reset_state();
+
+        // Reset both sides
+        rst_core_n = 1'b0;
+        rst_reg_n = 1'b0;
+        repeat (CORE_RESET_MIN + 4) @(posedge clk_core);
+        rst_reg_n = 1'b1;
+        #0.31;
+        rst_core_n = 1'b1;
+        wait_core_ready();
+        core_ready = 1'b1;
+        $display("%s: out of reset at core edge %0d", test_name, core_edge);
+
+        // Run the commands
+        while (!finished) begin
+            if ($fscanf(case_file, "%s", command) != 1) begin
+                break;
+            end
+            run_command(command);
+        end
+        finish_bench();
+    end
+
+endmodule
