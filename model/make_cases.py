@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Testbench case generator
 
+import copy
 import os
 import sys
 import time
@@ -157,6 +158,25 @@ class Case:
     def check_map(self):
         self.line("map")
         self.words(self.front_map(), 16)
+
+    def check_partial_tracks(self, camera, frame, count):
+        """Check the tracks left by the first tiles of a frame that has not ended."""
+        tracker = copy.deepcopy(self.engine.tracker)
+        tracker.start_frame(camera)
+        layers = self.engine.layers()
+        threshold = self.engine.registers[model.ADDRESS_THRESHOLD]
+        gate = self.engine.registers[model.ADDRESS_GATE]
+        for index, tile in enumerate(model.frame_to_tiles(frame)[:count]):
+            ty, tx = divmod(index, model.TILES_ACROSS)
+            out3 = model.run_tile(tile, self.engine.weight_bank, layers)[2]
+            for detection in model.decode_tile(out3, tx, ty, model.to_signed(threshold, 8),
+                                               model.to_signed(threshold >> 8, 8)):
+                tracker.detect(detection, gate)
+        tracks = tracker.tracks(camera)
+        self.line(f"tracks {camera} {len(tracks)}")
+        for track in tracks:
+            self.line(f"{track['index']} {tracker.track_word(camera, track['index']):016x}")
+        return tracks
 
     def check_tracks(self, camera):
         tracks = self.engine.tracker.tracks(camera)
@@ -491,10 +511,23 @@ def case_stream():
     case.line(f"weights {words} {2 * words - 1}")
     case.words(third_bank[:words], 32)
     case.engine.load_weights(model.beats_for_weights(third_bank, words))
+
+    # Tiles 0 to 2 hold banks 0 to 2 when the load ends, so the last layer of tile 0 writes bank 3 and the
+    # decoder reads it there. A face with a large box in tile 0 brings its width and height to the track table.
+    frame[4, 3, :4] = (127, -100, 20, 12)
     case.frame(5, frame)
     case.expect_tiles(frame, 2)
     case.line("tiles 0 6")
     case.line("esync 60000")
+
+    # Check the tracks of the six tiles once the last one is decoded
+    case.log("tracks of the first tiles, decoded from every bank")
+    case.line(f"tiles_done {2 * model.TILE_COUNT + 6} 40000")
+    case.line("cycles 3000")
+    tracks = case.check_partial_tracks(5, frame, 6)
+    if not any(track["x"] == 12 and track["y"] == 16 and track["width"] == 80 for track in tracks):
+        raise RuntimeError("the face in tile 0 gives no track")
+    print(f"  stream: {len(tracks)} tracks after the first 6 tiles of camera 5")
     case.save()
 
 
@@ -629,6 +662,10 @@ def case_registers():
     case.write(model.ADDRESS_ERROR_CLEAR, 0x4)
     case.engine.pixel_error = False
     case.check_status(0x07)
+
+    # Errors that arrive after the acknowledge of an ERROR_CLEAR must stay set
+    case.log("pixel error clear racing new framing errors")
+    case.line("clear_race 8")
     case.core_reset()
     case.line("monitor 1")
     case.check_all_registers()

@@ -7,6 +7,8 @@ module iksano_roi_tb;
     import sram_probe_pkg::*;
 
     // Register addresses
+    localparam logic [7:0] ADDR_STATUS = 8'h02;
+    localparam logic [7:0] ADDR_ERROR_CLEAR = 8'h03;
     localparam logic [7:0] ADDR_WEIGHT_WORDS = 8'h06;
     localparam logic [7:0] ADDR_GATE = 8'h08;
 
@@ -449,6 +451,11 @@ module iksano_roi_tb;
         end
         if (core_ready && (pix_tready === 1'bx || wgt_tready === 1'bx)) begin
             fail("stream ready unknown after reset");
+        end
+
+        // Weight ready level during a frame
+        if (rules_on && frame_active && !load_active && wgt_tready === 1'b1) begin
+            fail("wgt_tready high during an active frame with no load in progress");
         end
 
         // Weight beat
@@ -1360,6 +1367,54 @@ module iksano_roi_tb;
         wait_core_ready();
     endtask
 
+    // Clear the pixel error while framing errors keep arriving
+    task automatic clear_race(input int trials);
+        for (int trial = 0; trial < trials; trial++) begin
+            logic [31:0] status;
+            int beats_left;
+
+            // Queue beats with pix_tuser and pix_tlast, each one a framing error
+            for (int beat = 0; beat < 200; beat++) begin
+                pix_queue_data.push_back(64'(beat));
+                pix_queue_user.push_back(1'b1);
+                pix_queue_last.push_back(1'b1);
+                pix_queue_id.push_back(3'b0);
+            end
+            wait_edges(10 + trial);
+
+            // Stop the beats at the first core edge that shows reg_ack. The write was performed before its
+            // acknowledge, so the beat taken at that edge is a newer error and must leave the flag set.
+            beats_left = 0;
+            fork
+                reg_write(ADDR_ERROR_CLEAR, 32'h4);
+                begin
+                    do begin
+                        @(posedge clk_core);
+                    end while (reg_ack !== 1'b1);
+                    @(negedge clk_core);
+                    beats_left = pix_queue_data.size();
+                    pixel_flush();
+                end
+            join
+            if (beats_left == 0) begin
+                fail("framing error beats ran out before the ERROR_CLEAR acknowledge");
+            end
+            reg_read(ADDR_STATUS, status);
+            if (status[2] !== 1'b1) begin
+                fail($sformatf("trial %0d: a framing error after the ERROR_CLEAR acknowledge left the pixel error clear",
+                               trial));
+            end
+
+            // Clear it again with no beat behind the write
+            reg_write(ADDR_ERROR_CLEAR, 32'h4);
+            reg_read(ADDR_STATUS, status);
+            if (status[2] !== 1'b0) begin
+                fail($sformatf("trial %0d: pixel error still set after a quiet ERROR_CLEAR", trial));
+            end
+        end
+        $display("%s: edge %0d: %0d ERROR_CLEAR writes raced framing errors", test_name, core_edge, trials);
+    endtask
+
     // Drive every port at random, to leave the design in an arbitrary state
     task automatic random_traffic(input int seed, input int edges);
         longint stop;
@@ -1647,6 +1702,9 @@ module iksano_roi_tb;
             end
             "irq": begin
                 irq_expect(read_int() != 0);
+            end
+            "clear_race": begin
+                clear_race(read_int());
             end
             "irq_reg_reset": begin
                 irq_register_reset(read_int() != 0);
