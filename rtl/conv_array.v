@@ -44,26 +44,57 @@ module conv_array #(
     end
 
     // Hold the tag of the last pass
-    // The tag is taken once per pass and read three cycles later. Passes last
-    // at least 18 cycles, so the next pass cannot overwrite it first.
+    // The tag register is clock gated rather than enabled, so that pass_last
+    // does not drive a multiplexer on every tag bit. The tag is read three
+    // cycles later, and passes last at least 18 cycles.
+    wire            tag_clk;
     reg [TAG_W-1:0] pass_tag_reg;
 
-    always @(posedge clk) begin
-        if (pass_last)
-            pass_tag_reg <= pass_tag;
+    clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (pass_last | rst),
+        .test_enable (scan_en),
+        .gated_clk   (tag_clk)
+    );
+
+    always @(posedge tag_clk) begin
+        pass_tag_reg <= pass_tag;
     end
 
-    // Build the multiply-accumulate grid
+    // Recode the weights and build the multiply-accumulate grid
     genvar channel;
     genvar pixel;
     generate
         for (channel = 0; channel < 8; channel = channel + 1) begin : gen_channel
-            (* keep *) reg clear_column_copy_reg;
+            wire [3:0] digit_one;
+            wire [3:0] digit_two;
+            wire [3:0] digit_negative;
+
+            booth_recoder #(
+                .DIGITS (4)
+            ) u_recoder (
+                .multiplier (weight[8*channel +: 8]),
+                .one        (digit_one),
+                .two        (digit_two),
+                .negative   (digit_negative)
+            );
+
+            // Copy the flags for the column
+            // Each unit holds six clear copies and four valid copies, so the
+            // clear flag is copied twice per column, once for each half of
+            // the pixel lanes.
+            (* keep *) reg clear_first_copy_reg;
+            (* keep *) reg clear_second_copy_reg;
             (* keep *) reg valid_column_copy_reg;
 
             (* keep *)
             always @(posedge clk) begin
-                clear_column_copy_reg <= acc_clear;
+                clear_first_copy_reg <= acc_clear;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                clear_second_copy_reg <= acc_clear;
             end
 
             (* keep *)
@@ -73,12 +104,12 @@ module conv_array #(
 
             for (pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin : gen_pixel
                 mac_unit u_mac (
-                    .clk         (clk),
-                    .feature     (feature[8*pixel +: 8]),
-                    .weight      (weight[8*channel +: 8]),
-                    .clear       (clear_column_copy_reg),
-                    .valid       (valid_column_copy_reg),
-                    .accumulator (accumulator[(8*pixel+channel)*24 +: 24])
+                    .clk           (clk),
+                    .feature       (feature[8*pixel +: 8]),
+                    .weight_digits ({digit_negative, digit_two, digit_one}),
+                    .clear         (2 * pixel < PIXELS ? clear_first_copy_reg : clear_second_copy_reg),
+                    .valid         (valid_column_copy_reg),
+                    .accumulator   (accumulator[(8*pixel+channel)*24 +: 24])
                 );
             end
         end

@@ -3,17 +3,22 @@
 module mac_unit (
     input         clk,
     input  [7:0]  feature,
-    input  [7:0]  weight,
+    input  [11:0] weight_digits,
     input         clear,
     input         valid,
     output [23:0] accumulator
 );
 
+    // The sign constant is minus 2^(2i+8) summed over the four rows, modulo
+    // 2^24. With it, each row carries only its inverted sign bit instead of a
+    // sign extension.
     localparam [23:0] SIGN_CONSTANT = 24'hFFAB00;
 
     // Copy the operands for this unit
-    (* keep *) reg [7:0] feature_copy_reg;
-    (* keep *) reg [7:0] weight_copy_reg;
+    // The weight arrives as its four radix-4 digits, each a negative, two
+    // and one flag, so that every digit flag drives its row select directly.
+    (* keep *) reg [7:0]  feature_copy_reg;
+    (* keep *) reg [11:0] weight_digit_copy_reg;
 
     (* keep *)
     always @(posedge clk) begin
@@ -22,49 +27,45 @@ module mac_unit (
 
     (* keep *)
     always @(posedge clk) begin
-        weight_copy_reg <= weight;
+        weight_digit_copy_reg <= weight_digits;
     end
 
-    // Copy the flags for each byte of the accumulator
-    // A flag reaches up to three gates per accumulator bit once the adder is
-    // mapped, so each copy serves eight bits to stay within 24 loads.
-    wire [2:0] clear_group;
-    wire [2:0] valid_group;
+    // Copy the flags for groups of accumulator bits
+    // Once the adder is mapped, the clear flag can reach four gates per bit
+    // and the valid flag three, so a clear copy serves four bits and a valid
+    // copy six.
+    wire [5:0] clear_group;
+    wire [3:0] valid_group;
 
     genvar group;
     generate
-        for (group = 0; group < 3; group = group + 1) begin : gen_group
+        for (group = 0; group < 6; group = group + 1) begin : gen_clear_group
             (* keep *) reg clear_copy_reg;
-            (* keep *) reg valid_copy_reg;
 
             (* keep *)
             always @(posedge clk) begin
                 clear_copy_reg <= clear;
             end
 
+            assign clear_group[group] = clear_copy_reg;
+        end
+
+        for (group = 0; group < 4; group = group + 1) begin : gen_valid_group
+            (* keep *) reg valid_copy_reg;
+
             (* keep *)
             always @(posedge clk) begin
                 valid_copy_reg <= valid;
             end
 
-            assign clear_group[group] = clear_copy_reg;
             assign valid_group[group] = valid_copy_reg;
         end
     endgenerate
 
-    // Recode the weight
-    wire [3:0] digit_one;
-    wire [3:0] digit_two;
-    wire [3:0] digit_negative;
-
-    booth_recoder #(
-        .DIGITS (4)
-    ) u_recoder (
-        .multiplier (weight_copy_reg),
-        .one        (digit_one),
-        .two        (digit_two),
-        .negative   (digit_negative)
-    );
+    // Split the digit flags
+    wire [3:0] digit_one = weight_digit_copy_reg[3:0];
+    wire [3:0] digit_two = weight_digit_copy_reg[7:4];
+    wire [3:0] digit_negative = weight_digit_copy_reg[11:8];
 
     // Select the partial products
     wire [9:0]  multiplicand = {feature_copy_reg[7], feature_copy_reg, 1'b0};
@@ -113,7 +114,7 @@ module mac_unit (
 
     // Merge the product into the accumulator
     reg  [23:0] accumulator_reg;
-    wire [23:0] kept = accumulator_reg & ~{{8{clear_group[2]}}, {8{clear_group[1]}}, {8{clear_group[0]}}};
+    wire [23:0] kept = accumulator_reg & ~{{4{clear_group[5]}}, {4{clear_group[4]}}, {4{clear_group[3]}}, {4{clear_group[2]}}, {4{clear_group[1]}}, {4{clear_group[0]}}};
     wire [23:0] stored_sum = {9'h1FF, product_sum_reg};
     wire [23:0] stored_carry = {8'h00, product_carry_reg, 1'b0, product_carry_low_reg, 2'b00};
     wire [23:0] add_sum;
@@ -125,11 +126,13 @@ module mac_unit (
 
     always @(posedge clk) begin
         if (valid_group[0])
-            accumulator_reg[7:0] <= total[7:0];
+            accumulator_reg[5:0] <= total[5:0];
         if (valid_group[1])
-            accumulator_reg[15:8] <= total[15:8];
+            accumulator_reg[11:6] <= total[11:6];
         if (valid_group[2])
-            accumulator_reg[23:16] <= total[23:16];
+            accumulator_reg[17:12] <= total[17:12];
+        if (valid_group[3])
+            accumulator_reg[23:18] <= total[23:18];
     end
 
     assign accumulator = accumulator_reg;

@@ -19,6 +19,9 @@ module requant_lane #(
     output [7:0]              result
 );
 
+    // The sign constant is minus 2^(2i+25) summed over the nine rows, modulo
+    // 2^42. With it, each row carries only its inverted sign bit instead of a
+    // sign extension.
     localparam ISSUES = 2 * PIXELS;
     localparam [41:0] SIGN_CONSTANT = 42'h155_5600_0000;
 
@@ -72,6 +75,7 @@ module requant_lane #(
         second_negative_reg <= second_negative[7:0];
     end
 
+    // Copy the shift and ReLU settings for this lane
     (* keep *) reg [15:0] shift_copy_reg;
     (* keep *) reg [14:0] overflow_copy_reg;
     (* keep *) reg        relu_copy_reg;
@@ -202,6 +206,7 @@ module requant_lane #(
         end
     endgenerate
 
+    // Register the partial products
     // The top row is never doubled, so its sign bit repeats bit 24 and is
     // not stored.
     reg [9*26-2:0] partial_reg;
