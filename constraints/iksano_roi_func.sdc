@@ -66,14 +66,22 @@ set_output_delay {*}$reg_clock -max 2250 $register_outputs
 set_output_delay {*}$reg_clock -min 0 $register_outputs
 
 # Test ports
-# The test ports carry no functional data, so they take no outside budget in
-# this mode. Chain 15 holds the clk_reg flops, so its ports follow clk_reg.
-set core_test_inputs [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+# The scan ports carry no data in this mode, so they get half the core period
+# on each side, which keeps them timed without binding. Chain 15 holds the
+# clk_reg flops, so its ports follow clk_reg. The test controls are held or,
+# in the implementation flow, arrive with the clock.
+set scan_budget 444
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_clock 0 $core_test_inputs
-set_output_delay {*}$core_clock 0 $core_scan_outputs
-set_input_delay {*}$reg_clock 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$reg_clock 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$reg_clock -max $scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_clock -max $scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_clock 0 [get_ports {scan_mode scan_en}]
 
 # Clock crossings
 # Bound every crossing between the two asynchronous clocks to one clk_core

@@ -9,9 +9,9 @@ above the offset maps. Scripts find every macro by its master name and an
 instance name pattern, and every pin by its port name, so the floorplan
 follows the RTL without a fixed instance list.
 
-Figures marked *(first run)* come from the first full-size run of the RTL
-at ``PIXELS`` = 4, synthesized and placed by ``make place``. They rest on the
-abstract SRAM views and are estimates.
+Figures marked *(trial run)* come from the trial run of the RTL at ``PIXELS``
+= 3, synthesized and placed by ``make place``. They rest on the abstract SRAM
+views and are estimates.
 
 Outline
 -------
@@ -26,29 +26,29 @@ check reads close to 54% with the scan flops in place.
 
    * - quantity
      - rule
-     - value *(first run)*
+     - value *(trial run)*
    * - cell area, flops as scan flops
      - from the synthesized netlist
-     - 9,365 um2
+     - 8,224 um2
    * - macro area
      - 5 x 16.72 x 84.0 + 2 x 16.72 x 42.0 + 16.72 x 21.6
      - 8,788 um2
    * - core area
      - (cells + macros) / 0.54
-     - 33,617 um2
+     - 31,503 um2
    * - core height
      - square root of half the core area, rounded up to whole rows of 0.27 um
-     - 129.87 um (481 rows)
+     - 125.55 um (465 rows)
    * - core width
      - twice the height
-     - 259.74 um
+     - 251.10 um
    * - die
      - core plus 4 rows at the top and bottom and 2.16 um at each side, so
        that the die is 2:1 as well
-     - 264.06 x 132.03 um
+     - 255.42 x 127.71 um
    * - utilization at the floorplan
      - cells, taps and macros over the core
-     - 53.1%
+     - 53.5%
 
 The floorplan step repairs timing before the scan swap, which takes back a
 little of the counted area, so the utilization reads slightly under the
@@ -68,7 +68,7 @@ core, and never come near the north edge.
 
    * - instance
      - orientation
-     - position *(first run)*
+     - position
      - faces
    * - feature bank 0
      - MY
@@ -130,7 +130,7 @@ apart.
    * - group
      - pins
      - span of the north edge
-     - pitch *(first run)*
+     - pitch *(trial run)*
    * - pixel stream
      - 71
      - from the west end of the core to feature bank 2, above banks 0 and 1

@@ -7,7 +7,6 @@ source $::env(LAYER_PARASITICS_FILE)
 
 set mode $::env(CI_MODE)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set failures 0
 proc report {name passed detail} {
     global failures

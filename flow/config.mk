@@ -35,10 +35,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc.tcl
 
 # Synthesis
-# Keep every module, so that cells carry their unit's name and small arithmetic
-# modules are mapped apart
+# Cell restrictions go on make's command line, since the platform overwrites them
+
+# Keep the units, the multiply-accumulates and the requantizer lanes as
+# modules, so that cells carry their unit's name and the arithmetic is mapped
+# apart. flow/synth_keep.tcl marks them and keeps the copy registers, and
+# every other module is dissolved.
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep.tcl
 # The stock full-adder map and the early ABC pass give slower multipliers
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -52,7 +57,6 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_HALO = 2
 export MACRO_CHANNEL = 20
-export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
@@ -62,11 +66,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS = 16
 
 # Clock tree
+# A BUFx12 tree with M5 clock wires keeps the insertion delay near the planned 300 ps
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Port budgets follow the built tree, so time and repair after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export BLOCK_SDC = $(SDC_FILE)
+# Keep 10 ps of hold margin for the gap between the flow's parasitics and sign-off's
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

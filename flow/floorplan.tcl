@@ -10,11 +10,10 @@ set die [$block getDieArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]
 set core_ly [expr {double([$core yMin]) / $dbu}]
 set core_ux [expr {double([$core xMax]) / $dbu}]
-set core_uy [expr {double([$core yMax]) / $dbu}]
 set halo $::env(MACRO_HALO)
 set channel $::env(MACRO_CHANNEL)
 
-proc find_macros {master_name pattern count} {
+proc macros_named {master_name pattern count} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
@@ -28,7 +27,7 @@ proc find_macros {master_name pattern count} {
 }
 
 # Place a macro by its lower left corner and return its upper x
-proc place {inst x y orientation} {
+proc place_at {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
@@ -36,23 +35,23 @@ proc place {inst x y orientation} {
 }
 
 # Find the macros
-set feature_banks [find_macros fakeram_256x128 *feature_bank* 4]
-set weight_bank [find_macros fakeram_256x128 *weight_bank* 1]
-set offset_maps [find_macros fakeram_256x64 *offset_map* 2]
-set track_table [find_macros fakeram7_128x64 *track_table* 1]
+set feature_banks [macros_named fakeram_256x128 *feature_bank* 4]
+set weight_bank [macros_named fakeram_256x128 *weight_bank* 1]
+set offset_maps [macros_named fakeram_256x64 *offset_map* 2]
+set track_table [macros_named fakeram7_128x64 *track_table* 1]
 set macro_width [expr {double([[[lindex $feature_banks 0] getMaster] getWidth]) / $dbu}]
 
 # Stand the bank row along the south edge
 # Pins are on the west edge in R0 and on the east edge in MY. Banks 0 and 1
 # face one channel, banks 2 and 3 the next, and the weight bank faces the array.
 lassign $feature_banks bank0 bank1 bank2 bank3
-set x [place $bank0 $core_lx $core_ly MY]
+set x [place_at $bank0 $core_lx $core_ly MY]
 set channel_lx [list $x]
-set x [place $bank1 [expr {$x + $channel}] $core_ly R0]
-set x [place $bank2 $x $core_ly MY]
+set x [place_at $bank1 [expr {$x + $channel}] $core_ly R0]
+set x [place_at $bank2 $x $core_ly MY]
 lappend channel_lx $x
-set x [place $bank3 [expr {$x + $channel}] $core_ly R0]
-set bank_row_ux [place $weight_bank $x $core_ly MY]
+set x [place_at $bank3 [expr {$x + $channel}] $core_ly R0]
+set bank_row_ux [place_at $weight_bank $x $core_ly MY]
 
 # Spread the pins of each group over its span of the north edge
 set ::track_pitch 0.048
@@ -95,16 +94,15 @@ place_group $east_pins $east_lx [expr {$core_ux - 1}]
 lassign $offset_maps map0 map1
 set map_center [expr {($east_lx + $map_ux) / 2}]
 set map0_lx [expr {$map_center - $channel / 2 - $macro_width}]
-place $track_table [expr {$map0_lx - $macro_width}] $core_ly R0
-set x [place $map0 $map0_lx $core_ly MY]
+place_at $track_table [expr {$map0_lx - $macro_width}] $core_ly R0
+set x [place_at $map0 $map0_lx $core_ly MY]
 lappend channel_lx $x
-place $map1 [expr {$x + $channel}] $core_ly R0
+place_at $map1 [expr {$x + $channel}] $core_ly R0
 
 # Keep standard cells off a halo around each macro
 foreach inst [concat $feature_banks $weight_bank $offset_maps $track_table] {
     set margin [expr {round($halo * $dbu)}]
     odb::dbBox_create $inst $margin $margin $margin $margin
-    $inst setPlacementStatus FIRM
 }
 
 # Block the channel mouths softly, so that the placer does not pack them
@@ -117,6 +115,7 @@ foreach lx $channel_lx top [list $bank_top $bank_top $map_top] {
     $blockage setSoft
 }
 
+# Report the macro positions
 foreach inst [concat $feature_banks $weight_bank $offset_maps $track_table] {
     set box [$inst getBBox]
     puts [format "Macro %-32s %-4s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] \

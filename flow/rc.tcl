@@ -6,5 +6,5 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # Give the power mesh layers the extraction rules' resistance
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

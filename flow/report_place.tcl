@@ -36,24 +36,19 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set core_area [um2 [$block getCoreArea]]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "Placed cells %d (taps %d), cell area %.0f um2, macros %.0f um2" $cells $taps $cell_area $macro_area]
 puts [format "Utilization %.1f%% of the core" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts "Threshold flavours: [join [lmap {flavour count} $flavours {format "%s %.1f%%" $flavour [expr {100.0 * $count / $cells}]}] {, }]"
 
-# Setup at the slow corner, clocks ideal
-puts "Setup at the slow corner (ideal clocks):"
-foreach clock {clk_core clk_reg} {
-    set paths [find_timing_paths -path_delay max -group_path_count 1 -corner slow -to [get_clocks $clock]]
-    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-    puts "  $clock worst slack $slack ps"
-}
+# Report slack with ideal clocks
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Group the worst endpoints by the unit that holds them
-puts "Worst 20 setup endpoints at the slow corner:"
+# List the worst endpoints of each path group with the unit that holds them
+puts "Worst 20 setup endpoints of each path group at the slow corner:"
 set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -corner slow -sort_by_slack]
 foreach path $paths {
     set endpoint [get_full_name [get_property $path endpoint]]

@@ -1,7 +1,6 @@
 # Iksano-ROI scan chain stitching
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 
 source $::env(FLOW_SCRIPTS)/trace.tcl
@@ -63,7 +62,7 @@ proc fix_tail {chain} {
     utl::error FLW 922 "A scan chain holds only synchronizer first stages"
 }
 
-# Output net of a flop, made when the flop drives nothing yet
+# Return the output net of a flop, made when the flop drives nothing yet
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]

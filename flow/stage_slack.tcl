@@ -15,13 +15,14 @@ if {[info exists ::env(STAGE_SPEF)]} {
 }
 puts "Stage slack on $stage_db"
 
-# Group the pipeline registers by the stage that loads them
+# Group the pipeline registers by the stage that loads them. Synthesis names
+# some registers after the output or wire that they drive.
 set stages {
     multiply       {*u_mac/product_sum_reg* *u_mac/product_carry_reg* *u_mac/product_carry_low_reg*}
-    accumulate     {*u_mac/accumulator_reg*}
-    requantizer_1  {*u_lane/partial_reg* *u_lane/negative_reg*}
+    accumulate     {*u_mac/accumulator*}
+    requantizer_1  {*u_lane/partial_reg* *u_lane/correction_row*}
     requantizer_2  {*u_lane/sum_row_reg* *u_lane/carry_row_reg* *u_lane/carry_low_reg*}
-    requantizer_3  {*u_lane/result_reg*}
+    requantizer_3  {*u_lane/result*}
 }
 
 # Find the worst path into each group

@@ -19,7 +19,9 @@ foreach bpin [$bterm getBPins] {
 
 foreach inst [$block getInsts] {
     if {[string match *feature_bank_2* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
         $inst setOrient R90
+        $inst setPlacementStatus FIRM
         break
     }
 }

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one flow run of the full-size block at SS in ``func``. Slack is
+setup slack with ideal clocks at placement, in ps, against the 888.88 ps
+period with uncertainty and 5% derates. Cell counts leave out taps. Every
+figure rests on the abstract SRAM views and is an estimate. A record of each
+run that decided something is in its own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - PIXELS
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells synthesized
+     - cells placed
+     - core area (um2)
+   * - trial_p4
+     - d3d9bf1
+     - 4
+     - placement
+     - +126.0
+     - 0
+     - -11.5 (ideal)
+     - 0
+     - not run
+     - 60,265
+     - 60,207
+     - 33,901
+   * - trial_p2
+     - 1e5656d
+     - 2
+     - placement
+     - +86.2
+     - 0
+     - -11.7 (ideal)
+     - 0
+     - not run
+     - 44,756
+     - 44,429
+     - 29,132
+   * - trial_p3
+     - 1e5656d
+     - 3
+     - placement
+     - -4.4
+     - -4.4
+     - -12.0 (ideal)
+     - 0
+     - not run
+     - 53,130
+     - 53,013
+     - 31,661
