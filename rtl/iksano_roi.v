@@ -1,7 +1,7 @@
 // Iksano-ROI top
 
 module iksano_roi #(
-    parameter PIXELS = 4
+    parameter PIXELS = 3
 ) (
     input  [63:0] pix_tdata,
     input         pix_tvalid,
