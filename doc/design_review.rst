@@ -41,14 +41,15 @@ second one.
      - Units behind a closed clock gate miss their synchronous reset.
      - serious
      - Every clock gate's enable includes the synchronized reset.
-     - four-state reset simulation, ``test=reset`` from a random start
+     - ``test=reset_port`` and ``test=reset_frame``, from Verilator's random
+       initial state; the four-state reset simulation is not written yet
    * - 5
      - State held in the SRAMs survives a reset, so old tracks and a half
        built map are used.
      - serious
      - Valid flags for the 128 track entries, written flags for the maps and
        the weights-loaded flag, all in registers that reset clears.
-     - ``test=reset``, core reset mid-frame with live tracks, map read after
+     - ``test=reset_frame``, core reset mid-frame with live tracks, map read after
        reset
    * - 6
      - One requantizer stage of about 810 ps against array stages of about
@@ -73,7 +74,7 @@ second one.
      - moderate
      - The pending flag lives in the core, and its level is synchronized to
        drive ``irq``.
-     - ``test=reset``, each reset alone with an interrupt pending
+     - ``test=reset_frame``, each reset alone with an interrupt pending
    * - 10
      - A map read burst spanning the swap returns two frames' offsets.
      - moderate
@@ -90,7 +91,7 @@ second one.
      - moderate
      - The request completes in the core, the master sees no acknowledge and
        repeats it.
-     - ``test=reset``, register reset in each cycle of a handshake
+     - ``test=reset_port``, register reset in each cycle of a handshake
    * - 13
      - A hand-built clock trunk leaves gated branches unbalanced.
      - moderate
@@ -138,7 +139,8 @@ second one.
      - The weights-loaded flag is set only when ``wgt_tlast`` ends a load at
        exactly ``2 N`` beats, otherwise the weight error flag is set. After a
        reset, pixel beats are discarded until ``pix_tuser``.
-     - ``test=reset``, core reset during a weight load and during a frame
+     - ``test=reset_port``, core reset during a weight load, and
+       ``test=reset_frame``, core reset during a frame
    * - 21
      - A release repeated after a register reset releases the next map while
        it is still being read.
@@ -166,7 +168,7 @@ second one.
      - ``rst_core_n`` is synchronized into ``clk_reg`` to block acknowledges,
        and the core's own reset is delayed by 32 cycles so that the block is
        in place first. A blocked request is performed after the reset.
-     - ``test=reset``, core reset in each cycle of a register handshake
+     - ``test=reset_port``, core reset in each cycle of a register handshake
    * - 25
      - The offset-map output budget was said to omit the clock insertion
        delay, leaving about 20 ps.
