@@ -8,6 +8,7 @@ FLOW_WORK := $(abspath $(FLOW_BUILD))
 RESULTS := $(FLOW_WORK)/results/asap7/iksano_roi/base
 FLOORPLAN_SCRIPTS := flow/config.mk flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/trace.tcl
+CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
@@ -22,13 +23,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" $(FLOW_ARGS)
 
-.PHONY: all synth floorplan place ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route final report-route ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
 
 all: place
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(FLOW_WORK)/final.gds
 
 # Stage inputs by content
 # Each stamp holds a hash of a stage's own inputs and is rewritten only when
@@ -38,6 +43,9 @@ STAMPS := $(FLOW_WORK)/stamps
 SYNTH_INPUTS := $(RTL_FILES) design.json constraints/iksano_roi_func.sdc Makefile flow/config.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPTS) constraints/iksano_roi_func.sdc
 PLACE_INPUTS := $(PLACE_SCRIPTS) flow/config.mk
+CTS_INPUTS := $(CTS_SCRIPTS) flow/config.mk constraints/iksano_roi_func.sdc
+ROUTE_INPUTS := flow/config.mk
+FINAL_INPUTS := flow/config.mk
 
 define stamp
 	@mkdir -p $(STAMPS)
@@ -53,6 +61,15 @@ $(STAMPS)/floorplan.sha: FORCE
 
 $(STAMPS)/place.sha: FORCE
 	$(call stamp,$(PLACE_INPUTS))
+
+$(STAMPS)/cts.sha: FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(STAMPS)/route.sha: FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(STAMPS)/final.sha: FORCE
+	$(call stamp,$(FINAL_INPUTS))
 
 FORCE:
 
@@ -79,6 +96,40 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	@echo "== detailed placement"
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $@ $(FLOW_WORK)/placed.odb
+
+# Clock tree and timing repair on the built tree
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	@echo "== clock tree"
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-cts
+	cp $@ $(FLOW_WORK)/cts.odb
+
+# Global routing and repair on its parasitics
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	@echo "== global routing"
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_1_grt
+	cp $@ $(FLOW_WORK)/global_routed.odb
+
+# Detailed routing and filler cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	@echo "== detailed routing"
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $@ $(FLOW_WORK)/routed.odb
+
+# Final database, netlist, SPEF and GDS
+$(FLOW_WORK)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	@echo "== final database and GDS"
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-finish do-gds
+	cp $(RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
+	cp $(RESULTS)/6_final.gds $@
+
+# Timing at each corner and mode, the clock tree and a picture of the routed block
+report-route: | $(FLOW_WORK)/final.gds
+	for mode in func shift; do \
+		$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" RUN_SCRIPT=$(abspath flow/report_route.tcl) \
+			REPORT_MODE=$$mode RUN_LOG_NAME_STEM=report_route_$$mode run || exit 1; \
+	done
+	PICTURE_ODB=$(FLOW_WORK)/final.odb PICTURE_PNG=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/route_picture.tcl
 
 # Floorplan and scan targets on the placed database
 CHECK = openroad -no_init -exit scripts/check_floorplan.tcl

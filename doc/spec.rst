@@ -505,9 +505,11 @@ at SS:
    * - snapshot and issue
      - accumulators copied at the end of a pass, 4 values a cycle to the lanes
    * - requantizer 1
-     - 25-bit bias add and selection of the scale's radix-4 partial products
+     - issue select, 25-bit bias add, and selection of the scale's radix-4
+       digits for the channel's half
    * - requantizer 2
-     - compression of the partial products with the rounding constant
+     - selection of the partial products, and their compression with the
+       rounding constant to two rows
    * - requantizer 3
      - carry-propagate add, arithmetic shift, ReLU and saturation
    * - writeback

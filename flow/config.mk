@@ -68,6 +68,10 @@ export SCAN_CHAINS = 16
 # Clock tree
 # A BUFx12 tree with M5 clock wires keeps the insertion delay near the planned 300 ps
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The stock rule on the root nets is left off, and the post-tree hook puts
+# double width and spacing on every upper clock net once repair is done.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 # Port budgets follow the built tree, so time and repair after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -20,7 +20,7 @@ puts "Stage slack on $stage_db"
 set stages {
     multiply       {*u_mac/product_sum_reg* *u_mac/product_carry_reg* *u_mac/product_carry_low_reg*}
     accumulate     {*u_mac/accumulator*}
-    requantizer_1  {*u_lane/partial_reg* *u_lane/correction_row*}
+    requantizer_1  {*u_lane/bias_sum_reg* *u_lane/low_digit_reg* *u_lane/high_digit_reg*}
     requantizer_2  {*u_lane/sum_row_reg* *u_lane/carry_row_reg* *u_lane/carry_low_reg*}
     requantizer_3  {*u_lane/result*}
 }

@@ -174,62 +174,70 @@ module requant_lane #(
         end
     endgenerate
 
-    wire [24:0] sum = {selected[23], selected} + {bias[23], bias};
-    wire [26:0] multiplicand = {sum[24], sum, 1'b0};
+    wire [24:0] bias_sum = {selected[23], selected} + {bias[23], bias};
 
-    // Select the partial products of the scale
-    wire [9*26-1:0] partial_next;
-    wire [7:0]      negative_next;
+    reg [24:0] bias_sum_reg;
+
+    always @(posedge lane_clk) begin
+        bias_sum_reg <= bias_sum;
+    end
+
+    // Select the digits of the issued half
+    // The digits are held as {negative[7:0], two[7:0], one[8:0]}.
+    wire [24:0] digit_next;
 
     genvar digit;
     generate
-        for (digit = 0; digit < 9; digit = digit + 1) begin : gen_row
+        for (digit = 0; digit < 8; digit = digit + 1) begin : gen_digit_select
             wire half = digit_half[digit/2];
-            wire one;
-            wire two;
-            wire negative;
 
-            if (digit < 8) begin : gen_signed_digit
-                assign one = half ? second_one_reg[digit] : first_one_reg[digit];
-                assign two = half ? second_two_reg[digit] : first_two_reg[digit];
-                assign negative = half ? second_negative_reg[digit] : first_negative_reg[digit];
-                assign negative_next[digit] = negative;
-            end else begin : gen_top_digit
-                assign one = half ? second_negative_reg[7] : first_negative_reg[7];
-                assign two = 1'b0;
-                assign negative = 1'b0;
-            end
-
-            wire [25:0] multiple = ({26{one}} & multiplicand[26:1]) | ({26{two}} & multiplicand[25:0]);
-
-            assign partial_next[26*digit +: 26] = multiple ^ {26{negative}};
+            assign digit_next[digit] = half ? second_one_reg[digit] : first_one_reg[digit];
+            assign digit_next[9+digit] = half ? second_two_reg[digit] : first_two_reg[digit];
+            assign digit_next[17+digit] = half ? second_negative_reg[digit] : first_negative_reg[digit];
         end
     endgenerate
 
-    // Register the partial products
-    // The top row is never doubled, so its sign bit repeats bit 24 and is
-    // not stored.
-    reg [9*26-2:0] partial_reg;
-    reg [7:0]      negative_reg;
+    assign digit_next[8] = digit_half[4] ? second_negative_reg[7] : first_negative_reg[7];
 
+    // Copy the digits for each half of the rows
+    // Every digit flag reaches all 26 bits of its row, so one copy serves
+    // bits 12 to 0 and the other bits 25 to 13.
+    (* keep *) reg [24:0] low_digit_reg;
+    (* keep *) reg [24:0] high_digit_reg;
+
+    (* keep *)
     always @(posedge lane_clk) begin
-        partial_reg <= partial_next[9*26-2:0];
-        negative_reg <= negative_next;
+        low_digit_reg <= digit_next;
     end
 
-    wire [9*26-1:0] partial_stored = {partial_reg[9*26-2], partial_reg};
+    (* keep *)
+    always @(posedge lane_clk) begin
+        high_digit_reg <= digit_next;
+    end
 
-    // Align the rows for compression
+    // Select the partial products of the scale
+    wire [26:0] multiplicand = {bias_sum_reg[24], bias_sum_reg, 1'b0};
     wire [41:0] partial_row [0:8];
 
     generate
-        for (digit = 0; digit < 9; digit = digit + 1) begin : gen_align
-            assign partial_row[digit] = {16'b0, ~partial_stored[26*digit+25], partial_stored[26*digit +: 25]} << (2 * digit);
+        for (digit = 0; digit < 9; digit = digit + 1) begin : gen_row
+            wire [25:0] multiple;
+            wire [25:0] row_bits;
+
+            if (digit < 8) begin : gen_signed_digit
+                assign multiple = ({{13{high_digit_reg[digit]}}, {13{low_digit_reg[digit]}}} & multiplicand[26:1]) | ({{13{high_digit_reg[9+digit]}}, {13{low_digit_reg[9+digit]}}} & multiplicand[25:0]);
+                assign row_bits = multiple ^ {{13{high_digit_reg[17+digit]}}, {13{low_digit_reg[17+digit]}}};
+            end else begin : gen_top_digit
+                assign multiple = {{13{high_digit_reg[8]}}, {13{low_digit_reg[8]}}} & multiplicand[26:1];
+                assign row_bits = multiple;
+            end
+
+            assign partial_row[digit] = {16'b0, ~row_bits[25], row_bits[24:0]} << (2 * digit);
         end
     endgenerate
 
     // Place the rounding bit 2^(S-1) above the negation bits
-    wire [41:0] correction_row = {11'b0, shift_copy_reg, negative_reg[7], 1'b0, negative_reg[6], 1'b0, negative_reg[5], 1'b0, negative_reg[4], 1'b0, negative_reg[3], 1'b0, negative_reg[2], 1'b0, negative_reg[1], 1'b0, negative_reg[0]};
+    wire [41:0] correction_row = {11'b0, shift_copy_reg, low_digit_reg[24], 1'b0, low_digit_reg[23], 1'b0, low_digit_reg[22], 1'b0, low_digit_reg[21], 1'b0, low_digit_reg[20], 1'b0, low_digit_reg[19], 1'b0, low_digit_reg[18], 1'b0, low_digit_reg[17]};
 
     // Compress eleven rows to two
     wire [41:0] first_sum;
