@@ -172,6 +172,10 @@ stage-slack: | $(RESULTS)/3_place.odb
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" RUN_SCRIPT=$(abspath flow/stage_slack.tcl) \
 		STAGE_ODB=$(RESULTS)/3_place.odb STAGE_SDC=$(RESULTS)/3_place.sdc RUN_LOG_NAME_STEM=stage_slack run
 
+# Register fanout on the placed database
+fanout: | $(RESULTS)/3_place.odb
+	FANOUT_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/fanout.tcl
+
 # Function checks in signoff
 SIGNOFF = signoff run signoff/iksano_roi.toml -j $(NUM_CORES)
 

@@ -6,7 +6,8 @@ through it. Each row gives the failing case, its severity, the fix that the
 specification now carries (or the reason for none), and the bench run or flow
 run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 Rows 1 to 19 come from the first review of the plan, rows 20 to 25 from a
-second one.
+second one, and rows 26 to 29 from the review of the moved requantizer cut
+(the partial-product selection moved from the first stage to the second).
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +178,35 @@ second one.
        block's registers, so the insertion delay is already taken out and
        about 416 ps remain for clock-to-output, buffer and wire, less skew.
      - ``map_*`` output slack after clock tree synthesis
+   * - 26
+     - The placed stage spread after the moved cut is 204 ps, about 214 ps
+       with 5% OCV, against 106.6 ps. Power recovery over the whole block
+       keeps only non-negative slack, so it can overshoot the multiply stage
+       and fail the bound the other way.
+     - serious
+     - Open. The multiply stage's slack must end between the slowest stage's
+       slack and that plus the bound, so its recovery is to be limited to
+       that window, and the bound is judged on the post-route table.
+     - stage slack table (``make stage-slack``), post-route table not run yet
+   * - 27
+     - The issue select of the first requantizer stage drives the
+       accumulator, bias and digit multiplexers of a lane, over 24 sinks.
+     - serious
+     - The RTL copies the pixel and half selects (``select_low_copy_reg``,
+       ``select_high_copy_reg``, ``bias_half_copy_reg``,
+       ``digit_half_copy_reg``), each kept through synthesis.
+     - own fanout check on the placed netlist (``make fanout``)
+   * - 28
+     - The sign bit of the registered bias sum feeds three gates in each of
+       nine partial-product rows, 27 sinks.
+     - minor
+     - Checked on the netlist rather than assumed.
+     - own fanout check on the placed netlist (``make fanout``)
+   * - 29
+     - If a lane's bias and digit slots were reloaded at a pass start, the
+       last issues of the previous pass would use the next pass's constants.
+     - moderate
+     - The constants load on the same edge as the accumulator snapshot, and
+       the operand stage holds them through that edge.
+     - ``test=workload``, whose 16-output layers have different scales and
+       biases on their two passes
