@@ -131,15 +131,21 @@ report-route: | $(FLOW_WORK)/final.gds
 	PICTURE_ODB=$(FLOW_WORK)/final.odb PICTURE_PNG=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/route_picture.tcl
 
+# Reports read the placed database as it is, and never rebuild it
+$(RESULTS)/placed.exists:
+	@test -f $(RESULTS)/3_place.odb || { echo "no placed database: run make place first"; exit 1; }
+
+.PHONY: $(RESULTS)/placed.exists
+
 # Floorplan and scan targets on the placed database
 CHECK = openroad -no_init -exit scripts/check_floorplan.tcl
 
-check-floorplan: | $(RESULTS)/3_place.odb
+check-floorplan: $(RESULTS)/placed.exists
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_ODB=$(RESULTS)/3_place.odb $(CHECK)
 
 # Show that the check fails on a copy with a pin moved south and a bank turned
 # on its side: make check-floorplan-broken
-check-floorplan-broken: | $(RESULTS)/3_place.odb
+check-floorplan-broken: $(RESULTS)/placed.exists
 	mkdir -p $(FLOW_WORK)-broken
 	CHECK_ODB=$(RESULTS)/3_place.odb BROKEN_ODB=$(FLOW_WORK)-broken/placed.odb openroad -no_init -exit scripts/break_floorplan.tcl
 	@if FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_ODB=$(FLOW_WORK)-broken/placed.odb $(CHECK); then \
@@ -157,23 +163,23 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	done
 
 # Placement figures and a congestion estimate
-report-place: | $(RESULTS)/3_place.odb
+report-place: $(RESULTS)/placed.exists
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" RUN_SCRIPT=$(abspath flow/report_place.tcl) \
 		RUN_LOG_NAME_STEM=report_place run
 
 # Small picture of the placed layout for the README
-doc/placed.png: | $(RESULTS)/3_place.odb
+doc/placed.png: $(RESULTS)/placed.exists
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_picture.tcl
 	convert $(FLOW_WORK)/placed.png -resize 700x $@
 
 # Worst setup slack of each arithmetic stage on the placed database
-stage-slack: | $(RESULTS)/3_place.odb
+stage-slack: $(RESULTS)/placed.exists
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" RUN_SCRIPT=$(abspath flow/stage_slack.tcl) \
 		STAGE_ODB=$(RESULTS)/3_place.odb STAGE_SDC=$(RESULTS)/3_place.sdc RUN_LOG_NAME_STEM=stage_slack run
 
 # Register fanout on the placed database
-fanout: | $(RESULTS)/3_place.odb
+fanout: $(RESULTS)/placed.exists
 	FANOUT_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/fanout.tcl
 
 # Function checks in signoff

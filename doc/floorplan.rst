@@ -227,3 +227,34 @@ To see the check fail, run ``make check-floorplan-broken``. It writes a copy
 of the placed database with one pixel pin moved to the south edge and a
 feature bank turned on its side, runs the check on the copy, and succeeds only
 when the check reports the faults.
+
+Clock tree
+----------
+
+The tree builder builds both trees from their pins, ``clk_core`` from the
+east end of the north edge and ``clk_reg`` next to it. Every tree buffer is a
+BUFx12 in LVT, and the clock wires are estimated on M5 (about 19 ohm/um
+against the platform's average of 51), so that the insertion delay stays near
+the planned 300 ps.
+
+The eight SRAM clock pins are taken off ``clk_core`` before the tree is
+built. Left on, they would get a tree of their own and be clocked well ahead
+of the flops, which costs hold buffers on every SRAM input. Once the tree is
+built, each SRAM clock pin is connected to the leaf net of the ungated
+register tree whose buffer lies nearest to it, so that the SRAMs are clocked
+with the flops around them.
+
+The builder puts the 27 clock gates on a short tree of their own from the
+root and balances it against the register tree with delay buffers. Each
+gate then drives a subtree of two to four levels.
+
+After the tree is built, the constraints are read again with the tree in
+place, so that the port budgets count from the mean clock arrival at the
+registers. Setup and hold are then repaired at the slow and fast corners
+together, with 10 ps of hold margin, and the repair cells are legalized.
+
+The upper clock nets, whose loads are all tree buffers, get a rule of double
+width and double spacing (0.048 um and 0.048 um on M4 and M5). The rule is
+set after the repair, because timing repair can stop on a net that carries a
+non-default rule.
+

@@ -193,8 +193,9 @@ For each group the sequencer runs the passes in order. A pass has 9 tap steps
 (``t`` = 0 to 8). A tap step lasts ``T = max(C_in, PIXELS)`` cycles, and in
 its first ``C_in`` cycles the array takes input channel ``c`` = 0, 1, ... of
 every pixel lane. Passes and groups follow one another with no idle cycle, so
-a layer takes ``G P 9 T`` accumulate cycles for ``G`` groups, plus the
-pipeline's fill.
+a layer of ``G`` groups spans ``G P 9 T - (T - C_in)`` cycles from its first
+accumulate to its last, since the last tap step ends with its last input
+channel.
 
 For the 16-to-16 layer at ``PIXELS`` = 4 this is 2 x 9 x 16 = 288 cycles for
 a group of 4 pixels, 72 cycles per output pixel. The bench's figure

@@ -24,7 +24,9 @@ Runs
        the schedule of every layer, and the three figures
    * - ``test=requant``
      - crafted layers at S = 16 to 31, ReLU on and off, rounding ties,
-       saturation at both ends, both weight layouts and partial passes
+       saturation at both ends, both weight layouts and partial passes, and a
+       sweep of every radix-4 digit pattern of the scale on each channel slot
+       of both passes
    * - ``test=decoder``
      - a 2x2 plateau of 127, peaks on both sides of tile borders, frame edges
        with scoring padding, rows 54 and 55, face and salient on one pixel
@@ -104,5 +106,11 @@ Known weaknesses
 * ``FIGURE pixels_parallel`` is read from the first tap step's read
   addresses, which assumes that lanes are read in lane order. The exact
   schedule check on every layer backs it up.
+* The bench times each layer as ``G P 9 T`` cycles, which holds only while
+  ``C_in`` is at least ``PIXELS``. Its timed layers keep to that, and a layer
+  with fewer input channels would need the specification's exact span.
+* A mutant run after the requantizer cut moved left one more survivor, in the
+  scale recoder of lane 3's second slot. The ``requant`` sweep above was added
+  for it and fails on that mutant when it is applied by hand.
 * The four-state reset simulation and the scan shift simulation are not
   written yet.

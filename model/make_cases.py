@@ -341,8 +341,88 @@ def requant_statistics(bank, registers, frame, tiles):
     return counts
 
 
+DIGIT_SHAPES = ((5, 16), (5, 16), (1, 16))
+
+
+def digit_patterns():
+    """List (digit, windows of the 16 channels) so that each channel meets every window of every digit."""
+    layers = []
+    for digit in range(8):
+        # Digit 0 reads a zero below bit 0, so only its even windows exist
+        windows = (2, 4, 6) if digit == 0 else tuple(range(1, 8))
+        for turn in range(len(windows)):
+            layers.append((digit, [windows[(channel + turn) % len(windows)] for channel in range(16)]))
+    return layers
+
+
+def digit_scale(digit, window, generator):
+    """Place a 3-bit window (bits 2d+1 to 2d-1) in a scale, with random bits below and zeros above."""
+    scale = (window << (2 * digit)) >> 1
+    if digit:
+        scale |= int(generator.integers(0, 1 << (2 * digit - 1)))
+    return scale
+
+
+def digit_layers():
+    """Configurations of three layers that sweep the scale digits, one digit a layer at S = 16 + 2d."""
+    generator = np.random.default_rng(13)
+    patterns = digit_patterns()
+    per_configuration = len(DIGIT_SHAPES)
+    count = -(-len(patterns) // per_configuration)
+    patterns += patterns[:count * per_configuration - len(patterns)]
+    configurations = []
+    for index in range(count):
+        bank = [0] * model.BANK_WORDS
+        registers = []
+        weight_base = 0
+        chosen = patterns[per_configuration * index:per_configuration * (index + 1)]
+        for (c_in, c_out), (digit, windows) in zip(DIGIT_SHAPES, chosen):
+            weights = generator.integers(-128, 128, size=(c_out, c_in, 3, 3))
+
+            # Keep |acc + bias| between 2^16 and 2^20, where a digit off by one moves the output and nothing saturates
+            magnitude = generator.integers(1 << 17, 1 << 19, size=c_out)
+            bias = [int(value) for value in magnitude * generator.choice((-1, 1), size=c_out)]
+            scale = [digit_scale(digit, window, generator) for window in windows]
+
+            words = model.pack_weights(weights, c_in, c_out, weight_base)
+            constant_base = weight_base + model.layer_weight_words(c_in, c_out)
+            words.update(model.pack_constants(bias, scale, c_out, constant_base))
+            for address, word in words.items():
+                bank[address] = word
+            registers.append(model.pack_layer_register(c_in, c_out, False, 16 + 2 * digit, weight_base,
+                                                       constant_base))
+            weight_base = constant_base + 3 * model.passes(c_out)
+        configurations.append((bank, registers, weight_base, chosen))
+    return configurations
+
+
+def digit_reach(bank, registers, tile, chosen, reach):
+    """Count the checked outputs that change when a layer's swept digit is off by one either way."""
+    source = np.zeros((16, 16, 16), dtype=np.int64)
+    source[:, :, :8] = tile
+    for value, (digit, windows) in zip(registers, chosen):
+        layer = model.unpack_layer_register(value)
+        weights = model.unpack_weights(bank, layer)
+        bias, scale = model.unpack_constants(bank, layer)
+        size = source.shape[0] - 2
+        acc = np.zeros((size, size, layer["c_out"]), dtype=np.int64)
+        for ky in range(3):
+            for kx in range(3):
+                acc += source[ky:ky + size, kx:kx + size, :layer["c_in"]] @ weights[:, :, ky, kx].T
+        scale = np.asarray(scale)
+        output = model.requantize_array(acc, bias, scale, layer["shift"], False)
+        step = 1 << (2 * digit)
+        higher = model.requantize_array(acc, bias, scale + step, layer["shift"], False)
+        lower = model.requantize_array(acc, bias, scale - step, layer["shift"], False)
+        changed = np.sum((higher != output) & (lower != output), axis=(0, 1))
+        for channel, window in enumerate(windows):
+            key = (channel % 8, channel // 8, digit, window)
+            reach[key] = reach.get(key, 0) + int(changed[channel])
+        source = model.conv_layer(source, bank, layer)
+
+
 def case_requant():
-    case = Case("requant", 600_000)
+    case = Case("requant", 1_000_000)
     generator = np.random.default_rng(9)
     for index, (bank, registers, words) in enumerate(requant_layers()):
         case.log(f"requantizer configuration {index}")
@@ -360,6 +440,29 @@ def case_requant():
         case.line("esync 80000")
         counts = requant_statistics(bank, registers, frame, 4)
         print(f"  requant configuration {index}: {counts}")
+
+    # Sweep every digit window of the scale on each channel slot of both passes
+    reach = {}
+    for index, (bank, registers, words, chosen) in enumerate(digit_layers()):
+        digits = " ".join(str(digit) for digit, _ in chosen)
+        case.log(f"scale digit sweep {index}, digits {digits}")
+        case.core_reset()
+        frame = np.zeros((54, 96, 8), dtype=np.int64)
+        frame[0:12, 0:12, :] = generator.integers(-128, 128, size=(12, 12, 8))
+        case.configure(registers)
+        case.set_weight_words(words)
+        case.load(bank, words)
+        case.frame(0, frame)
+        case.expect_tiles(frame, 1)
+        case.line("tiles 0 1")
+        case.line("esync 40000")
+        digit_reach(bank, registers, model.frame_to_tiles(frame)[0], chosen, reach)
+    weakest = min(reach, key=reach.get)
+    print(f"  requant digit sweep: {len(reach)} slot, pass, digit and window cases, the weakest "
+          f"(slot {weakest[0]}, pass {weakest[1]}, digit {weakest[2]}, window {weakest[3]:03b}) "
+          f"seen by {reach[weakest]} outputs")
+    if reach[weakest] < 16:
+        raise RuntimeError("a digit window of the scale reaches too few checked outputs")
     case.save()
 
 
