@@ -58,8 +58,10 @@ module bank_switch (
     localparam DEST = 3'd4;
     localparam DECODE = 3'd5;
 
-    // Copy the ingest select nine times per bank, eight copies for 16 data bits each and one for the address and enables.
-    localparam DATA_COPIES = 9;
+    // Copy the ingest select 13 times per bank. A mux bit loads its select
+    // twice, so each copy serves 8 bits of the ingest half, 16 bits of the
+    // upper half or the address and enables.
+    localparam DATA_COPIES = 13;
 
     reg  [11:0] state;
     reg  [31:0] tile_info;
@@ -71,6 +73,8 @@ module bank_switch (
     reg [3:0] source_select;
     reg [3:0] decode_select;
     (* keep *) reg [7:0] decode_read_copy;
+    reg [3:0] loaded_head_select;
+    reg [3:0] decode_head_select;
 
     wire [3:0] is_free;
     wire [3:0] is_loading;
@@ -100,9 +104,8 @@ module bank_switch (
 
     // Keep the loaded tiles and the finished tiles in arrival order
     wire       loaded_waiting;
-    wire [1:0] loaded_head;
+    wire [1:0] loaded_head_next;
     wire       decode_waiting;
-    wire [1:0] decode_head;
     wire [1:0] decode_head_next;
     wire [1:0] loading_bank;
     wire [1:0] dest_bank;
@@ -118,8 +121,8 @@ module bank_switch (
         .push_bank (loading_bank),
         .pop       (tile_start),
         .occupied  (loaded_waiting),
-        .head_bank (loaded_head),
-        .head_next ()
+        .head_bank (),
+        .head_next (loaded_head_next)
     );
 
     bank_queue u_decode_queue (
@@ -129,9 +132,21 @@ module bank_switch (
         .push_bank (dest_bank),
         .pop       (decode_done && decode_waiting),
         .occupied  (decode_waiting),
-        .head_bank (decode_head),
+        .head_bank (),
         .head_next (decode_head_next)
     );
+
+    // Decode the queue heads into one-hot selects with the queues
+    always @(posedge clk) begin
+        if (rst) begin
+            loaded_head_select <= 4'b0001;
+            decode_head_select <= 4'b0001;
+        end
+        else begin
+            loaded_head_select <= 4'b0001 << loaded_head_next;
+            decode_head_select <= 4'b0001 << decode_head_next;
+        end
+    end
 
     // Count the free banks that no reservation holds
     wire [2:0] free_count = {2'b00, is_free[0]} + {2'b00, is_free[1]} + {2'b00, is_free[2]} + {2'b00, is_free[3]};
@@ -164,7 +179,7 @@ module bank_switch (
                 state_next[3*index +: 3] = LOADING;
                 info_next[8*index +: 8] = {ingest_last_tile, ingest_tile_y, ingest_tile_x};
             end
-            if (tile_start && (loaded_head == index)) begin
+            if (tile_start && loaded_head_select[index]) begin
                 state_next[3*index +: 3] = SOURCE;
             end
             if (layer_begin && is_dest[index]) begin
@@ -180,7 +195,7 @@ module bank_switch (
                 state_next[3*index +: 3] = DECODE;
                 info_next[8*index +: 8] = running_info;
             end
-            if (decode_done && (decode_head == index) && decode_waiting) begin
+            if (decode_done && decode_head_select[index] && decode_waiting) begin
                 state_next[3*index +: 3] = FREE;
             end
         end
@@ -225,23 +240,32 @@ module bank_switch (
         end
     end
 
+    wire [7:0] loaded_info = ({8{loaded_head_select[0]}} & tile_info[7:0]) |
+                             ({8{loaded_head_select[1]}} & tile_info[15:8]) |
+                             ({8{loaded_head_select[2]}} & tile_info[23:16]) |
+                             ({8{loaded_head_select[3]}} & tile_info[31:24]);
+    wire [7:0] decode_info = ({8{decode_head_select[0]}} & tile_info[7:0]) |
+                             ({8{decode_head_select[1]}} & tile_info[15:8]) |
+                             ({8{decode_head_select[2]}} & tile_info[23:16]) |
+                             ({8{decode_head_select[3]}} & tile_info[31:24]);
+
     always @(posedge clk) begin
         tile_info <= info_next;
         if (tile_start) begin
-            running_info <= tile_info[8*loaded_head +: 8];
+            running_info <= loaded_info;
         end
     end
 
     assign decode_ready = decode_waiting;
-    assign decode_tile_x = tile_info[8*decode_head +: 4];
-    assign decode_tile_y = tile_info[8*decode_head + 4 +: 3];
-    assign decode_last_tile = tile_info[8*decode_head + 7];
+    assign decode_tile_x = decode_info[3:0];
+    assign decode_tile_y = decode_info[6:4];
+    assign decode_last_tile = decode_info[7];
 
     // Route each role to its bank
     genvar slice;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : port
-            wire take_ingest = ingest_select_copy[DATA_COPIES*bank + DATA_COPIES - 1];
+            wire take_ingest = ingest_select_copy[DATA_COPIES*bank + 12];
 
             assign bank_ce[bank] = (ingest_write && take_ingest) ||
                                    (writeback_write && dest_select[bank]) ||
@@ -256,9 +280,14 @@ module bank_switch (
 
             for (slice = 0; slice < 8; slice = slice + 1) begin : data
                 wire take = ingest_select_copy[DATA_COPIES*bank + slice];
-                wire [15:0] ingest_slice = (slice < 4) ? ingest_data[16*(slice % 4) +: 16] : 16'd0;
 
-                assign bank_wdata[128*bank + 16*slice +: 16] = take ? ingest_slice : writeback_data[16*slice +: 16];
+                assign bank_wdata[128*bank + 8*slice +: 8] = take ? ingest_data[8*slice +: 8] : writeback_data[8*slice +: 8];
+            end
+
+            for (slice = 0; slice < 4; slice = slice + 1) begin : upper
+                wire take = ingest_select_copy[DATA_COPIES*bank + 8 + slice];
+
+                assign bank_wdata[128*bank + 64 + 16*slice +: 16] = take ? 16'd0 : writeback_data[64 + 16*slice +: 16];
             end
         end
     endgenerate

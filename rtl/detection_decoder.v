@@ -33,6 +33,8 @@ module detection_decoder (
     wire       gated_clk;
     wire       clock_enable;
     reg  [1:0] state;
+    reg  [1:0] state_next;
+    reg        state_idle;
     reg  [3:0] tile_x;
     reg  [2:0] tile_y;
     reg        last_tile;
@@ -109,6 +111,31 @@ module detection_decoder (
 
     assign pixel_done = ~face_alive & ~salient_alive;
 
+    // Choose the next state
+    always @(*) begin
+        state_next = state;
+        case (state)
+            IDLE: begin
+                if (decode_ready) begin
+                    state_next = READ;
+                end
+            end
+            READ: begin
+                if (step == 4'd10) begin
+                    state_next = EMIT;
+                end
+            end
+            EMIT: begin
+                if (pixel_done) begin
+                    state_next = ((column == 3'd7) && (row == 3'd7)) ? DONE : READ;
+                end
+            end
+            default: begin
+                state_next = IDLE;
+            end
+        endcase
+    end
+
     // Step through the inner pixels
     always @(posedge gated_clk) begin
         if (rst) begin
@@ -117,10 +144,10 @@ module detection_decoder (
             row <= 3'd0;
             step <= 4'd0;
         end else begin
+            state <= state_next;
             case (state)
                 IDLE: begin
                     if (decode_ready) begin
-                        state <= READ;
                         column <= 3'd0;
                         row <= 3'd0;
                         step <= 4'd0;
@@ -128,33 +155,32 @@ module detection_decoder (
                 end
                 READ: begin
                     step <= step + 4'd1;
-                    if (step == 4'd10) begin
-                        state <= EMIT;
-                    end
                 end
                 EMIT: begin
                     if (pixel_done) begin
-                        state <= READ;
                         step <= 4'd0;
                         column <= column + 3'd1;
                         if (column == 3'd7) begin
                             row <= row + 3'd1;
-                            if (row == 3'd7) begin
-                                state <= DONE;
-                            end
                         end
                     end
-                end
-                default: begin
-                    state <= IDLE;
                 end
             endcase
         end
     end
 
+    // Decode the idle state once for the tile position loads
+    always @(posedge gated_clk) begin
+        if (rst) begin
+            state_idle <= 1'b1;
+        end else begin
+            state_idle <= state_next == IDLE;
+        end
+    end
+
     // Hold the tile position
     always @(posedge gated_clk) begin
-        if (state == IDLE) begin
+        if (state_idle) begin
             tile_x <= decode_tile_x;
             tile_y <= decode_tile_y;
             last_tile <= decode_last_tile;

@@ -1,7 +1,7 @@
 // Iksano-ROI top
 
 module iksano_roi #(
-    parameter PIXELS = 3
+    parameter PIXELS = 4
 ) (
     input  [63:0] pix_tdata,
     input         pix_tvalid,

@@ -225,10 +225,34 @@ module map_builder (
         end
     end
 
+    // Copy the horizontal box fields for the right edge
+    (* keep *) reg [8:0] right_track_x;
+    (* keep *) reg [7:0] right_half_width;
+
+    (* keep *)
+    always @(posedge gated_clk) begin
+        if (rst) begin
+            right_track_x <= 9'd0;
+        end
+        else begin
+            right_track_x <= track_rd_data[8:0];
+        end
+    end
+
+    (* keep *)
+    always @(posedge gated_clk) begin
+        if (rst) begin
+            right_half_width <= 8'd0;
+        end
+        else begin
+            right_half_width <= track_rd_data[25:18];
+        end
+    end
+
     // Clip the box to the frame and convert it to blocks. The offset is held
     // in two copies, each serving four blocks, to keep its fanout under 24.
     assign left_edge = {2'b00, track_x} - {3'b000, track_half_width};
-    assign right_edge = {1'b0, track_x} + {2'b00, track_half_width};
+    assign right_edge = {1'b0, right_track_x} + {2'b00, right_half_width};
     assign top_edge = {2'b00, track_y} - {2'b00, track_half_height};
     assign bottom_edge = {2'b00, track_y} + {2'b00, track_half_height};
 
@@ -274,6 +298,11 @@ module map_builder (
     end
 
     // Step the first block of the word along the raster
+    wire       word_end = rect_live & rect_last;
+    wire [5:0] block_x_next = (phase == PHASE_SUM) ? 6'd0 :
+                              !word_end ? block_x :
+                              (block_x >= 6'd52) ? block_x - 6'd52 : block_x + 6'd8;
+
     assign next_block_y = block_y + 6'd1;
 
     always @(posedge gated_clk) begin
@@ -283,22 +312,51 @@ module map_builder (
             word_done <= 1'b0;
         end
         else begin
-            word_done <= rect_live & rect_last;
+            word_done <= word_end;
+            block_x <= block_x_next;
             if (phase == PHASE_SUM) begin
-                block_x <= 6'd0;
                 block_y <= 6'd0;
             end
-            else if (rect_live & rect_last) begin
-                if (block_x >= 6'd52) begin
-                    block_x <= block_x - 6'd52;
-                    block_y <= next_block_y;
-                end
-                else begin
-                    block_x <= block_x + 6'd8;
-                end
+            else if (word_end && (block_x >= 6'd52)) begin
+                block_y <= next_block_y;
             end
         end
     end
+
+    // Copy the block position and the live flag for each pair of blocks
+    wire [23:0] pair_block_x;
+    wire [3:0]  pair_live;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : g_pair
+            (* keep *) reg [5:0] block_x_copy;
+            (* keep *) reg       live_copy;
+
+            (* keep *)
+            always @(posedge gated_clk) begin
+                if (rst) begin
+                    block_x_copy <= 6'd0;
+                end
+                else begin
+                    block_x_copy <= block_x_next;
+                end
+            end
+
+            (* keep *)
+            always @(posedge gated_clk) begin
+                if (rst) begin
+                    live_copy <= 1'b0;
+                end
+                else begin
+                    live_copy <= track_live & (phase == PHASE_RASTER);
+                end
+            end
+
+            assign pair_block_x[6*pair +: 6] = block_x_copy;
+            assign pair_live[pair] = live_copy;
+        end
+    endgenerate
 
     // Check the two block rows that a word can touch
     assign row0_covered = (rect_by0 <= block_y) & (block_y <= rect_by1);
@@ -320,7 +378,7 @@ module map_builder (
 
             assign magnitude = (position < 4) ? rect_magnitude_low : rect_magnitude_high;
             assign negative = (position < 4) ? rect_negative_low : rect_negative_high;
-            assign column = block_x + position;
+            assign column = pair_block_x[6*(position/2) +: 6] + position;
             assign wrapped = (column >= 6'd60);
             assign block_column = wrapped ? (column - 6'd60) : column;
             assign covered = rect_valid & (wrapped ? row1_covered : row0_covered) & (rect_bx0 <= {1'b0, block_column}) & (block_column <= rect_bx1);
@@ -331,11 +389,11 @@ module map_builder (
                     best_magnitude <= 8'd0;
                     best_negative <= 1'b0;
                 end
-                else if (rect_live & rect_first) begin
+                else if (pair_live[position/2] & rect_first) begin
                     best_magnitude <= covered ? magnitude : 8'd0;
                     best_negative <= covered & negative;
                 end
-                else if (rect_live & covered & stronger) begin
+                else if (pair_live[position/2] & covered & stronger) begin
                     best_magnitude <= magnitude;
                     best_negative <= negative;
                 end

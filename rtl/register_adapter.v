@@ -33,7 +33,7 @@ module register_adapter (
     (* keep *) reg [3:0] hold_copy;
 
     wire start;
-    wire accept;
+    (* keep *) wire accept;
 
     // Synchronize the resets of both domains
     reset_sync u_reset_sync (
@@ -81,6 +81,9 @@ module register_adapter (
     assign start = request_pin & ~cross_req & ~reg_ack;
 
     // Take no acknowledge while the core is in reset
+    // The accept term is kept as one net, so that the synchronized acknowledge
+    // drives one gate rather than every read data enable. It is not copied,
+    // because copies of a synchronizer output could resolve differently.
     assign accept = cross_req & ack_seen & ~core_blocked;
 
     always @(posedge clk_reg) begin

@@ -63,7 +63,7 @@ module register_file (
     reg         command_valid;
     reg         perform;
 
-    (* keep *) reg [4:0] hold_copy;
+    (* keep *) reg [5:0] hold_copy;
     (* keep *) reg [3:0] load_copy;
     reg         command_wr;
     reg  [31:0] command_wdata;
@@ -79,7 +79,7 @@ module register_file (
     (* keep *) reg       write_gate;
     (* keep *) reg       write_retire;
     (* keep *) reg [1:0] write_offset;
-    (* keep *) reg       write_budget;
+    (* keep *) reg [1:0] write_budget;
     (* keep *) reg [2:0] write_layer0;
     (* keep *) reg [2:0] write_layer1;
     (* keep *) reg [2:0] write_layer2;
@@ -143,14 +143,14 @@ module register_file (
     end
 
     // Capture the command while the request is new. The fields are held by
-    // the adapter for the whole request, and the hold flag is copied five
-    // times to keep each copy under 24 loads.
+    // the adapter for the whole request, and the hold flag is copied six
+    // times, because each flop's hold mux loads it twice.
     always @(posedge clk) begin
         if (rst) begin
-            hold_copy <= 5'b00000;
+            hold_copy <= 6'b000000;
         end
         else begin
-            hold_copy <= {5{capture | command_valid}};
+            hold_copy <= {6{capture | command_valid}};
         end
     end
 
@@ -161,15 +161,17 @@ module register_file (
         end
         if (~hold_copy[1]) begin
             command_addr_read <= cross_addr;
-            command_wdata[3:0] <= cross_wdata[3:0];
         end
         if (~hold_copy[2]) begin
-            command_wdata[13:4] <= cross_wdata[13:4];
+            command_wdata[7:0] <= cross_wdata[7:0];
         end
         if (~hold_copy[3]) begin
-            command_wdata[23:14] <= cross_wdata[23:14];
+            command_wdata[15:8] <= cross_wdata[15:8];
         end
         if (~hold_copy[4]) begin
+            command_wdata[23:16] <= cross_wdata[23:16];
+        end
+        if (~hold_copy[5]) begin
             command_wdata[31:24] <= cross_wdata[31:24];
         end
     end
@@ -191,7 +193,7 @@ module register_file (
             write_gate <= 1'b0;
             write_retire <= 1'b0;
             write_offset <= 2'b00;
-            write_budget <= 1'b0;
+            write_budget <= 2'b00;
             write_layer0 <= 3'b000;
             write_layer1 <= 3'b000;
             write_layer2 <= 3'b000;
@@ -206,7 +208,7 @@ module register_file (
             write_gate <= write_decode & (command_addr_write == ADDR_GATE);
             write_retire <= write_decode & (command_addr_write == ADDR_RETIRE);
             write_offset <= {2{write_decode & (command_addr_write == ADDR_OFFSET)}};
-            write_budget <= write_decode & (command_addr_write == ADDR_BUDGET);
+            write_budget <= {2{write_decode & (command_addr_write == ADDR_BUDGET)}};
             write_layer0 <= {3{write_decode & (command_addr_write == ADDR_LAYER0)}};
             write_layer1 <= {3{write_decode & (command_addr_write == ADDR_LAYER1)}};
             write_layer2 <= {3{write_decode & (command_addr_write == ADDR_LAYER2)}};
@@ -285,8 +287,11 @@ module register_file (
             if (write_offset[1]) begin
                 offset[15:8] <= command_wdata[15:8];
             end
-            if (write_budget) begin
-                budget <= command_wdata[11:0];
+            if (write_budget[0]) begin
+                budget[5:0] <= command_wdata[5:0];
+            end
+            if (write_budget[1]) begin
+                budget[11:6] <= command_wdata[11:6];
             end
             if (write_layer0[0]) begin
                 layer0[9:0] <= command_wdata[9:0];

@@ -52,8 +52,20 @@ module tile_sequencer #(
     reg [5:0] gap_count;
 
     // Decode the running layer
-    wire [31:0] config_word = (layer == 2'd0) ? layer_config[31:0] :
-                              (layer == 2'd1) ? layer_config[63:32] : layer_config[95:64];
+    // The layer is also held as three one-hot selects, one for each half of
+    // the configuration word and one for the layer width, because the binary
+    // layer would reach about 80 gates through the word multiplexer.
+    (* keep *) reg [2:0] layer_low_select;
+    (* keep *) reg [2:0] layer_high_select;
+    (* keep *) reg [2:0] layer_width_select;
+
+    wire [15:0] config_low = ({16{layer_low_select[0]}} & layer_config[15:0]) |
+                             ({16{layer_low_select[1]}} & layer_config[47:32]) |
+                             ({16{layer_low_select[2]}} & layer_config[79:64]);
+    wire [15:0] config_high = ({16{layer_high_select[0]}} & layer_config[31:16]) |
+                              ({16{layer_high_select[1]}} & layer_config[63:48]) |
+                              ({16{layer_high_select[2]}} & layer_config[95:80]);
+    wire [31:0] config_word = {config_high, config_low};
     wire [4:0]  in_channels = {1'b0, config_word[3:0]} + 5'd1;
     wire [4:0]  out_channels = {1'b0, config_word[8:5]} + 5'd1;
     wire        relu = config_word[10];
@@ -65,7 +77,7 @@ module tile_sequencer #(
     wire [4:0]  step_count = (in_channels > PIXELS) ? in_channels : PIXELS;
     wire [3:0]  last_step = step_count[3:0] - 4'd1;
     wire [3:0]  last_channel = config_word[3:0];
-    wire [4:0]  width = 5'd14 - {2'b00, layer, 1'b0};
+    wire [4:0]  width = layer_width_select[0] ? 5'd14 : layer_width_select[1] ? 5'd12 : 5'd10;
 
     // Place the pixel of the lane read in this step
     wire [4:0] lane_sum = {1'b0, group_column} + {1'b0, step};
@@ -90,6 +102,39 @@ module tile_sequencer #(
     wire final_accumulate = running && tap_end && pass_final && last_group && (step == last_channel);
     wire final_read = running && tap_end && pass_final && last_group && (step == PIXELS - 1);
     wire gap_end = gap_count == 6'd1;
+
+    // Step the layer selects with the layer
+    wire layer_advance = !tile_start && !(running && layer_end) && gapping && gap_end && (layer != 2'd2);
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst || tile_start) begin
+            layer_low_select <= 3'b001;
+        end
+        else if (layer_advance) begin
+            layer_low_select <= {layer_low_select[1:0], 1'b0};
+        end
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst || tile_start) begin
+            layer_high_select <= 3'b001;
+        end
+        else if (layer_advance) begin
+            layer_high_select <= {layer_high_select[1:0], 1'b0};
+        end
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (rst || tile_start) begin
+            layer_width_select <= 3'b001;
+        end
+        else if (layer_advance) begin
+            layer_width_select <= {layer_width_select[1:0], 1'b0};
+        end
+    end
 
     // Read weight words where the operand needs them and constant words in free slots
     wire       channel_active = {1'b0, step} < in_channels;

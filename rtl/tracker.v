@@ -46,6 +46,11 @@ module tracker (
     wire        gated_clk;
     wire        clock_enable;
     reg  [3:0]  state;
+    reg  [3:0]  state_next;
+    (* keep *)
+    reg  [3:0]  table_state;
+    (* keep *)
+    reg  [3:0]  entry_state;
     reg  [2:0]  camera;
     (* keep *)
     reg  [7:0]  camera_read;
@@ -159,6 +164,65 @@ module tracker (
         end
     end
 
+    // Choose the next state
+    always @(*) begin
+        state_next = state;
+        case (state)
+            IDLE: begin
+                if (accept) begin
+                    state_next = SCAN;
+                end else if (end_pending) begin
+                    state_next = AGE_READ;
+                end
+            end
+            SCAN: begin
+                if (step == 5'd19) begin
+                    state_next = DECIDE;
+                end
+            end
+            DECIDE: begin
+                if (best_found) begin
+                    state_next = MATCH_LOAD;
+                end else if (free_found) begin
+                    state_next = WRITE;
+                end else begin
+                    state_next = IDLE;
+                end
+            end
+            MATCH_LOAD: begin
+                state_next = MATCH_DIFF;
+            end
+            MATCH_DIFF: begin
+                state_next = MATCH_STEP;
+            end
+            MATCH_STEP: begin
+                state_next = WRITE;
+            end
+            WRITE: begin
+                state_next = IDLE;
+            end
+            AGE_READ: begin
+                if (|(open_tracks & target)) begin
+                    state_next = AGE_LOAD;
+                end else if (target[15]) begin
+                    state_next = FINISH;
+                end
+            end
+            AGE_LOAD: begin
+                state_next = AGE_STEP;
+            end
+            AGE_STEP: begin
+                state_next = AGE_WRITE;
+            end
+            AGE_WRITE: begin
+                state_next = target[15] ? FINISH : AGE_READ;
+            end
+            default: begin
+                state_next = IDLE;
+            end
+        endcase
+    end
+
     // Sequence the table accesses
     always @(posedge gated_clk) begin
         if (rst) begin
@@ -168,17 +232,16 @@ module tracker (
             end_pending <= 1'b0;
             best_found <= 1'b0;
         end else begin
+            state <= state_next;
             if (tile_end & tile_end_last) begin
                 end_pending <= 1'b1;
             end
             case (state)
                 IDLE: begin
                     if (accept) begin
-                        state <= SCAN;
                         step <= 5'd0;
                         best_found <= 1'b0;
                     end else if (end_pending) begin
-                        state <= AGE_READ;
                         target <= 16'd1;
                         end_pending <= 1'b0;
                     end
@@ -189,59 +252,40 @@ module tracker (
                         best_found <= 1'b1;
                         target <= 16'd1 << judge_index;
                     end
-                    if (step == 5'd19) begin
-                        state <= DECIDE;
-                    end
                 end
                 DECIDE: begin
-                    if (best_found) begin
-                        state <= MATCH_LOAD;
-                    end else if (free_found) begin
-                        state <= WRITE;
+                    if (!best_found && free_found) begin
                         target <= free_target;
-                    end else begin
-                        state <= IDLE;
                     end
                 end
-                MATCH_LOAD: begin
-                    state <= MATCH_DIFF;
-                end
-                MATCH_DIFF: begin
-                    state <= MATCH_STEP;
-                end
-                MATCH_STEP: begin
-                    state <= WRITE;
-                end
-                WRITE: begin
-                    state <= IDLE;
-                end
                 AGE_READ: begin
-                    if (|(open_tracks & target)) begin
-                        state <= AGE_LOAD;
-                    end else if (target[15]) begin
-                        state <= FINISH;
-                    end else begin
+                    if (!(|(open_tracks & target)) && !target[15]) begin
                         target <= target << 1;
                     end
                 end
-                AGE_LOAD: begin
-                    state <= AGE_STEP;
-                end
-                AGE_STEP: begin
-                    state <= AGE_WRITE;
-                end
                 AGE_WRITE: begin
                     target <= target << 1;
-                    if (target[15]) begin
-                        state <= FINISH;
-                    end else begin
-                        state <= AGE_READ;
-                    end
-                end
-                default: begin
-                    state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // Copy the state for the table controls and for the entry
+    (* keep *)
+    always @(posedge gated_clk) begin
+        if (rst) begin
+            table_state <= IDLE;
+        end else begin
+            table_state <= state_next;
+        end
+    end
+
+    (* keep *)
+    always @(posedge gated_clk) begin
+        if (rst) begin
+            entry_state <= IDLE;
+        end else begin
+            entry_state <= state_next;
         end
     end
 
@@ -275,7 +319,7 @@ module tracker (
     always @(posedge gated_clk) begin
         if (rst | frame_start) begin
             matched <= 16'd0;
-        end else if (state == WRITE) begin
+        end else if (table_state == WRITE) begin
             matched <= matched | target;
         end
     end
@@ -284,8 +328,8 @@ module tracker (
     // retire value of 0 acts as 1.
     assign miss_next = entry[46:43] + 4'd1;
     assign retiring = (state == AGE_STEP) & (miss_next >= retire);
-    assign valid_update = (state == WRITE) ? (camera_valid | target) : (camera_valid & ~target);
-    assign slot_change = camera_write & {8{(state == WRITE) | retiring}};
+    assign valid_update = (table_state == WRITE) ? (camera_valid | target) : (camera_valid & ~target);
+    assign slot_change = camera_write & {8{(table_state == WRITE) | retiring}};
 
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : gen_slot
@@ -363,18 +407,18 @@ module tracker (
 
     // Load and update the entry
     always @(posedge gated_clk) begin
-        if (fetch_hit | (state == MATCH_LOAD) | (state == AGE_LOAD)) begin
+        if (fetch_hit | (entry_state == MATCH_LOAD) | (entry_state == AGE_LOAD)) begin
             entry <= track_rdata[47:0];
-        end else if (state == DECIDE) begin
+        end else if (entry_state == DECIDE) begin
             entry <= {held_class, 4'd0, held_score, quarter_height, quarter_width, quarter_y, quarter_x};
-        end else if (state == MATCH_STEP) begin
+        end else if (entry_state == MATCH_STEP) begin
             entry[8:0] <= entry[8:0] + {step_x[7], step_x};
             entry[16:9] <= entry[16:9] + {step_y[6], step_y};
             entry[25:17] <= entry[25:17] + {step_width[7], step_width};
             entry[34:26] <= entry[34:26] + {step_height[7], step_height};
             entry[42:35] <= held_score;
             entry[46:43] <= 4'd0;
-        end else if (state == AGE_STEP) begin
+        end else if (entry_state == AGE_STEP) begin
             entry[46:43] <= miss_next;
         end
     end
@@ -386,7 +430,7 @@ module tracker (
     assign difference_height = {1'b0, quarter_height} - {1'b0, entry[34:26]} + 10'd2;
 
     always @(posedge gated_clk) begin
-        if (state == MATCH_DIFF) begin
+        if (entry_state == MATCH_DIFF) begin
             step_x <= difference_x[9:2];
             step_y <= difference_y[8:2];
             step_width <= difference_width[9:2];
@@ -399,10 +443,10 @@ module tracker (
                     | ((state == DECIDE) & best_found)
                     | ((state == AGE_READ) & (|(open_tracks & target)));
 
-    assign table_index = (state == SCAN) ? step[3:0] : ((state == IDLE) ? track_rd_index : index);
+    assign table_index = (table_state == SCAN) ? step[3:0] : ((table_state == IDLE) ? track_rd_index : index);
 
     assign track_ce = own_read | track_we | ((state == IDLE) & track_rd_en);
-    assign track_we = (state == WRITE) | (state == AGE_WRITE);
+    assign track_we = (table_state == WRITE) | (table_state == AGE_WRITE);
     assign track_addr = {camera, table_index};
     assign track_wdata = {16'd0, entry};
     assign track_rd_data = track_rdata;

@@ -26,7 +26,7 @@ module weight_ingest (
     reg [63:0] pin_data;
     reg        pin_last;
     reg        in_progress;
-    reg [9:0]  count;
+    reg [9:0]  beat;
     reg [63:0] low_half;
 
     // Register the stream at the pins
@@ -44,29 +44,53 @@ module weight_ingest (
         pin_last <= wgt_tlast;
     end
 
-    // Number the beat within its load
-    wire [9:0] beat = in_progress ? count : 10'd0;
+    // Number the beat within its load, saturating past the largest load
+    // The count returns to zero at the last beat, so that in_progress does
+    // not gate every use of the beat number.
     wire [9:0] final_beat = {weight_words, 1'b0} - 10'd1;
     wire       in_range = beat[9:1] < {1'b0, weight_words};
+    wire [9:0] beat_next = !pin_valid ? beat :
+                           pin_last ? 10'd0 :
+                           (beat == 10'd1023) ? beat : beat + 10'd1;
 
-    // Count beats, saturating past the largest load
     always @(posedge clk) begin
         if (rst) begin
             in_progress <= 1'b0;
-            count <= 10'd0;
+            beat <= 10'd0;
         end
-        else if (pin_valid) begin
-            in_progress <= !pin_last;
-            count <= (beat == 10'd1023) ? beat : beat + 10'd1;
+        else begin
+            beat <= beat_next;
+            if (pin_valid) begin
+                in_progress <= !pin_last;
+            end
         end
     end
 
-    // Pair two beats into one word
-    always @(posedge clk) begin
-        if (pin_valid && !beat[0]) begin
-            low_half <= pin_data;
+    // Pair two beats into one word, with a copy of the low half load for each byte
+    wire low_load_next = wgt_tvalid && ready_reg && !beat_next[0];
+
+    genvar part;
+    generate
+        for (part = 0; part < 8; part = part + 1) begin : low_part
+            (* keep *) reg low_load;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst) begin
+                    low_load <= 1'b0;
+                end
+                else begin
+                    low_load <= low_load_next;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (low_load) begin
+                    low_half[8*part +: 8] <= pin_data[8*part +: 8];
+                end
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin

@@ -26,10 +26,27 @@ module writeback #(
     wire       final_pass = result_tag[9];
     wire [1:0] layer = result_tag[11:10];
 
-    wire [31:0] config_word = (layer == 2'd0) ? layer_config[31:0] :
-                              (layer == 2'd1) ? layer_config[63:32] : layer_config[95:64];
+    // Copy the layer for the channel count and for the width
+    // The tag copies in this unit follow the tag one cycle late. That is safe,
+    // because the tag changes only at a snapshot and the first result of the
+    // snapshot comes several cycles later.
+    (* keep *) reg [1:0] channel_layer;
+    (* keep *) reg [1:0] width_layer;
+
+    (* keep *)
+    always @(posedge clk) begin
+        channel_layer <= layer;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        width_layer <= layer;
+    end
+
+    wire [31:0] config_word = (channel_layer == 2'd0) ? layer_config[31:0] :
+                              (channel_layer == 2'd1) ? layer_config[63:32] : layer_config[95:64];
     wire [4:0]  out_channels = {1'b0, config_word[8:5]} + 5'd1;
-    wire [4:0]  width = 5'd14 - {2'b00, layer, 1'b0};
+    wire [4:0]  width = 5'd14 - {2'b00, width_layer, 1'b0};
 
     // Stage the first pass of each pixel, one register set per lane and half
     wire [64*PIXELS-1:0] staged;
@@ -93,9 +110,38 @@ module writeback #(
         end
     end
 
+    // Copy the pass bit for each part of the word
+    // A mux bit loads its select twice, so a copy serves 8 bits of the low
+    // half or 16 bits of the high half.
+    wire [11:0] second_copy;
+
+    genvar part;
+    generate
+        for (part = 0; part < 12; part = part + 1) begin : pass_copy
+            (* keep *) reg second_pass_copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                second_pass_copy <= second_pass;
+            end
+
+            assign second_copy[part] = second_pass_copy;
+        end
+    endgenerate
+
     // Assemble the word, with channels past the layer's outputs as zero
-    wire [127:0] word = second_pass ? {result_data, first_half, staged_pixel} : {64'd0, result_data, first_half};
+    wire [63:0]  first_pixel = {result_data, first_half};
+    reg  [127:0] word;
     reg  [127:0] masked_word;
+
+    always @(*) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            word[8*index +: 8] = second_copy[index] ? staged_pixel[8*index +: 8] : first_pixel[8*index +: 8];
+        end
+        for (index = 0; index < 4; index = index + 1) begin
+            word[64 + 16*index +: 16] = second_copy[8 + index] ? first_pixel[16*index +: 16] : 16'd0;
+        end
+    end
 
     always @(*) begin
         for (index = 0; index < 16; index = index + 1) begin

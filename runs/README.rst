@@ -58,3 +58,27 @@ run that decided something is in its own file.
      - 53,130
      - 53,013
      - 31,661
+   * - trial_p3_clean
+     - e8618d4
+     - 3
+     - placement
+     - +31.5
+     - 0
+     - -12.2 (ideal)
+     - 0
+     - not run
+     - not recorded
+     - 43,953
+     - 29,132
+   * - trial_p4_clean
+     - e8618d4, copies in progress
+     - 4
+     - placement
+     - +12.6
+     - 0
+     - -11.8 (ideal)
+     - 0
+     - not run
+     - 53,349
+     - 50,749
+     - 31,255

@@ -65,3 +65,34 @@ Stage slack at placement of trial_p3 (``make stage-slack``)::
 The first requantizer stage holds the bias add and the selection of the
 scale's partial products, while the second only compresses them. The cut
 between them is moved next, as the plan foresees.
+
+Second look after the synthesis cleanup
+---------------------------------------
+
+Hierarchical synthesis kept the small adder and recoder modules apart, so
+their constant inputs could not fold away: the floorplan step added 4,936
+tie cells and kept the adder cells behind them. ``flow/synth_keep.tcl`` now
+keeps only the units, the multiply-accumulates and the requantizer lanes as
+modules and dissolves the helpers into them, and the moved requantizer cut
+took out a further 1,972 cells. The counts then changed enough to reverse the
+choice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - PIXELS
+     - cells placed
+     - WNS (ps)
+   * - trial_p3_clean
+     - 3
+     - 43,953
+     - +31.5
+   * - trial_p4_clean
+     - 4
+     - 50,749
+     - +12.6
+
+``PIXELS`` = 4, the planned value, now comes nearest 50,000 placed cells, and
+the RTL defaults to it again. trial_p4_clean ran while the fanout copies were
+being added, so its count is a few hundred cells short of the final RTL's.

@@ -2,10 +2,7 @@
 
 # Counts the sinks of every flip-flop output through buffers and inverters, to
 # the first logic or register input, and fails where one exceeds the limit.
-# The reset delay line's last stage is left out: it is no pipeline register,
-# and its buffered tree reaches every flop by design.
 set limit 24
-set excluded {u_core_reset/delay_reg[31]*}
 
 read_db $::env(FANOUT_ODB)
 set block [ord::get_db_block]
@@ -52,21 +49,11 @@ foreach inst [$block getInsts] {
     }
     incr registers
     set name [$inst getName]
-    set skip 0
-    foreach pattern $excluded {
-        if {[string match $pattern $name]} {
-            set skip 1
-        }
-    }
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
         set sinks [count_sinks [$iterm getNet] 0]
-        if {$skip} {
-            puts "fanout: excluded $name, $sinks sinks"
-            continue
-        }
         if {$sinks > $worst} {
             set worst $sinks
             set worst_name $name
