@@ -82,3 +82,15 @@ run that decided something is in its own file.
      - 53,349
      - 50,749
      - 31,255
+   * - final_p4
+     - 3dcd36e
+     - 4
+     - placement
+     - +52.2
+     - 0
+     - -11.9 (ideal)
+     - 0
+     - not run
+     - 53,132
+     - 50,589
+     - 31,255

@@ -20,38 +20,43 @@ rest on the abstract SRAM models are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 888.88 ps at SS, 0.63 V, 100 C | -4.4 ps setup at placement, clocks ideal | trial_p3 |
-| placed cells | about 50,000 | 53,013 placed (53,130 synthesized) | trial_p3 |
-| pixels in parallel | 2 to 8, nearest 50,000 placed cells | 3 | `runs/trial_netlist.rst` |
-| cycles per pixel group, 16-to-16 layer | at most 288 | 288 (96 x 3) | bench `test=workload` |
-| requantizer latency | at most 16 cycles | 11 | bench `test=workload` |
-| stage balance | slack spread within 106.6 ps | 350.7 ps (open) | trial_p3 |
-| utilization at the floorplan | 54% | 53.2% | trial_p3 |
-| SLVT share | at most 28% of cells | 0% (barred in synthesis) | trial_p3 |
-| global route overflow | none | 0 (estimate at placement) | trial_p3 |
-| setup and hold with propagated clocks, IR drop, DRC, LVS | sign-off | not run yet | |
+| core clock | 888.88 ps at SS, 0.63 V, 100 C | +52.2 ps setup at placement, clocks ideal (TNS 0) | final_p4 |
+| placed cells | about 50,000 | 50,589 placed (53,132 synthesized) | final_p4 |
+| pixels in parallel | 2 to 8, nearest 50,000 placed cells | 4 | `runs/trial_netlist.rst` |
+| cycles per pixel group, 16-to-16 layer | at most 288 | 288 (72 x 4) | bench `test=workload` |
+| requantizer latency | at most 16 cycles | 13 | bench `test=workload` |
+| stage balance | slack spread within 106.6 ps | 250.8 ps at placement (open) | final_p4 |
+| register fanout | at most 24 sinks | worst 24 sinks | final_p4 |
+| utilization at the floorplan | 54% | 53.8% at the outline, 53.6% placed | final_p4 |
+| SLVT share | at most 28% of cells | 0% (LVT 36.6%, RVT 63.4%) | final_p4 |
+| global route overflow | none | 0 (global route estimate at placement) | final_p4 |
+| setup and hold with propagated clocks, IR drop, DRC, LVS | sign-off | not run on this commit | |
 
 ## What is closed and what is open
 
 Closed:
 
-- specification, interface and design review (`doc/`)
-- Python reference model and the generated bench cases (`model/`, `tests/cases/`)
-- RTL of every unit with all eight SRAMs behind wrappers (`rtl/`)
+- specification, interface, integration notes and design review (`doc/`)
+- Python reference model and the generated bench cases (`model/`,
+  `tests/cases/`)
+- RTL of every unit with all eight SRAMs behind wrappers (`rtl/`), with
+  `PIXELS` = 4 chosen from the placed cell count
 - self-checking bench of ten runs, which passes in `signoff` with coverage
-  and mutants (`tb/`)
+  and mutants (`tb/`, `doc/verification.rst`)
 - constraints for `func` and `shift` (`constraints/`)
 - synthesis, floorplan, power grid, scan swap and stitch, and placement
-  (`flow/`), with the floorplan check (`scripts/check_floorplan.tcl`)
+  (`flow/`), with the floorplan and scan check (`scripts/check_floorplan.tcl`)
+  and the register fanout check (`scripts/fanout.tcl`)
 
 Open:
 
-- clock tree, routing, GDS and the whole `signoff` run
-- stage balance (see the table)
-- the own checks that need a routed layout (scan shift simulation, fanout,
-  SLVT share, clock skew and insertion, four-state reset simulation)
+- clock tree, routing, GDS and the whole `signoff` run on this commit
+- stage balance (see the table and `signoff/pending`)
+- the own checks that need a routed layout (scan shift simulation, SLVT
+  share after repair, clock skew and insertion, post-route stage table) and
+  the four-state reset simulation
 
-The figures in this file come from commit 1e5656d, with PIXELS = 3 as in trial_p3.
+The figures in this file come from commit 3dcd36e (run final_p4).
 
 ## Using it
 
@@ -67,6 +72,8 @@ packages and checks the rest.
 | `make place` | synthesis, floorplan and placement under `build/flow` |
 | `make report-place` | placed cell count, utilization, slack and congestion |
 | `make stage-slack` | worst setup slack of each arithmetic stage |
+| `make fanout` | register fanout on the placed database |
+| `make doc/placed.png` | the layout picture of this file |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
 Continuous integration runs `.ci/run`, which calls `make ci`.
