@@ -253,8 +253,76 @@ place, so that the port budgets count from the mean clock arrival at the
 registers. Setup and hold are then repaired at the slow and fast corners
 together, with 10 ps of hold margin, and the repair cells are legalized.
 
-The upper clock nets, whose loads are all tree buffers, get a rule of double
-width and double spacing (0.048 um and 0.048 um on M4 and M5). The rule is
-set after the repair, because timing repair can stop on a net that carries a
-non-default rule.
+The upper clock nets, whose loads are all tree buffers, are routed at double
+spacing (0.048 um on M4 and M5). They keep the default width, because the
+width tables of M2 to M5 allow no width between the minimum and about five
+times it, and doubled wires left the router with rectangle-only markers that
+it could not clear. The rule is set after the repair, because timing repair
+can stop on a net that carries a non-default rule.
 
+Routing
+-------
+
+Signals are routed on M2 to M7, with M1 used only inside the cells and for
+pin access. The power grid keeps the shapes that the floorplan gave it: rails
+on M1 and M2, the sparse M5 straps and the mesh on M8 and M9. The global
+router is run first, and timing is repaired once more on its parasitics. The
+detailed router then works from its guides. The kit has no antenna rules, so
+the antenna check passes without diodes. Filler and decap cells fill every
+row after detailed routing, the final database is written before extraction,
+and KLayout streams the GDS, in which the SRAMs are empty cells because the
+kit ships no layout for them.
+
+You run the stages after placement with ``make cts``, ``make
+global-route``, ``make route`` and ``make final``. Each stage keeps its
+database in the build folder (``cts.odb``, ``global_routed.odb``,
+``routed.odb``, ``final.odb`` and ``final.gds``), and each reruns only when
+its own scripts or settings change. ``make report-route`` times the final
+database in each mode at the slow and fast corners, with the extracted
+parasitics read into each corner, and writes a picture of the routed layout.
+
+The figures below come from the route_trial run, which routed an earlier
+netlist (``PIXELS`` = 3, before the synthesis cleanup and the register copies),
+and rest on the abstract SRAM views, so they are estimates of the flow's
+behaviour rather than results of the current RTL. Skew and insertion delay are taken over the
+flops at the midpoint of early and late arrival, in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - plan
+     - after routing *(trial run)*
+   * - ``clk_core`` insertion delay at SS
+     - about 300 ps
+     - 294 to 383 ps, mean 343 ps
+   * - ``clk_core`` skew at SS, FF
+     - under 30 ps
+     - 89 ps, 67 ps
+   * - ``clk_reg`` skew at SS
+     - under 30 ps
+     - 2 ps
+   * - global-route overflow
+     - none
+     - none, 13.6% of the M2 to M7 capacity used
+   * - router markers
+     - none
+     - 0
+   * - signal wire length
+     -
+     - 307,101 um, 513,956 vias
+   * - setup WNS at SS, ``func``
+     - met
+     - +25.0 ps
+   * - hold WNS at SS and FF, ``func``
+     - met
+     - -9.7 ps, -7.1 ps
+   * - setup and hold WNS at FF, ``shift``
+     - met
+     - +339.9 ps, -2.5 ps
+
+Most of the skew lies between the gated and the ungated flops. The builder
+balances the clock-gate tree against the register tree only coarsely, so the
+snapshot, decoder and map-builder gates come out about 40 ps early, while the
+ungated register tree alone spreads over about 45 ps. The hold repair pays
+for it with about 5,500 buffers, most of them on scan inputs.

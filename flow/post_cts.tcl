@@ -72,11 +72,13 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# Give the upper clock nets double width and spacing
+# Give the upper clock nets double spacing
 # The rule goes on after repair, because repair_timing can stop on nets that
-# carry a non-default rule (ODB-0445).
-create_ndr -name clock_double -spacing *2 -width *2
-set ndr [$block findNonDefaultRule clock_double]
+# carry a non-default rule (ODB-0445). Double width is left out, because 0.036
+# and 0.048 um are not in the width tables of M2 to M5, and the router then
+# could not clear its rectangle-only markers on those nets.
+create_ndr -name clock_spacing -spacing *2 -width *1
+set ndr [$block findNonDefaultRule clock_spacing]
 set upper_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -97,7 +99,7 @@ foreach net [$block getNets] {
         incr upper_nets
     }
 }
-puts "Double width and spacing on $upper_nets upper clock nets"
+puts "Double spacing on $upper_nets upper clock nets"
 
 # Report slack and the tree after repair
 estimate_parasitics -placement

@@ -94,3 +94,15 @@ run that decided something is in its own file.
      - 53,132
      - 50,589
      - 31,255
+   * - route_trial
+     - 35baf27
+     - 3
+     - GDS
+     - +25.0
+     - 0
+     - -9.7 (SS), -7.1 (FF)
+     - 0
+     - 0 router markers
+     - 52,727
+     - 59,771 after routing
+     - 31,527
