@@ -11,7 +11,8 @@ encoder's rate control reads.
 ![Placed layout](doc/placed.png)
 
 The block is at its trial-netlist stage: synthesized at full size and placed
-on its floorplan. It has not been routed and is **not signed off**.
+on its floorplan. The landed RTL has not been routed, and the block is **not
+signed off**.
 
 ## Targets and results
 
@@ -27,10 +28,10 @@ rest on the abstract SRAM models are estimates.
 | requantizer latency | at most 16 cycles | 13 | bench `test=workload` |
 | stage balance | slack spread within 106.6 ps | 250.8 ps at placement (open) | final_p4 |
 | register fanout | at most 24 sinks | worst 24 sinks | final_p4 |
-| utilization at the floorplan | 54% | 53.8% at the outline, 53.6% placed | final_p4 |
+| utilization at the floorplan | 54% | 54.0% at the floorplan, 53.6% placed | final_p4 |
 | SLVT share | at most 28% of cells | 0% (LVT 36.6%, RVT 63.4%) | final_p4 |
 | global route overflow | none | 0 (global route estimate at placement) | final_p4 |
-| setup and hold with propagated clocks, IR drop, DRC, LVS | sign-off | not run on this commit | |
+| setup and hold with propagated clocks, IR drop, DRC, LVS | sign-off | not run on this commit; a routed trial of an earlier netlist missed hold by 9.7 ps and the skew plan | `runs/route_trial.rst` |
 
 ## What is closed and what is open
 
@@ -50,7 +51,9 @@ Closed:
 
 Open:
 
-- clock tree, routing, GDS and the whole `signoff` run on this commit
+- clock tree, routing, GDS and the whole `signoff` run on this commit (the
+  `cts`, `global-route`, `route` and `final` targets exist and were tried on
+  an earlier netlist)
 - stage balance (see the table and `signoff/pending`)
 - the own checks that need a routed layout (scan shift simulation, SLVT
   share after repair, clock skew and insertion, post-route stage table) and
@@ -73,6 +76,7 @@ packages and checks the rest.
 | `make report-place` | placed cell count, utilization, slack and congestion |
 | `make stage-slack` | worst setup slack of each arithmetic stage |
 | `make fanout` | register fanout on the placed database |
+| `make cts`, `make global-route`, `make route`, `make final` | clock tree, routing, fill and GDS, each stage saved under `build/flow` |
 | `make doc/placed.png` | the layout picture of this file |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
