@@ -8,8 +8,8 @@ yosys splitcells
 yosys setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
 
 # Keep every unit and each multiply-accumulate and requantizer lane as a
-# module, and let the adder and recoder helpers dissolve into them. Constant
-# inputs of those helpers then fold away instead of becoming tie cells.
+# module, and let the small adder and recoder modules dissolve into them.
+# Their constant inputs then fold away instead of becoming tie cells.
 foreach module {
     *pixel_ingest* *weight_ingest* *tile_sequencer* *operand_stage* *conv_array* *mac_unit*
     *requantizer* *requant_lane* *writeback* *bank_switch* *detection_decoder* *tracker*

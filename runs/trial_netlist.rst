@@ -73,7 +73,7 @@ Hierarchical synthesis kept the small adder and recoder modules apart, so
 their constant inputs could not fold away: the floorplan step added 4,936
 tie cells and kept the adder cells behind them. ``flow/synth_keep.tcl`` now
 keeps only the units, the multiply-accumulates and the requantizer lanes as
-modules and dissolves the helpers into them, and the moved requantizer cut
+modules and dissolves the small ones into them, and the moved requantizer cut
 took out a further 1,972 cells. The counts then changed enough to reverse the
 choice:
 
