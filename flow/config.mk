@@ -65,20 +65,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export SCAN_CHAINS = 16
 
-# Clock tree
-# A BUFx12 tree with M5 clock wires keeps the insertion delay near the planned 300 ps
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# The stock rule on the root nets is left off, and the post-tree hook puts
-# double width and spacing on every upper clock net once repair is done.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-# Port budgets follow the built tree, so time and repair after the SDC is read again
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export BLOCK_SDC = $(SDC_FILE)
-# Keep 10 ps of hold margin for the gap between the flow's parasitics and sign-off's
-export HOLD_SLACK_MARGIN = 10
-
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing repair and finishing
+include $(FLOW_SCRIPTS)/cts.mk

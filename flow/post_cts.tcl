@@ -67,7 +67,14 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
+# Delay the early leaves of the core tree
+source $::env(FLOW_SCRIPTS)/balance_clock.tcl
+estimate_parasitics -placement
+
 # Repair setup and hold, then legalize the repair cells
+# The platform bars every xp67 cell, and with it the hold buffers, whose
+# delay saves about half the buffers that hold repair needs otherwise.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
