@@ -1,5 +1,5 @@
 # Iksano-ROI sign-off configuration
-include = "signoff/iksano_roi.limits.toml"
+include = ["signoff/iksano_roi.limits.toml", "signoff/iksano_roi.power.toml"]
 design = "design.json"
 
 [files]
@@ -73,3 +73,37 @@ output_ns = [0.0, 2.25]
 name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 2.25]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_adapter.cross_req", "u_register_file.cross_ack"]
+reason = "request and acknowledge of the four-phase register handshake between clk_reg and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.irq_level"]
+reason = "interrupt level from the core, synchronized into clk_reg ahead of the irq pin"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_adapter.cross_wr", "u_register_adapter.cross_addr", "u_register_adapter.cross_wdata"]
+reason = "command fields held from the request's rise until the acknowledge falls, captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.cross_rdata"]
+reason = "read data held from the acknowledge's rise until the request falls, captured once the synchronized acknowledge is seen"
+
+# Scan inserted by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after synthesis"
