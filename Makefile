@@ -8,7 +8,7 @@ FLOW_WORK := $(abspath $(FLOW_BUILD))
 RESULTS := $(FLOW_WORK)/results/asap7/iksano_roi/base
 FLOORPLAN_SCRIPTS := flow/config.mk flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/trace.tcl
-CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
+CTS_SCRIPTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/balance_clock.tcl flow/clock_report.tcl
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" $(FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts global-route route final report-route ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route eco final report-route signoff power-sources ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
 
 all: place
 
@@ -32,7 +32,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_route.odb
 final: $(FLOW_WORK)/final.gds
 
 # Stage inputs by content
@@ -40,36 +41,41 @@ final: $(FLOW_WORK)/final.gds
 # the hash changes, so a fresh checkout with new file dates reuses the stages
 # that a kept build folder already holds.
 STAMPS := $(FLOW_WORK)/stamps
-SYNTH_INPUTS := $(RTL_FILES) design.json constraints/iksano_roi_func.sdc Makefile flow/config.mk flow/synth_keep.tcl
+SYNTH_INPUTS := $(RTL_FILES) design.json constraints/iksano_roi_func.sdc flow/config.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPTS) constraints/iksano_roi_func.sdc
 PLACE_INPUTS := $(PLACE_SCRIPTS) flow/config.mk
 CTS_INPUTS := $(CTS_SCRIPTS) flow/config.mk constraints/iksano_roi_func.sdc
-ROUTE_INPUTS := flow/config.mk
-FINAL_INPUTS := flow/config.mk
+ROUTE_INPUTS := flow/config.mk flow/cts.mk
+ECO_INPUTS := flow/eco.tcl flow/rc.tcl
+FINAL_INPUTS := flow/config.mk flow/cts.mk
 
+# The cell restrictions count as an input of every stage.
 define stamp
 	@mkdir -p $(STAMPS)
-	@cat $(1) | sha1sum > $@.new
+	@{ cat $(1); echo '$(2)'; } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs changed: $(notdir $@)"; fi
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(SYNTH_INPUTS))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE))
 
 $(STAMPS)/floorplan.sha: FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PLACE_DONT_USE))
 
 $(STAMPS)/place.sha: FORCE
-	$(call stamp,$(PLACE_INPUTS))
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DONT_USE))
 
 $(STAMPS)/cts.sha: FORCE
-	$(call stamp,$(CTS_INPUTS))
+	$(call stamp,$(CTS_INPUTS),$(PLACE_DONT_USE))
 
 $(STAMPS)/route.sha: FORCE
-	$(call stamp,$(ROUTE_INPUTS))
+	$(call stamp,$(ROUTE_INPUTS),$(PLACE_DONT_USE))
+
+$(STAMPS)/eco.sha: FORCE
+	$(call stamp,$(ECO_INPUTS),$(PLACE_DONT_USE))
 
 $(STAMPS)/final.sha: FORCE
-	$(call stamp,$(FINAL_INPUTS))
+	$(call stamp,$(FINAL_INPUTS),$(PLACE_DONT_USE))
 
 FORCE:
 
@@ -110,10 +116,19 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	cp $@ $(FLOW_WORK)/global_routed.odb
 
 # Detailed routing and filler cells
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	@echo "== detailed routing"
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_2_route do-5_3_fillcell
 	cp $@ $(FLOW_WORK)/routed.odb
+
+# Slew, setup and hold repair on the extracted routed block
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+	@echo "== timing ECO"
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" RUN_SCRIPT=$(abspath flow/eco.tcl) \
+		ECO_ODB=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$@.new RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+	mv $@.new $@
+	cp $@ $(FLOW_WORK)/eco.odb
 
 # Final database, netlist, SPEF and GDS
 $(FLOW_WORK)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
@@ -208,5 +223,169 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Supply feed points
+# The feed points follow the M9 straps that the floorplan step draws, so the
+# committed list must equal the one made from the grid.
+power-sources: $(RESULTS)/2_floorplan.odb
+	SOURCES_ODB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=$(FLOW_WORK)/power.toml openroad -no_init -exit scripts/power_sources.tcl
+	@cmp $(FLOW_WORK)/power.toml signoff/iksano_roi.power.toml || \
+		{ echo "signoff/iksano_roi.power.toml differs from the grid in $(FLOW_WORK)/power.toml"; exit 1; }
+
+# Sign-off: the routed block, the signoff command and the own checks
+OWN_CHECKS := power-sources check-final slvt-share clock-skew stage-table scan-shift reset-x
+
+signoff: final
+	@failed=""; \
+	echo "== signoff: signoff run"; \
+	$(SIGNOFF) || failed="$$failed signoff"; \
+	for target in $(OWN_CHECKS); do \
+		echo "== signoff: $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== signoff: failed:$$failed"; exit 1; fi; \
+	echo "== signoff: every check passed"
+
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# Scan shift through every chain of the layout's netlist
+SCANSIM := build/scansim
+SCAN_DB ?= $(FLOW_WORK)/final.odb
+SCAN_NETLIST ?= $(SCANSIM)/netlist.v
+
+$(SCANSIM)/netlist.v: FORCE
+	@mkdir -p $(SCANSIM)
+	rm -f $@
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ openroad -no_init -threads 1 -exit scripts/scan_shift_netlist.tcl
+
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --build $(SCANSIM)/shift
+
+# Show that the check fails on copies with an SI moved or tied, and an SE tied
+scan-shift-broken: $(SCAN_NETLIST)
+	for fault in si_moved si_tied se_tied; do \
+		python3 scripts/scan_shift_break.py --netlist $(SCAN_NETLIST) --fault $$fault --build $(SCANSIM)/broken-$$fault || exit 1; \
+	done
+
+# Four-state reset simulation of the RTL
+reset-x:
+	python3 tb/reset/reset_x.py --build $(SCANSIM)/reset
+
+# Show that the reset check fails on a copy of the RTL with a reset removed
+reset-x-broken:
+	python3 tb/reset/reset_x.py --broken --build $(SCANSIM)/reset-broken
+
+.PHONY: scan-shift scan-shift-broken reset-x reset-x-broken
+
+# Post-route checks on the final database
+# The sign-off parasitics are read when that run is newer than the database,
+# and the flow's SPEF otherwise. Each *-broken target passes only when its
+# check reports the miss on a damaged copy of the database.
+POST_ROUTE_ODB ?= $(FLOW_BUILD)/final.odb
+POST_ROUTE_CHECK_ODB ?= $(POST_ROUTE_ODB)
+POST_ROUTE_RESULTS ?= $(dir $(POST_ROUTE_ODB))results/asap7/iksano_roi/base
+POST_ROUTE_FLOORPLAN ?= $(POST_ROUTE_RESULTS)/2_floorplan.odb
+POST_ROUTE_FLOW_SPEF ?= $(POST_ROUTE_RESULTS)/6_final.spef
+POST_ROUTE_SIGNOFF_SPEF ?= build/signoff/iksano_roi/parasitics
+POST_ROUTE_STAGE_GROUPS ?= flow/stage_slack.tcl
+POST_ROUTE_BUILD := $(abspath build/postroute)
+POST_ROUTE_TABLE ?= $(POST_ROUTE_BUILD)/stage_table.csv
+POST_ROUTE_CORES := 4
+POST_ROUTE_LINES := ^(CLOCK|STAGE|ERROR|Error|\[ERROR|Parasitics|clock-skew|stage-table)
+
+POST_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(POST_ROUTE_BUILD) FLOW_VARIANT=base \
+	NUM_CORES=$(POST_ROUTE_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(PLACE_DONT_USE)" \
+	POST_ROUTE_ODB=$(abspath $(POST_ROUTE_CHECK_ODB)) POST_ROUTE_SOURCE_ODB=$(abspath $(POST_ROUTE_ODB)) \
+	POST_ROUTE_SIGNOFF_SPEF=$(abspath $(POST_ROUTE_SIGNOFF_SPEF)) POST_ROUTE_FLOW_SPEF=$(abspath $(POST_ROUTE_FLOW_SPEF))
+
+.PHONY: post-route-database slvt-share slvt-share-broken clock-skew clock-skew-broken stage-table stage-table-broken check-final check-final-broken
+
+post-route-database:
+	@test -f $(POST_ROUTE_CHECK_ODB) || { echo "no final database at $(POST_ROUTE_CHECK_ODB)"; exit 1; }
+	@mkdir -p $(POST_ROUTE_BUILD)
+
+# SLVT share of the logic cells
+slvt-share: post-route-database
+	POST_ROUTE_ODB=$(POST_ROUTE_CHECK_ODB) openroad -no_init -exit scripts/post_route_vt.tcl
+
+slvt-share-broken: post-route-database
+	POST_ROUTE_ODB=$(POST_ROUTE_ODB) POST_ROUTE_SWAP_CELLS='*' POST_ROUTE_SWAP_FLAVOUR=SL \
+		POST_ROUTE_BROKEN_ODB=$(POST_ROUTE_BUILD)/slvt.odb openroad -no_init -exit scripts/post_route_swap_vt.tcl
+	@$(MAKE) --no-print-directory slvt-share POST_ROUTE_CHECK_ODB=$(POST_ROUTE_BUILD)/slvt.odb > $(POST_ROUTE_BUILD)/slvt_broken.log 2>&1; \
+	grep '^slvt-share' $(POST_ROUTE_BUILD)/slvt_broken.log; \
+	if grep -q '^slvt-share: FAIL, SLVT' $(POST_ROUTE_BUILD)/slvt_broken.log; then \
+		echo "slvt-share failed on the SLVT copy, as it must"; \
+	else \
+		echo "slvt-share did not report the SLVT copy"; exit 1; \
+	fi
+
+# Skew, insertion and clock slew in each mode at SS and FF
+clock-skew: post-route-database
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			log=$(POST_ROUTE_BUILD)/clock_$${mode}_$$corner.log; \
+			$(POST_ROUTE_ORFS) CORNERS=$$corner POST_ROUTE_MODE=$$mode RUN_SCRIPT=$(abspath scripts/post_route_clock.tcl) \
+				RUN_LOG_NAME_STEM=clock_$${mode}_$$corner run > $$log 2>&1 || failed=1; \
+			grep -E '$(POST_ROUTE_LINES)' $$log; \
+		done; \
+	done; \
+	test $$failed -eq 0
+
+clock-skew-broken: post-route-database
+	POST_ROUTE_ODB=$(POST_ROUTE_ODB) POST_ROUTE_BROKEN_ODB=$(POST_ROUTE_BUILD)/clock.odb \
+		openroad -no_init -exit scripts/post_route_break_clock.tcl
+	@$(MAKE) --no-print-directory clock-skew POST_ROUTE_CHECK_ODB=$(POST_ROUTE_BUILD)/clock.odb > $(POST_ROUTE_BUILD)/clock_broken.log 2>&1; \
+	grep -E '$(POST_ROUTE_LINES)' $(POST_ROUTE_BUILD)/clock_broken.log; \
+	if grep -qE '^CLOCK clk_core .* skew .* FAIL$$' $(POST_ROUTE_BUILD)/clock_broken.log; then \
+		echo "clock-skew failed on the copy with a weak leaf buffer, as it must"; \
+	else \
+		echo "clock-skew did not report the weak leaf buffer"; exit 1; \
+	fi
+
+# Worst setup slack per arithmetic stage at SS in func
+stage-table: post-route-database
+	@rm -f $(POST_ROUTE_TABLE); \
+	log=$(POST_ROUTE_BUILD)/stage_table.log; \
+	$(POST_ROUTE_ORFS) CORNERS=slow POST_ROUTE_MODE=func RUN_SCRIPT=$(abspath scripts/post_route_stages.tcl) \
+		POST_ROUTE_STAGE_GROUPS=$(abspath $(POST_ROUTE_STAGE_GROUPS)) POST_ROUTE_TABLE=$(abspath $(POST_ROUTE_TABLE)) \
+		RUN_LOG_NAME_STEM=stage_table run > $$log 2>&1; status=$$?; \
+	grep -E '$(POST_ROUTE_LINES)' $$log; \
+	test -f $(POST_ROUTE_TABLE) && cat $(POST_ROUTE_TABLE); \
+	exit $$status
+
+stage-table-broken: post-route-database
+	POST_ROUTE_ODB=$(POST_ROUTE_ODB) POST_ROUTE_SWAP_CELLS='u_requantizer/*' POST_ROUTE_SWAP_FLAVOUR=R \
+		POST_ROUTE_BROKEN_ODB=$(POST_ROUTE_BUILD)/stages.odb openroad -no_init -exit scripts/post_route_swap_vt.tcl
+	@$(MAKE) --no-print-directory stage-table POST_ROUTE_CHECK_ODB=$(POST_ROUTE_BUILD)/stages.odb \
+		POST_ROUTE_TABLE=$(POST_ROUTE_BUILD)/stage_table_broken.csv > $(POST_ROUTE_BUILD)/stage_broken.log 2>&1; \
+	grep -E '$(POST_ROUTE_LINES)' $(POST_ROUTE_BUILD)/stage_broken.log; \
+	if grep -q '^stage-table: FAIL, the stages are not balanced' $(POST_ROUTE_BUILD)/stage_broken.log; then \
+		echo "stage-table failed on the copy with an RVT requantizer, as it must"; \
+	else \
+		echo "stage-table did not report the RVT requantizer"; exit 1; \
+	fi
+
+# Floorplan, scan and fanout targets on the final database
+check-final: post-route-database
+	@failed=0; \
+	FLOORPLAN_ODB=$(POST_ROUTE_FLOORPLAN) CHECK_ODB=$(POST_ROUTE_CHECK_ODB) $(CHECK) || failed=1; \
+	FANOUT_ODB=$(POST_ROUTE_CHECK_ODB) openroad -no_init -exit scripts/fanout.tcl || failed=1; \
+	test $$failed -eq 0
+
+# Move a pin south and turn a bank on one copy, and give one register the
+# loads of another on a second copy
+check-final-broken: post-route-database
+	CHECK_ODB=$(POST_ROUTE_ODB) BROKEN_ODB=$(POST_ROUTE_BUILD)/floorplan.odb openroad -no_init -exit scripts/break_floorplan.tcl
+	POST_ROUTE_ODB=$(POST_ROUTE_ODB) POST_ROUTE_BROKEN_ODB=$(POST_ROUTE_BUILD)/fanout.odb \
+		openroad -no_init -exit scripts/post_route_break_fanout.tcl
+	@$(MAKE) --no-print-directory check-final POST_ROUTE_CHECK_ODB=$(POST_ROUTE_BUILD)/floorplan.odb > $(POST_ROUTE_BUILD)/floorplan_broken.log 2>&1; \
+	$(MAKE) --no-print-directory check-final POST_ROUTE_CHECK_ODB=$(POST_ROUTE_BUILD)/fanout.odb > $(POST_ROUTE_BUILD)/fanout_broken.log 2>&1; \
+	grep -E '^FAIL|check_floorplan:' $(POST_ROUTE_BUILD)/floorplan_broken.log; \
+	grep -E 'fanout: (FAIL|PASS)' $(POST_ROUTE_BUILD)/fanout_broken.log; \
+	if grep -q '^FAIL  pin_side' $(POST_ROUTE_BUILD)/floorplan_broken.log && grep -q '^fanout: FAIL' $(POST_ROUTE_BUILD)/fanout_broken.log; then \
+		echo "check-final failed on the moved pin and on the merged loads, as it must"; \
+	else \
+		echo "check-final did not report both damaged copies"; exit 1; \
+	fi

@@ -1,0 +1,97 @@
+# Post-route timing session
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Load one corner, so that every arrival and slew belongs to it
+set corner $::env(CORNERS)
+if {[llength $corner] != 1 || $corner ni {slow fast}} {
+    puts "ERROR: one corner, slow or fast, must be loaded, not '$corner'"
+    exit 1
+}
+set mode $::env(POST_ROUTE_MODE)
+set database $::env(POST_ROUTE_ODB)
+if {![file exists $database]} {
+    puts "ERROR: no database at $database"
+    exit 1
+}
+read_db $database
+
+# Choose the parasitics
+# The sign-off extraction is read only when it is newer than the final
+# database, because an older one belongs to an earlier layout.
+set signoff_spef [file join $::env(POST_ROUTE_SIGNOFF_SPEF) [dict get {slow SS fast FF} $corner].spef]
+set flow_spef $::env(POST_ROUTE_FLOW_SPEF)
+set source_database $::env(POST_ROUTE_SOURCE_ODB)
+if {[file exists $signoff_spef] && [file exists $source_database]
+        && [file mtime $signoff_spef] >= [file mtime $source_database]} {
+    set spef $signoff_spef
+    set spef_origin "sign-off extraction"
+} elseif {[file exists $flow_spef]} {
+    set spef $flow_spef
+    set spef_origin "flow extraction"
+} else {
+    puts "ERROR: no parasitics, neither $signoff_spef nor $flow_spef"
+    exit 1
+}
+
+# Write the tree builder's escaped slashes plain, as the sign-off extraction
+# names them, because a SPEF can be read with one form only
+if {$spef_origin eq "sign-off extraction"} {
+    set block [ord::get_db_block]
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        if {[regsub -all {\\/} [$object getName] / plain]} {
+            $object rename $plain
+        }
+    }
+}
+
+# Read the mode's constraints as sign-off does, with the tree built and the
+# test controls held
+unset -nocomplain ::env(FLOW_TEST_CONTROLS_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/iksano_roi_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Read the SPEF with its own hierarchy divider
+set channel [open $spef]
+set header [read $channel 4096]
+close $channel
+if {![regexp -line {^\*DIVIDER\s+(\S)\s*$} $header -> divider]} {
+    puts "ERROR: no *DIVIDER line in the header of $spef"
+    exit 1
+}
+sta::set_path_divider $divider
+read_spef $spef
+sta::set_path_divider /
+puts "Parasitics at $corner in $mode: $spef_origin $spef"
+
+# Stop when the SPEF leaves a loaded driver unannotated, since it then
+# belongs to another layout. Drivers without a load, such as the tree
+# builder's dummy loads, have nothing to annotate.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers.\n((?: \S+\n)*)} $annotation -> count listing]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
+        || [llength [set names [lmap line [split [string trim $listing] "\n"] {string trim $line}]]] != $count} {
+    puts "ERROR: can't read the annotation report of $spef"
+    exit 1
+}
+set block [ord::get_db_block]
+set unannotated {}
+foreach name $names {
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+        puts "ERROR: can't find the unannotated driver $name"
+        exit 1
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated] || $partial > 0} {
+    puts "ERROR: [llength $unannotated] loaded drivers unannotated, first [lindex $unannotated 0], and $partial partially annotated by $spef"
+    exit 1
+}
+puts "Parasitics annotate every loaded driver ([expr {$count - [llength $unannotated]}] drivers without a load)"
