@@ -13,7 +13,7 @@ Drive ``clk_core`` at up to 1.125 GHz and ``clk_reg`` at up to 200 MHz. The
 two clocks are asynchronous, and every path between them inside the block
 goes through a synchronizer or a held, qualified bus. Both resets are
 asynchronous inputs with synchronizers inside. Hold ``rst_core_n`` low for at
-least 48 ``clk_core`` cycles and 4 ``clk_reg`` cycles, and ``rst_reg_n`` for
+least 48 ``clk_core`` cycles followed by 4 ``clk_reg`` cycles, and ``rst_reg_n`` for
 at least 4 ``clk_reg`` cycles, with both clocks running. The core's state
 clears 32 core cycles after its reset reaches the synchronizer, so that the
 register port has blocked its acknowledge first.

@@ -435,8 +435,13 @@ blocked acknowledges before the core's registers are cleared (see the
 register port below). The core leaves reset 32 cycles after the synchronizer's
 output releases, and the streams accept again in the cycle after that.
 
-``rst_core_n`` must be low for at least 48 ``clk_core`` cycles and at least 4
-``clk_reg`` cycles, with both clocks running. A core reset alone clears the
+``rst_core_n`` must be low for at least 48 ``clk_core`` cycles followed by 4
+``clk_reg`` cycles (62.7 ns at the highest clock rates), with both clocks
+running. The ``clk_reg`` cycles let the cleared pending flag reach the
+``irq`` output register before the reset ends. At power-up that register can
+leave its own reset while the flag behind it is still unknown, and with 48
+``clk_core`` cycles alone ``irq`` could show a false interrupt for one
+``clk_reg`` cycle. A core reset alone clears the
 engine, its registers, the valid flags of the track table, the written flags
 of both maps, the weights-loaded flag and the interrupt's pending flag. The
 SRAM contents are kept but are never used without their flags.

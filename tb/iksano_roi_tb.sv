@@ -716,7 +716,8 @@ module iksano_roi_tb;
     int expect_checked = 0;
 
     // Layer timing
-    bit probe_suspend = 1'b0;
+    // Ignore SRAM accesses until the first core reset has acted
+    bit probe_suspend = 1'b1;
     int tiles_started = 0;
     int tiles_done = 0;
     int tiles_total = 0;
@@ -1104,6 +1105,7 @@ module iksano_roi_tb;
             weight_flush();
         end
         repeat (core_edges) @(posedge clk_core);
+        start_reg_edge = reg_edge;
         while (reg_edge - start_reg_edge < REG_RESET_MIN + 1) begin
             @(posedge clk_core);
         end
@@ -1752,11 +1754,13 @@ module iksano_roi_tb;
         // Reset both sides
         rst_core_n = 1'b0;
         rst_reg_n = 1'b0;
-        repeat (CORE_RESET_MIN + 4) @(posedge clk_core);
+        repeat (CORE_RESET_MIN) @(posedge clk_core);
+        repeat (REG_RESET_MIN + 1) @(posedge clk_reg);
         rst_reg_n = 1'b1;
         #0.31;
         rst_core_n = 1'b1;
         wait_core_ready();
+        probe_suspend = 1'b0;
         core_ready = 1'b1;
         $display("%s: out of reset at core edge %0d", test_name, core_edge);
 
