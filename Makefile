@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" $(FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts global-route route eco final report-route signoff power-sources ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route final report-route signoff power-sources power-sources-broken ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
 
 all: place
 
@@ -32,8 +32,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_3_fillcell.odb
-eco: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_route.odb
 final: $(FLOW_WORK)/final.gds
 
 # Stage inputs by content
@@ -45,8 +44,7 @@ SYNTH_INPUTS := $(RTL_FILES) design.json constraints/iksano_roi_func.sdc flow/co
 FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPTS) constraints/iksano_roi_func.sdc
 PLACE_INPUTS := $(PLACE_SCRIPTS) flow/config.mk
 CTS_INPUTS := $(CTS_SCRIPTS) flow/config.mk constraints/iksano_roi_func.sdc
-ROUTE_INPUTS := flow/config.mk flow/cts.mk
-ECO_INPUTS := flow/eco.tcl flow/rc.tcl
+ROUTE_INPUTS := flow/config.mk flow/cts.mk flow/pre_global_route.tcl
 FINAL_INPUTS := flow/config.mk flow/cts.mk
 
 # The cell restrictions count as an input of every stage.
@@ -70,9 +68,6 @@ $(STAMPS)/cts.sha: FORCE
 
 $(STAMPS)/route.sha: FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(PLACE_DONT_USE))
-
-$(STAMPS)/eco.sha: FORCE
-	$(call stamp,$(ECO_INPUTS),$(PLACE_DONT_USE))
 
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(FINAL_INPUTS),$(PLACE_DONT_USE))
@@ -116,19 +111,10 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	cp $@ $(FLOW_WORK)/global_routed.odb
 
 # Detailed routing and filler cells
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	@echo "== detailed routing"
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_2_route do-5_3_fillcell
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $@ $(FLOW_WORK)/routed.odb
-
-# Slew, setup and hold repair on the extracted routed block
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
-	@echo "== timing ECO"
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" RUN_SCRIPT=$(abspath flow/eco.tcl) \
-		ECO_ODB=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$@.new RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
-	mv $@.new $@
-	cp $@ $(FLOW_WORK)/eco.odb
 
 # Final database, netlist, SPEF and GDS
 $(FLOW_WORK)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
@@ -230,6 +216,16 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	SOURCES_ODB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=$(FLOW_WORK)/power.toml openroad -no_init -exit scripts/power_sources.tcl
 	@cmp $(FLOW_WORK)/power.toml signoff/iksano_roi.power.toml || \
 		{ echo "signoff/iksano_roi.power.toml differs from the grid in $(FLOW_WORK)/power.toml"; exit 1; }
+
+# Show that the comparison fails against a list with one feed point moved
+power-sources-broken: $(RESULTS)/2_floorplan.odb
+	SOURCES_ODB=$(RESULTS)/2_floorplan.odb SOURCES_TOML=$(FLOW_WORK)/power.toml openroad -no_init -exit scripts/power_sources.tcl
+	sed '0,/"M9", [0-9.]*,/s//"M9", 1.000,/' signoff/iksano_roi.power.toml > $(FLOW_WORK)/power_broken.toml
+	@if cmp $(FLOW_WORK)/power.toml $(FLOW_WORK)/power_broken.toml; then \
+		echo "the comparison passed a moved feed point"; exit 1; \
+	else \
+		echo "the comparison failed on the moved feed point, as it must"; \
+	fi
 
 # Sign-off: the routed block, the signoff command and the own checks
 OWN_CHECKS := power-sources check-final slvt-share clock-skew stage-table scan-shift reset-x

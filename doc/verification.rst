@@ -112,5 +112,64 @@ Known weaknesses
 * A mutant run after the requantizer cut moved left one more survivor, in the
   scale recoder of lane 3's second slot. The ``requant`` sweep above was added
   for it and fails on that mutant when it is applied by hand.
-* The four-state reset simulation and the scan shift simulation are not
-  written yet.
+* The scan shift simulation shifts only. Capture is not simulated, the cell
+  models have no delays (the flops get 1 ns of clock-to-output in the
+  run-time copy), and the SRAMs are black boxes.
+* The four-state reset simulation runs the RTL from all-X, not a netlist and
+  not a random start.
+
+Own checks on the layout
+------------------------
+
+These targets cover what the sign-off command does not. Each has a
+``-broken`` target that runs it on a damaged copy and passes only when the
+check reports the damage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - damaged copy
+   * - ``make scan-shift``
+     - writes the netlist of ``build/flow/final.odb``, traces all 16 chains
+       from ``scan_out`` back through SI and QN, and shifts a 664-bit pattern
+       (walking one, walking zero, random) through every chain in Icarus with
+       ``scan_mode`` and ``scan_en`` high and both clocks at 10 ns. Each chain
+       must deliver the pattern after exactly its length.
+     - one SI moved to another flop, one SI tied low, one SE tied low
+   * - ``make reset-x``
+     - four-state Icarus simulation of the RTL: both resets at their minimum
+       lengths at ten clock phases, each reset alone in mid-traffic and from
+       power-up, and an access in the first cycle after each. ``pix_tready``,
+       ``wgt_tready``, ``reg_ack``, ``irq``, ``scan_out``, ``map_rd_data`` and
+       ``reg_rdata`` (while ``reg_ack`` is high) must never be X or Z after
+       the reset ends.
+     - the reset of the map port's ``written`` flags removed
+   * - ``make slvt-share``
+     - SLVT cells at most 28% of the logic cells (taps, fill and decap are
+       counted apart)
+     - every cell swapped to SLVT
+   * - ``make clock-skew``
+     - skew and insertion delay of both clocks at the flop clock pins (SRAM
+       pins apart), and clock slew, in ``func`` and ``shift`` at SS and FF,
+       one corner a session, on the sign-off parasitics. It fails over 30 ps
+       of skew.
+     - a leaf buffer of ``clk_core`` replaced by a hold buffer
+   * - ``make stage-table``
+     - worst setup slack of each arithmetic stage at SS in ``func`` on the
+       sign-off parasitics, and the spread against 106.6 ps
+     - the requantizer swapped to RVT
+   * - ``make check-final``
+     - the floorplan, pin, chain and fanout checks on the final database
+     - a pin moved south and a bank turned; one register given another's loads
+   * - ``make power-sources``
+     - the feed points in ``signoff/iksano_roi.power.toml`` equal those made
+       from the grid
+     - one feed point moved (``make power-sources-broken``)
+
+The four-state reset simulation found that ``irq`` could be X for one
+``clk_reg`` cycle after a power-up reset of 48 ``clk_core`` cycles, because
+the ``irq`` register left its reset before the core's cleared pending flag
+reached it. The specification now asks for 4 ``clk_reg`` cycles after the 48
+core cycles, and ``make reset-x`` passes at all ten phases.

@@ -16,3 +16,6 @@ export BLOCK_SDC = $(SDC_FILE)
 # Keep 20 ps of hold margin, because a 10 ps margin left misses of up to
 # 9.7 ps once the routed block was extracted
 export HOLD_SLACK_MARGIN = 20
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl

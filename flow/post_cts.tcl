@@ -67,9 +67,52 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
+# Buffer the register clock pins far from their leaf driver
+# The clock-gate subtrees with few sinks have leaf wires up to 100 um long,
+# which put 18 register clock pins of the first routed block over the 60 ps
+# clock slew limit at TT.
+set split_distance 20.0
+set split_buffer BUFx4_ASAP7_75t_L
+set unit [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($unit) < $split_distance} {
+            continue
+        }
+        insert_buffer -buffer_cell $split_buffer -buffer_name clock_split_$split -net_name clock_split_net_$split \
+            -load_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+            -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+        incr split
+    }
+}
+puts "Buffered $split clock pins far from their leaf driver"
+
 # Delay the early leaves of the core tree
 source $::env(FLOW_SCRIPTS)/balance_clock.tcl
 estimate_parasitics -placement
+
+# Repair slew and load with margin
+# Extraction of the first routed block put 14 flop inputs up to 15 ps over
+# the 320 ps slew limit that the estimates had met.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup and hold, then legalize the repair cells
 # The platform bars every xp67 cell, and with it the hold buffers, whose

@@ -1,0 +1,125 @@
+first_pass: clock tree, routing, GDS and sign-off
+=================================================
+
+This run took the landed RTL (commit 3dcd36e, ``PIXELS`` = 4) through
+``make cts``, ``make global-route``, ``make route`` and ``make final`` on 8
+threads, with the flow of commit d374960 up to routing, and ran the whole
+``signoff run signoff/iksano_roi.toml`` on the result. Every figure rests on
+the abstract SRAM views and is an estimate.
+
+Clock tree
+----------
+
+The first tree of this netlist, with the stock leaf clusters and a 20 ps
+hold margin, stopped in hold repair::
+
+    [INFO RSZ-0032] Inserted 11228 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Its leaf clusters arrived between 351 and 436 ps at SS, a spread of 87 ps.
+The lowest branch buffers of the ungated tree drive leaves 60 to 80 um away,
+and the gated subtrees come out early, so most hold misses were on scan
+inputs between neighbouring flops of different leaves. Two changes went
+into the next tree: ``flow/balance_clock.tcl`` delays every leaf that is
+earlier than the 90th percentile of the leaf arrivals by BUFx2 buffers in
+front of its driver, and hold repair may use the HB hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, before repair, SS
+     - stock leaves
+     - leaves balanced
+   * - ``clk_core`` insertion (ps)
+     - 349.6 to 436.5
+     - 385.8 to 436.5
+   * - ``clk_core`` skew at SS, FF (ps)
+     - 87.0, 62.5
+     - 50.7, 44.7
+   * - hold TNS at SS (ps)
+     - -12,400
+     - -9,047
+   * - hold buffers inserted
+     - over 11,228 (stopped)
+     - 2,033
+
+Routing
+-------
+
+Global routing used 14.9% of the M2 to M7 capacity with no overflow, and its
+repair left setup at -3.7 ps (one endpoint) with 134 more hold buffers.
+Detailed routing took 1 h 15 min and 22.6 GB, with 16,309, then 825, then 0
+markers. The fill and GDS step took under a minute.
+
+Sign-off before the ECO
+-----------------------
+
+The whole ``signoff`` run took 28 minutes on 8 threads and ended::
+
+    SIGNOFF FAIL iksano_roi (not signed off): 23 passed; failed: gatesim, ir, drc, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - result
+   * - setup WNS, ``func`` SS / TT / FF (ps)
+     - +35.0 / +160.3 / +202.8
+   * - setup WNS, ``shift`` SS / FF (ps)
+     - +77.1 / +353.3
+   * - hold WNS, ``func`` and ``shift``, SS / TT / FF (ps)
+     - +7.5 / +9.8 / +3.2
+   * - ``clk_core`` skew, insertion at SS (ps)
+     - 54.1, mean 359.5
+   * - port register skew (ps)
+     - 15.2
+   * - placed cells, logic cells
+     - 59,885, 49,604
+   * - power at TT (mW)
+     - 60.4, of which 38.8 in the SRAMs
+   * - static IR drop, VDD and VSS
+     - 3.57%, 3.51%
+   * - router markers
+     - 0
+   * - signal wire length (um)
+     - 334,544
+
+The failures and their causes:
+
+- ``electrical``: 14 flop data pins had 335 ps of slew at SS against the
+  Liberty limit of 320 ps. The flow's estimates had met it.
+- ``clocks``: 18 register clock pins were over the 60 ps clock slew limit at
+  TT (worst 87.2 ps). They hang on leaves of small clock-gate subtrees whose
+  sinks lie up to 100 um from the leaf buffer.
+- ``gatesim``: on the final netlist, from random start states, the bench
+  judged a weight bank write in the second core cycle, before the reset had
+  acted. The bench now ignores SRAM accesses until the first reset has acted.
+- ``ir``: the worst drop is at the track table, at the south edge. The SRAM
+  power counts both the fakeram Liberty's own 3.16 mW per macro and the
+  specification's figure added to it, 38.8 mW in all against the 13.2 mW that
+  the specification gives.
+- ``drc``: 121 markers of M6.W.2 (M6 wider than 640 nm) and 14 of V7.M7.EN.1
+  in the 68 of 338 windows that the deck ran on. Every M6.W.2 marker is an M6
+  shape 0.054 um wide and 1.536 um tall centred on a VDD or VSS M8 strap, so
+  it is a pad of the power grid's stacked vias, as tall as the M8 strap.
+
+ECO attempt
+-----------
+
+A scripted ECO on the routed database was tried first for the slew misses.
+It read the flow's extraction into both corners, buffered the 332 register
+clock pins that lie more than 20 um from their leaf driver, repaired slew
+with 10% margin (26 buffers on 15 nets) and hold (5 buffers), legalized, took
+the wires off the 1,224 touched nets and ran the detailed router again. The
+router did not converge::
+
+    Completing 30% with 604558 violations.
+
+The run was stopped, and the ECO stage was dropped. The same two fixes went
+into the tree stage instead (``flow/post_cts.tcl`` buffers the far clock pins
+and repairs slew and load with 10% margin before timing repair, and
+``flow/pre_global_route.tcl`` keeps that margin in the global-route repair),
+and the block was routed again from the tree in run first_pass_tree.
+
+The IR drop and DRC misses need a new power grid and a new run from the
+floorplan, and stay open.
