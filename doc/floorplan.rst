@@ -177,6 +177,20 @@ least once per net, and a macro grid joins them there. The stack through V6
 uses a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, since the stock
 via arrays break the deck's spacing rules on those layers.
 
+The SoC's bump map is not known, so the IR analysis feeds each rail at one
+point every 40 um in both directions, on the nearest M9 strap of that rail
+(18 points a rail). ``scripts/power_sources.tcl`` makes the list from the
+grid, and ``make power-sources`` checks that ``signoff/iksano_roi.power.toml``
+still matches it.
+
+In run first_pass the static drop was 3.57% on VDD and 3.51% on VSS, at the
+track table on the south edge, against 3%. Sign-off adds the specification's
+SRAM power to the fakeram Liberty's own 3.16 mW a macro, so 38.8 mW of the
+60.4 mW is counted in the SRAMs. The same run found M6.W.2 markers at the
+stacked vias under the M8 straps, whose M6 pads are 1.536 um tall against a
+640 nm limit. Both need a change of the grid and a new run from the
+floorplan.
+
 Scan
 ----
 
@@ -244,14 +258,40 @@ built, each SRAM clock pin is connected to the leaf net of the ungated
 register tree whose buffer lies nearest to it, so that the SRAMs are clocked
 with the flops around them.
 
-The builder puts the 27 clock gates on a short tree of their own from the
+The builder puts the clock gates on a short tree of their own from the
 root and balances it against the register tree with delay buffers. Each
-gate then drives a subtree of two to four levels.
+gate then drives a subtree of two to four levels. Leaf clusters hold at most
+10 sinks within 25 um.
+
+The builder still leaves the mean arrival of its leaf clusters spread over
+about 85 ps at SS, because some of its lowest branch buffers drive leaves
+60 to 80 um away and the gated subtrees come out early. The post-tree hook
+therefore balances the leaves (``flow/balance_clock.tcl``). It takes the 90th
+percentile of the leaf means as the target and puts BUFx2 buffers in front
+of each earlier leaf's driver, one per round, until every leaf lies within
+12 ps of the target. About 520 buffers bring the skew at the flops from
+87 ps to 51 ps at SS before repair. The late tenth of the leaves is not
+touched, so it sets the remaining skew.
+
+Register and SRAM clock pins that lie more than 20 um from their leaf
+driver each get a BUFx4 beside them, before the balancing. Such pins hang on
+the leaves of small clock-gate subtrees, whose sinks can be 100 um apart, and
+in the first routed block 18 of them were over the 60 ps clock slew limit at
+TT.
 
 After the tree is built, the constraints are read again with the tree in
 place, so that the port budgets count from the mean clock arrival at the
 registers. Setup and hold are then repaired at the slow and fast corners
-together, with 10 ps of hold margin, and the repair cells are legalized.
+together, with 20 ps of hold margin, and the repair cells are legalized.
+Slew and load are repaired with 10% margin first, here and after global
+routing, because the extracted block put 14 flop inputs up to 15 ps over the
+320 ps limit that the estimates had met. A
+10 ps margin left hold misses of up to 9.7 ps once the routed trial was
+extracted. The hold buffers (HB1xp67 to HB4xp67), which the platform bars
+with every other xp67 cell, are allowed in this repair only. With the leaves
+balanced and the hold buffers allowed, the repair inserted 2,033 hold
+buffers in run first_pass. Without either, the same repair stopped at its
+buffer limit (RSZ-0060) after 11,228.
 
 The upper clock nets, whose loads are all tree buffers, are routed at double
 spacing (0.048 um on M4 and M5). They keep the default width, because the
@@ -281,48 +321,47 @@ its own scripts or settings change. ``make report-route`` times the final
 database in each mode at the slow and fast corners, with the extracted
 parasitics read into each corner, and writes a picture of the routed layout.
 
-The figures below come from the route_trial run, which routed an earlier
-netlist (``PIXELS`` = 3, before the synthesis cleanup and the register copies),
-and rest on the abstract SRAM views, so they are estimates of the flow's
-behaviour rather than results of the current RTL. Skew and insertion delay are taken over the
-flops at the midpoint of early and late arrival, in ``func``.
+The figures below come from run first_pass, which routed the frozen RTL
+with the flow of commit f0f34af, timed in ``signoff`` on its own extraction.
+They rest on the abstract SRAM views, so they are estimates. Skew and
+insertion delay are taken over the flops at the midpoint of early and late
+arrival, in ``func``.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - plan
-     - after routing *(trial run)*
+     - after routing
    * - ``clk_core`` insertion delay at SS
      - about 300 ps
-     - 294 to 383 ps, mean 343 ps
+     - 332.8 to 386.9 ps, mean 359.5 ps
    * - ``clk_core`` skew at SS, FF
      - under 30 ps
-     - 89 ps, 67 ps
-   * - ``clk_reg`` skew at SS
+     - 54.1 ps, 40.3 ps
+   * - ``clk_reg`` skew at SS, FF
      - under 30 ps
-     - 2 ps
+     - 2.4 ps, 2.7 ps
+   * - skew of the registers on port paths
+     - within 30 ps of the mean
+     - 15.2 ps
    * - global-route overflow
      - none
-     - none, 13.6% of the M2 to M7 capacity used
+     - none, 14.9% of the M2 to M7 capacity used
    * - router markers
      - none
      - 0
    * - signal wire length
      -
-     - 307,101 um, 513,956 vias
-   * - setup WNS at SS, ``func``
+     - 334,544 um
+   * - setup WNS at SS, ``func`` and ``shift``
      - met
-     - +25.0 ps
-   * - hold WNS at SS and FF, ``func``
+     - +35.0 ps, +77.1 ps
+   * - hold WNS at SS and FF
      - met
-     - -9.7 ps, -7.1 ps
-   * - setup and hold WNS at FF, ``shift``
-     - met
-     - +339.9 ps, -2.5 ps
+     - +7.5 ps, +3.2 ps
 
-Most of the skew lies between the gated and the ungated flops. The builder
-balances the clock-gate tree against the register tree only coarsely, so the
-snapshot, decoder and map-builder gates come out about 40 ps early, while the
-ungated register tree alone spreads over about 45 ps. The hold repair pays
-for it with about 5,500 buffers, most of them on scan inputs.
+The skew that remains lies in the latest tenth of the leaves, which the
+balancing leaves alone. Their branch buffers drive leaves 60 to 80 um away,
+so a later pass has to move those buffers or split their nets rather than
+delay the rest of the tree further.

@@ -524,3 +524,11 @@ at SS:
 The arithmetic stages judged for balance are multiply, accumulate and the
 three requantizer stages. No register drives more than 24 sinks, counted
 through buffers and inverters to the first logic or register input.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3dcd36e, the netlist that the first routed
+block was built from. Later changes to ``rtl/`` need a new run of the whole
+flow and of sign-off. The block's outline at the freeze is a core of
+250.02 x 125.01 um inside a die of 254.34 x 127.17 um.

@@ -8,11 +8,13 @@ regions of each camera across frames, and writes a double-buffered map of
 signed QP offsets, one for each 32x32 block of the 1080p frame, which the
 encoder's rate control reads.
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/routed.png)
 
-The block is at its trial-netlist stage: synthesized at full size and placed
-on its floorplan. The landed RTL has not been routed, and the block is **not
-signed off**.
+The block is routed to GDS and has been through the whole `signoff` run, which
+it does **not** pass yet: the static IR drop, a DRC rule of the power grid,
+the clock slew at a few register pins and the data slew at a few flop inputs
+are open (see `signoff/pending` and `runs/first_pass.rst`). The RTL is frozen
+at commit 3dcd36e.
 
 ## Targets and results
 
@@ -21,17 +23,21 @@ rest on the abstract SRAM models are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 888.88 ps at SS, 0.63 V, 100 C | +52.2 ps setup at placement, clocks ideal (TNS 0) | final_p4 |
-| placed cells | about 50,000 | 50,589 placed (53,132 synthesized) | final_p4 |
+| core clock | 888.88 ps at SS, 0.63 V, 100 C | +35.0 ps setup at SS after routing, extracted (TNS 0) | first_pass, `signoff` |
+| hold | met at FF | +3.2 ps at FF, +7.5 ps at SS | first_pass, `signoff` |
+| scan shift at 100 MHz | met | +77.1 ps setup at SS, hold as above; 16 chains shift a pattern through | first_pass, `signoff`, `make scan-shift` |
+| placed cells | about 50,000 | 59,885 after routing (49,604 logic cells) | first_pass, `signoff` |
 | pixels in parallel | 2 to 8, nearest 50,000 placed cells | 4 | `runs/trial_netlist.rst` |
 | cycles per pixel group, 16-to-16 layer | at most 288 | 288 (72 x 4) | bench `test=workload` |
 | requantizer latency | at most 16 cycles | 13 | bench `test=workload` |
-| stage balance | slack spread within 106.6 ps | 250.8 ps at placement (open) | final_p4 |
-| register fanout | at most 24 sinks | worst 24 sinks | final_p4 |
-| utilization at the floorplan | 54% | 54.0% at the floorplan, 53.6% placed | final_p4 |
-| SLVT share | at most 28% of cells | 0% (LVT 36.6%, RVT 63.4%) | final_p4 |
-| global route overflow | none | 0 (global route estimate at placement) | final_p4 |
-| setup and hold with propagated clocks, IR drop, DRC, LVS | sign-off | not run on this commit; a routed trial of an earlier netlist missed hold by 9.7 ps and the skew plan | `runs/route_trial.rst` |
+| stage balance | slack spread within 106.6 ps | 212.3 ps after routing (open) | first_pass, `make stage-table` |
+| register fanout | at most 24 sinks | worst 24 sinks | first_pass, `make check-final` |
+| utilization at the floorplan | 54% | 54.0% | final_p4 |
+| SLVT share | at most 28% of cells | 0.4% | first_pass, `make slvt-share` |
+| clock skew and insertion | under 30 ps, about 300 ps | 54.1 ps, 332.8 to 386.9 ps at SS (open) | first_pass, `make clock-skew` |
+| static IR drop | at most 3% per rail | 3.57% VDD, 3.51% VSS (open) | first_pass, `signoff` |
+| DRC, LVS | clean | LVS clean; 135 DRC markers of two power-grid rules (open) | first_pass, `signoff` |
+| outline | 2:1 | core 250.02 x 125.01 um, die 254.34 x 127.17 um | first_pass, `signoff` |
 
 ## What is closed and what is open
 
@@ -41,25 +47,32 @@ Closed:
 - Python reference model and the generated bench cases (`model/`,
   `tests/cases/`)
 - RTL of every unit with all eight SRAMs behind wrappers (`rtl/`), with
-  `PIXELS` = 4 chosen from the placed cell count
+  `PIXELS` = 4, frozen at commit 3dcd36e
 - self-checking bench of ten runs, which passes in `signoff` with coverage
-  and mutants (`tb/`, `doc/verification.rst`)
+  (100% of lines, 99.3% of branches) and mutants (`tb/`,
+  `doc/verification.rst`)
 - constraints for `func` and `shift` (`constraints/`)
-- synthesis, floorplan, power grid, scan swap and stitch, and placement
-  (`flow/`), with the floorplan and scan check (`scripts/check_floorplan.tcl`)
-  and the register fanout check (`scripts/fanout.tcl`)
+- synthesis, floorplan, power grid, scan swap and stitch, placement, clock
+  tree, routing and GDS (`flow/`), driven by `make`
+- sign-off configuration with crossings, inserted scan and feed points
+  (`signoff/`), and the own checks of the layout: scan shift, four-state
+  reset, SLVT share, clock skew, stage table, floorplan and fanout
 
 Open:
 
-- clock tree, routing, GDS and the whole `signoff` run on this commit (the
-  `cts`, `global-route`, `route` and `final` targets exist and were tried on
-  an earlier netlist)
-- stage balance (see the table and `signoff/pending`)
-- the own checks that need a routed layout (scan shift simulation, SLVT
-  share after repair, clock skew and insertion, post-route stage table) and
-  the four-state reset simulation
+- static IR drop over 3% at the track table, where the SRAM power counts the
+  fakeram Liberty's own 3.16 mW a macro on top of the specification's figure
+- DRC markers M6.W.2 and V7.M7.EN.1 at the stacked vias of the power grid
+- clock slew over 60 ps at 18 register clock pins at TT, and 14 flop inputs
+  over the 320 ps slew limit at SS (the tree stage now buffers and repairs
+  them; its routed run is not recorded here yet)
+- gate-level simulation of the final netlist, which failed on a bench check
+  before reset that has since been changed
+- stage balance and clock skew
+- the hand-off views (LEF, Liberty) are not built yet
 
-The figures in this file come from commit 3dcd36e (run final_p4).
+The figures in this file come from run first_pass: RTL of commit 3dcd36e and
+the flow of commit f0f34af.
 
 ## Using it
 
