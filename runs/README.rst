@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one flow run of the full-size block at SS in ``func``. Slack is
-setup slack with ideal clocks at placement, in ps, against the 888.88 ps
+setup slack in ps, with ideal clocks for runs that stop at placement and
+with the built tree and extracted wires for routed runs, against the 888.88 ps
 period with uncertainty and 5% derates. Cell counts leave out taps. Every
 figure rests on the abstract SRAM views and is an estimate. A record of each
 run that decided something is in its own file.
@@ -106,3 +107,15 @@ run that decided something is in its own file.
      - 52,727
      - 59,771 after routing
      - 31,527
+   * - first_pass
+     - f0f34af (RTL 3dcd36e)
+     - 4
+     - GDS, ``signoff`` FAIL
+     - +35.0
+     - 0
+     - +7.5 (SS), +3.2 (FF)
+     - 0
+     - 0 router markers, 135 deck markers
+     - 53,124
+     - 59,885 after routing
+     - 31,255
