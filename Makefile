@@ -184,7 +184,7 @@ fanout: $(RESULTS)/placed.exists
 	FANOUT_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/fanout.tcl
 
 # Function checks in signoff
-SIGNOFF = signoff run signoff/iksano_roi.toml -j $(NUM_CORES)
+SIGNOFF = signoff run signoff/iksano_roi.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -228,6 +228,7 @@ power-sources-broken: $(RESULTS)/2_floorplan.odb
 	fi
 
 # Sign-off: the routed block, the signoff command and the own checks
+# Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv.
 OWN_CHECKS := power-sources check-final slvt-share clock-skew stage-table scan-shift reset-x
 
 signoff: final
@@ -239,7 +240,7 @@ signoff: final
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "== signoff: failed:$$failed"; exit 1; fi; \
-	echo "== signoff: every check passed"
+	echo "== signoff: the command and the own checks returned no failure; the verdict line above says whether the block is signed off"
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

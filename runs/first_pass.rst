@@ -93,7 +93,9 @@ The failures and their causes:
   sinks lie up to 100 um from the leaf buffer.
 - ``gatesim``: on the final netlist, from random start states, the bench
   judged a weight bank write in the second core cycle, before the reset had
-  acted. The bench now ignores SRAM accesses until the first reset has acted.
+  acted. The bench now ignores SRAM accesses until the first reset has acted,
+  and ``signoff run --only gatesim`` on the same two netlists then passed all
+  20 runs.
 - ``ir``: the worst drop is at the track table, at the south edge. The SRAM
   power counts both the fakeram Liberty's own 3.16 mW per macro and the
   specification's figure added to it, 38.8 mW in all against the 13.2 mW that

@@ -90,6 +90,11 @@ packages and checks the rest.
 | `make stage-slack` | worst setup slack of each arithmetic stage |
 | `make fanout` | register fanout on the placed database |
 | `make cts`, `make global-route`, `make route`, `make final` | clock tree, routing, fill and GDS, each stage saved under `build/flow` |
+| `make report-route` | routed timing in each mode at SS and FF, and the routed picture |
+| `make signoff` | builds to GDS, runs `signoff run signoff/iksano_roi.toml` and the own checks below; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make scan-shift`, `make reset-x` | scan shift simulation through all 16 chains of the final netlist, and the four-state reset simulation of the RTL |
+| `make slvt-share`, `make clock-skew`, `make stage-table`, `make check-final`, `make power-sources` | SLVT share, clock skew and insertion, post-route stage table, floorplan and fanout on the final database, and the IR feed points |
+| `make <check>-broken` | runs each own check on a damaged copy and passes only if the check fails |
 | `make doc/placed.png` | the layout picture of this file |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
