@@ -123,5 +123,43 @@ and repairs slew and load with 10% margin before timing repair, and
 ``flow/pre_global_route.tcl`` keeps that margin in the global-route repair),
 and the block was routed again from the tree in run first_pass_tree.
 
+Run first_pass_tree took the same placement through the changed tree stage.
+It buffered 332 clock pins, and the far pins then arrived late, so the
+balancing raised its target and added 2,003 buffers. It did not complete
+detailed routing and sign-off in time to be recorded here. Its tree and
+global-route figures, from the flow's estimates, against first_pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - first_pass
+     - first_pass_tree
+   * - ``clk_core`` insertion at SS after repair (ps)
+     - 385.8 to 436.5
+     - 413.7 to 493.6
+   * - ``clk_core`` skew at SS, FF (ps)
+     - 50.7, 44.7
+     - 79.9, 56.5
+   * - hold buffers in the tree stage
+     - 2,033
+     - 1,070
+   * - setup WNS after global-route repair (ps)
+     - -3.7
+     - -11.2 (at a requantizer clock-gate enable)
+
+Buffering each far pin beside the pin lets the long leaf wire slow the
+buffer's input, so those pins come out about 50 ps late. A buffer next to the
+leaf driver, or a limit of 40 um, should cost less skew, and is the next
+change to try.
+
+Power grid trial
+----------------
+
 The IR drop and DRC misses need a new power grid and a new run from the
-floorplan, and stay open.
+floorplan, and stay open. A trial of the grid alone on the tapped floorplan
+showed that limiting the M5 to M8 via stacks to 3 rows of cuts
+(``add_pdn_connect -max_rows 3``) shrinks their M6 pads from 1.536 um to
+0.21 um, under the 640 nm limit. Three rows of V5 to V7 cuts in place of 20
+add well under 1 mV of drop at the stacks' share of the current, but the
+change has not been through the flow, the deck or the drop analysis.

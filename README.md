@@ -11,10 +11,11 @@ encoder's rate control reads.
 ![Routed layout](doc/routed.png)
 
 The block is routed to GDS and has been through the whole `signoff` run, which
-it does **not** pass yet: the static IR drop, a DRC rule of the power grid,
+it does **not** pass yet: the static IR drop, two DRC rules of the power grid,
 the clock slew at a few register pins and the data slew at a few flop inputs
-are open (see `signoff/pending` and `runs/first_pass.rst`). The RTL is frozen
-at commit 3dcd36e.
+are open (see `signoff/pending` and `runs/first_pass.rst`). Gate simulation
+failed in that run on a bench check before reset, and passes on the same
+netlists with the current bench. The RTL is frozen at commit 3dcd36e.
 
 ## Targets and results
 
@@ -65,9 +66,7 @@ Open:
 - DRC markers M6.W.2 and V7.M7.EN.1 at the stacked vias of the power grid
 - clock slew over 60 ps at 18 register clock pins at TT, and 14 flop inputs
   over the 320 ps slew limit at SS (the tree stage now buffers and repairs
-  them; its routed run is not recorded here yet)
-- gate-level simulation of the final netlist, which failed on a bench check
-  before reset that has since been changed
+  them, but no routed block of that flow has been through sign-off yet)
 - stage balance and clock skew
 - the hand-off views (LEF, Liberty) are not built yet
 
