@@ -160,6 +160,7 @@ The IR drop and DRC misses need a new power grid and a new run from the
 floorplan, and stay open. A trial of the grid alone on the tapped floorplan
 showed that limiting the M5 to M8 via stacks to 3 rows of cuts
 (``add_pdn_connect -max_rows 3``) shrinks their M6 pads from 1.536 um to
-0.21 um, under the 640 nm limit. Three rows of V5 to V7 cuts in place of 20
-add well under 1 mV of drop at the stacks' share of the current, but the
-change has not been through the flow, the deck or the drop analysis.
+0.21 um, under the 640 nm limit. A hand estimate (about 250 stacks a rail
+sharing some 60 mA) puts the extra drop of 3 rows of cuts in place of 20
+under 1 mV, but the change has not been through the flow, the deck or the
+drop analysis.
