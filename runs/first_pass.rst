@@ -84,6 +84,27 @@ The whole ``signoff`` run took 28 minutes on 8 threads and ended::
    * - signal wire length (um)
      - 334,544
 
+The verdict of each check, from the command's log::
+
+    PASS  lock, design, bench, coverage, mutants, rtl, equiv, structure, size
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        36 of 36 items passed (setup and hold, func and shift, SS, TT and FF)
+    PASS  corners, parasitics, sdc, constrained, exceptions, goals
+    PASS  placement, macros, grid, routing, power, lvs
+    FAIL  clocks       14 of 16 items passed
+    FAIL  electrical   11 of 13 items passed
+    FAIL  gatesim      10 of 20 items passed
+    FAIL  ir           0 of 2 items passed
+            note: static, with ideal supplies: VDD at the 18 points of power.sources; VSS at the 18 points of power.sources
+    FAIL  drc          3 of 5 items passed
+    N/A   antenna (no antenna rules in the kit), frozen, rebuilt, levels, faults, record
+
+The equivalence check compared the netlists with ``scan_en`` held low and
+left the 16 ``scan_out`` ports out, as the inserted scan allows. The
+crossings check found 87 crossings, all under the five listed entries. LVS
+traced the GDS's metal and vias to the cells' pins, since the kit has no LVS
+deck, and took the SRAMs as their LEF pins.
+
 The failures and their causes:
 
 - ``electrical``: 14 flop data pins had 335 ps of slew at SS against the
