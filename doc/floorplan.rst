@@ -361,7 +361,13 @@ arrival, in ``func``.
      - met
      - +7.5 ps, +3.2 ps
 
-The skew that remains lies in the latest tenth of the leaves, which the
+Run first_pass_tree, which buffers the far clock pins, brought the clock slew
+at the register pins from 87.2 ps to 39.3 ps at TT, but the buffered pins
+arrive about 50 ps late. Its skew is 101.9 ps at SS and 66.7 ps at FF, two
+port registers lie 48.3 ps from the mean, and two scan inputs miss hold at
+FF by 1.7 ps.
+
+The skew that remains in first_pass lies in the latest tenth of the leaves, which the
 balancing leaves alone. Their branch buffers drive leaves 60 to 80 um away,
 so a later pass has to move those buffers or split their nets rather than
 delay the rest of the tree further.

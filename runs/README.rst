@@ -119,3 +119,15 @@ run that decided something is in its own file.
      - 53,124
      - 59,885 after routing
      - 31,255
+   * - first_pass_tree
+     - a3b0a0b (RTL 3dcd36e)
+     - 4
+     - GDS, ``make signoff`` FAIL
+     - +29.7
+     - 0
+     - +9.2 (SS), -1.7 (FF)
+     - 0
+     - 0 router markers, 135 deck markers
+     - 53,124
+     - 62,032 after routing
+     - 31,255

@@ -146,9 +146,9 @@ and the block was routed again from the tree in run first_pass_tree.
 
 Run first_pass_tree took the same placement through the changed tree stage.
 It buffered 332 clock pins, and the far pins then arrived late, so the
-balancing raised its target and added 2,003 buffers. It did not complete
-detailed routing and sign-off in time to be recorded here. Its tree and
-global-route figures, from the flow's estimates, against first_pass:
+balancing raised its target and added 2,003 buffers. Its record is
+``runs/first_pass_tree.rst``. Its tree and global-route figures, from the
+flow's estimates, against first_pass:
 
 .. list-table::
    :header-rows: 1

@@ -10,35 +10,36 @@ encoder's rate control reads.
 
 ![Routed layout](doc/routed.png)
 
-The block is routed to GDS and has been through the whole `signoff` run, which
-it does **not** pass yet: the static IR drop, two DRC rules of the power grid,
-the clock slew at a few register pins and the data slew at a few flop inputs
-are open (see `signoff/pending` and `runs/first_pass.rst`). Gate simulation
-failed in that run on a bench check before reset, and passes on the same
-netlists with the current bench. The RTL is frozen at commit 3dcd36e.
+The block is routed to GDS and has been through `make signoff`, which it does
+**not** pass yet: the static IR drop, two DRC rules of the power grid, a hold
+miss of 1.7 ps at FF, the skew of two port registers, the clock skew target
+and the stage balance are open (see `signoff/pending`, `runs/first_pass.rst`
+and `runs/first_pass_tree.rst`). The RTL is frozen at commit 3dcd36e.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/`). Those that
-rest on the abstract SRAM models are estimates.
+Figures come from run first_pass_tree (`make signoff` on the RTL of commit
+3dcd36e and the flow of commit a3b0a0b) unless another run is named. Those
+that rest on the abstract SRAM models are estimates.
 
-| target | specification | result | run |
+| target | specification | result | check |
 |---|---|---|---|
-| core clock | 888.88 ps at SS, 0.63 V, 100 C | +35.0 ps setup at SS after routing, extracted (TNS 0) | first_pass, `signoff` |
-| hold | met at FF | +3.2 ps at FF, +7.5 ps at SS | first_pass, `signoff` |
-| scan shift at 100 MHz | met | +77.1 ps setup at SS, hold as above; 16 chains shift a pattern through | first_pass, `signoff`, `make scan-shift` |
-| placed cells | about 50,000 | 59,885 after routing (49,604 logic cells) | first_pass, `signoff` |
+| core clock | 888.88 ps at SS, 0.63 V, 100 C | +29.7 ps setup at SS, extracted (TNS 0) | `signoff` slack |
+| hold | met at FF | -1.7 ps at FF on 2 scan inputs (open); +9.2 ps at SS | `signoff` slack |
+| scan shift at 100 MHz | met | +61.0 ps setup at SS; 16 chains shift a pattern through | `signoff`, `make scan-shift` |
+| placed cells | about 50,000 | 62,032 after routing (49,604 logic cells) | `signoff` placement |
 | pixels in parallel | 2 to 8, nearest 50,000 placed cells | 4 | `runs/trial_netlist.rst` |
 | cycles per pixel group, 16-to-16 layer | at most 288 | 288 (72 x 4) | bench `test=workload` |
 | requantizer latency | at most 16 cycles | 13 | bench `test=workload` |
-| stage balance | slack spread within 106.6 ps | 212.3 ps after routing (open) | first_pass, `make stage-table` |
-| register fanout | at most 24 sinks | worst 24 sinks | first_pass, `make check-final` |
-| utilization at the floorplan | 54% | 54.0% | final_p4 |
-| SLVT share | at most 28% of cells | 0.4% | first_pass, `make slvt-share` |
-| clock skew and insertion | under 30 ps, about 300 ps | 54.1 ps, 332.8 to 386.9 ps at SS (open) | first_pass, `make clock-skew` |
-| static IR drop | at most 3% per rail | 3.57% VDD, 3.51% VSS (open) | first_pass, `signoff` |
-| DRC, LVS | clean | LVS clean; 135 DRC markers of two power-grid rules (open) | first_pass, `signoff` |
-| outline | 2:1 | core 250.02 x 125.01 um, die 254.34 x 127.17 um | first_pass, `signoff` |
+| stage balance | slack spread within 106.6 ps | 242.0 ps: multiply 271.7 ps, the other stages 29.7 to 89.0 ps (open) | `make stage-table` |
+| register fanout | at most 24 sinks | worst 24 sinks | `make check-final` |
+| utilization at the floorplan | 54% | 54.0% (57.7% after routing) | final_p4, `signoff` |
+| SLVT share | at most 28% of cells | 0.5% | `make slvt-share` |
+| clock skew and insertion | under 30 ps, about 300 ps | 101.9 ps, 349.3 to 451.1 ps at SS (open) | `make clock-skew` |
+| clock slew | at most 60 ps at TT | 39.3 ps | `signoff` clocks |
+| static IR drop | at most 3% per rail | 3.58% VDD, 3.53% VSS (open) | `signoff` ir |
+| DRC, LVS | clean | LVS clean; 135 DRC markers of two power-grid rules (open) | `signoff` |
+| outline | 2:1 | core 250.02 x 125.01 um, die 254.34 x 127.17 um | `signoff` placement |
 
 ## What is closed and what is open
 
@@ -49,9 +50,9 @@ Closed:
   `tests/cases/`)
 - RTL of every unit with all eight SRAMs behind wrappers (`rtl/`), with
   `PIXELS` = 4, frozen at commit 3dcd36e
-- self-checking bench of ten runs, which passes in `signoff` with coverage
-  (100% of lines, 99.3% of branches) and mutants (`tb/`,
-  `doc/verification.rst`)
+- self-checking bench of ten runs, which passes in `signoff` on the RTL and
+  on both netlists, with coverage (100% of lines, 99.3% of branches) and
+  mutants (`tb/`, `doc/verification.rst`)
 - constraints for `func` and `shift` (`constraints/`)
 - synthesis, floorplan, power grid, scan swap and stitch, placement, clock
   tree, routing and GDS (`flow/`), driven by `make`
@@ -64,14 +65,10 @@ Open:
 - static IR drop over 3% at the track table, where the SRAM power counts the
   fakeram Liberty's own 3.16 mW a macro on top of the specification's figure
 - DRC markers M6.W.2 and V7.M7.EN.1 at the stacked vias of the power grid
-- clock slew over 60 ps at 18 register clock pins at TT, and 14 flop inputs
-  over the 320 ps slew limit at SS (the tree stage now buffers and repairs
-  them, but no routed block of that flow has been through sign-off yet)
+- hold at FF (-1.7 ps on 2 scan inputs) and the skew of 2 port registers
+  (48.3 ps against 44.4 ps), both from the late buffered clock pins
 - stage balance and clock skew
 - the hand-off views (LEF, Liberty) are not built yet
-
-The figures in this file come from run first_pass: RTL of commit 3dcd36e and
-the flow of commit f0f34af.
 
 ## Using it
 
