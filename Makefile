@@ -144,8 +144,8 @@ CHECK = openroad -no_init -exit scripts/check_floorplan.tcl
 check-floorplan: $(RESULTS)/placed.exists
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_ODB=$(RESULTS)/3_place.odb $(CHECK)
 
-# Show that the check fails on a copy with a pin moved south and a bank turned
-# on its side: make check-floorplan-broken
+# Show that the check fails on a copy with a pin moved south, a bank turned on
+# its side and dense M5 straps: make check-floorplan-broken
 check-floorplan-broken: $(RESULTS)/placed.exists
 	mkdir -p $(FLOW_WORK)-broken
 	CHECK_ODB=$(RESULTS)/3_place.odb BROKEN_ODB=$(FLOW_WORK)-broken/placed.odb openroad -no_init -exit scripts/break_floorplan.tcl
@@ -226,6 +226,25 @@ power-sources-broken: $(RESULTS)/2_floorplan.odb
 	else \
 		echo "the comparison failed on the moved feed point, as it must"; \
 	fi
+
+# Power grid trial
+# Rebuild the grid of flow/pdn.tcl on a routed database and solve it at the
+# instance power of a sign-off run, fed at the committed points. The figures
+# are the project's estimate, not sign-off's.
+GRID_TRIAL_ODB ?= $(FLOW_WORK)/final.odb
+GRID_TRIAL_PDN ?= $(abspath flow/pdn.tcl)
+GRID_TRIAL_POWER ?= build/signoff/iksano_roi/power/instances.tsv
+GRID_TRIAL_BUILD ?= build/grid
+
+grid-trial:
+	@mkdir -p $(GRID_TRIAL_BUILD)
+	GRID_ODB=$(abspath $(GRID_TRIAL_ODB)) GRID_PDN=$(GRID_TRIAL_PDN) GRID_OUT=$(abspath $(GRID_TRIAL_BUILD)) \
+		GRID_POWER=$(abspath $(GRID_TRIAL_POWER)) GRID_SOURCES=$(abspath signoff/iksano_roi.power.toml) \
+		openroad -no_init -threads 4 -exit scripts/grid_trial.tcl > $(GRID_TRIAL_BUILD)/grid_trial.log 2>&1; status=$$?; \
+	grep -E '^(GRID|ERROR|Error|Instance power)' $(GRID_TRIAL_BUILD)/grid_trial.log; \
+	exit $$status
+
+.PHONY: grid-trial
 
 # Sign-off: the routed block, the signoff command and the own checks
 # Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv.
@@ -371,8 +390,8 @@ check-final: post-route-database
 	FANOUT_ODB=$(POST_ROUTE_CHECK_ODB) openroad -no_init -exit scripts/fanout.tcl || failed=1; \
 	test $$failed -eq 0
 
-# Move a pin south and turn a bank on one copy, and give one register the
-# loads of another on a second copy
+# Move a pin south, turn a bank and add dense M5 straps on one copy, and give
+# one register the loads of another on a second copy
 check-final-broken: post-route-database
 	CHECK_ODB=$(POST_ROUTE_ODB) BROKEN_ODB=$(POST_ROUTE_BUILD)/floorplan.odb openroad -no_init -exit scripts/break_floorplan.tcl
 	POST_ROUTE_ODB=$(POST_ROUTE_ODB) POST_ROUTE_BROKEN_ODB=$(POST_ROUTE_BUILD)/fanout.odb \
@@ -381,7 +400,8 @@ check-final-broken: post-route-database
 	$(MAKE) --no-print-directory check-final POST_ROUTE_CHECK_ODB=$(POST_ROUTE_BUILD)/fanout.odb > $(POST_ROUTE_BUILD)/fanout_broken.log 2>&1; \
 	grep -E '^FAIL|check_floorplan:' $(POST_ROUTE_BUILD)/floorplan_broken.log; \
 	grep -E 'fanout: (FAIL|PASS)' $(POST_ROUTE_BUILD)/fanout_broken.log; \
-	if grep -q '^FAIL  pin_side' $(POST_ROUTE_BUILD)/floorplan_broken.log && grep -q '^fanout: FAIL' $(POST_ROUTE_BUILD)/fanout_broken.log; then \
+	if grep -q '^FAIL  pin_side' $(POST_ROUTE_BUILD)/floorplan_broken.log && grep -q '^FAIL  lower_straps' $(POST_ROUTE_BUILD)/floorplan_broken.log \
+			&& grep -q '^fanout: FAIL' $(POST_ROUTE_BUILD)/fanout_broken.log; then \
 		echo "check-final failed on the moved pin and on the merged loads, as it must"; \
 	else \
 		echo "check-final did not report both damaged copies"; exit 1; \

@@ -162,7 +162,10 @@ Power grid
      - 0.018 um, 0.54 um for each net
    * - M5
      - vertical straps that lift the rails
-     - 0.12 um, a pair every 10.8 um (2.2% of the M5 tracks)
+     - 0.12 um, a pair every 5.4 um
+   * - M5 over the SRAMs
+     - vertical straps of the macro grid
+     - 0.312 um, one for each net every 2.4 um
    * - M8
      - horizontal mesh
      - 1.6 um, a pair every 10.8 um
@@ -170,12 +173,23 @@ Power grid
      - vertical mesh and the block's supply pins
      - 1.6 um, a pair every 10.8 um
 
-Via stacks join the rails to the M5 straps, the M5 straps to the M8 mesh, and
-the mesh layers to each other. Signals route on M1 to M7, so the M5 straps
-are kept sparse. Over each SRAM the M5 straps cross its M4 supply straps at
-least once per net, and a macro grid joins them there. The stack through V6
-uses a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, since the stock
-via arrays break the deck's spacing rules on those layers.
+The specification puts the power on M8 and M9, and the mesh there carries the
+current across the block. Two lower layers are needed to reach it. The rails
+on M1 and M2 are the cells' own supply, and M5 lifts them to the mesh, because
+M3 and M4 are the busiest signal layers and a lift on M6 or M7 would still
+need stacks through M5. Over each SRAM a macro grid of wider M5 straps crosses
+every M4 supply strap of the macro six times for each net and joins it to the
+M8 mesh. Via stacks join the rails to the M5 straps, the M5 straps to the M8
+mesh, and the mesh layers to each other.
+
+The M5 straps take 4.4% of the core width outside the macros, under the 5%
+that the floorplan check allows, so M5 keeps most of its tracks for signals.
+The straps over the macros displace no signal that a cell pin needs, and are
+counted apart. The stack from M5 to M8 has at most 3 rows of cuts, because a
+stack as tall as the 1.6 um M8 strap leaves M6 pads of 1.536 um against the
+deck's 640 nm width limit (M6.W.2). The stack through V6 uses a cut pitch of
+0.078 um and the M8 to M9 vias 0.114 um, since the stock via arrays break the
+deck's spacing rules on those layers.
 
 The SoC's bump map is not known, so the IR analysis feeds each rail at one
 point every 40 um in both directions, on the nearest M9 strap of that rail
@@ -183,13 +197,48 @@ point every 40 um in both directions, on the nearest M9 strap of that rail
 grid, and ``make power-sources`` checks that ``signoff/iksano_roi.power.toml``
 still matches it.
 
-In run first_pass the static drop was 3.57% on VDD and 3.51% on VSS, at the
-track table on the south edge, against 3%. Sign-off adds the specification's
-SRAM power to the fakeram Liberty's own 3.16 mW a macro, so 38.8 mW of the
-60.4 mW is counted in the SRAMs. The same run found M6.W.2 markers at the
-stacked vias under the M8 straps, whose M6 pads are 1.536 um tall against a
-640 nm limit. Both need a change of the grid and a new run from the
-floorplan.
+Where the drop accrues
+~~~~~~~~~~~~~~~~~~~~~~
+
+In run first_pass_tree the static drop was 3.58% on VDD and 3.53% on VSS at
+the track table, against 3%. Sign-off counts the specification's SRAM power
+on top of the fakeram Liberty's own 3.16 mW a macro, so 38.8 mW of the
+61.5 mW is drawn in the SRAMs, and the grid must meet 3% under that count.
+The track table is the smallest macro, so the fewest M5 crossings of its M4
+straps carried the highest current density. The logic's own worst drop was
+19.1 mV, at the clock buffers in the middle of the block.
+
+``make grid-trial`` rebuilds a grid on a routed database and solves it with
+OpenROAD's analyzer, at the instance power of a sign-off run and the committed
+feed points. On the first_pass_tree database it reproduced sign-off's
+3.58% and 3.53% with the old grid. With the grid above it gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD, SRAM
+     - VDD, logic
+     - VSS, SRAM
+     - VSS, logic
+   * - M5 every 10.8 um, stacks of 20 rows (first_pass_tree)
+     - 25.1 mV
+     - 19.1 mV
+     - 24.7 mV
+     - 19.2 mV
+   * - macro grid added, stacks of 3 rows
+     - 15.8 mV
+     - 21.7 mV
+     - 16.1 mV
+     - 22.1 mV
+   * - macro grid, M5 every 5.4 um, stacks of 3 rows (committed)
+     - 15.7 mV
+     - 11.5 mV
+     - 16.1 mV
+     - 14.1 mV
+
+The limit is 21 mV (3% of 0.7 V). The sign-off figure of the routed block is
+in its run record.
 
 Scan
 ----

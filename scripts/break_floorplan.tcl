@@ -1,7 +1,8 @@
 # Iksano-ROI broken floorplan copy
 
-# Move the first pixel pin to the south edge and turn one bank on its side,
-# so that check_floorplan must report pin_side, pin_order and macro_orientation
+# Move the first pixel pin to the south edge, turn one bank on its side and
+# add dense M5 straps over the logic, so that check_floorplan must report
+# pin_side, pin_order, macro_orientation and lower_straps
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -24,6 +25,16 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
         break
     }
+}
+
+# Add 0.216 um M5 straps every 3.6 um across the middle of the core
+set core [$block getCoreArea]
+set unit [$block getDbUnitsPerMicron]
+set strap_wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+set y_low [expr {[$core yMin] + [$core dy] / 3}]
+set y_high [expr {[$core yMin] + 2 * [$core dy] / 3}]
+for {set x [expr {[$core xMin] + round(1.0 * $unit)}]} {$x < [$core xMax]} {incr x [expr {round(3.6 * $unit)}]} {
+    odb::dbSBox_create $strap_wire [[ord::get_db_tech] findLayer M5] $x $y_low [expr {$x + round(0.216 * $unit)}] $y_high STRIPE
 }
 
 write_db $::env(BROKEN_ODB)

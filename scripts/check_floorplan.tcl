@@ -197,10 +197,22 @@ report pin_order [expr {$first_wrong < 0}] \
 report pin_pitch [expr {$pitch >= $min_pin_pitch - 1e-6}] [format "closest pins %.3f um apart" $pitch]
 
 # Power grid layers
-# Via stacks leave small pads on the layers between, so only rails and straps count
+# Via stacks leave small pads on the layers between, so only rails and straps
+# count. Straps over a macro and its halo are counted apart, because no cell
+# pin lies under them and the signals that they displace can use M6 and M7.
 set rail_layers {}
 set strap_layers {}
 set strap_width {}
+set macro_strap_width {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set margin [expr {round($min_halo * [$block getDbUnitsPerMicron])}]
+        lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         continue
@@ -216,8 +228,19 @@ foreach net [$block getNets] {
                     dict set rail_layers $layer 1
                 }
                 STRIPE {
-                    dict set strap_layers $layer 1
-                    dict incr strap_width $layer [expr {min([$wire getDX], [$wire getDY])}]
+                    set over_macro 0
+                    foreach box $macro_boxes {
+                        lassign $box x_low y_low x_high y_high
+                        if {[$wire xMin] >= $x_low && [$wire xMax] <= $x_high && [$wire yMin] >= $y_low && [$wire yMax] <= $y_high} {
+                            set over_macro 1
+                        }
+                    }
+                    if {$over_macro} {
+                        dict incr macro_strap_width $layer [expr {min([$wire getDX], [$wire getDY])}]
+                    } else {
+                        dict set strap_layers $layer 1
+                        dict incr strap_width $layer [expr {min([$wire getDX], [$wire getDY])}]
+                    }
                 }
             }
         }
@@ -239,7 +262,10 @@ foreach layer $straps {
     }
 }
 report lower_straps [expr {![info exists sparse_failed]}] \
-    [expr {[llength $lower] ? "[join $lower {, }] of the core width" : "none"}]
+    [expr {[llength $lower] ? "[join $lower {, }] of the core width outside the macros" : "none"}]
+dict for {layer width} $macro_strap_width {
+    puts [format "  macro grid straps on %s: %.1f um of width in all" $layer [expr {double($width) / [$block getDbUnitsPerMicron]}]]
+}
 set top_pins {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {

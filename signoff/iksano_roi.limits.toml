@@ -87,3 +87,9 @@ max = 288
 [[goal]]
 figure = "bench_requant_latency_cycles"
 max = 16
+
+# Outline, frozen with the RTL: core 250.02 x 125.01 um at 54% starting
+# utilization, 2:1, and the die 254.34 x 127.17 um around it
+[[goal]]
+figure = "die_area_um2"
+max = 32345
