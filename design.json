@@ -75,7 +75,8 @@
       "+test=mapport",
       "+test=registers",
       "+test=reset_port",
-      "+test=reset_frame"
+      "+test=reset_frame",
+      "+test=reset_cross"
     ],
     "timescale": "1ns/1ps"
   },

@@ -49,19 +49,316 @@ Runs
        ``IRQ_ACK`` with wrong and right numbers, ``ERROR_CLEAR`` against
        incoming framing errors
    * - ``test=reset_port``
-     - each reset alone and both together in each cycle of a register
-       handshake, an access in the first cycle after each reset, minimum
-       lengths, resets in mid-traffic, a core reset during a weight load
+     - each reset alone and both together in each ``clk_reg`` cycle of a
+       register handshake, the core reset and both resets in each
+       ``clk_core`` cycle of one, an access in the first cycle after each
+       reset, minimum lengths, resets in mid-traffic, a core reset during a
+       weight load
    * - ``test=reset_frame``
      - a register reset with an interrupt pending, a core reset mid-frame
        with live tracks, map reads right after it, and the next frame against
        a model started empty
+   * - ``test=reset_cross``
+     - resets against a swap while its pending flag crosses to ``irq``, a
+       register reset in each ``clk_reg`` cycle of that crossing, and a
+       register reset inside random traffic and from the state it leaves
 
 Every run checks the stream handshakes, the map port's 3-cycle answer, the
 register handshake and the ``tready`` levels around each reset. The workload
 prints ``FIGURE cycles_per_pixel``, ``FIGURE pixels_parallel`` and
 ``FIGURE requant_latency_cycles``, measured from the bank accesses with the
 two offsets that the specification fixes.
+
+Acceptance
+----------
+
+Every ``test=`` run that computes tiles checks the requantizer latency bound
+at each layer boundary. A layer whose last destination word is written more
+than 16 cycles after its last accumulate fails the run, and ``test=workload``
+prints the largest value over the 20 boundaries of its 10 tiles. Results are
+checked bit-exact against the reference model: every destination word of the
+layers that an ``expect`` command names, every word of a full map read, every
+track that a ``tracks`` command names, and every weight word written to the
+bank.
+
+Bench run docs_bench (``signoff run signoff/iksano_roi.toml --only
+lock,design,bench -j 4`` at commit 1a4ca07) passed all ten runs with these
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - ``bench_requant_latency_cycles``
+     - 13
+     - at most 16
+   * - ``bench_cycles_per_pixel``
+     - 72
+     -
+   * - ``bench_pixels_parallel``
+     - 4
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layer outputs compared
+     - full map reads compared
+     - track tables compared
+     - result
+   * - ``test=workload``
+     - 12
+     - 0
+     - 0
+     - pass
+   * - ``test=requant``
+     - 81
+     - 0
+     - 0
+     - pass
+   * - ``test=decoder``
+     - 6
+     - 1
+     - 1
+     - pass
+   * - ``test=tracker``
+     - 0
+     - 3
+     - 3
+     - pass
+   * - ``test=map``
+     - 0
+     - 3
+     - 3
+     - pass
+   * - ``test=stream``
+     - 21
+     - 2
+     - 3
+     - pass
+   * - ``test=mapport``
+     - 6
+     - 3
+     - 1
+     - pass
+   * - ``test=registers``
+     - 0
+     - 1
+     - 1
+     - pass
+   * - ``test=reset_port``
+     - 9
+     - 0
+     - 0
+     - pass
+   * - ``test=reset_frame``
+     - 3
+     - 2
+     - 2
+     - pass
+
+Run first_pass_tree recorded the same three figures in ``runs/signoff.csv``,
+and its ``gatesim`` check passed all ten runs on the synthesized and on the
+final netlist, each from three random register states and from all ones.
+Run docs_bench did not simulate the netlists.
+
+Reset tests
+-----------
+
+The specification gives what each reset does on its own and how long it must
+last (Iksano-ROI specification, section Clocks and resets). The table below
+names, for each reset case that the project asks for, the run that covers it
+and what that run checks. A ``test=`` run is named with the command of its
+case file that makes the case. ``make reset-x`` runs are named by their test.
+
+The bench holds ``rst_reg_n`` low across exactly 4 rising edges of ``clk_reg``
+(16 to 19 ns), and ``rst_core_n`` across 48 rising edges of ``clk_core``
+followed by 5 of ``clk_reg``, so that its core reset is at most one
+``clk_reg`` cycle longer than the minimum. ``make reset-x`` holds
+``rst_core_n`` for exactly 48 core edges and then 4 register edges. In every
+``test=`` run the bench also checks at each edge that the streams are not
+ready from the fourth core edge of a core reset until 35 edges after its
+release, that both are ready at the 36th, that ``reg_ack`` never rises while
+either reset blocks it, that ``irq`` is low while the register reset holds
+the adapter, and that ``irq`` is low when each core reset after the first
+ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - reset
+     - run
+     - what is checked
+     - result
+   * - each reset alone
+     - core
+     - ``test=reset_port``: ``random_traffic`` seeds 1 to 3, each followed by
+       ``core_reset 48``. ``test=reset_frame``: the core reset in mid-frame.
+     - every register reads its reset value, ``STATUS`` reads 0x40 (weights
+       loaded and pending flag clear), 64 map reads answer zero, ``irq`` is
+       low, and the next frame matches a model started with no tracks
+     - covered
+   * - each reset alone
+     - register
+     - ``test=reset_port``: ``reg_reset 4`` and ``reg_reset 7`` while tiles
+       run. ``test=reset_frame``: ``irq_reg_reset`` with an interrupt pending.
+     - every register keeps its value, the weights stay loaded, the tiles in
+       progress are written bit-exact, and ``irq`` shows the pending flag
+       again 7 ``clk_reg`` edges after the reset
+     - covered
+   * - in mid-traffic
+     - core
+     - ``test=reset_port``: core reset in mid-traffic (6 tiles queued), core
+       reset during a weight load, ``sweep core 12``. ``test=reset_frame``:
+       core reset 150,000 cycles into an 84-tile frame.
+     - beats after the reset are discarded until a ``pix_tuser`` beat (no
+       bank write without an accepted beat), map reads answer zero, the cut weight load ends in the weight error flag
+       (``STATUS`` 0x42) and a full reload sets weights loaded again
+     - covered. Map reads in flight over a core reset run only in ``make
+       reset-x`` (``core_alone``), which checks for unknown values alone.
+   * - in mid-traffic
+     - register
+     - ``test=reset_port``: ``reg_reset 4`` and ``reg_reset 7`` while 3 tiles
+       run, ``sweep reg 9``
+     - the 9 layer outputs of the 3 tiles match the model word for word, and
+       every register keeps its value
+     - covered
+   * - an access in the first cycle after the reset ends
+     - register
+     - ``test=reset_port``: ``sweep reg 9`` and ``sweep both 10``
+     - an access cut by the reset is repeated with ``reg_req`` high at the
+       first ``clk_reg`` edge at which both resets are released, and the read
+       data and the value of ``GATE`` afterwards are compared
+     - covered
+   * - an access in the first cycle after the reset ends
+     - core, register port
+     - ``test=reset_port``: ``sweep core 12``
+     - the request is held over the reset, so it is present at the first edge
+       after it. It must be acknowledged, with data from before the reset only
+       when the acknowledge came before the release.
+     - covered
+   * - an access in the first cycle after the reset ends
+     - core, offset-map port
+     - ``test=reset_port`` and ``test=reset_frame``: ``map_zero`` right after
+       each ``core_reset``
+     - the first read is made at the first ``clk_core`` edge after
+       ``rst_core_n`` rises, and every answer must be zero
+     - covered
+   * - an access in the first cycle after the reset ends
+     - core, pixel stream
+     - ``test=reset_port``: core reset in mid-traffic (``core_reset 48 0``
+       keeps the beats offered)
+     - a beat is offered at every edge after the release. It must be refused
+       until the 36th edge, accepted there and then discarded.
+     - covered
+   * - an access in the first cycle after the reset ends
+     - core, weight and pixel stream
+     - ``test=reset_port``: weight and pixel beats offered from the first
+       cycle after a core reset (``first_beats 1 1``)
+     - the tail of a cut weight load and the ``pix_tuser`` beat of a new
+       frame are offered at every edge over the reset and after it. Both
+       must be refused until the 36th edge after the release and taken
+       exactly there. The tail then ends in the weight error, since
+       ``WEIGHT_WORDS`` reads 0 after the reset, and ``STATUS`` reads 0x52
+       (weight error, frame active, front map released) with no tile
+       started.
+     - covered
+   * - the minimum length alone
+     - core
+     - ``test=reset_port``: ``random_traffic`` seeds 1 to 3, ``sweep core
+       12``, both mid-traffic cases. ``test=reset_frame``. ``make reset-x``:
+       ``core_alone`` and ``core_power_up``.
+     - as in the rows above, and for ``make reset-x`` no unknown value on a
+       control output after the reset
+     - covered
+   * - the minimum length alone
+     - register
+     - ``test=reset_port``: ``sweep reg 9``, ``reg_reset 4``.
+       ``test=reset_frame``: ``irq_reg_reset``. ``make reset-x``:
+       ``reg_alone`` and ``reg_power_up``.
+     - as in the rows above
+     - covered
+   * - the minimum length together
+     - both
+     - ``test=reset_port``: ``random_traffic`` seed 4 followed by
+       ``both_reset 48 4``, ``sweep both 10``. ``make reset-x``: ``both`` at
+       ten phases from 0 to 4.5 ns.
+     - every register reads its reset value, and for ``make reset-x``
+       ``STATUS`` reads 0x40 and no control output is unknown
+     - covered
+   * - from a random start state
+     - core
+     - ``test=reset_port``: ``random_traffic`` seeds 1 to 3 (3,000 core
+       cycles of random beats, register accesses at random addresses and map
+       reads), each followed by ``core_reset 48``
+     - every register reads its reset value, map reads answer zero, ``irq``
+       is low
+     - covered
+   * - from a random start state
+     - both
+     - ``test=reset_port``: ``random_traffic`` seed 4 followed by
+       ``both_reset 48 4``. Run first_pass_tree, ``gatesim``: every run's
+       first reset on the netlists from three random register states and from
+       all ones.
+     - every register reads its reset value (the map and ``irq`` are not
+       read after the seed 4 reset), and each netlist run then passes
+     - covered
+   * - from a random start state
+     - register
+     - ``test=reset_cross``: ``random_reg_reset 5 4000`` (a register reset
+       at a random edge inside 4,000 core cycles of random traffic, started
+       with the interrupt pending), then ``registers_save``, ``reg_reset 4``
+       and ``registers_same``. ``make reset-x``: ``reg_power_up``.
+     - every access after the reset inside the traffic is acknowledged. After
+       the second reset all 20 registers read as before it (``STATUS``
+       without bit 19), and ``irq`` equals the saved pending flag and
+       ``CONTROL[0]`` five ``clk_reg`` edges after the reset ends.
+     - covered
+   * - in each cycle of a transfer between clocks
+     - register, core, both
+     - ``test=reset_port``: ``sweep reg 9``, ``sweep core 12``, ``sweep both
+       10``, ``sweep_core core -40 8``, ``sweep_core both -40 8``
+     - the reset starts in each ``clk_reg`` cycle of a write and of a read of
+       ``GATE``, from the rise of the request to the fall of the acknowledge.
+       ``sweep_core`` drops ``rst_core_n`` in each ``clk_core`` cycle from 40
+       before to 8 after the rise of ``reg_req``, so that the core's delayed
+       reset (35 cycles after the pin) lands on each core cycle from 5 before
+       to 43 after it. An undisturbed read spans 48 core edges from
+       ``reg_req`` rising to ``reg_ack`` falling, and the core's side ends a
+       few core cycles after ``reg_ack`` rises. The outcome is compared as
+       for the ``clk_reg`` sweeps.
+     - covered
+   * - in each cycle of a transfer between clocks
+     - register
+     - ``test=reset_cross``: ``swap_reset reg 0`` at the first swap, then
+       ``irq_sweep``
+     - ``swap_reset`` starts the register reset in the ``clk_reg`` cycle
+       after the swap, found from the last write of the map build.
+       ``irq_sweep`` keeps the pending flag of that swap set and raises the
+       same level with a write of ``CONTROL``, and starts the reset in each of
+       the 8 ``clk_reg`` cycles from the rise of the request to two cycles
+       after ``irq`` rises. ``irq`` must be low while the adapter is held, and
+       high five ``clk_reg`` edges after the reset when the write was
+       acknowledged (else after the repeated write). The map, tracks,
+       ``STATUS`` and ``FRAME_COUNT`` are compared after the swap.
+     - covered
+   * - in each cycle of a transfer between clocks
+     - core
+     - ``test=reset_cross``: ``swap_reset core -34`` at a second frame whose
+       map build repeats the first
+     - ``rst_core_n`` falls 34 cycles before the swap predicted from the
+       first build, so that the core's delayed reset clears the pending flag
+       two cycles after the swap sets it and ``irq``'s level is a pulse of
+       one core cycle. The last map write confirms the swap edge. ``irq``
+       must be low when the reset ends, every register reads its reset
+       value, and 64 map reads answer zero.
+     - partial. The core reset is placed at one cycle of the crossing. Each
+       further cycle needs a frame of about 345,000 core cycles, which the
+       bench's time budget does not allow.
 
 Mutants
 -------
@@ -141,7 +438,8 @@ check reports the damage.
    * - ``make reset-x``
      - four-state Icarus simulation of the RTL: both resets at their minimum
        lengths at ten clock phases, each reset alone in mid-traffic and from
-       power-up, and an access in the first cycle after each. ``pix_tready``,
+       power-up, and after each a map read in the first ``clk_core`` cycle
+       and a register access within two ``clk_reg`` cycles. ``pix_tready``,
        ``wgt_tready``, ``reg_ack``, ``irq``, ``scan_out``, ``map_rd_data`` and
        ``reg_rdata`` (while ``reg_ack`` is high) must never be X or Z after
        the reset ends.

@@ -787,6 +787,13 @@ def case_reset_port():
     case.line("sweep core 12")
     case.log("both resets in each cycle of a handshake")
     case.line("sweep both 10")
+
+    # The core's own reset lands 35 cycles after the pin falls, so offsets from -40 reach each core cycle of
+    # the handshake with it
+    case.log("core reset in each core cycle of a handshake")
+    case.line("sweep_core core -40 8")
+    case.log("both resets in each core cycle of a handshake")
+    case.line("sweep_core both -40 8")
     case.engine.reset_core()
     case.check_all_registers()
 
@@ -857,6 +864,29 @@ def case_reset_port():
     case.engine.weight_error = False
     case.load(bank, words)
     case.check_status()
+
+    # Keep the weight tail and a new frame offered over a core reset, so that both are taken at the first edge
+    # at which the streams are ready. WEIGHT_WORDS is 0 after the reset, so the tail ends in the weight error,
+    # and the frame then waits with no tile started.
+    case.log("weight and pixel beats offered from the first cycle after a core reset")
+    case.line(f"weights {words} {2 * words - 1}")
+    case.words(bank[:words], 32)
+    case.line("cycles 30")
+    case.line("ppause 1")
+    case.line(f"beat {pixel_value((5, 6, 7, 8)):016x} 1 0")
+    for index in range(15):
+        case.line(f"beat {index + 1:016x} 0 0")
+    case.line("core_reset 48 0")
+    case.engine.reset_core()
+    case.line("ppause 0")
+    case.line("first_beats 1 1")
+    case.line("sync 2000")
+    case.line("cycles 20")
+    case.engine.weight_error = True
+    case.engine.frame_active = True
+    case.check_status()
+    case.core_reset()
+    case.check_all_registers()
     case.save()
 
 
@@ -902,6 +932,64 @@ def case_reset_frame():
     case.save()
 
 
+def case_reset_cross():
+    case = Case("reset_cross", 1_000_000)
+    bank, registers, words = identity_network()
+    settings = dict(threshold=0x1414, gate=5, retire=3, offset=0x20_E0, budget=4095, control=1)
+    frame = frame_with([(20, 20, 0, 60, 12, 10), (70, 10, 1, 60, 12, 10)])
+
+    # A register reset started in the cycle after the swap, while the pending flag crosses to irq
+    case.log("register reset at a swap")
+    case.configure(registers, **settings)
+    case.set_weight_words(words)
+    case.load(bank, words)
+    case.frame(1, frame)
+    case.line("tiles 0 84")
+    case.engine.run_frame(1, frame)
+    case.line("swap_reset reg 0")
+    case.line(f"sync {IDENTITY_FRAME_EDGES}")
+    case.poll(model.ADDRESS_FRAME_COUNT, case.engine.frame_count, 0xFFFF, IDENTITY_FRAME_EDGES)
+    case.line("irq 1")
+    case.check_status()
+    case.check_map()
+    case.check_tracks(1)
+
+    # The same crossing, raised by CONTROL while the pending flag stays set
+    case.log("register reset in each register cycle of the irq crossing")
+    case.line("irq_sweep")
+    case.check_all_registers()
+
+    # Register reset alone from a random state, which must keep every register
+    case.log("register reset inside random traffic, then from the random state it left")
+    case.line("monitor 0")
+    case.line("random_reg_reset 5 4000")
+    case.line("pflush")
+    case.line("wflush")
+    case.line("cycles 20000")
+    case.line("registers_save")
+    case.reg_reset(4)
+    case.line("registers_same")
+    case.core_reset()
+    case.line("monitor 1")
+    case.check_all_registers()
+    case.line("irq 0")
+
+    # A core reset whose delayed reset clears the pending flag two cycles after the swap sets it, so that a
+    # pulse of one cycle meets the crossing. The build repeats the first one, which predicts the swap.
+    case.log("core reset clearing the pending flag just after a swap")
+    case.configure(registers, **settings)
+    case.set_weight_words(words)
+    case.load(bank, words)
+    case.frame(1, frame)
+    case.line("tiles 0 84")
+    case.line("swap_reset core -34")
+    case.engine.reset_core()
+    case.line("map_zero 64")
+    case.check_all_registers()
+    case.line("irq 0")
+    case.save()
+
+
 CASES = {
     "workload": case_workload,
     "requant": case_requant,
@@ -913,6 +1001,7 @@ CASES = {
     "registers": case_registers,
     "reset_port": case_reset_port,
     "reset_frame": case_reset_frame,
+    "reset_cross": case_reset_cross,
 }
 
 

@@ -24,6 +24,7 @@ module iksano_roi_tb;
     localparam int CORE_RESET_MIN = 48;
     localparam int REG_RESET_MIN = 4;
 
+    localparam real REG_PERIOD = 5.0;
     localparam int REG_TIMEOUT = 400;
     localparam int MAX_ERRORS = 10;
 
@@ -40,7 +41,7 @@ module iksano_roi_tb;
     // Start the register clock at an odd phase, since the two clocks are asynchronous.
     initial begin
         #1.37;
-        forever #2.5 clk_reg = ~clk_reg;
+        forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
     end
 
     // Ports
@@ -200,6 +201,9 @@ module iksano_roi_tb;
     longint reg_core_fall_edge = 0;
     longint reg_core_rise_edge = -1000;
     bit reg_ack_before = 1'b0;
+    bit irq_before = 1'b0;
+    longint irq_rise_core_edge = -1;
+    longint irq_rise_reg_edge = -1;
 
     // Register port protocol, with the windows in which a reset forbids an acknowledge
     always @(posedge clk_reg) begin
@@ -242,11 +246,18 @@ module iksano_roi_tb;
             end
         end
         reg_ack_before = (reg_ack === 1'b1);
+        if (irq === 1'b1 && !irq_before) begin
+            irq_rise_core_edge = core_edge;
+            irq_rise_reg_edge = reg_edge;
+        end
+        irq_before = (irq === 1'b1);
     end
 
     // Register port master
     bit reg_abort = 1'b0;
     longint reg_ack_core_edge = 0;
+    longint reg_request_core_edge = 0;
+    longint reg_request_reg_edge = 0;
 
     task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit acked);
@@ -260,6 +271,8 @@ module iksano_roi_tb;
         reg_wr = write;
         reg_addr = address;
         reg_wdata = data;
+        reg_request_core_edge = core_edge;
+        reg_request_reg_edge = reg_edge;
 
         // Wait for the acknowledge
         waited = 0;
@@ -440,6 +453,8 @@ module iksano_roi_tb;
     int weight_expect_address[$];
     logic [127:0] weight_expect_data[$];
     longint wgt_beats_accepted = 0;
+    longint pix_first_edge = -1;
+    longint wgt_first_edge = -1;
 
     // Stream monitors, weights first so that a weight beat sees the frame state before this edge
     bit rules_on = 1'b1;
@@ -462,6 +477,9 @@ module iksano_roi_tb;
         if (wgt_tvalid === 1'b1 && wgt_tready === 1'b1) begin
             wgt_taken = 1'b1;
             wgt_beats_accepted = wgt_beats_accepted + 1;
+            if (wgt_first_edge < 0) begin
+                wgt_first_edge = core_edge;
+            end
             if (rules_on && frame_active && !load_active) begin
                 fail("weight beat accepted during an active frame with no load in progress");
             end
@@ -490,6 +508,9 @@ module iksano_roi_tb;
         if (pix_tvalid === 1'b1 && pix_tready === 1'b1) begin
             pix_taken = 1'b1;
             pix_beats_accepted = pix_beats_accepted + 1;
+            if (pix_first_edge < 0) begin
+                pix_first_edge = core_edge;
+            end
             if (pix_hold) begin
                 fail("pixel beat of a further frame accepted before the maps swapped");
             end
@@ -1025,6 +1046,21 @@ module iksano_roi_tb;
         void'(weight_expect_data.pop_front());
     endfunction
 
+    // Builder writes of the back map, for resets placed against a swap
+    longint build_edges[$];
+    longint map_write_last = -1;
+    longint previous_build_edges[$];
+    int builds_done = 0;
+
+    function automatic void map_build_note(longint stamp);
+        build_edges.push_back(stamp);
+        if (build_edges.size() == 255) begin
+            previous_build_edges = build_edges;
+            build_edges.delete();
+            builds_done = builds_done + 1;
+        end
+    endfunction
+
     // SRAM probe monitor
     always @(negedge clk_core) begin
         longint stamp;
@@ -1033,6 +1069,9 @@ module iksano_roi_tb;
             int id;
             int bank;
             id = log_id[0];
+            if ((id == offset_map_id[0] || id == offset_map_id[1]) && log_write[0]) begin
+                map_write_last = stamp;
+            end
             if (!probe_suspend && rules_on) begin
                 bank = bank_index(id);
                 if (bank >= 0) begin
@@ -1055,6 +1094,7 @@ module iksano_roi_tb;
                 end
                 else if (id == offset_map_id[0] || id == offset_map_id[1]) begin
                     if (log_write[0]) begin
+                        map_build_note(stamp);
                         frame_map_writes = frame_map_writes + 1;
                         if (frame_all_tiles && frame_map_writes == 255) begin
                             frame_all_tiles = 1'b0;
@@ -1087,6 +1127,9 @@ module iksano_roi_tb;
         layer_register = '{32'b0, 32'b0, 32'b0};
         tiles_started = 0;
         tiles_done = 0;
+        build_edges.delete();
+        pix_first_edge = -1;
+        wgt_first_edge = -1;
         bank_reset_state();
     endfunction
 
@@ -1110,6 +1153,11 @@ module iksano_roi_tb;
             @(posedge clk_core);
         end
         #(core_period * ($urandom_range(10, 40) / 100.0));
+
+        // The cleared pending flag must have reached irq before the reset ends
+        if (core_ready && irq !== 1'b0) begin
+            fail($sformatf("irq is %b at the end of a core reset", irq));
+        end
         rst_core_n = 1'b1;
         core_rise_edge = core_edge;
 
@@ -1303,16 +1351,68 @@ module iksano_roi_tb;
         end
     endtask
 
+    // Judge an access of GATE that a reset met, repeating it when the reset cut it
+    task automatic handshake_outcome(input string kind, input int phase, input bit write, input logic [31:0] value,
+                                     input logic [31:0] read_data, input bit acked);
+        logic [31:0] expected;
+        logic [31:0] gate;
+        logic [31:0] repeated_data;
+        bit repeated_ack;
+        bit early;
+
+        // Decide the outcome from when the acknowledge came
+        early = acked && (kind == "reg" || reg_ack_core_edge < core_rise_edge);
+        if (kind == "core" && !acked) begin
+            fail($sformatf("core reset at handshake cycle %0d lost the request", phase));
+        end
+        if (!acked) begin
+            reg_access(write, ADDR_GATE, value, repeated_data, repeated_ack);
+        end
+        if (kind == "reg") begin
+            expected = write ? value : 32'h11;
+        end
+        else begin
+            expected = write ? (early ? 32'h0 : value) : 32'h0;
+        end
+        if (!write) begin
+            logic [31:0] read_expected;
+            read_expected = (kind == "reg" || early) ? 32'h11 : 32'h0;
+            if (read_data !== read_expected && acked) begin
+                fail($sformatf("%s reset at handshake cycle %0d: read of GATE gave 0x%0h, expected 0x%0h",
+                               kind, phase, read_data, read_expected));
+            end
+            if (!acked && repeated_data !== read_expected) begin
+                fail($sformatf("%s reset at handshake cycle %0d: repeated read of GATE gave 0x%0h, expected 0x%0h",
+                               kind, phase, repeated_data, read_expected));
+            end
+        end
+        wait_core_ready();
+        reg_read(ADDR_GATE, gate);
+        if (gate !== expected) begin
+            fail($sformatf("%s reset at handshake cycle %0d of a %s: GATE is 0x%0h, expected 0x%0h",
+                           kind, phase, write ? "write" : "read", gate, expected));
+        end
+    endtask
+
+    task automatic start_reset(input string kind);
+        if (kind == "reg") begin
+            reg_reset(REG_RESET_MIN);
+        end
+        else if (kind == "core") begin
+            core_reset(CORE_RESET_MIN, 1'b0);
+        end
+        else begin
+            both_reset(CORE_RESET_MIN, REG_RESET_MIN);
+        end
+    endtask
+
     // Reset in each register cycle of a handshake, for a write and a read of GATE
     task automatic handshake_sweep(input string kind, input int phases);
         for (int phase = 0; phase < phases; phase++) begin
             for (int write = 1; write >= 0; write--) begin
                 logic [31:0] value;
                 logic [31:0] read_data;
-                logic [31:0] expected;
-                logic [31:0] gate;
                 bit acked;
-                bit early;
                 value = 32'h40 + phase;
                 wait_core_ready();
                 reg_write(ADDR_GATE, 32'h11);
@@ -1323,50 +1423,222 @@ module iksano_roi_tb;
                     begin
                         @(negedge clk_reg);
                         repeat (phase) @(posedge clk_reg);
-                        if (kind == "reg") begin
-                            reg_reset(REG_RESET_MIN);
-                        end
-                        else if (kind == "core") begin
-                            core_reset(CORE_RESET_MIN, 1'b0);
-                        end
-                        else begin
-                            both_reset(CORE_RESET_MIN, REG_RESET_MIN);
-                        end
+                        start_reset(kind);
                     end
                 join
-
-                // Decide the outcome from when the acknowledge came
-                early = acked && (kind != "core" || reg_ack_core_edge < core_rise_edge);
-                if (kind == "core" && !acked) begin
-                    fail($sformatf("core reset at handshake cycle %0d lost the request", phase));
-                end
-                if (!acked) begin
-                    reg_access(write[0], ADDR_GATE, value, read_data, acked);
-                end
-                if (kind == "reg") begin
-                    expected = write ? value : 32'h11;
-                end
-                else begin
-                    expected = write ? (early ? 32'h0 : value) : 32'h0;
-                end
-                if (!write) begin
-                    logic [31:0] read_expected;
-                    read_expected = (kind == "reg" || early) ? 32'h11 : 32'h0;
-                    if (read_data !== read_expected) begin
-                        fail($sformatf("%s reset at handshake cycle %0d: read of GATE gave 0x%0h, expected 0x%0h",
-                                       kind, phase, read_data, read_expected));
-                    end
-                end
-                wait_core_ready();
-                reg_read(ADDR_GATE, gate);
-                if (gate !== expected) begin
-                    fail($sformatf("%s reset at handshake cycle %0d of a %s: GATE is 0x%0h, expected 0x%0h",
-                                   kind, phase, write ? "write" : "read", gate, expected));
-                end
+                handshake_outcome(kind, phase, write[0], value, read_data, acked);
             end
         end
         core_reset(CORE_RESET_MIN, 1'b1);
         wait_core_ready();
+    endtask
+
+    // Reset in each core cycle around a handshake. The reset pin falls in the core cycle that starts the given
+    // number of core periods after the request rises, so that the core's delayed reset lands on every core
+    // cycle of the handshake for offsets near minus the reset delay.
+    task automatic handshake_core_sweep(input string kind, input int first, input int last);
+        int lead;
+        longint span;
+        lead = int'((-first + 2) * core_period / REG_PERIOD) + 1;
+
+        // Measure one undisturbed access
+        begin
+            logic [31:0] read_data;
+            bit acked;
+            longint start;
+            wait_core_ready();
+            reg_access(1'b0, ADDR_GATE, '0, read_data, acked);
+            span = core_edge - reg_request_core_edge;
+            $display("%s: edge %0d: a read of GATE spans %0d core edges from reg_req rising to reg_ack falling",
+                     test_name, core_edge, span);
+        end
+
+        for (int offset = first; offset <= last; offset++) begin
+            for (int write = 1; write >= 0; write--) begin
+                logic [31:0] value;
+                logic [31:0] read_data;
+                bit acked;
+                value = 32'h80 + offset - first;
+                wait_core_ready();
+                reg_write(ADDR_GATE, 32'h11);
+
+                // Raise the request lead register cycles on, and drop the reset pin against it
+                fork
+                    begin
+                        @(negedge clk_reg);
+                        repeat (lead - 1) @(negedge clk_reg);
+                        reg_access(write[0], ADDR_GATE, value, read_data, acked);
+                    end
+                    begin
+                        @(negedge clk_reg);
+                        #(lead * REG_PERIOD + (offset - 1) * core_period);
+                        start_reset(kind);
+                    end
+                join
+                handshake_outcome(kind, offset, write[0], value, read_data, acked);
+            end
+        end
+        $display("%s: edge %0d: %s reset dropped at core offsets %0d to %0d of a handshake", test_name, core_edge, kind,
+                 first, last);
+        core_reset(CORE_RESET_MIN, 1'b1);
+        wait_core_ready();
+    endtask
+
+    // Register reset in each register cycle of the interrupt crossing, with the pending flag set and the level
+    // raised by a write of CONTROL
+    task automatic irq_crossing_sweep();
+        logic [31:0] read_data;
+        bit acked;
+        int crossing;
+
+        // Measure the register edges from the request to irq
+        reg_write(8'h01, 32'h0);
+        irq_expect(1'b0);
+        reg_access(1'b1, 8'h01, 32'h1, read_data, acked);
+        irq_expect(1'b1);
+        crossing = int'(irq_rise_reg_edge - reg_request_reg_edge);
+        $display("%s: edge %0d: irq rises %0d register edges after the request that sets CONTROL", test_name,
+                 core_edge, crossing);
+
+        for (int phase = 0; phase <= crossing + 1; phase++) begin
+            reg_write(8'h01, 32'h0);
+            irq_expect(1'b0);
+            repeat (2) @(posedge clk_reg);
+            fork
+                reg_access(1'b1, 8'h01, 32'h1, read_data, acked);
+                begin
+                    @(negedge clk_reg);
+                    repeat (phase) @(posedge clk_reg);
+                    reg_reset(REG_RESET_MIN);
+                end
+            join
+
+            // A write that reached the core shows on irq within four edges of the reset's end
+            if (acked) begin
+                wait_reg_release(5);
+                if (irq !== 1'b1) begin
+                    fail($sformatf("irq is %b five register edges after a register reset at crossing cycle %0d",
+                                   irq, phase));
+                end
+            end
+            else begin
+                reg_write(8'h01, 32'h1);
+            end
+            irq_expect(1'b1);
+            reg_expect(8'h01, 32'h1, 32'hFFFFFFFF);
+        end
+        $display("%s: edge %0d: register reset started at %0d register cycles of the irq crossing", test_name,
+                 core_edge, crossing + 2);
+    endtask
+
+    // Start a reset against the swap that the next complete map build makes. The pin falls in the core cycle
+    // after the swap edge plus the offset. Earlier offsets need a previous build of the same timing, from which
+    // the swap edge is predicted off an earlier write of the build.
+    task automatic swap_reset(input string kind, input int offset);
+        int trigger;
+        longint swap_predicted;
+        longint target;
+        int done_before;
+        trigger = 254;
+        if (offset < 0) begin
+            if (previous_build_edges.size() != 255) begin
+                fail("swap_reset: a negative offset needs a previous map build");
+                return;
+            end
+            while (trigger > 0 && previous_build_edges[trigger] > previous_build_edges[254] + 1 + offset - 2) begin
+                trigger = trigger - 1;
+            end
+        end
+
+        // Wait for the trigger write of this build
+        done_before = builds_done;
+        while (builds_done == done_before && build_edges.size() <= trigger) begin
+            @(posedge clk_core);
+        end
+        if (builds_done != done_before) begin
+            swap_predicted = previous_build_edges[254] + 1;
+        end
+        else if (offset < 0) begin
+            swap_predicted = build_edges[trigger] + (previous_build_edges[254] - previous_build_edges[trigger]) + 1;
+        end
+        else begin
+            swap_predicted = build_edges[trigger] + 1;
+        end
+        target = swap_predicted + offset;
+        while (core_edge < target) begin
+            @(posedge clk_core);
+        end
+        $display("%s: edge %0d: %s reset against the swap predicted at edge %0d, offset %0d", test_name, core_edge,
+                 kind, swap_predicted, offset);
+        irq_rise_core_edge = -1;
+        if (kind == "core") begin
+            core_reset(CORE_RESET_MIN, 1'b1);
+        end
+        else if (kind == "reg") begin
+            reg_reset(REG_RESET_MIN);
+        end
+        else begin
+            both_reset(CORE_RESET_MIN, REG_RESET_MIN);
+        end
+        $display("%s: edge %0d: last map write at edge %0d, irq %s", test_name, core_edge, map_write_last,
+                 irq_rise_core_edge >= 0 ? $sformatf("rose at edge %0d", irq_rise_core_edge) : "stayed low");
+    endtask
+
+    // Wait until the given number of register edges have passed since rst_reg_n rose
+    task automatic wait_reg_release(input int edges);
+        @(posedge clk_reg);
+        @(negedge clk_reg);
+        while (reg_edge < reg_rise_edge + edges) begin
+            @(posedge clk_reg);
+        end
+    endtask
+
+    // Save every register, to compare after a register reset
+    logic [31:0] saved_register[8'h14];
+
+    task automatic registers_save();
+        for (int address = 0; address < 8'h14; address++) begin
+            reg_read(8'(address), saved_register[address]);
+        end
+    endtask
+
+    // Compare every register with the saved values, and irq with the saved pending flag and enable. Tiles that
+    // run may still move the busy flag.
+    task automatic registers_same();
+        bit level;
+        level = saved_register[8'h02][3] & saved_register[8'h01][0];
+        wait_reg_release(5);
+        if (irq !== level) begin
+            fail($sformatf("irq is %b after a register reset, pending %b and enable %b", irq,
+                           saved_register[8'h02][3], saved_register[8'h01][0]));
+        end
+        for (int address = 0; address < 8'h14; address++) begin
+            logic [31:0] mask;
+            mask = address == 8'h02 ? 32'hFFF7FFFF : 32'hFFFFFFFF;
+            reg_expect(8'(address), saved_register[address], mask);
+        end
+        $display("%s: edge %0d: 20 registers and irq (%b) kept across the register reset", test_name, core_edge,
+                 level);
+    endtask
+
+    // Beats offered at every edge after a core reset are taken at the first edge at which the streams are ready
+    task automatic first_beats(input bit pixel, input bit weight);
+        longint ready_edge;
+        repeat (2) @(posedge clk_core);
+        ready_edge = core_release_edge + CORE_RELEASE_EDGES + 1;
+        while (core_edge <= ready_edge + 1) begin
+            @(posedge clk_core);
+        end
+        if (pixel && pix_first_edge != ready_edge) begin
+            fail($sformatf("first pixel beat after the core reset taken at edge %0d, expected %0d", pix_first_edge,
+                           ready_edge));
+        end
+        if (weight && wgt_first_edge != ready_edge) begin
+            fail($sformatf("first weight beat after the core reset taken at edge %0d, expected %0d", wgt_first_edge,
+                           ready_edge));
+        end
+        $display("%s: edge %0d: first beats after the core reset at edges %0d (pixel) and %0d (weight), ready at %0d",
+                 test_name, core_edge, pix_first_edge, wgt_first_edge, ready_edge);
     endtask
 
     // Clear the pixel error while framing errors keep arriving
@@ -1450,6 +1722,21 @@ module iksano_roi_tb;
                     end
                 end
                 map_idle(0);
+            end
+        join
+    endtask
+
+    // Random traffic with a register reset of the minimum length at a random register edge inside it
+    task automatic random_register_reset(input int seed, input int edges);
+        int delay;
+        void'($urandom(seed));
+        delay = $urandom_range(edges / 4, 3 * edges / 4);
+        fork
+            random_traffic(seed, edges);
+            begin
+                wait_edges(delay);
+                $display("%s: edge %0d: register reset inside random traffic", test_name, core_edge);
+                reg_reset(REG_RESET_MIN);
             end
         join
     endtask
@@ -1696,6 +1983,37 @@ module iksano_roi_tb;
                 string kind;
                 void'($fscanf(case_file, "%s", kind));
                 handshake_sweep(kind, read_int());
+            end
+            "sweep_core": begin
+                string kind;
+                int first;
+                void'($fscanf(case_file, "%s", kind));
+                first = read_int();
+                handshake_core_sweep(kind, first, read_int());
+            end
+            "irq_sweep": begin
+                irq_crossing_sweep();
+            end
+            "swap_reset": begin
+                string kind;
+                void'($fscanf(case_file, "%s", kind));
+                swap_reset(kind, read_int());
+            end
+            "random_reg_reset": begin
+                int seed;
+                seed = read_int();
+                random_register_reset(seed, read_int());
+            end
+            "registers_save": begin
+                registers_save();
+            end
+            "registers_same": begin
+                registers_same();
+            end
+            "first_beats": begin
+                int pixel;
+                pixel = read_int();
+                first_beats(pixel != 0, read_int() != 0);
             end
             "random_traffic": begin
                 int seed;
