@@ -62,19 +62,73 @@ foreach entry $::sram_clock_pins {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Move upper tree buffers toward their loads
+# The tree builder left some branch buffers 60 to 80 um from the leaf buffers
+# that they drive (clkbuf_6_15__f_clk_core_regs), and those leaves came about
+# 30 ps late. Halve that distance, so that the input and output wires of the
+# branch buffer share the length.
+set unit [$block getDbUnitsPerMicron]
+set move_distance 40.0
+set moved_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver "NULL"
+    set loads {}
+    set all_buffers 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set all_buffers 0
+            }
+        }
+    }
+    if {$driver eq "NULL" || [llength $loads] == 0 || !$all_buffers} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set center_x [expr {$sum_x / [llength $loads]}]
+    set center_y [expr {$sum_y / [llength $loads]}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {(abs($center_x - $driver_x) + abs($center_y - $driver_y)) / double($unit) < $move_distance} {
+        continue
+    }
+    lassign [$driver_inst getLocation] inst_x inst_y
+    $driver_inst setLocation [expr {int($inst_x + ($center_x - $driver_x) / 2)}] [expr {int($inst_y + ($center_y - $driver_y) / 2)}]
+    incr moved_buffers
+}
+puts "Moved $moved_buffers upper clock buffers toward their loads"
+detailed_placement
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
-# Buffer the register clock pins far from their leaf driver
+# Collect the register clock pins far from their leaf driver
 # The clock-gate subtrees with few sinks have leaf wires up to 100 um long,
 # which put 18 register clock pins of the first routed block over the 60 ps
-# clock slew limit at TT.
+# clock slew limit at TT. A buffer behind the leaf driver clocked its flops
+# about 60 ps late, and the balancing delayed it again with its leaf. The far
+# pins of a leaf therefore get a BUFx4 at their centroid, fed from the input
+# net of the leaf buffer, so that it runs in parallel with that buffer.
 set split_distance 20.0
 set split_buffer BUFx4_ASAP7_75t_L
-set unit [$block getDbUnitsPerMicron]
-set split 0
+set far_groups {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -89,21 +143,67 @@ foreach net [$block getNets] {
         continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
+    set far_pins {}
+    set sum_x 0.0
+    set sum_y 0.0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
             continue
         }
         lassign [$iterm getAvgXY] found x y
-        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($unit) < $split_distance} {
-            continue
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($unit) >= $split_distance} {
+            lappend far_pins $iterm
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
         }
-        insert_buffer -buffer_cell $split_buffer -buffer_name clock_split_$split -net_name clock_split_net_$split \
-            -load_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-            -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
-        incr split
+    }
+    if {[llength $far_pins] > 0} {
+        set count [llength $far_pins]
+        lappend far_groups [list $driver $far_pins [expr {$sum_x / $count / $unit}] [expr {$sum_y / $count / $unit}]]
     }
 }
-puts "Buffered $split clock pins far from their leaf driver"
+
+# Move each group to the input net of its leaf buffer
+# Where a clock gate drives the leaf, the pins stay on the leaf net.
+set moved_groups {}
+set parallel 0
+foreach group $far_groups {
+    lassign $group driver far_pins location_x location_y
+    set driver_inst [$driver getInst]
+    set feed_net [$driver getNet]
+    if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+        foreach iterm [$driver_inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set feed_net [$iterm getNet]
+            }
+        }
+    }
+    if {$feed_net ne [$driver getNet]} {
+        incr parallel
+    }
+    set pin_names {}
+    foreach iterm $far_pins {
+        if {$feed_net ne [$iterm getNet]} {
+            $iterm disconnect
+            $iterm connect $feed_net
+        }
+        lappend pin_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    lappend moved_groups [list $pin_names $location_x $location_y]
+}
+estimate_parasitics -placement
+
+# Insert one buffer for each group at its centroid
+set split 0
+set split_pins 0
+foreach group $moved_groups {
+    lassign $group pin_names location_x location_y
+    insert_buffer -buffer_cell $split_buffer -buffer_name clock_split_$split -net_name clock_split_net_$split \
+        -load_pins $pin_names -location [list $location_x $location_y]
+    incr split
+    incr split_pins [llength $pin_names]
+}
+puts "Buffered $split_pins clock pins far from their leaf driver with $split buffers, $parallel of them in parallel with the leaf buffer"
 
 # Delay the early leaves of the core tree
 source $::env(FLOW_SCRIPTS)/balance_clock.tcl
