@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" $(FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts global-route route final report-route signoff power-sources power-sources-broken ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route balance final report-route signoff power-sources power-sources-broken ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
 
 all: place
 
@@ -32,7 +32,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_route.odb
+route: $(FLOW_WORK)/routed.odb
+balance: $(FLOW_WORK)/balanced.odb
 final: $(FLOW_WORK)/final.gds
 
 # Stage inputs by content
@@ -45,6 +46,7 @@ FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPTS) constraints/iksano_roi_func.sdc
 PLACE_INPUTS := $(PLACE_SCRIPTS) flow/config.mk
 CTS_INPUTS := $(CTS_SCRIPTS) flow/config.mk constraints/iksano_roi_func.sdc
 ROUTE_INPUTS := flow/config.mk flow/cts.mk flow/pre_global_route.tcl
+BALANCE_INPUTS := flow/extract.tcl flow/recover_power.tcl flow/vt_balance.tcl flow/stage_slack.tcl constraints/iksano_roi_func.sdc
 FINAL_INPUTS := flow/config.mk flow/cts.mk
 
 # The cell restrictions count as an input of every stage.
@@ -68,6 +70,9 @@ $(STAMPS)/cts.sha: FORCE
 
 $(STAMPS)/route.sha: FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(PLACE_DONT_USE))
+
+$(STAMPS)/balance.sha: FORCE
+	$(call stamp,$(BALANCE_INPUTS),$(PLACE_DONT_USE))
 
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(FINAL_INPUTS),$(PLACE_DONT_USE))
@@ -111,13 +116,45 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	cp $@ $(FLOW_WORK)/global_routed.odb
 
 # Detailed routing and filler cells
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(FLOW_WORK)/routed.odb: $(RESULTS)/5_1_grt.odb
 	@echo "== detailed routing"
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $@ $(FLOW_WORK)/routed.odb
+	cp $(RESULTS)/5_route.odb $@
+
+# Threshold swaps on the routed block
+# The multiply stage's cells go to the highest threshold that keeps it above
+# the recovery target, and the worst paths of the other stages go to SLVT
+# until every stage lies within the spread limit of the multiply stage. The
+# flavours share one footprint, so no wire moves, and the result replaces the
+# routed database that the final step reads.
+BALANCE_WORK := $(FLOW_WORK)/balance
+RECOVER_TARGET := 120
+BALANCE_CORES := 4
+BALANCE_OPENROAD = openroad -no_init -no_splash -threads $(BALANCE_CORES) -exit
+BALANCE_LINES := ^(RECOVER|BALANCE|Parasitics|ERROR|Error)|RCX-0045
+
+$(FLOW_WORK)/balanced.odb: $(FLOW_WORK)/routed.odb $(STAMPS)/balance.sha
+	@echo "== stage balance"
+	@mkdir -p $(BALANCE_WORK)
+	@EXTRACT_ODB=$< EXTRACT_SPEF_DIR=$(BALANCE_WORK)/parasitics \
+		$(BALANCE_OPENROAD) flow/extract.tcl > $(BALANCE_WORK)/extract.log 2>&1; status=$$?; \
+	grep -E '$(BALANCE_LINES)' $(BALANCE_WORK)/extract.log; test $$status -eq 0
+	@RECOVER_STEP=swap RECOVER_CORNER=SS RECOVER_MODE=func RECOVER_INPUT_ODB=$< \
+		RECOVER_OUTPUT_ODB=$(BALANCE_WORK)/recovered.odb RECOVER_SWAPS=$(BALANCE_WORK)/recovered_swaps.csv \
+		RECOVER_SPEF_DIR=$(BALANCE_WORK)/parasitics RECOVER_STAGE_GROUPS=$(abspath flow/stage_slack.tcl) \
+		RECOVER_TARGET=$(RECOVER_TARGET) RECOVER_SMALLEST_BATCH=32 RECOVER_HOLD_LIMIT=20 \
+		$(BALANCE_OPENROAD) flow/recover_power.tcl > $(BALANCE_WORK)/recover.log 2>&1; status=$$?; \
+	grep -E '$(BALANCE_LINES)' $(BALANCE_WORK)/recover.log; test $$status -eq 0
+	@BALANCE_INPUT_ODB=$(BALANCE_WORK)/recovered.odb BALANCE_OUTPUT_ODB=$@.new BALANCE_SWAPS=$(BALANCE_WORK)/balance_swaps.csv \
+		BALANCE_SPEF=$(BALANCE_WORK)/parasitics/SS.spef BALANCE_STAGE_GROUPS=$(abspath flow/stage_slack.tcl) \
+		BALANCE_MARGIN=15 BALANCE_HOLD_GUARD=15 BALANCE_HOLD_MARGIN=3 BALANCE_SLVT_SHARE=20 BALANCE_ROUNDS=12 \
+		$(BALANCE_OPENROAD) flow/vt_balance.tcl > $(BALANCE_WORK)/balance.log 2>&1; status=$$?; \
+	grep -E '$(BALANCE_LINES)' $(BALANCE_WORK)/balance.log; test $$status -eq 0
+	cp $@.new $(RESULTS)/5_route.odb
+	mv $@.new $@
 
 # Final database, netlist, SPEF and GDS
-$(FLOW_WORK)/final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+$(FLOW_WORK)/final.gds: $(FLOW_WORK)/balanced.odb $(STAMPS)/final.sha
 	@echo "== final database and GDS"
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
@@ -246,7 +283,7 @@ grid-trial:
 
 .PHONY: grid-trial
 
-# Sign-off: the routed block, the signoff command and the own checks
+# Sign-off: the routed block, the signoff command, the own checks and the views
 # Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv.
 OWN_CHECKS := power-sources check-final slvt-share clock-skew stage-table scan-shift reset-x
 
@@ -254,7 +291,7 @@ signoff: final
 	@failed=""; \
 	echo "== signoff: signoff run"; \
 	$(SIGNOFF) || failed="$$failed signoff"; \
-	for target in $(OWN_CHECKS); do \
+	for target in $(OWN_CHECKS) views; do \
 		echo "== signoff: $$target"; \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -406,3 +443,7 @@ check-final-broken: post-route-database
 	else \
 		echo "check-final did not report both damaged copies"; exit 1; \
 	fi
+
+# Hand-off views
+PYTHON_EXE ?= /opt/eda/bin/python
+include flow/views.mk

@@ -1,0 +1,105 @@
+# Hand-off views
+
+VIEWS_ODB ?= $(FLOW_BUILD)/final.odb
+VIEWS_GDS ?= $(FLOW_BUILD)/final.gds
+VIEWS := $(abspath $(FLOW_BUILD)/views)
+VIEWS_WORK := $(VIEWS)/work
+VIEWS_CORES := 4
+VIEWS_SPEF := $(VIEWS)/iksano_roi.spef
+VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEWS_LINES := ^(views|check_|model_sdc|ERROR|Error|\[ERROR|port  |[a-z_]+\[?[0-9]*\]? +(setup|hold|clock_to))
+
+VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(VIEWS_WORK) FLOW_VARIANT=base \
+	NUM_CORES=$(VIEWS_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(PLACE_DONT_USE)" \
+	VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(VIEWS_SPEF)
+
+# Run one flow session, keep its log and show its progress lines
+# $(1) script, $(2) log name, $(3) variables
+define views_session
+	@echo "== views: $(2)"
+	@$(VIEWS_ORFS) $(3) RUN_SCRIPT=$(abspath flow/views/$(1)) RUN_LOG_NAME_STEM=$(2) run \
+		> $(VIEWS_WORK)/$(2).log 2>&1; status=$$?; \
+	grep -E '$(VIEWS_LINES)' $(VIEWS_WORK)/$(2).log; \
+	test $$status -eq 0 || { echo "views: $(2) failed, see $(VIEWS_WORK)/$(2).log"; exit 1; }
+endef
+
+.PHONY: views views-write views-check views-compare views-broken
+
+views: views-check
+
+# Views written from the final database
+views-write:
+	@test -f $(VIEWS_ODB) && test -f $(VIEWS_GDS) || { echo "views: no final database and GDS at $(VIEWS_ODB)"; exit 1; }
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS_WORK)
+
+# Copy the layout and the constraints of each mode
+	cp $(VIEWS_ODB) $(VIEWS)/iksano_roi.odb
+	cp $(VIEWS_GDS) $(VIEWS)/iksano_roi.gds
+	cp constraints/iksano_roi_func.sdc constraints/iksano_roi_shift.sdc $(VIEWS)/
+
+# Copy the stage table, which make signoff writes
+	@if [ -f $(POST_ROUTE_TABLE) ]; then \
+		cp $(POST_ROUTE_TABLE) $(VIEWS)/stage_table.csv; echo "views: copied $(POST_ROUTE_TABLE)"; \
+	else \
+		echo "views: no stage table at $(POST_ROUTE_TABLE), run make stage-table to add it"; \
+	fi
+
+# Extract the routed block with the sign-off rules
+	@echo "== views: extraction"
+	@FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) \
+		openroad -no_init -threads $(VIEWS_CORES) -exit flow/views/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1; status=$$?; \
+	grep -E '$(VIEWS_LINES)|RCX-0045' $(VIEWS_WORK)/extract.log; test $$status -eq 0
+
+# Name the SPEF for each corner
+# The extraction rules hold one model, so one extraction serves every corner.
+	for corner in ss tt ff; do cp $(VIEWS_SPEF) $(VIEWS)/iksano_roi_$$corner.spef; done
+
+	$(call views_session,abstract.tcl,abstract,CORNERS=slow)
+
+# Drop the port drivers from the model constraints, because
+# write_timing_model counts them into every arc
+	python3 flow/views/model_sdc.py constraints/iksano_roi_func.sdc $(VIEWS_WORK)/iksano_roi_model_func.sdc
+
+	$(call views_session,timing_model.tcl,model_func_ss,CORNERS=slow VIEWS_SDC=$(VIEWS_WORK)/iksano_roi_model_func.sdc VIEWS_LIBERTY=$(VIEWS)/iksano_roi_func_ss.lib)
+	$(call views_session,timing_model.tcl,model_func_ff,CORNERS=fast VIEWS_SDC=$(VIEWS_WORK)/iksano_roi_model_func.sdc VIEWS_LIBERTY=$(VIEWS)/iksano_roi_func_ff.lib)
+
+# Read each view back
+views-check: views-write
+	@echo "== views: read back"
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS)/iksano_roi.lef openroad -no_init -threads 1 -exit flow/views/check_lef.tcl
+	for corner in ss ff; do \
+		VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS)/iksano_roi.lef VIEWS_LIBERTY=$(VIEWS)/iksano_roi_func_$$corner.lib \
+			openroad -no_init -threads 1 -exit flow/views/check_liberty.tcl || exit 1; \
+	done
+	$(call views_session,check_spef.tcl,check_spef,CORNERS=slow VIEWS_NETLIST=$(VIEWS)/iksano_roi.v)
+	$(PYTHON_EXE) flow/views/check_gds.py $(VIEWS)/iksano_roi.gds $(VIEWS)/iksano_roi.lef
+	@ls -l $(VIEWS) | grep -v ' work$$'
+
+# Model port timing against the block at each corner
+views-compare:
+	@test -f $(VIEWS)/iksano_roi_func_ss.lib || { echo "views: no views in $(VIEWS), run make views first"; exit 1; }
+	$(call views_session,compare_ports.tcl,compare_block_ss,CORNERS=slow VIEWS_COMPARE_SIDE=block VIEWS_COMPARE_TABLE=$(VIEWS_WORK)/compare_ss.tsv)
+	$(call views_session,compare_ports.tcl,compare_model_ss,CORNERS=slow VIEWS_COMPARE_SIDE=model VIEWS_COMPARE_TABLE=$(VIEWS_WORK)/compare_ss.tsv \
+		VIEWS_LIBERTY=$(VIEWS)/iksano_roi_func_ss.lib VIEWS_LEF=$(VIEWS)/iksano_roi.lef VIEWS_NETLIST=$(VIEWS)/iksano_roi.v)
+	$(call views_session,compare_ports.tcl,compare_block_ff,CORNERS=fast VIEWS_COMPARE_SIDE=block VIEWS_COMPARE_TABLE=$(VIEWS_WORK)/compare_ff.tsv)
+	$(call views_session,compare_ports.tcl,compare_model_ff,CORNERS=fast VIEWS_COMPARE_SIDE=model VIEWS_COMPARE_TABLE=$(VIEWS_WORK)/compare_ff.tsv \
+		VIEWS_LIBERTY=$(VIEWS)/iksano_roi_func_ff.lib VIEWS_LEF=$(VIEWS)/iksano_roi.lef VIEWS_NETLIST=$(VIEWS)/iksano_roi.v)
+
+# Show that the read-back fails on a truncated Liberty and on an abstract
+# without one pin
+views-broken:
+	@test -f $(VIEWS)/iksano_roi_func_ss.lib || { echo "views: no views in $(VIEWS), run make views first"; exit 1; }
+	head -c 100000 $(VIEWS)/iksano_roi_func_ss.lib > $(VIEWS_WORK)/truncated.lib
+	awk '/^  PIN pix_tvalid$$/ {skip = 1} !skip {print} /^  END pix_tvalid$$/ {skip = 0}' $(VIEWS)/iksano_roi.lef > $(VIEWS_WORK)/pin_missing.lef
+	@VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS)/iksano_roi.lef VIEWS_LIBERTY=$(VIEWS_WORK)/truncated.lib \
+		openroad -no_init -threads 1 -exit flow/views/check_liberty.tcl > $(VIEWS_WORK)/truncated.log 2>&1; status=$$?; \
+	grep -E '^check_liberty' $(VIEWS_WORK)/truncated.log; \
+	if [ $$status -eq 0 ]; then echo "views: check_liberty passed a truncated Liberty"; exit 1; fi; \
+	echo "views: check_liberty failed on the truncated Liberty, as it must"
+	@VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(VIEWS_WORK)/pin_missing.lef \
+		openroad -no_init -threads 1 -exit flow/views/check_lef.tcl > $(VIEWS_WORK)/pin_missing.log 2>&1; status=$$?; \
+	grep -E '^check_lef' $(VIEWS_WORK)/pin_missing.log; \
+	if [ $$status -eq 0 ]; then echo "views: check_lef passed an abstract without pix_tvalid"; exit 1; fi; \
+	echo "views: check_lef failed on the abstract without pix_tvalid, as it must"

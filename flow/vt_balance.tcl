@@ -1,0 +1,268 @@
+# Stage balance by threshold swap
+
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+suppress_message STA 1212
+
+# Read both corners, every flavour and the SRAM views
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+        foreach family {AO INVBUF OA SEQ SIMPLE} {
+            set found [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${vt}_${suffix}_nldm_2*.lib*]]
+            if {[llength $found] == 0} {
+                puts "ERROR: no $family $vt library at $suffix"
+                exit 1
+            }
+            read_liberty -corner $corner [lindex $found 0]
+        }
+    }
+    foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+        read_liberty -corner $corner $library_dir/$macro.lib
+    }
+}
+
+read_db $::env(BALANCE_INPUT_ODB)
+set block [ord::get_db_block]
+puts "Stage balance on $::env(BALANCE_INPUT_ODB)"
+
+# Write escaped slashes plain, as the extraction names them
+# The old names are put back before the database is written.
+set renamed {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[regsub -all {\\/} $name / plain]} {
+        $object rename $plain
+        lappend renamed $object $name
+    }
+}
+
+# Read the func constraints with the tree built and the test controls held
+unset -nocomplain ::env(FLOW_TEST_CONTROLS_FREE)
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/iksano_roi_func.sdc
+set_propagated_clock [all_clocks]
+
+# Read the extraction at each corner, with its own divider
+set spef $::env(BALANCE_SPEF)
+set channel [open $spef]
+set header [read $channel 4096]
+close $channel
+if {![regexp -line {^\*DIVIDER\s+(\S)\s*$} $header -> divider]} {
+    puts "ERROR: no *DIVIDER line in $spef"
+    exit 1
+}
+sta::set_path_divider $divider
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+sta::set_path_divider /
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
+    puts "ERROR: $spef does not annotate this database"
+    exit 1
+}
+
+# Find the registers of each stage
+set channel [open $::env(BALANCE_STAGE_GROUPS)]
+set text [read $channel]
+close $channel
+if {![regexp {\nset stages \{\n(.*?)\n\}\n} $text -> stages] || ![dict exists $stages multiply]} {
+    puts "ERROR: no stage groups in $::env(BALANCE_STAGE_GROUPS)"
+    exit 1
+}
+set stage_pins {}
+dict for {stage patterns} $stages {
+    set pins {}
+    foreach pattern $patterns {
+        foreach cell [get_cells -quiet -hierarchical $pattern] {
+            set pin [get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
+            if {$pin ne ""} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        puts "ERROR: stage $stage matches no register"
+        exit 1
+    }
+    dict set stage_pins $stage $pins
+}
+
+proc stage_slack {stage} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -to [dict get $::stage_pins $stage]] 0]
+    return [get_property $path slack]
+}
+
+proc report_stages {label} {
+    set line "BALANCE $label:"
+    dict for {stage pins} $::stage_pins {
+        append line [format " %s %.1f" $stage [stage_slack $stage]]
+    }
+    puts "$line ps"
+}
+
+proc logic_counts {} {
+    set logic 0
+    set slvt 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        incr logic
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [list $logic $slvt]
+}
+
+# Set the target from the multiply stage
+# Power recovery has left the multiply stage in RVT, so it is the slowest
+# stage to be had, and every other stage must come within the spread limit
+# of it, with margin for the rounding of the sign-off run.
+set period [get_property [get_clocks clk_core] period]
+set spread_limit [expr {0.12 * $period}]
+set margin $::env(BALANCE_MARGIN)
+set hold_guard $::env(BALANCE_HOLD_GUARD)
+set share_limit $::env(BALANCE_SLVT_SHARE)
+report_stages before
+set target [expr {[stage_slack multiply] - $spread_limit + $margin}]
+lassign [logic_counts] logic_cells slvt_cells
+puts [format "BALANCE target %.1f ps, spread limit %.1f ps, margin %.1f ps; %d of %d logic cells SLVT" \
+    $target $spread_limit $margin $slvt_cells $logic_cells]
+
+# Swap the cells of each slow stage's worst paths to SLVT
+# A cell is swapped only while the hold slack through it at the fast corner
+# stays above the guard, and registers and clock cells keep their flavour.
+set swapped {}
+set rounds 0
+while {$rounds < $::env(BALANCE_ROUNDS)} {
+    incr rounds
+
+    # Collect the candidates of every slow stage before any swap, so that
+    # timing is updated once a round
+    set candidates {}
+    dict for {stage pins} $stage_pins {
+        if {$stage eq "multiply" || [stage_slack $stage] >= $target} {
+            continue
+        }
+        set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $target -to $pins]
+        # Take the output pins off the paths first, because a hold query
+        # updates timing and frees the paths
+        set output_pins {}
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output"} {
+                    dict set output_pins [get_full_name $pin] $pin
+                }
+            }
+        }
+        dict for {pin_name pin} $output_pins {
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $swapped $name] || [dict exists $candidates $name]} {
+                continue
+            }
+            set lib_cell [get_property $cell ref_name]
+            if {[regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} $lib_cell] || ![regexp {_ASAP7_75t_(L|R)$} $lib_cell]} {
+                continue
+            }
+            set hold [get_property $pin slack_min]
+            if {$hold eq "" || $hold < $hold_guard} {
+                continue
+            }
+            regsub {_ASAP7_75t_(L|R)$} $lib_cell _ASAP7_75t_SL twin
+            if {[get_lib_cells -quiet */$twin] eq ""} {
+                continue
+            }
+            dict set candidates $name [list $lib_cell $twin [[sta::sta_to_db_inst $cell] getName]]
+        }
+    }
+    if {[dict size $candidates] == 0} {
+        break
+    }
+    if {($slvt_cells + [dict size $swapped] + [dict size $candidates]) * 100.0 / $logic_cells > $share_limit} {
+        puts "ERROR: the swaps would take the SLVT share over $share_limit%"
+        exit 1
+    }
+    dict for {name cells} $candidates {
+        replace_cell $name [lindex [get_lib_cells */[lindex $cells 1]] 0]
+        dict set swapped $name $cells
+    }
+    report_stages "round $rounds, [dict size $swapped] cells swapped"
+}
+
+# Slow the short paths of the remaining hold misses
+# A cell on the worst hold path goes to RVT where its setup slack at the slow
+# corner is ample, which mends misses of a few picoseconds without a new cell.
+set hold_margin $::env(BALANCE_HOLD_MARGIN)
+set slowed {}
+for {set round 1} {$round <= 4} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
+    set output_pins {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                dict set output_pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    set changed 0
+    dict for {pin_name pin} $output_pins {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        set lib_cell [get_property $cell ref_name]
+        if {[dict exists $slowed $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} $lib_cell] || ![regexp {_ASAP7_75t_(L|SL)$} $lib_cell]} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $target + 40.0} {
+            continue
+        }
+        regsub {_ASAP7_75t_(L|SL)$} $lib_cell _ASAP7_75t_R twin
+        set original $lib_cell
+        if {[dict exists $swapped $name]} {
+            set original [lindex [dict get $swapped $name] 0]
+            dict unset swapped $name
+        }
+        replace_cell $name [lindex [get_lib_cells */$twin] 0]
+        dict set slowed $name [list $original $twin [[sta::sta_to_db_inst $cell] getName]]
+        incr changed
+    }
+    puts "BALANCE hold round $round: [dict size $slowed] cells slowed to RVT"
+    if {$changed == 0} {
+        break
+    }
+}
+
+# Check the result at both corners
+set hold_worst [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] slack]
+set setup_worst [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
+report_stages after
+puts [format "BALANCE %d cells swapped to SLVT, SLVT share %.1f%%, setup WNS %.1f ps, hold WNS %.1f ps" \
+    [dict size $swapped] [expr {($slvt_cells + [dict size $swapped]) * 100.0 / $logic_cells}] $setup_worst $hold_worst]
+set spread_after 0.0
+set slacks {}
+dict for {stage pins} $stage_pins {
+    lappend slacks [stage_slack $stage]
+}
+set spread_after [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slacks]}]
+puts [format "BALANCE spread %.1f ps against %.1f ps" $spread_after $spread_limit]
+
+# Write the swap list and the database under its own names
+foreach {object name} $renamed {
+    $object rename $name
+}
+set channel [open $::env(BALANCE_SWAPS) w]
+puts $channel "instance,original,recovered"
+dict for {name cells} [dict merge $swapped $slowed] {
+    lassign $cells original twin db_name
+    puts $channel "$db_name,$original,$twin"
+}
+close $channel
+write_db $::env(BALANCE_OUTPUT_ODB)
+puts "BALANCE database written to $::env(BALANCE_OUTPUT_ODB)"
