@@ -147,7 +147,8 @@ $(FLOW_WORK)/balanced.odb: $(FLOW_WORK)/routed.odb $(STAMPS)/balance.sha
 	grep -E '$(BALANCE_LINES)' $(BALANCE_WORK)/recover.log; test $$status -eq 0
 	@BALANCE_INPUT_ODB=$(BALANCE_WORK)/recovered.odb BALANCE_OUTPUT_ODB=$@.new BALANCE_SWAPS=$(BALANCE_WORK)/balance_swaps.csv \
 		BALANCE_SPEF=$(BALANCE_WORK)/parasitics/SS.spef BALANCE_STAGE_GROUPS=$(abspath flow/stage_slack.tcl) \
-		BALANCE_MARGIN=15 BALANCE_HOLD_GUARD=15 BALANCE_HOLD_MARGIN=3 BALANCE_SLVT_SHARE=20 BALANCE_ROUNDS=12 \
+		BALANCE_MARGIN=15 BALANCE_HOLD_GUARD=15 BALANCE_HOLD_MARGIN=3 BALANCE_FLOP_SETUP_GUARD=60 \
+		BALANCE_SLVT_SHARE=20 BALANCE_ROUNDS=12 \
 		$(BALANCE_OPENROAD) flow/vt_balance.tcl > $(BALANCE_WORK)/balance.log 2>&1; status=$$?; \
 	grep -E '$(BALANCE_LINES)' $(BALANCE_WORK)/balance.log; test $$status -eq 0
 	cp $@.new $(RESULTS)/5_route.odb

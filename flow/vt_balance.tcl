@@ -198,7 +198,14 @@ while {$rounds < $::env(BALANCE_ROUNDS)} {
 # Slow the short paths of the remaining hold misses
 # A cell on the worst hold path goes to RVT where its setup slack at the slow
 # corner is ample, which mends misses of a few picoseconds without a new cell.
+# Logic cells keep a setup slack above the stage target, so that the stages
+# stay balanced. A scan hop holds no logic cell, so there the launching flop
+# is slowed, where every path into and out of it keeps the flop guard.
 set hold_margin $::env(BALANCE_HOLD_MARGIN)
+set flop_guard 60.0
+if {[info exists ::env(BALANCE_FLOP_SETUP_GUARD)]} {
+    set flop_guard $::env(BALANCE_FLOP_SETUP_GUARD)
+}
 set slowed {}
 for {set round 1} {$round <= 4} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
@@ -216,14 +223,29 @@ for {set round 1} {$round <= 4} {incr round} {
         set cell [get_cells -of_objects $pin]
         set name [get_full_name $cell]
         set lib_cell [get_property $cell ref_name]
-        if {[dict exists $slowed $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} $lib_cell] || ![regexp {_ASAP7_75t_(L|SL)$} $lib_cell]} {
+        if {[dict exists $slowed $name] || [regexp {^(DFF|ICG|DLL|DHL|TIE)} $lib_cell] || ![regexp {_ASAP7_75t_(L|SL)$} $lib_cell]} {
             continue
         }
-        set setup [get_property $pin slack_max]
-        if {$setup eq "" || $setup < $target + 40.0} {
+        if {[string match SDF* $lib_cell]} {
+            set setup 1e30
+            foreach cell_pin [get_pins -of_objects $cell] {
+                set pin_slack [get_property $cell_pin slack_max]
+                if {$pin_slack ne "" && $pin_slack < $setup} {
+                    set setup $pin_slack
+                }
+            }
+            set guard $flop_guard
+        } else {
+            set setup [get_property $pin slack_max]
+            set guard [expr {$target + 40.0}]
+        }
+        if {$setup eq "" || $setup < $guard} {
             continue
         }
         regsub {_ASAP7_75t_(L|SL)$} $lib_cell _ASAP7_75t_R twin
+        if {[get_lib_cells -quiet */$twin] eq ""} {
+            continue
+        }
         set original $lib_cell
         if {[dict exists $swapped $name]} {
             set original [lindex [dict get $swapped $name] 0]
