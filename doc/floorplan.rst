@@ -323,10 +323,16 @@ of each earlier leaf's driver, one per round, until every leaf lies within
 touched, so it sets the remaining skew.
 
 Register and SRAM clock pins that lie more than 20 um from their leaf
-driver each get a BUFx4 beside them, before the balancing. Such pins hang on
-the leaves of small clock-gate subtrees, whose sinks can be 100 um apart, and
-in the first routed block 18 of them were over the 60 ps clock slew limit at
-TT.
+driver are driven apart. Such pins hang on the leaves of small clock-gate
+subtrees, whose sinks can be 100 um apart, and in the first routed block 18
+of them were over the 60 ps clock slew limit at TT. The far pins of a leaf
+move to the net that feeds its leaf buffer, and one BUFx4 at their centroid
+drives them, in parallel with the leaf buffer. A buffer at each flop instead
+clocked it about 50 ps late, and the balancing then delayed it again with its
+leaf (run first_pass_tree). Before that, every branch buffer that drives only
+buffers and stands 40 um or more from its loads' centroid moves halfway
+toward them, so that its input and output wires share the length. Both
+steps come before the balancing.
 
 After the tree is built, the constraints are read again with the tree in
 place, so that the port budgets count from the mean clock arrival at the
@@ -410,13 +416,11 @@ arrival, in ``func``.
      - met
      - +7.5 ps, +3.2 ps
 
-Run first_pass_tree, which buffers the far clock pins, brought the clock slew
-at the register pins from 87.2 ps to 39.3 ps at TT, but the buffered pins
-arrive about 50 ps late. Its skew is 101.9 ps at SS and 66.7 ps at FF, two
-port registers lie 48.3 ps from the mean, and two scan inputs miss hold at
-FF by 1.7 ps.
-
-The skew that remains in first_pass lies in the latest tenth of the leaves, which the
-balancing leaves alone. Their branch buffers drive leaves 60 to 80 um away,
-so a later pass has to move those buffers or split their nets rather than
-delay the rest of the tree further.
+Run first_pass_tree, which buffered each far clock pin at its flop, brought
+the clock slew at the register pins from 87.2 ps to 39.3 ps at TT, but the
+buffered pins arrived about 50 ps late. Its skew was 101.9 ps at SS and
+66.7 ps at FF, two port registers lay 48.3 ps from the mean, and two scan
+inputs missed hold at FF by 1.7 ps. The tree stage of the parallel far-pin
+buffers and the moved branch buffers gave 29.6 ps at SS and 30.7 ps at FF on
+the first_pass placement, with estimated parasitics (run tree_trial). The
+routed figures are in the run record of the release run.

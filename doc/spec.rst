@@ -525,6 +525,20 @@ The arithmetic stages judged for balance are multiply, accumulate and the
 three requantizer stages. No register drives more than 24 sinks, counted
 through buffers and inverters to the first logic or register input.
 
+The balance is set on the routed block, at SS in ``func`` with the
+extracted wires. The multiply stage comes out fastest, and its cells are
+moved to the highest threshold flavour (RVT) that keeps its slack above
+120 ps. In run first_pass_tree 6,082 of its 6,370 cells were RVT already, so
+the stage cannot be slowed further without added cells. The accumulate and
+requantizer stages are therefore raised instead: the cells on their worst
+paths move to SLVT until each stage lies within the spread limit of the
+multiply stage, less 15 ps of margin. A cell whose hold slack at FF is under
+15 ps keeps its flavour. The step stops with an error if the SLVT share of
+the placed standard cells, those it found and those it adds, would pass 20%,
+well under the 28% limit. The flavours share one footprint, so
+the swaps move no wire. On the first_pass_tree database this took 3,727
+cells and brought the spread from 242.0 ps to 91.6 ps (run stage_trial).
+
 RTL freeze
 ----------
 

@@ -398,6 +398,9 @@ Known weaknesses
   faster than the core clock, which the bench does not run.
 * ``reg_ack`` may rise in the first three ``clk_reg`` edges of a register
   reset, before the adapter's synchronizer asserts. The bench accepts this.
+* ``irq`` may also rise in the first ``clk_reg`` edges of a register reset,
+  before the adapter's synchronized reset takes hold (seen in
+  ``test=reset_cross``). The bench accepts this.
 * A swap and an ``IRQ_ACK`` in the same cycle, and an ``ERROR_CLEAR`` with a
   new error in the same cycle, are not targeted by a run.
 * ``FIGURE pixels_parallel`` is read from the first tap step's read
