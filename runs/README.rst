@@ -131,3 +131,29 @@ run that decided something is in its own file.
      - 53,124
      - 62,032 after routing
      - 31,255
+
+Trials on a saved database
+--------------------------
+
+These changed one step on the database of an earlier run and are recorded in
+their own files. They are not flow runs and have no row above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - database
+     - what it decided
+   * - grid_trial
+     - first_pass_tree, routed
+     - the power grid of commit f7c0af2 (M5 pairs every 5.4 um, a macro grid
+       over the SRAMs, 3-row stacks): 2.24% and 2.30% drop in the trial
+       against 3.58% and 3.53%
+   * - tree_trial
+     - first_pass, placed
+     - the parallel far-pin buffers and moved branch buffers of commit
+       fcab590: skew 29.6 ps at SS and 30.7 ps at FF at the tree stage
+   * - stage_trial
+     - first_pass_tree, routed
+     - the threshold-swap stage balance of commits fd72b24 and f026fe0:
+       spread 91.6 ps against 242.0 ps, and hold at FF from -1.7 to +5.5 ps
