@@ -6,8 +6,11 @@ through it. Each row gives the failing case, its severity, the fix that the
 specification now carries (or the reason for none), and the bench run or flow
 run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 Rows 1 to 19 come from the first review of the plan, rows 20 to 25 from a
-second one, and rows 26 to 29 from the review of the moved requantizer cut
-(the partial-product selection moved from the first stage to the second).
+second one, rows 26 to 29 from the review of the moved requantizer cut
+(the partial-product selection moved from the first stage to the second), and
+rows 30 to 42 from the review of the closure changes: the power grid with its
+macro grid, the parallel far-pin clock buffers and moved branch buffers, and
+the stage balance by threshold swaps on the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +213,99 @@ second one, and rows 26 to 29 from the review of the moved requantizer cut
        the operand stage holds them through that edge.
      - ``test=workload``, whose 16-output layers have different scales and
        biases on their two passes
+   * - 30
+     - The stage balance was measured on the first_pass_tree database, whose
+       tree put a buffer at each far flop. The committed tree moves those
+       flops about 50 ps earlier, and the spread had only 15 ps of margin.
+     - serious
+     - The balance stage runs in the flow on the routed block of its own
+       run, after the tree that it judges, and sets its target from that
+       block's multiply stage.
+     - run rc1, ``make stage-table``: spread 91.6 ps, stages at 175.3 to 266.8 ps, pass
+   * - 31
+     - The hold guard is checked a cell at a time. Five cells of one short
+       path, each at 16 ps of hold slack at FF, could all be swapped in one
+       round and take the path under zero.
+     - serious
+     - The guard stays per cell, and the step reports hold WNS at both
+       corners after it and slows the cells of any path under 3 ps to RVT.
+       Sign-off's slack check judges the result in both modes.
+     - run rc1, ``signoff`` slack: +4.7 ps at SS and +5.2 ps at FF in both modes, pass
+   * - 32
+     - The 15 ps setup margin of the balance is not derived, and clock
+       pessimism between stages can move the spread by about 30 ps.
+     - minor
+     - The stage table is read with the sign-off extraction and the 5%
+       derates of the constraints, as sign-off times it, so the margin only
+       covers rounding and the difference between the two sessions.
+     - run rc1, ``make stage-table`` against the balance stage's own table
+   * - 33
+     - A far-pin group whose pins lie on opposite sides of the leaf driver
+       gets its BUFx4 near the driver, with up to 125 um of wire.
+     - minor
+     - No change in this release. The clock slew at every register pin is
+       judged by sign-off at TT and by ``make clock-skew`` at SS and FF.
+     - run rc1, ``signoff`` clocks and ``make clock-skew``: 58.5 ps at TT against 60 ps (sign-off, pass); 76.6 ps at SS at ``u_requantizer/gen_lane[3].u_lane/bias_sum_reg[15]``, whose group buffer stands 57.8 um away (own check, no bar at SS)
+   * - 34
+     - The leaf balancing delays a leaf buffer but not the BUFx4 that runs in
+       parallel with it, so far pins could stay early.
+     - none
+     - No change. The balancing groups registers by the net at their clock
+       pin, so a far-pin group is a leaf of its own and is delayed in front
+       of its BUFx4.
+     - tree_trial v6, skew counted over every register
+   * - 35
+     - The 20 um far-pin distance was chosen from the slew at TT with clock
+       wires estimated on M5, while the leaves route lower.
+     - minor
+     - No change. The routed clock slew is measured at every register pin by
+       sign-off at TT and by ``make clock-skew`` at SS and FF.
+     - run rc1: 58.5 ps at TT against 60 ps (sign-off, pass); 76.6 ps at SS at ``u_requantizer/gen_lane[3].u_lane/bias_sum_reg[15]``, whose group buffer stands 57.8 um away (own check, no bar at SS)
+   * - 36
+     - Moving a branch buffer halfway to its loads lengthens its parent's net
+       and may land in a halo, from where the legalizer moves it.
+     - minor
+     - No change. 13 buffers moved, and detailed placement legalizes them.
+     - run rc1, tree stage log and ``signoff`` placement
+   * - 37
+     - The mean clock arrival grows with the balancing, so the port budgets
+       must count from the final tree.
+     - minor
+     - The constraints are read again after the tree, and sign-off takes the
+       mean arrival on the extracted block. The integration notes give the
+       routed insertion delay.
+     - run rc1, ``signoff`` clocks (port skew)
+   * - 38
+     - The leaves are balanced at SS only, so gate-delay balancing may leave
+       skew at FF.
+     - minor
+     - No change. ``make clock-skew`` reports FF too.
+     - run rc1: 45.0 ps at SS and 31.1 ps at FF against 30 ps, open
+   * - 39
+     - The SLVT cap of the balance step could be read as a share added on
+       top of the cells that were SLVT already.
+     - minor
+     - The specification now says that the step stops if the whole SLVT share
+       of the placed standard cells would pass 20%.
+     - run rc1, ``make slvt-share``: 5.3% of the logic cells
+   * - 40
+     - Raising the slow stages costs leakage, and downsizing the multiply
+       stage was not tried first.
+     - minor
+     - A timing-only trial that downsized the multiply stage made it faster,
+       because its drivers saw less load (stage_trial). The power of the
+       balanced block is sign-off's power figure.
+     - run rc1, ``signoff`` power: 60.5 mW at TT, 1.11 mW of it leakage, against 61.5 mW and 1.09 mW in first_pass_tree
+   * - 41
+     - The IR figures of the grid trial use the instance power of
+       first_pass_tree, without the new buffers and SLVT cells.
+     - minor
+     - The routed block's drop is sign-off's own figure on its own power.
+     - run rc1, ``signoff`` ir: 2.29% (16.0 mV), pass
+   * - 42
+     - The M5 macro grid takes about 26% of M5 over each SRAM and is exempt
+       from the 5% check.
+     - minor
+     - No change. The SRAMs stand on the south edge, so few signals cross
+       them, and global routing shows no overflow on any layer.
+     - run rc1, global route (0 overflow) and router markers

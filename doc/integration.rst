@@ -6,17 +6,85 @@ registers and timing budgets are given in the interface document, and its
 behaviour in the specification. This note says how you bring it up and what
 you must provide around it.
 
+Figures from a layout come from run rc1, the release run, unless another run
+is named. Every such figure rests on the abstract SRAM views, so it is an
+estimate.
+
 Clocks and resets
 -----------------
 
 Drive ``clk_core`` at up to 1.125 GHz and ``clk_reg`` at up to 200 MHz. The
 two clocks are asynchronous, and every path between them inside the block
-goes through a synchronizer or a held, qualified bus. Both resets are
-asynchronous inputs with synchronizers inside. Hold ``rst_core_n`` low for at
-least 48 ``clk_core`` cycles followed by 4 ``clk_reg`` cycles, and ``rst_reg_n`` for
-at least 4 ``clk_reg`` cycles, with both clocks running. The core's state
-clears 32 core cycles after its reset reaches the synchronizer, so that the
-register port has blocked its acknowledge first.
+goes through a synchronizer or a held, qualified bus. Declare them
+asynchronous in your own constraints as well.
+
+The port budgets below count from the mean arrival of each clock at the
+block's registers, so balance your tree to each clock pin as to a sink with
+the mean insertion delay of the table. The spread inside the block is its own
+and is not yours to balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion at the registers, estimate (ps)
+     - range at the registers, estimate (ps)
+     - range at the SRAM clock pins, estimate (ps)
+   * - ``clk_core``
+     - SS
+     - 372.0
+     - 349.1 to 394.1
+     - 374.4 to 400.8
+   * - ``clk_core``
+     - FF
+     - 227.6
+     - 213.3 to 244.3
+     - 228.5 to 244.7
+   * - ``clk_reg``
+     - SS
+     - 73.6
+     - 72.7 to 75.4
+     -
+   * - ``clk_reg``
+     - FF
+     - 42.8
+     - 41.9 to 44.9
+     -
+
+The figures were measured by ``make clock-skew`` in run rc1 on the sign-off
+parasitics, and agree with the mean arrivals that the sign-off command found
+in that run (372.0 ps and 227.6 ps). Note that the mean insertion of
+``clk_core`` falls by 144.4 ps from SS to FF. If your tree is
+balanced at one corner only, the residue at the other corner must fit your
+own port timing.
+
+Both resets are asynchronous inputs with synchronizers inside, and each must
+be held low with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+   * - ``rst_core_n``
+     - 48 ``clk_core`` cycles followed by 4 ``clk_reg`` cycles (62.7 ns at
+       the highest clock rates)
+     - the engine, its registers, the track valid flags, the written flags of
+       both maps, the weights-loaded flag and the interrupt's pending flag
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles
+     - the register port adapter and the ``irq`` output register
+
+The streams stop accepting from the fourth ``clk_core`` edge of a core reset
+and accept again 36 edges after its release. The core's state clears 32 core
+cycles after its reset reaches the synchronizer, so that the register port
+has blocked its acknowledge first. A register request made during a core
+reset is held and performed after it. A register reset ends a handshake with
+no acknowledge, and the master repeats the access. The reset pins are timed
+only by a maximum delay of one ``clk_core`` period (888.88 ps) from the pin
+to the synchronizers, so a plain asynchronous reset tree is enough.
 
 Bring-up
 --------
@@ -48,19 +116,292 @@ asserts is completed or repeated as the interface document says, and
 ``MAP_RELEASE`` and ``IRQ_ACK`` are safe to repeat because they carry the
 sequence number.
 
+Port timing
+-----------
+
+Each budget is the share of the clock period that belongs to your side of the
+port, counted from the clock's mean arrival at the block's registers. For an
+input, your register and wiring must bring the data to the pin within the
+budget. For an output, your wiring and your capture register's setup may take
+the budget from the pin. The block meets the rest of the period inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input budget (ps)
+     - output budget (ps)
+   * - ``pix_*``, ``wgt_*``
+     - ``func``, ``shift``
+     - ``clk_core``
+     - 355
+     - 355
+   * - ``map_rd_en``, ``map_rd_addr``, ``map_rd_data``
+     - ``func``, ``shift``
+     - ``clk_core``
+     - 445
+     - 445
+   * - ``reg_*``, ``irq``
+     - ``func``, ``shift``
+     - ``clk_reg``
+     - 2,250
+     - 2,250
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``func``
+     - ``clk_core``
+     - 444
+     - 444
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``func``
+     - ``clk_reg``
+     - 444
+     - 444
+   * - ``scan_*``
+     - ``shift``
+     - ``clk_core`` (chain 15 ``clk_reg``), 10 ns
+     - 4,000
+     - 4,000
+
+The minimum delay is 0 ps on both sides of every port. The block's own hold
+check therefore assumes that an input changes no earlier than the clock edge
+at its registers, and your capture registers must meet hold on the block's
+outputs with their own wiring. Keep at least 6 ps of hold slack at every port
+in your timing. A block timed flat inside its parent typically reads hold 4
+to 6 ps worse than in its own timing, because the wiring and clock arrival at
+the boundary change, and this block has not yet been timed flat in a parent.
+Its own worst hold slack is +4.7 ps at SS and +5.2 ps at FF, in both modes.
+
+The budgets were checked with every input driven by ``BUFx2_ASAP7_75t_L`` and
+every output loaded with 5 fF. Drive each input at least that strongly, and
+keep each output's load at 5 fF or below, or time the port again with your
+own driver and load. The port registers of ``clk_core`` arrive within
+15.7 ps of the mean at SS, and all ``clk_reg`` flops within 2.7 ps of one
+another.
+
+The SDC of each mode sources the sign-off command's ``sdc.tcl``, which places
+every port delay at the mean clock arrival of the block's registers. Outside
+that environment, use the Liberty views, which give the port timing against
+the block's clock pins.
+
 Test
 ----
 
-Hold ``scan_mode`` and ``scan_en`` at 0 in normal operation. In test, the
-16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on
-``clk_core`` and chain 15 on ``clk_reg``. ``scan_mode`` takes both resets
-straight from their pins, and ``scan_en`` opens every clock gate.
+Hold ``scan_mode`` and ``scan_en`` at 0 in normal operation. In test,
+hold ``scan_mode`` at 1, which takes both resets straight from their pins
+past the synchronizers and the core's delay line. Set ``scan_en`` to 1 to
+shift, which also opens every clock gate, and to 0 for a capture cycle. Shift with both clocks at 10 ns (100 MHz), drive ``scan_in`` and
+strobe ``scan_out`` within 4 ns of the clock edge.
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop
+passes its data on through its inverting output, so a chain with an odd
+number of flops delivers the shifted pattern inverted. The chain lengths
+follow the layout. These are from ``make scan-shift`` on the netlist of run
+rc1, which shifted a 664-bit pattern through every chain and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - pattern at ``scan_out``
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk_core``
+     - 599
+     - inverted
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``clk_core``
+     - 600
+     - as shifted in
+   * - 15
+     - ``clk_reg``
+     - 91
+     - inverted
+
+The chains hold all 9,084 scan flops. Capture has not been simulated, and no test
+patterns are delivered with the block.
 
 Physical
 --------
 
-The outline and the pin positions are in the floorplan document. All signal
-pins are on M5 along the north edge, in the order of the interface document.
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh, and
-expects the supply to be fed onto its M9 straps. Figures of the block's
-timing and power rest on the abstract SRAM models and are estimates.
+The die is 254.34 x 127.17 um, with a core of 250.02 x 125.01 um. The block
+uses M1 to M7 for signals and M8 and M9 for its power mesh. The outline and
+the macro placement are in the floorplan document.
+
+All 325 signal pins are on M5 on the north edge, each 0.024 um wide and
+reaching 0.384 um in from the die edge. They follow the order
+of the abutting partition from west to east, with the most significant bit of
+each bus first. The positions below were read from the placed pins of the
+final database of run first_pass_tree, and those of run rc1 are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins, west to east
+     - count
+     - centre of the first and last pin (um)
+     - pitch (um)
+   * - pixel stream
+     - ``pix_tdata[63:0]``, ``pix_tvalid``, ``pix_tready``, ``pix_tlast``,
+       ``pix_tuser``, ``pix_tid[2:0]``
+     - 71
+     - 3.516 to 55.212
+     - 0.720 to 0.768
+   * - weight stream
+     - ``wgt_tdata[63:0]``, ``wgt_tvalid``, ``wgt_tready``, ``wgt_tlast``
+     - 67
+     - 56.124 to 125.244
+     - 1.008 to 1.056
+   * - offset-map port
+     - ``map_rd_en``, ``map_rd_addr[7:0]``, ``map_rd_data[63:0]``
+     - 73
+     - 179.580 to 207.228
+     - 0.384
+   * - register port
+     - ``reg_req``, ``reg_wr``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - 75
+     - 207.612 to 236.028
+     - 0.384
+   * - interrupt
+     - ``irq``
+     - 1
+     - 236.412
+     -
+   * - clocks and resets
+     - ``clk_core``, ``rst_core_n``, ``clk_reg``, ``rst_reg_n``
+     - 4
+     - 236.796 to 237.948
+     - 0.384
+   * - test
+     - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 34
+     - 238.332 to 251.004
+     - 0.384
+
+The supply pins are the 23 vertical M9 straps of each net, 1.6 um wide,
+running from y = 1.07 um to 126.10 um at a pitch of 10.8 um. The ``VDD``
+straps are centred at x = 7.26 um plus multiples of 10.8 um, and the ``VSS``
+straps at x = 4.86 um plus multiples of 10.8 um.
+
+Supply and IR drop
+------------------
+
+The static IR analysis feeds each rail at 18 points, one every 40 um in both
+directions, each on the nearest M9 strap of that rail (``VDD`` at x = 18.06,
+61.26, 104.46, 136.86, 180.06 and 223.26 um, ``VSS`` at x = 26.46, 58.86,
+102.06, 145.26, 177.66 and 220.86 um, both at y = 21.08, 61.08 and
+101.08 um). Feed the straps at least that densely from your grid, because the
+block's drop figure holds only for that feed.
+
+The specification limits the static drop to 3% per rail. In a hierarchy the
+drops of the levels add, so that 3% is the block's share, measured from its
+feed points, and the drop of your grid up to those points comes on top of it.
+The block uses 2.23% on ``VDD`` (15.6 mV) and 2.29% on ``VSS`` (16.0 mV),
+about three quarters of its share. If the 3% is to hold from your bumps to
+the cells, your grid may drop at most 0.71% up to the feed points. The SRAM power in that figure counts the fakeram Liberty's own
+power on top of the specification's figures, 38.8 mW in all against
+13.2 mW. The block drew 60.5 mW at TT.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final database under
+``build/flow/views/``, and ``make signoff`` runs it. The delivered views were
+made by run rc1, whose commits the release notes give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the merged layout of the final database
+   * - routed database
+     - the final OpenROAD database
+   * - LEF abstract
+     - the outline, every signal pin on M5, the M9 straps as ``VDD`` and
+       ``VSS`` pins, and obstructions on every layer that the block uses
+   * - Liberty
+     - ``func`` at SS and at FF, each written in an OpenROAD session of its
+       own with only that corner loaded, from the ``func`` constraints without
+       ``set_driving_cell``, so that your driver sets the input slew. Its
+       figures rest on the abstract SRAM views and are estimates.
+   * - netlists
+     - one logical netlist without the physical-only cells (taps, fill and
+       decap), and one with every cell
+   * - SPEF
+     - one for each corner (SS, TT, FF), all from one extraction with the
+       sign-off rules, which hold a single model
+   * - SDC
+     - one for each mode, ``func`` and ``shift``, as the sign-off runs read
+       them
+   * - stage table
+     - the worst post-route setup slack of each arithmetic stage
+
+Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` times a few ports of the block in its own session,
+with the sign-off extraction, and the same ports of the Liberty model, both
+with the clock at the pin, no external delay, no uncertainty, the 5% derates
+and a 5 fF load. In run rc1 the model read as follows (slack for setup and
+hold, arrival for clock to output, in ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - figure
+     - block, SS
+     - model, SS
+     - block, FF
+     - model, FF
+   * - ``pix_tdata[0]``
+     - setup
+     - 1046.7
+     - 1070.9
+     - 1015.9
+     - 1030.0
+   * - ``pix_tdata[0]``
+     - hold
+     - -257.3
+     - -234.1
+     - -177.3
+     - -163.0
+   * - ``reg_wdata[0]``
+     - hold
+     - 3.5
+     - 10.3
+     - -10.0
+     - -6.3
+   * - ``map_rd_data[0]``
+     - clock to output, latest
+     - 569.7
+     - 582.4
+     -
+     -
+   * - ``map_rd_data[0]``
+     - clock to output, earliest
+     - 496.0
+     - 523.1
+     -
+     -
+   * - ``pix_tready``
+     - clock to output, earliest
+     - 450.7
+     - 483.2
+     - 269.6
+     - 286.9
+
+Over all ports compared, the model gives input setup and hold 23 to 31 ps
+more slack at SS (7 ps on the register port) and 14 to 18 ps more at FF,
+and output arrivals 13 to 15 ps later (latest) and 21 to 33 ps later
+(earliest) at SS. Its hold figures are therefore optimistic by up to 33 ps
+at SS and 18 ps at FF. The cause has not been traced. The derates that the
+block's session applies to its own clock and data paths are likely to be
+part of it. Keep that much hold margin at the ports when you time against
+the models, or time the block flat.
