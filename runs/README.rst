@@ -131,6 +131,18 @@ run that decided something is in its own file.
      - 53,124
      - 62,032 after routing
      - 31,255
+   * - rc1
+     - fd72b24 and f026fe0, judged at bed595b (RTL 3dcd36e)
+     - 4
+     - GDS, ``make signoff`` and ``--release`` PASS
+     - +44.3
+     - 0
+     - +4.7 (SS), +5.2 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 53,124
+     - 60,156 after routing
+     - 31,255
 
 Trials on a saved database
 --------------------------

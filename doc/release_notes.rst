@@ -1,0 +1,208 @@
+Iksano-ROI release notes
+========================
+
+Release 1.0 delivers ``iksano_roi``, the region-of-interest QP offset engine,
+as a flat ASAP7 hard macro of 254.34 x 127.17 um for the encoder partition.
+The RTL is frozen at commit 3dcd36e. The layout and the views come from run
+rc1, a ``make signoff`` from a clean checkout, and the release bars were
+applied to the same database. The sign-off command gave SIGNOFF PASS in both runs.
+The block is not signed off against all of its own targets, because the
+project's clock-skew check still misses the planned 30 ps at the flops.
+
+Every figure of a layout in these notes rests on the abstract SRAM views
+(timing at a typical corner only, power from the fakeram Liberty and the
+specification's figures), so it is an estimate.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the merged layout of the final database
+   * - routed database
+     - the final OpenROAD database
+   * - LEF abstract
+     - outline, signal pins on M5 at the north edge, ``VDD`` and ``VSS`` pins
+       on the M9 straps, obstructions on every layer used
+   * - Liberty
+     - ``func`` at SS and at FF, one corner a session, without
+       ``set_driving_cell``
+   * - netlists
+     - logical, without the physical-only cells, and complete, with every
+       cell
+   * - SPEF
+     - one for each corner, from one extraction with the sign-off rules
+   * - SDC
+     - ``func`` and ``shift``
+   * - stage table
+     - worst post-route setup slack of each arithmetic stage
+
+``make views`` builds these views from the final database, and ``make
+signoff`` runs it. In run rc1 every view was read back: the LEF into OpenROAD
+(325 signal pins, ``VDD`` and ``VSS`` on 23 M9 straps each, obstructions on
+M1 to M9), both Liberty files (327 ports each, matching the LEF), the SPEF
+onto the logical netlist (every loaded driver annotated) and the GDS in
+KLayout (one top cell, 254.34 x 127.17 um). The netlist with the physical
+cells is written but not read back. The views are not committed.
+
+The documents of the release are:
+
+* Iksano-ROI specification, with the latency bound, the pipeline and the
+  reset rules
+* Iksano-ROI interface, with every port, register and the outcome wherever
+  requests meet
+* Iksano-ROI floorplan, with the outline, macro and pin placement, power grid,
+  scan and clock tree
+* Iksano-ROI integration notes, with the clock insertion delays, port
+  timing, resets, scan, pins, supply feed and views
+* Iksano-ROI verification, with the bench runs, the reset tests, mutants and
+  the project's own layout checks
+* Design review, with each failing case found in the plan and its fix
+* the run table and one record for each run that decided something, in
+  ``runs/``
+
+Sign-off
+--------
+
+Run rc1 built the block from a fresh clone of commit fd72b24 with an empty
+build folder, by ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``. The
+checkout was moved on to commit f026fe0 before its stage balance ran, which
+changed only that stage's hold step. Its first verdict failed on four pending
+rows that no longer matched a miss. The rows were removed (commit bed595b),
+and ``make signoff`` was run again on the same build, which rebuilt no stage.
+The release commit changes only documents and run records after that, so
+``make signoff`` on it rebuilds the same database. The verdicts were::
+
+    make signoff, first (fd72b24, then f026fe0):
+    SIGNOFF FAIL iksano_roi (not signed off): 23 passed; failed: ir, drc, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    make signoff, again at bed595b:
+    SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    signoff run signoff/iksano_roi.toml --release, at bed595b:
+    SIGNOFF PASS iksano_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - target
+     - result (run rc1)
+   * - setup WNS, ``func`` at SS / TT / FF
+     - 0 ps or more
+     - +44.3 / +168.8 / +211.9 ps
+   * - setup WNS, ``shift`` at SS
+     - 0 ps or more
+     - +79.5 ps
+   * - hold WNS at SS / TT / FF, both modes
+     - 0 ps or more
+     - +4.7 / +7.2 / +5.2 ps
+   * - ``clk_core`` port register skew at SS
+     - within sign-off's bar
+     - 15.7 ps
+   * - ``clk_core`` skew at SS / FF (``make clock-skew``)
+     - at most 30 ps
+     - 45.0 / 31.1 ps (open)
+   * - clock slew at the register clock pins, TT
+     - at most 60 ps
+     - 58.5 ps
+   * - stage balance spread (``make stage-table``)
+     - at most 106.6 ps
+     - 91.6 ps
+   * - static IR drop, ``VDD`` / ``VSS``
+     - at most 3%
+     - 2.23% / 2.29%
+   * - DRC markers beyond a stock block's (68 of 338 windows)
+     - 0
+     - 0
+   * - router markers
+     - 0
+     - 0
+   * - SLVT share of the logic cells
+     - at most 28%
+     - 5.3%
+   * - register fanout
+     - at most 24 sinks
+     - 24
+   * - requantizer latency (bench)
+     - at most 16 cycles
+     - 13 cycles
+   * - cycles per pixel group of a 16-to-16 layer (bench)
+     - at most 288
+     - 288 (72 per pixel, 4 pixels in parallel)
+   * - die area
+     - at most 32,345 um2
+     - 32,344.4 um2
+   * - placed cells
+     - about 50,000
+     - 60,156 (49,604 logic cells)
+   * - power at TT
+     -
+     - 60.5 mW, of which 38.8 mW in the SRAMs
+   * - RTL coverage, lines / branches
+     -
+     - 100% / 99.3%
+   * - mutants caught, all / control logic
+     -
+     - 100% / 90%
+
+The bench passed all eleven runs on the RTL and, in the ``gatesim`` check,
+on the synthesized and final netlists. The final netlist was proved equal to
+the synthesized one with ``scan_en`` held low. The scan shift simulation
+passed on all 16 chains of the final netlist, and the four-state reset
+simulation passed. The project's own checks of ``make signoff`` passed except
+``clock-skew``.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (run rc1)
+     - cause
+   * - ``clk_core`` skew at the flops (``signoff/pending``)
+     - 45.0 ps at SS and 31.1 ps at FF against the planned 30 ps, insertion
+       349.1 to 394.1 ps at SS
+     - the earliest flops hang on the leaves of the ``u_tracker`` clock gate
+       (349.1 ps), the latest on a far-pin BUFx4 group of ``u_writeback``
+       (394.1 ps) and the gated leaves of ``u_writeback`` and
+       ``u_operand_stage`` (387 to 388 ps). The tree stage had estimated the
+       spread at 29.6 ps. Three trees have missed 30 ps (54.1, 101.9 and
+       45.0 ps at SS). Sign-off's own clock checks pass.
+
+Known weaknesses
+----------------
+
+* The worst register clock pin, ``u_requantizer/gen_lane[3].u_lane/bias_sum_reg[15]``,
+  reads 58.5 ps of slew at TT against 60 ps and 76.6 ps at SS, because its
+  far-pin buffer stands 57.8 um away.
+* The Liberty models' port timing differs from the block's own by up to
+  33 ps at SS, better for input setup and hold (see the integration notes).
+* The core reset is placed at one cycle of the map swap's crossing to
+  ``irq``, not at each (Iksano-ROI verification, Reset tests).
+
+Not run
+-------
+
+* The DRC deck ran on 68 of the die's 338 windows, and its 24,736 markers in
+  rules that stock blocks break too were not judged.
+* The kit has no antenna rules and no LVS deck. LVS traced the metal and vias
+  of the GDS to the cells' pins, and took the SRAMs as their LEF pins.
+* The SRAMs have abstract views only, with typical timing, so timing, power
+  and IR drop are estimates.
+* Equivalence compared the netlists with ``scan_en`` held low and left the 16
+  ``scan_out`` ports out.
+* The scan simulation shifts only. Capture is not simulated, and no test
+  patterns were made.
+* The four-state reset simulation ran on the RTL only, from all unknown
+  values.
+* Power took its activity from a simulation without cell delays, so glitch
+  power is left out.
+* The block has not been timed flat inside a parent.
+* The netlist with the physical cells is not read back.
