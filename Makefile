@@ -46,7 +46,8 @@ FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPTS) constraints/iksano_roi_func.sdc
 PLACE_INPUTS := $(PLACE_SCRIPTS) flow/config.mk
 CTS_INPUTS := $(CTS_SCRIPTS) flow/config.mk constraints/iksano_roi_func.sdc
 ROUTE_INPUTS := flow/config.mk flow/cts.mk flow/pre_global_route.tcl
-BALANCE_INPUTS := flow/extract.tcl flow/recover_power.tcl flow/vt_balance.tcl flow/stage_slack.tcl constraints/iksano_roi_func.sdc
+BALANCE_INPUTS := flow/session.tcl flow/extract.tcl flow/recover_power.tcl flow/vt_balance.tcl \
+	flow/stage_slack.tcl constraints/iksano_roi_func.sdc
 FINAL_INPUTS := flow/config.mk flow/cts.mk
 
 # The cell restrictions count as an input of every stage.

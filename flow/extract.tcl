@@ -1,5 +1,6 @@
 # Parasitic extraction of the routed database
 
+source [file join [file dirname [info script]] session.tcl]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set spef_dir $::env(EXTRACT_SPEF_DIR)
 read_db $::env(EXTRACT_ODB)
@@ -8,11 +9,7 @@ puts "Extracting $::env(EXTRACT_ODB)"
 
 # Name the nets as the sign-off extraction does
 # The tree builder writes escaped slashes, which the SPEF then carries.
-foreach object [concat [$block getInsts] [$block getNets]] {
-    if {[regsub -all {\\/} [$object getName] / plain]} {
-        $object rename $plain
-    }
-}
+session::plain_names $block
 
 # Set each cut layer's resistance in ohms
 # The technology LEF leaves the vias without resistance, which would make

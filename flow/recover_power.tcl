@@ -1,6 +1,6 @@
 # Multiply-stage power recovery
 
-set project_dir [file normalize [file join [file dirname [info script]] ..]]
+source [file join [file dirname [info script]] session.tcl]
 set step $::env(RECOVER_STEP)
 set corner $::env(RECOVER_CORNER)
 set mode $::env(RECOVER_MODE)
@@ -15,82 +15,39 @@ if {$step eq "swap" && ($corner ne "SS" || $mode ne "func")} {
 suppress_message STA 1212
 
 # Read the corner's libraries, all three flavours
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-        set found [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib*]]
-        if {[llength $found] == 0} {
-            puts "ERROR: no $family $vt library at $corner in $library_dir"
-            exit 1
-        }
-        read_liberty [lindex $found 0]
-    }
-}
+session::read_cell_libraries $corner
 
 # Read the SRAM views
 # The power run takes the sign-off's SRAM views, which carry the macros'
 # power, and the timing runs take the platform's.
 if {$corner eq "TT"} {
     set macro_libraries [lsort [glob -nocomplain $::env(RECOVER_POWER_DIR)/macro*.lib]]
+    if {[llength $macro_libraries] != 3} {
+        puts "ERROR: three SRAM views expected, found [llength $macro_libraries]"
+        exit 1
+    }
+    foreach library $macro_libraries {
+        read_liberty $library
+    }
 } else {
-    set macro_libraries [lmap macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {string cat $library_dir/$macro.lib}]
-}
-if {[llength $macro_libraries] != 3} {
-    puts "ERROR: three SRAM views expected, found [llength $macro_libraries]"
-    exit 1
-}
-foreach library $macro_libraries {
-    read_liberty $library
+    session::read_platform_macros
 }
 
 # Read the database
 set input_database [expr {$step eq "swap" ? $::env(RECOVER_INPUT_ODB) : $::env(RECOVER_OUTPUT_ODB)}]
-if {![file exists $input_database]} {
-    puts "ERROR: no database at $input_database"
-    exit 1
-}
-read_db $input_database
-set block [ord::get_db_block]
+set block [session::read_database $input_database]
 puts "Recovery $step at $corner in $mode on $input_database"
-
-# Write escaped slashes plain, as the extraction names them
-# The old names are put back before the database is written.
-set renamed {}
-foreach object [concat [$block getInsts] [$block getNets]] {
-    set name [$object getName]
-    if {[regsub -all {\\/} $name / plain]} {
-        $object rename $plain
-        lappend renamed $object $name
-    }
-}
 
 # Read the constraints
 if {$corner eq "TT"} {
     source $::env(RECOVER_POWER_DIR)/ports.sdc
 } else {
-    unset -nocomplain ::env(FLOW_TEST_CONTROLS_FREE)
-    set ::clock_tree_built 1
-    read_sdc $project_dir/constraints/iksano_roi_$mode.sdc
-    set_propagated_clock [all_clocks]
+    session::read_constraints $mode
 }
 
-# Read the corner's parasitics with their own divider
+# Read the corner's parasitics
 set spef [file join $::env(RECOVER_SPEF_DIR) $corner.spef]
-set channel [open $spef]
-set header [read $channel 4096]
-close $channel
-if {![regexp -line {^\*DIVIDER\s+(\S)\s*$} $header -> divider]} {
-    puts "ERROR: no *DIVIDER line in $spef"
-    exit 1
-}
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
-    puts "ERROR: $spef does not annotate this database"
-    exit 1
-}
+session::read_parasitics $spef
 puts "Parasitics $spef"
 
 # Map database instances to timing instances
@@ -161,24 +118,11 @@ set target [expr {double($::env(RECOVER_TARGET))}]
 
 if {$step eq "swap"} {
     # Take the multiply group from the stage table
-    set channel [open $::env(RECOVER_STAGE_GROUPS)]
-    set text [read $channel]
-    close $channel
-    if {![regexp {\nset stages \{\n(.*?)\n\}\n} $text -> stages] || ![dict exists $stages multiply]} {
-        puts "ERROR: no multiply group in $::env(RECOVER_STAGE_GROUPS)"
-        exit 1
-    }
-    set endpoint_pins {}
+    set stages [session::stage_groups $::env(RECOVER_STAGE_GROUPS)]
+    set endpoint_pins [session::stage_pins [dict get $stages multiply]]
     set capture_pins {}
-    foreach pattern [dict get $stages multiply] {
-        foreach cell [get_cells -quiet -hierarchical $pattern] {
-            set pin [get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
-            if {$pin ne ""} {
-                lappend endpoint_pins $pin
-                set inst [sta::sta_to_db_inst $cell]
-                dict set capture_pins [$inst getName] 1
-            }
-        }
+    foreach pin $endpoint_pins {
+        dict set capture_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
     if {[llength $endpoint_pins] == 0} {
         puts "ERROR: the multiply group matches no register"
@@ -404,9 +348,7 @@ if {$step eq "swap"} {
     puts "RECOVER swap list $::env(RECOVER_SWAPS)"
 
     # Put the old names back and write the database
-    foreach {object name} $renamed {
-        $object rename $name
-    }
+    session::restore_names
     write_db $::env(RECOVER_OUTPUT_ODB)
     puts "RECOVER database $::env(RECOVER_OUTPUT_ODB)"
     exit 0

@@ -1,86 +1,26 @@
 # Stage balance by threshold swap
 
-set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source [file join [file dirname [info script]] session.tcl]
 suppress_message STA 1212
 
 # Read both corners, every flavour and the SRAM views
 define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
-    foreach vt {RVT LVT SLVT} {
-        foreach family {AO INVBUF OA SEQ SIMPLE} {
-            set found [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${vt}_${suffix}_nldm_2*.lib*]]
-            if {[llength $found] == 0} {
-                puts "ERROR: no $family $vt library at $suffix"
-                exit 1
-            }
-            read_liberty -corner $corner [lindex $found 0]
-        }
-    }
-    foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
-        read_liberty -corner $corner $library_dir/$macro.lib
-    }
+    session::read_cell_libraries $suffix $corner
+    session::read_platform_macros $corner
 }
 
-read_db $::env(BALANCE_INPUT_ODB)
-set block [ord::get_db_block]
+set block [session::read_database $::env(BALANCE_INPUT_ODB)]
 puts "Stage balance on $::env(BALANCE_INPUT_ODB)"
 
-# Write escaped slashes plain, as the extraction names them
-# The old names are put back before the database is written.
-set renamed {}
-foreach object [concat [$block getInsts] [$block getNets]] {
-    set name [$object getName]
-    if {[regsub -all {\\/} $name / plain]} {
-        $object rename $plain
-        lappend renamed $object $name
-    }
-}
-
-# Read the func constraints with the tree built and the test controls held
-unset -nocomplain ::env(FLOW_TEST_CONTROLS_FREE)
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/iksano_roi_func.sdc
-set_propagated_clock [all_clocks]
-
-# Read the extraction at each corner, with its own divider
-set spef $::env(BALANCE_SPEF)
-set channel [open $spef]
-set header [read $channel 4096]
-close $channel
-if {![regexp -line {^\*DIVIDER\s+(\S)\s*$} $header -> divider]} {
-    puts "ERROR: no *DIVIDER line in $spef"
-    exit 1
-}
-sta::set_path_divider $divider
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-sta::set_path_divider /
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
-    puts "ERROR: $spef does not annotate this database"
-    exit 1
-}
+# Read the func constraints, and the extraction at each corner
+session::read_constraints func
+session::read_parasitics $::env(BALANCE_SPEF) {slow fast}
 
 # Find the registers of each stage
-set channel [open $::env(BALANCE_STAGE_GROUPS)]
-set text [read $channel]
-close $channel
-if {![regexp {\nset stages \{\n(.*?)\n\}\n} $text -> stages] || ![dict exists $stages multiply]} {
-    puts "ERROR: no stage groups in $::env(BALANCE_STAGE_GROUPS)"
-    exit 1
-}
 set stage_pins {}
-dict for {stage patterns} $stages {
-    set pins {}
-    foreach pattern $patterns {
-        foreach cell [get_cells -quiet -hierarchical $pattern] {
-            set pin [get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
-            if {$pin ne ""} {
-                lappend pins $pin
-            }
-        }
-    }
+dict for {stage patterns} [session::stage_groups $::env(BALANCE_STAGE_GROUPS)] {
+    set pins [session::stage_pins $patterns]
     if {[llength $pins] == 0} {
         puts "ERROR: stage $stage matches no register"
         exit 1
@@ -99,6 +39,20 @@ proc report_stages {label} {
         append line [format " %s %.1f" $stage [stage_slack $stage]]
     }
     puts "$line ps"
+}
+
+# The output pins along some paths, by name, in path order
+proc path_output_pins {paths} {
+    set output_pins {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                dict set output_pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    return $output_pins
 }
 
 proc logic_counts {} {
@@ -151,15 +105,7 @@ while {$rounds < $::env(BALANCE_ROUNDS)} {
             -slack_max $target -to $pins]
         # Take the output pins off the paths first, because a hold query
         # updates timing and frees the paths
-        set output_pins {}
-        foreach path $paths {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin direction] eq "output"} {
-                    dict set output_pins [get_full_name $pin] $pin
-                }
-            }
-        }
+        set output_pins [path_output_pins $paths]
         dict for {pin_name pin} $output_pins {
             set cell [get_cells -of_objects $pin]
             set name [get_full_name $cell]
@@ -209,15 +155,7 @@ if {[info exists ::env(BALANCE_FLOP_SETUP_GUARD)]} {
 set slowed {}
 for {set round 1} {$round <= 4} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
-    set output_pins {}
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] eq "output"} {
-                dict set output_pins [get_full_name $pin] $pin
-            }
-        }
-    }
+    set output_pins [path_output_pins $paths]
     set changed 0
     dict for {pin_name pin} $output_pins {
         set cell [get_cells -of_objects $pin]
@@ -276,9 +214,7 @@ set spread_after [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*
 puts [format "BALANCE spread %.1f ps against %.1f ps" $spread_after $spread_limit]
 
 # Write the swap list and the database under its own names
-foreach {object name} $renamed {
-    $object rename $name
-}
+session::restore_names
 set channel [open $::env(BALANCE_SWAPS) w]
 puts $channel "instance,original,recovered"
 dict for {name cells} [dict merge $swapped $slowed] {

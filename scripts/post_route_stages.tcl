@@ -4,29 +4,14 @@ source [file join [file dirname [info script]] post_route_timing.tcl]
 
 # Take the register groups from the placement report, so that both tables
 # follow the same cuts
-set groups_file $::env(POST_ROUTE_STAGE_GROUPS)
-set channel [open $groups_file]
-set text [read $channel]
-close $channel
-if {![regexp {\nset stages \{\n(.*?)\n\}\n} $text -> stages] || [llength $stages] % 2 != 0} {
-    puts "ERROR: no stage groups in $groups_file"
-    exit 1
-}
+set stages [session::stage_groups $::env(POST_ROUTE_STAGE_GROUPS)]
 
 # Find the worst setup path into each group
 set period [get_property [get_clocks clk_core] period]
 set failed 0
 set rows {}
 foreach {stage patterns} $stages {
-    set pins {}
-    foreach pattern $patterns {
-        foreach cell [get_cells -quiet -hierarchical $pattern] {
-            set pin [get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
-            if {$pin ne ""} {
-                lappend pins $pin
-            }
-        }
-    }
+    set pins [session::stage_pins $patterns]
     if {[llength $pins] == 0} {
         puts "ERROR: stage $stage matches no register ($patterns)"
         set failed 1

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] .. flow session.tcl]
 
 # Load one corner, so that every arrival and slew belongs to it
 set corner $::env(CORNERS)
@@ -35,35 +36,14 @@ if {[file exists $signoff_spef] && [file exists $source_database]
     exit 1
 }
 
-# Write the tree builder's escaped slashes plain, as the sign-off extraction
-# names them, because a SPEF can be read with one form only
+# Name the database as the extraction does
 if {$spef_origin eq "sign-off extraction"} {
-    set block [ord::get_db_block]
-    foreach object [concat [$block getInsts] [$block getNets]] {
-        if {[regsub -all {\\/} [$object getName] / plain]} {
-            $object rename $plain
-        }
-    }
+    session::plain_names [ord::get_db_block]
 }
 
-# Read the mode's constraints as sign-off does, with the tree built and the
-# test controls held
-unset -nocomplain ::env(FLOW_TEST_CONTROLS_FREE)
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/iksano_roi_$mode.sdc
-set_propagated_clock [all_clocks]
-
-# Read the SPEF with its own hierarchy divider
-set channel [open $spef]
-set header [read $channel 4096]
-close $channel
-if {![regexp -line {^\*DIVIDER\s+(\S)\s*$} $header -> divider]} {
-    puts "ERROR: no *DIVIDER line in the header of $spef"
-    exit 1
-}
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
+# Read the mode's constraints as sign-off does, and the parasitics
+session::read_constraints $mode
+session::read_parasitics $spef
 puts "Parasitics at $corner in $mode: $spef_origin $spef"
 
 # Stop when the SPEF leaves a loaded driver unannotated, since it then

@@ -1,0 +1,149 @@
+# Shared setup of the sessions on the routed database
+#
+# The stage balance, the power recovery and the post-route checks read the
+# same libraries, names, constraints and parasitics. Each step fails with an
+# ERROR line where an input is missing or does not fit the database.
+
+namespace eval session {
+    variable project_dir [file normalize [file join [file dirname [info script]] ..]]
+    variable library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    variable renamed {}
+}
+
+# Read the three flavours of the standard cells at one corner (SS, FF or TT),
+# into an analysis corner when one is named
+proc session::read_cell_libraries {suffix {corner ""}} {
+    variable library_dir
+    foreach vt {RVT LVT SLVT} {
+        foreach family {AO INVBUF OA SEQ SIMPLE} {
+            set found [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${vt}_${suffix}_nldm_2*.lib*]]
+            if {[llength $found] == 0} {
+                puts "ERROR: no $family $vt library at $suffix in $library_dir"
+                exit 1
+            }
+            if {$corner eq ""} {
+                read_liberty [lindex $found 0]
+            } else {
+                read_liberty -corner $corner [lindex $found 0]
+            }
+        }
+    }
+}
+
+# Read the platform's SRAM timing views
+proc session::read_platform_macros {{corner ""}} {
+    variable library_dir
+    foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+        if {$corner eq ""} {
+            read_liberty $library_dir/$macro.lib
+        } else {
+            read_liberty -corner $corner $library_dir/$macro.lib
+        }
+    }
+}
+
+# Write the tree builder's escaped slashes plain, as the extraction names
+# them, because a SPEF can be read with one form only. The old names are kept
+# for restore_names.
+proc session::plain_names {block} {
+    variable renamed
+    set renamed {}
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        set name [$object getName]
+        if {[regsub -all {\\/} $name / plain]} {
+            $object rename $plain
+            lappend renamed $object $name
+        }
+    }
+}
+
+proc session::restore_names {} {
+    variable renamed
+    foreach {object name} $renamed {
+        $object rename $name
+    }
+    set renamed {}
+}
+
+# Read a database and name it as the extraction does
+proc session::read_database {path} {
+    if {![file exists $path]} {
+        puts "ERROR: no database at $path"
+        exit 1
+    }
+    read_db $path
+    set block [ord::get_db_block]
+    plain_names $block
+    return $block
+}
+
+# Read a mode's constraints as sign-off does, with the tree built and the
+# test controls held
+proc session::read_constraints {mode} {
+    variable project_dir
+    unset -nocomplain ::env(FLOW_TEST_CONTROLS_FREE)
+    set ::clock_tree_built 1
+    read_sdc $project_dir/constraints/iksano_roi_$mode.sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Read a SPEF with the divider of its header, into each named corner or into
+# the only one, and stop where it leaves a driver partly unannotated
+proc session::read_parasitics {spef {corners {}}} {
+    if {![file exists $spef]} {
+        puts "ERROR: no parasitics at $spef"
+        exit 1
+    }
+    set channel [open $spef]
+    set header [read $channel 4096]
+    close $channel
+    if {![regexp -line {^\*DIVIDER\s+(\S)\s*$} $header -> divider]} {
+        puts "ERROR: no *DIVIDER line in the header of $spef"
+        exit 1
+    }
+    sta::set_path_divider $divider
+    if {[llength $corners] == 0} {
+        read_spef $spef
+    } else {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    }
+    sta::set_path_divider /
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
+        puts "ERROR: $spef does not annotate this database"
+        exit 1
+    }
+}
+
+# The register groups of the pipeline stages, as the stage table names them
+proc session::stage_groups {path} {
+    if {![file exists $path]} {
+        puts "ERROR: no stage groups file at $path"
+        exit 1
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nset stages \{\n(.*?)\n\}\n} $text -> stages] || [llength $stages] % 2 != 0
+            || ![dict exists $stages multiply]} {
+        puts "ERROR: no stage groups in $path"
+        exit 1
+    }
+    return $stages
+}
+
+# The D pins of a stage group's registers
+proc session::stage_pins {patterns} {
+    set pins {}
+    foreach pattern $patterns {
+        foreach cell [get_cells -quiet -hierarchical $pattern] {
+            set pin [get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
+            if {$pin ne ""} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
