@@ -46,7 +46,7 @@ FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPTS) constraints/iksano_roi_func.sdc
 PLACE_INPUTS := $(PLACE_SCRIPTS) flow/config.mk
 CTS_INPUTS := $(CTS_SCRIPTS) flow/config.mk constraints/iksano_roi_func.sdc
 ROUTE_INPUTS := flow/config.mk flow/cts.mk flow/pre_global_route.tcl
-BALANCE_INPUTS := flow/session.tcl flow/extract.tcl flow/recover_power.tcl flow/vt_balance.tcl \
+BALANCE_INPUTS := flow/session.tcl flow/extract.tcl flow/recover_power.tcl flow/vt_balance.tcl flow/clock_swap.tcl \
 	flow/stage_slack.tcl constraints/iksano_roi_func.sdc
 FINAL_INPUTS := flow/config.mk flow/cts.mk
 
@@ -150,6 +150,8 @@ $(FLOW_WORK)/balanced.odb: $(FLOW_WORK)/routed.odb $(STAMPS)/balance.sha
 		BALANCE_SPEF=$(BALANCE_WORK)/parasitics/SS.spef BALANCE_STAGE_GROUPS=$(abspath flow/stage_slack.tcl) \
 		BALANCE_MARGIN=15 BALANCE_HOLD_GUARD=15 BALANCE_HOLD_MARGIN=3 BALANCE_FLOP_SETUP_GUARD=60 \
 		BALANCE_SLVT_SHARE=20 BALANCE_ROUNDS=12 \
+		BALANCE_CLOCK_TARGET=24 BALANCE_CLOCK_STEPS=40 BALANCE_CLOCK_SLEW=70 \
+		BALANCE_CLOCK_SETUP_FLOOR=30 BALANCE_CLOCK_HOLD_FLOOR=0 \
 		$(BALANCE_OPENROAD) flow/vt_balance.tcl > $(BALANCE_WORK)/balance.log 2>&1; status=$$?; \
 	grep -E '$(BALANCE_LINES)' $(BALANCE_WORK)/balance.log; test $$status -eq 0
 	cp $@.new $(RESULTS)/5_route.odb

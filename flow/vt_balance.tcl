@@ -28,6 +28,16 @@ dict for {stage patterns} [session::stage_groups $::env(BALANCE_STAGE_GROUPS)] {
     dict set stage_pins $stage $pins
 }
 
+# Bring the clock skew within its target first, because every stage's
+# slack follows the clock arrivals
+set clock_swaps {}
+if {[info exists ::env(BALANCE_CLOCK_TARGET)]} {
+    source [file join [file dirname [info script]] clock_swap.tcl]
+    set clock_swaps [clock_swap::run $session::project_dir/constraints/iksano_roi_func.sdc \
+        $::env(BALANCE_CLOCK_TARGET) $::env(BALANCE_CLOCK_STEPS) $::env(BALANCE_CLOCK_SLEW) \
+        $::env(BALANCE_CLOCK_SETUP_FLOOR) $::env(BALANCE_CLOCK_HOLD_FLOOR)]
+}
+
 proc stage_slack {stage} {
     set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -to [dict get $::stage_pins $stage]] 0]
     return [get_property $path slack]
@@ -212,12 +222,17 @@ dict for {stage pins} $stage_pins {
 }
 set spread_after [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slacks]}]
 puts [format "BALANCE spread %.1f ps against %.1f ps" $spread_after $spread_limit]
+if {[info exists ::env(BALANCE_CLOCK_TARGET)]} {
+    lassign [clock_swap::arrivals] slow fast
+    puts [format "BALANCE clock skew %.1f ps at SS and %.1f ps at FF after every swap" \
+        [clock_swap::spread $slow] [clock_swap::spread $fast]]
+}
 
 # Write the swap list and the database under its own names
 session::restore_names
 set channel [open $::env(BALANCE_SWAPS) w]
 puts $channel "instance,original,recovered"
-dict for {name cells} [dict merge $swapped $slowed] {
+dict for {name cells} [dict merge $clock_swaps $swapped $slowed] {
     lassign $cells original twin db_name
     puts $channel "$db_name,$original,$twin"
 }
