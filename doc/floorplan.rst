@@ -355,6 +355,38 @@ times it, and doubled wires left the router with rectangle-only markers that
 it could not clear. The rule is set after the repair, because timing repair
 can stop on a net that carries a non-default rule.
 
+The routed tree spreads wider than the tree stage's estimate. Run
+tree_trial estimated 29.6 ps at SS on the placement, and the routed run rc1
+read 45.0 ps at SS and 31.1 ps at FF at the flops. Its earliest flops hung
+on the leaves of the ``u_tracker`` clock gate, its latest on the gated
+subtrees of ``u_writeback`` and ``u_operand_stage`` and on far-pin groups.
+The stage balance on the routed block therefore starts with a clock step
+(``flow/clock_swap.tcl``). It swaps buffers, inverters and clock gates of the
+``clk_core`` tree to the next flavour of the same footprint, faster (LVT to
+SLVT) above late flops and slower (LVT to RVT) above early ones, so no wire
+moves. The ``clk_reg`` tree is left as it is.
+
+The step sets one window of 24 ps at SS and one at FF, each centred on the
+midpoint of the earliest and latest flop arrival at that corner before any
+swap. Each step tries, one at a time, every cell above the six flops
+furthest outside each window on either side, and keeps the one swap that
+most lowers the sum of the squared distances of all flops outside the
+windows. A swap stays only while the worst setup slack of both corners stays
+at or above 30 ps (or its starting value, if lower), the worst hold slack at
+or above zero (likewise), and the slew on the net that the cell drives under
+70 ps at SS or no higher than before. 70 ps at SS corresponds to about
+53 ps at TT, below the 60 ps limit, since run rc1 read 76.6 ps at SS where
+it read 58.5 ps at TT. The step stops once both windows hold every flop, when
+no swap lowers the distance, or after 40 steps.
+
+The step reads both corners in one session in ``func``. Each corner's
+midpoint arrival is taken from the latest and earliest arrivals, divided by
+the 5% derates, which the step reads from the constraints. This estimate came
+within 1 ps of make's one-corner sessions in run clock_trial, and the
+clock-skew check of make, at 30 ps in each mode and corner, is what the
+block is judged by. The hold step at the end of the stage balance then
+restores the 3 ps hold margin that the swaps may take.
+
 Routing
 -------
 

@@ -1,6 +1,28 @@
 Iksano-ROI release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 changes one step of the flow. The stage balance on the routed
+block now starts with a clock step, which swaps buffers, inverters and clock
+gates of the ``clk_core`` tree to a faster or slower threshold flavour of the
+same footprint until the flops' clock arrivals lie within 24 ps at SS and at
+FF (Iksano-ROI floorplan, Clock tree). No wire moves, and the RTL, the
+constraints and every other stage are those of release 1.0. The
+routed-database sessions share one setup file, which changed none of their
+results on run rc1's database.
+
+On run rc1's routed database the step swapped 19 cells and brought the
+clock skew at the flops from 45.0 ps to 24.8 ps at SS and from 31.1 ps to
+23.6 ps at FF, in make's clock-skew sessions (run clock_trial). The stage
+spread stayed at 91.6 ps. The release run of 1.1 and its verdicts are
+recorded in ``runs/`` once it has been made, and its figures then replace
+those of release 1.0 below.
+
+Release 1.0
+-----------
+
 Release 1.0 delivers ``iksano_roi``, the region-of-interest QP offset engine,
 as a flat ASAP7 hard macro of 254.34 x 127.17 um for the encoder partition.
 The RTL is frozen at commit 3dcd36e. The layout and the views come from run
@@ -14,7 +36,7 @@ Every figure of a layout in these notes rests on the abstract SRAM views
 specification's figures), so it is an estimate.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +88,7 @@ The documents of the release are:
   ``runs/``
 
 Sign-off
---------
+~~~~~~~~
 
 Run rc1 built the block from a fresh clone of commit fd72b24 with an empty
 build folder, by ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``. The
@@ -158,7 +180,7 @@ simulation passed. The project's own checks of ``make signoff`` passed except
 ``clock-skew``.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +199,7 @@ Open items
        45.0 ps at SS). Sign-off's own clock checks pass.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The worst register clock pin, ``u_requantizer/gen_lane[3].u_lane/bias_sum_reg[15]``,
   reads 58.5 ps of slew at TT against 60 ps and 76.6 ps at SS, because its
@@ -188,7 +210,7 @@ Known weaknesses
   ``irq``, not at each (Iksano-ROI verification, Reset tests).
 
 Not run
--------
+~~~~~~~
 
 * The DRC deck ran on 68 of the die's 338 windows, and its 24,736 markers in
   rules that stock blocks break too were not judged.

@@ -526,7 +526,10 @@ three requantizer stages. No register drives more than 24 sinks, counted
 through buffers and inverters to the first logic or register input.
 
 The balance is set on the routed block, at SS in ``func`` with the
-extracted wires. The multiply stage comes out fastest, and its cells are
+extracted wires. It starts with the clock step of the floorplan document's
+clock tree section, which swaps clock cells toward 24 ps of skew at the
+flops at SS and at FF, so that the 30 ps target holds with margin. It comes
+first because every stage's slack follows the clock arrivals. The multiply stage comes out fastest, and its cells are
 moved to the highest threshold flavour (RVT) that keeps its slack above
 120 ps. In run first_pass_tree 6,082 of its 6,370 cells were RVT already, so
 the stage cannot be slowed further without added cells. The accumulate and

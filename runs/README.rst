@@ -169,3 +169,7 @@ their own files. They are not flow runs and have no row above.
      - first_pass_tree, routed
      - the threshold-swap stage balance of commits fd72b24 and f026fe0:
        spread 91.6 ps against 242.0 ps, and hold at FF from -1.7 to +5.5 ps
+   * - clock_trial
+     - rc1, routed
+     - the clock step of commit 7e688ad, threshold swaps of 19 clock cells:
+       skew 24.8 ps at SS and 23.6 ps at FF against 45.0 and 31.1 ps

@@ -12,16 +12,18 @@ encoder's rate control reads.
 
 `make signoff` gives SIGNOFF PASS for `iksano_roi`, and so does
 `signoff run signoff/iksano_roi.toml --release` on the same database (run
-rc1, release 1.0). The block is still **not signed off** against all of its
-own targets: the project's clock-skew check misses the planned 30 ps at the
-flops, with 45.0 ps at SS and 31.1 ps at FF after three trees
-(`signoff/pending`). The RTL is frozen at commit 3dcd36e.
+rc1, release 1.0). Release 1.1 starts the stage balance on the routed block
+with a clock step, which swaps the threshold flavour of clock cells and
+brings the clock skew at the flops within the planned 30 ps: 24.8 ps at SS
+and 23.6 ps at FF on run rc1's routed database (run clock_trial), against
+45.0 ps and 31.1 ps. The RTL is frozen at commit 3dcd36e.
 
 ## Targets and results
 
 Figures come from run rc1, a `make signoff` from a clean checkout of
 commit fd72b24 that was moved on to f026fe0 before its stage balance and
-re-judged at bed595b (`runs/rc1.rst`). The RTL is that of commit 3dcd36e.
+re-judged at bed595b (`runs/rc1.rst`), except the clock skew, which is run
+clock_trial's (`runs/clock_trial.rst`). The RTL is that of commit 3dcd36e.
 Figures that rest on the abstract SRAM models (timing through the SRAMs,
 power, IR drop) are estimates.
 
@@ -38,7 +40,7 @@ power, IR drop) are estimates.
 | register fanout | at most 24 sinks | worst 24 sinks | `make check-final` |
 | utilization at the floorplan | 54% | 54.0% (57.2% after routing) | `signoff` placement |
 | SLVT share | at most 28% of cells | 5.3% | `make slvt-share` |
-| clock skew and insertion | under 30 ps, about 300 ps | 45.0 ps at SS, 31.1 ps at FF; 349.1 to 394.1 ps at SS (open) | `make clock-skew` |
+| clock skew and insertion | under 30 ps, about 300 ps | 24.8 ps at SS, 23.6 ps at FF; 359.1 to 383.9 ps at SS (clock_trial; rc1 read 45.0 and 31.1 ps) | `make clock-skew` |
 | clock slew | at most 60 ps at TT | 58.5 ps | `signoff` clocks |
 | port register skew | within the bar of `signoff` | 15.7 ps | `signoff` clocks |
 | static IR drop | at most 3% per rail | 2.29% (16.0 mV) | `signoff` ir |
@@ -62,7 +64,8 @@ Closed:
   `doc/verification.rst`)
 - constraints for `func` and `shift` (`constraints/`)
 - synthesis, floorplan, power grid, scan swap and stitch, placement, clock
-  tree, routing, the stage balance by threshold swaps and GDS (`flow/`),
+  tree, routing, the clock step and stage balance by threshold swaps and
+  GDS (`flow/`),
   driven by `make`
 - hand-off views (GDS, database, LEF, Liberty at SS and FF, netlists, SPEF,
   SDC, stage table) by `make views`, each read back
@@ -72,9 +75,8 @@ Closed:
 
 Open:
 
-- clock skew at the flops (`signoff/pending`): 45.0 ps at SS and 31.1 ps
-  at FF against the planned 30 ps, after three trees. The block passes
-  sign-off's own clock checks (slew, port register skew).
+- a release run of 1.1, a `make signoff` from a clean checkout of its
+  release commit, whose figures are to replace run rc1's here
 - the Liberty models read hold at the ports up to 33 ps better at SS and
   18 ps at FF than the block's own port timing (run rc1,
   `make views-compare`), so a parent should keep that margin at the ports or
@@ -97,7 +99,7 @@ packages and checks the rest.
 | `make fanout` | register fanout on the placed database |
 | `make cts`, `make global-route`, `make final` | clock tree, global routing, fill and GDS, each stage saved under `build/flow` |
 | `make report-route` | routed timing in each mode at SS and FF, and the routed picture |
-| `make route`, `make balance` | detailed routing, then the stage balance by threshold swaps on the routed block |
+| `make route`, `make balance` | detailed routing, then the clock step and the stage balance by threshold swaps on the routed block |
 | `make signoff` | builds to GDS, runs `signoff run signoff/iksano_roi.toml`, the own checks below and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views under `build/flow/views`, each read back; `make views-compare` compares the Liberty models' port timing with the block's |
 | `make grid-trial` | rebuilds the power grid on a routed database and solves its static drop at a sign-off run's instance power |
