@@ -7,10 +7,13 @@ specification now carries (or the reason for none), and the bench run or flow
 run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 Rows 1 to 19 come from the first review of the plan, rows 20 to 25 from a
 second one, rows 26 to 29 from the review of the moved requantizer cut
-(the partial-product selection moved from the first stage to the second), and
-rows 30 to 42 from the review of the closure changes: the power grid with its
+(the partial-product selection moved from the first stage to the second), rows 30 to 42 from the review of the closure changes: the power grid with its
 macro grid, the parallel far-pin clock buffers and moved branch buffers, and
-the stage balance by threshold swaps on the routed block.
+the stage balance by threshold swaps on the routed block. Rows 43 to 50 come
+from the review of the clock step, which swaps the flavour of clock cells on
+the routed block. Run r2 is ``make signoff`` at commit 7e688ad on a copy of
+run rc1's build folder, which rebuilt the stage balance and the final
+database only.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +312,75 @@ the stage balance by threshold swaps on the routed block.
      - No change. The SRAMs stand on the south edge, so few signals cross
        them, and global routing shows no overflow on any layer.
      - run rc1, global route (0 overflow) and router markers
+   * - 43
+     - The slew guard of the clock step allows up to 70 ps at SS, over the
+       60 ps clock slew limit, and looks only at the net that the swapped
+       cell drives.
+     - minor
+     - No change to the guard. The limit is sign-off's, at TT, and 70 ps at
+       SS is about 53 ps at TT by run rc1's ratio (76.6 ps at SS for 58.5 ps
+       at TT). The floorplan document now gives this derivation. A swap
+       changes the input pin of the same footprint, so the upstream load
+       hardly moves, and sign-off measures every clock pin.
+     - run r2, ``signoff`` clocks: 58.5 ps at TT, 0 of 9,084 pins over, as in rc1
+   * - 44
+     - The step guards hold in ``func`` only, so a scan hop into a delayed
+       flop could lose hold in ``shift``.
+     - minor
+     - No change. The scan inputs of the flops are timed in ``func`` as
+       well, so the scan hops are among the paths that the step and the
+       hold step guard, and their clocks are the same in both modes.
+     - run r2, ``signoff`` slack: hold +6.6 ps at SS and +4.8 ps at FF in both modes, the worst on a scan input
+   * - 45
+     - The window of the step is not defined: where it sits, how many flops
+       are taken, which clocks count and when the step stops.
+     - minor
+     - The floorplan document now says that each corner's window is centred
+       on the midpoint of the earliest and latest arrival before any swap,
+       that the six flops furthest out on each side at each corner give the
+       candidates, that only ``clk_core`` is swapped, and that the step
+       stops when both windows hold every flop, when no swap helps, or after
+       40 steps.
+     - run r2, balance log: 19 steps, stopped with both windows holding every flop (23.8 ps at SS, 23.3 ps at FF by the step's own estimate)
+   * - 46
+     - The specification promised a skew within 24 ps, and make's check read
+       24.8 ps at SS.
+     - minor
+     - The specification now says that the step works toward 24 ps so that
+       the 30 ps target holds with margin. The step's own estimate differs
+       from make's one-corner sessions by about 1 ps, and make's check is the
+       judged figure.
+     - run r2, ``make clock-skew``: 24.8 ps at SS and 23.6 ps at FF in both modes, pass
+   * - 47
+     - The figures of the change contradicted the section (an estimate of
+       under 30 ps beside 51 ps) and named no run, and the stage balance's
+       cell count after the step was not given.
+     - minor
+     - The text now names run tree_trial (29.6 ps at SS, the estimate of the
+       committed tree) and run clock_trial, whose record gives the stage
+       balance's swaps (2,878 cells against 2,890 in rc1, same stage slacks).
+     - runs clock_trial and r2
+   * - 48
+     - The port budgets count from the mean clock arrival, which the step
+       moves, and far-pin groups of port registers may be sped up apart from
+       their neighbours.
+     - minor
+     - No change. Sign-off takes the mean arrival of the final database and
+       measures the skew of the port registers against it.
+     - run r2, ``signoff`` clocks: port register skew 11.3 ps at SS against 15.7 ps in rc1, 0 of 249 over
+   * - 49
+     - The step may take hold to 0 ps, so fewer cells pass the stage
+       balance's 15 ps hold guard, and the hold step's cost is not reported.
+     - minor
+     - No change. The hold step swaps flavours as well and adds no cell. The
+       stage balance swapped 12 cells fewer for the same stage slacks.
+     - run r2: 2,878 cells to SLVT, hold step slowed one flop, hold +4.8 ps at FF
+   * - 50
+     - SLVT and RVT move the insertion delay by different amounts at SS and
+       FF, so the integration notes and the timing views must come from the
+       database after the step.
+     - minor
+     - ``make views`` builds every view from the final database, which the
+       step is part of, and the integration notes give the insertion delays
+       of the release run.
+     - run r2: insertion 359.1 to 383.9 ps at SS (mean 372.9) and 217.1 to 240.6 ps at FF (mean 228.0); ``make views`` passed
