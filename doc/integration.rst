@@ -6,8 +6,8 @@ registers and timing budgets are given in the interface document, and its
 behaviour in the specification. This note says how you bring it up and what
 you must provide around it.
 
-Figures from a layout come from run rc1, the release run, unless another run
-is named. Every such figure rests on the abstract SRAM views, so it is an
+Figures from a layout come from run release_1_1, the release run of
+release 1.1, unless another run is named. Every such figure rests on the abstract SRAM views, so it is an
 estimate.
 
 Clocks and resets
@@ -33,13 +33,13 @@ and is not yours to balance.
      - range at the SRAM clock pins, estimate (ps)
    * - ``clk_core``
      - SS
-     - 372.0
-     - 349.1 to 394.1
+     - 372.9
+     - 359.1 to 383.9
      - 374.4 to 400.8
    * - ``clk_core``
      - FF
-     - 227.6
-     - 213.3 to 244.3
+     - 228.0
+     - 217.1 to 240.6
      - 228.5 to 244.7
    * - ``clk_reg``
      - SS
@@ -52,10 +52,11 @@ and is not yours to balance.
      - 41.9 to 44.9
      -
 
-The figures were measured by ``make clock-skew`` in run rc1 on the sign-off
-parasitics, and agree with the mean arrivals that the sign-off command found
-in that run (372.0 ps and 227.6 ps). Note that the mean insertion of
-``clk_core`` falls by 144.4 ps from SS to FF. If your tree is
+The figures were measured by ``make clock-skew`` in run release_1_1 on the
+sign-off parasitics, and agree with the mean arrivals that the sign-off
+command found in that run (372.9 ps and 228.0 ps). Release 1.0 read 372.0 ps
+and 227.6 ps, with a wider range at the registers. Note that the mean
+insertion of ``clk_core`` falls by 144.9 ps from SS to FF. If your tree is
 balanced at one corner only, the residue at the other corner must fit your
 own port timing.
 
@@ -198,7 +199,7 @@ The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop
 passes its data on through its inverting output, so a chain with an odd
 number of flops delivers the shifted pattern inverted. The chain lengths
 follow the layout. These are from ``make scan-shift`` on the netlist of run
-rc1, which shifted a 664-bit pattern through every chain and passed.
+release_1_1, which shifted a 664-bit pattern through every chain and passed.
 
 .. list-table::
    :header-rows: 1
@@ -304,14 +305,14 @@ The block uses 2.23% on ``VDD`` (15.6 mV) and 2.29% on ``VSS`` (16.0 mV),
 about three quarters of its share. If the 3% is to hold from your bumps to
 the cells, your grid may drop at most 0.71% up to the feed points. The SRAM power in that figure counts the fakeram Liberty's own
 power on top of the specification's figures, 38.8 mW in all against
-13.2 mW. The block drew 60.5 mW at TT.
+13.2 mW. The block drew 60.55 mW at TT.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final database under
 ``build/flow/views/``, and ``make signoff`` runs it. The delivered views were
-made by run rc1, whose commits the release notes give.
+made by run release_1_1 at commit 97da30c.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +349,7 @@ Timing models against the block
 ``make views-compare`` times a few ports of the block in its own session,
 with the sign-off extraction, and the same ports of the Liberty model, both
 with the clock at the pin, no external delay, no uncertainty, the 5% derates
-and a 5 fF load. In run rc1 the model read as follows (slack for setup and
+and a 5 fF load. In run release_1_1 the model read as follows, as it had in run rc1 (slack for setup and
 hold, arrival for clock to output, in ps).
 
 .. list-table::

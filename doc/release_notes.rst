@@ -4,21 +4,101 @@ Iksano-ROI release notes
 Release 1.1
 -----------
 
-Release 1.1 changes one step of the flow. The stage balance on the routed
-block now starts with a clock step, which swaps buffers, inverters and clock
-gates of the ``clk_core`` tree to a faster or slower threshold flavour of the
-same footprint until the flops' clock arrivals lie within 24 ps at SS and at
-FF (Iksano-ROI floorplan, Clock tree). No wire moves, and the RTL, the
-constraints and every other stage are those of release 1.0. The
-routed-database sessions share one setup file, which changed none of their
-results on run rc1's database.
+Release 1.1 delivers the same block as release 1.0, with one flow step
+added. The stage balance on the routed block now starts with a clock step,
+which swaps buffers, inverters and clock gates of the ``clk_core`` tree to a
+faster or slower threshold flavour of the same footprint until the flops'
+clock arrivals lie within about 24 ps at SS and at FF (Iksano-ROI floorplan,
+Clock tree). It swapped 19 cells, 16 to SLVT and 3 to RVT. No wire moved,
+and the RTL, the constraints and every other stage are those of release
+1.0. The routed-database sessions now share one setup file, which changed
+none of their results on run rc1's database. The views and documents of
+release 1.0 are delivered again, built from the new database.
 
-On run rc1's routed database the step swapped 19 cells and brought the
-clock skew at the flops from 45.0 ps to 24.8 ps at SS and from 31.1 ps to
-23.6 ps at FF, in make's clock-skew sessions (run clock_trial). The stage
-spread stayed at 91.6 ps. The release run of 1.1 and its verdicts are
-recorded in ``runs/`` once it has been made, and its figures then replace
-those of release 1.0 below.
+The block is signed off: the sign-off command passed, every own check passed
+and every target of the specification is met. Every figure of a layout in
+these notes rests on the abstract SRAM views and is an estimate.
+
+Sign-off
+~~~~~~~~
+
+Run release_1_1 built the block from a fresh clone of the release commit
+97da30c with an empty build folder, by ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` once, and then applied the release bars to the same
+database. The verdicts were::
+
+    make signoff (97da30c):
+    SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    signoff run signoff/iksano_roi.toml --release, on the same database:
+    SIGNOFF PASS iksano_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures that changed from release 1.0 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - target
+     - release 1.0
+     - release 1.1
+   * - ``clk_core`` skew at SS / FF (``make clock-skew``)
+     - at most 30 ps
+     - 45.0 / 31.1 ps
+     - 24.8 / 23.6 ps
+   * - ``clk_core`` insertion at SS
+     - about 300 ps
+     - 349.1 to 394.1 ps
+     - 359.1 to 383.9 ps
+   * - ``clk_core`` port register skew at SS
+     - within sign-off's bar
+     - 15.7 ps
+     - 11.3 ps
+   * - setup WNS, ``func`` at SS / TT / FF
+     - 0 ps or more
+     - +44.3 / +168.8 / +211.9 ps
+     - +44.3 / +167.4 / +211.1 ps
+   * - setup WNS, ``shift`` at SS
+     - 0 ps or more
+     - +79.5 ps
+     - +80.1 ps
+   * - hold WNS at SS / TT / FF, both modes
+     - 0 ps or more
+     - +4.7 / +7.2 / +5.2 ps
+     - +6.6 / +9.4 / +4.8 ps
+   * - power at TT
+     -
+     - 60.54 mW
+     - 60.55 mW
+
+Every other figure of the release 1.0 table below is unchanged: stage spread
+91.6 ps, clock slew 58.5 ps at TT, IR drop 2.23% and 2.29%, no judged DRC
+marker, SLVT share 5.3%, and the bench, coverage, mutant, equivalence and
+scan results. The Liberty models' port timing against the block's own is the
+same as in release 1.0 (``make views-compare`` in run release_1_1).
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. The known weaknesses are:
+
+* The worst register clock pin reads 58.5 ps of slew at TT against 60 ps
+  (sign-off's figure, at ``u_writeback/staged[73]``), and
+  ``u_requantizer/gen_lane[3].u_lane/bias_sum_reg[15]`` reads 76.6 ps at SS,
+  because its far-pin buffer stands 57.8 um away.
+* The Liberty models read input setup and hold up to 31 ps better at SS and
+  18 ps at FF than the block's own port timing, and output arrivals later
+  (see the integration notes). The cause has not been traced.
+* The sessions of the stage balance and of the post-route checks read the
+  constraints before the parasitics, so the register that the port budgets
+  count from is chosen on unextracted timing. In run rc1 the balance session
+  read a worst setup slack of 37.9 ps, on a path from ``scan_in[8]``, where
+  sign-off read 44.3 ps. A session that read the parasitics first gave
+  44.3 ps. Sign-off's port timing is the judged figure.
+* The core reset is placed at one cycle of the map swap's crossing to
+  ``irq``, not at each (Iksano-ROI verification, Reset tests).
+
+What was not run is listed under release 1.0 and holds for 1.1 as well.
 
 Release 1.0
 -----------

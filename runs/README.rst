@@ -155,6 +155,18 @@ run that decided something is in its own file.
      - 53,124
      - 60,156 after routing
      - 31,255
+   * - release_1_1
+     - 97da30c, release 1.1 (RTL 3dcd36e)
+     - 4
+     - GDS, ``make signoff`` and ``--release`` PASS
+     - +44.3
+     - 0
+     - +6.6 (SS), +4.8 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 53,124
+     - 60,156 after routing
+     - 31,255
 
 Trials on a saved database
 --------------------------

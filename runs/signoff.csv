@@ -8,11 +8,11 @@ iksano_roi,cycles_per_pixel_group,288
 iksano_roi,die_area_um2,32344.4
 iksano_roi,excepted_endpoints,2716
 iksano_roi,exceptions,14
-iksano_roi,hold_slack_ns,0.004655
+iksano_roi,hold_slack_ns,0.004811
 iksano_roi,max_delays_ns,0.88888
 iksano_roi,period_ns,0.88888
-iksano_roi,power_mw,60.5375
-iksano_roi,setup_slack_ns,0.044293
+iksano_roi,power_mw,60.5513
+iksano_roi,setup_slack_ns,0.04433
 iksano_roi,synth_cells,53124
 iksano_roi,timed_endpoints,38421
 iksano_roi,wire_length_um,332734

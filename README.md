@@ -10,28 +10,27 @@ encoder's rate control reads.
 
 ![Routed layout](doc/routed.png)
 
-`make signoff` gives SIGNOFF PASS for `iksano_roi`, and so does
-`signoff run signoff/iksano_roi.toml --release` on the same database (run
-rc1, release 1.0). Release 1.1 starts the stage balance on the routed block
-with a clock step, which swaps the threshold flavour of clock cells and
-brings the clock skew at the flops within the planned 30 ps: 24.8 ps at SS
-and 23.6 ps at FF on run rc1's routed database (run clock_trial), against
-45.0 ps and 31.1 ps. The RTL is frozen at commit 3dcd36e.
+Release 1.1 (commit 97da30c) is signed off. Its release run, a `make
+signoff` from a clean checkout of that commit, gave SIGNOFF PASS for
+`iksano_roi`, and so did `signoff run signoff/iksano_roi.toml --release` on
+the database it built. Every own check passed, and every target of the
+table below is met. Release 1.1 adds a clock step to the stage balance on
+the routed block, which swaps the threshold flavour of 19 clock cells and
+brings the clock skew at the flops within the planned 30 ps. Release 1.0
+(commit 0c306ce) passed the sign-off command as well but missed that target
+(`doc/release_notes.rst`). The RTL is frozen at commit 3dcd36e.
 
 ## Targets and results
 
-Figures come from run rc1, a `make signoff` from a clean checkout of
-commit fd72b24 that was moved on to f026fe0 before its stage balance and
-re-judged at bed595b (`runs/rc1.rst`), except the clock skew, which is run
-clock_trial's (`runs/clock_trial.rst`). The RTL is that of commit 3dcd36e.
+Figures come from the release run of release 1.1 (`runs/release_1_1.rst`).
 Figures that rest on the abstract SRAM models (timing through the SRAMs,
 power, IR drop) are estimates.
 
 | target | specification | result | check |
 |---|---|---|---|
 | core clock | 888.88 ps at SS, 0.63 V, 100 C | +44.3 ps setup at SS, extracted (TNS 0) | `signoff` slack |
-| hold | met at FF | +5.2 ps at FF, +4.7 ps at SS | `signoff` slack |
-| scan shift at 100 MHz | met | +79.5 ps setup at SS; 16 chains shift a pattern through | `signoff`, `make scan-shift` |
+| hold | met at FF | +4.8 ps at FF, +6.6 ps at SS | `signoff` slack |
+| scan shift at 100 MHz | met | +80.1 ps setup at SS; 16 chains shift a pattern through | `signoff`, `make scan-shift` |
 | placed cells | about 50,000 | 60,156 after routing (49,604 logic cells) | `signoff` placement |
 | pixels in parallel | 2 to 8, nearest 50,000 placed cells | 4 | `runs/trial_netlist.rst` |
 | cycles per pixel group, 16-to-16 layer | at most 288 | 288 (72 x 4) | bench `test=workload` |
@@ -40,13 +39,20 @@ power, IR drop) are estimates.
 | register fanout | at most 24 sinks | worst 24 sinks | `make check-final` |
 | utilization at the floorplan | 54% | 54.0% (57.2% after routing) | `signoff` placement |
 | SLVT share | at most 28% of cells | 5.3% | `make slvt-share` |
-| clock skew and insertion | under 30 ps, about 300 ps | 24.8 ps at SS, 23.6 ps at FF; 359.1 to 383.9 ps at SS (clock_trial; rc1 read 45.0 and 31.1 ps) | `make clock-skew` |
+| clock skew and insertion | under 30 ps, about 300 ps | 24.8 ps at SS, 23.6 ps at FF; 359.1 to 383.9 ps at SS | `make clock-skew` |
 | clock slew | at most 60 ps at TT | 58.5 ps | `signoff` clocks |
-| port register skew | within the bar of `signoff` | 15.7 ps | `signoff` clocks |
+| port register skew | within the bar of `signoff` | 11.3 ps | `signoff` clocks |
 | static IR drop | at most 3% per rail | 2.29% (16.0 mV) | `signoff` ir |
 | DRC, LVS | clean | no marker beyond a stock block's; LVS clean | `signoff` drc, lvs |
-| power at TT | | 60.5 mW (38.8 mW of it counted in the SRAMs) | `signoff` power |
+| power at TT | | 60.55 mW (38.8 mW of it counted in the SRAMs) | `signoff` power |
 | outline | 2:1 | core 250.02 x 125.01 um, die 254.34 x 127.17 um | `signoff` placement |
+
+Acceptance rests on the bench, which ran its eleven runs in the `bench`
+check of the release run on the RTL, and on both netlists in `gatesim`. Run
+`test=workload` measured a requantizer latency of 13 cycles against the
+bound of 16. The runs compare their results bit-exact with the Python
+reference model: every layer output that a case names, full map reads,
+track tables and weight words (`doc/verification.rst`).
 
 ## What is closed and what is open
 
@@ -65,22 +71,29 @@ Closed:
 - constraints for `func` and `shift` (`constraints/`)
 - synthesis, floorplan, power grid, scan swap and stitch, placement, clock
   tree, routing, the clock step and stage balance by threshold swaps and
-  GDS (`flow/`),
-  driven by `make`
+  GDS (`flow/`), driven by `make`
 - hand-off views (GDS, database, LEF, Liberty at SS and FF, netlists, SPEF,
   SDC, stage table) by `make views`, each read back
 - sign-off configuration with crossings, inserted scan and feed points
   (`signoff/`), and the own checks of the layout: scan shift, four-state
   reset, SLVT share, clock skew, stage table, floorplan and fanout
+- release 1.0 and release 1.1, each with its release run (`runs/`)
 
 Open:
 
-- a release run of 1.1, a `make signoff` from a clean checkout of its
-  release commit, whose figures are to replace run rc1's here
-- the Liberty models read hold at the ports up to 33 ps better at SS and
-  18 ps at FF than the block's own port timing (run rc1,
-  `make views-compare`), so a parent should keep that margin at the ports or
-  time the block flat
+- the Liberty models read hold at the ports up to 33 ps better at SS and 18 ps at
+  FF than the block's own port timing (run release_1_1,
+  `make views-compare`), so a parent should keep
+  that margin at the ports or time the block flat
+- the sessions of the stage balance and of the post-route checks read the
+  constraints before the parasitics, so the register that the port budgets
+  count from is chosen on unextracted timing. Their port paths then read up
+  to 6.4 ps worse than sign-off's (the balance's worst setup slack was
+  37.9 ps where sign-off read 44.3 ps in run rc1). Sign-off's port timing is
+  the judged figure.
+- the worst register clock pin reads 58.5 ps of slew at TT against 60 ps
+- one reset case is covered in part: a core reset at one cycle of the map
+  swap's crossing to `irq`, not at each (`doc/verification.rst`)
 
 ## Using it
 
