@@ -339,9 +339,9 @@ database only.
        on the midpoint of the earliest and latest arrival before any swap,
        that the six flops furthest out on each side at each corner give the
        candidates, that only ``clk_core`` is swapped, and that the step
-       stops when both windows hold every flop, when no swap helps, or after
-       40 steps.
-     - run r2, balance log: 19 steps, stopped with both windows holding every flop (23.8 ps at SS, 23.3 ps at FF by the step's own estimate)
+       stops when the spread is within 24 ps at both corners, when no swap
+       helps, or after 40 steps.
+     - run r2, balance log: 19 steps, stopped with the spread within 24 ps at both corners (23.8 ps at SS, 23.3 ps at FF by the step's own estimate)
    * - 46
      - The specification promised a skew within 24 ps, and make's check read
        24.8 ps at SS.

@@ -376,8 +376,8 @@ at or above 30 ps (or its starting value, if lower), the worst hold slack at
 or above zero (likewise), and the slew on the net that the cell drives under
 70 ps at SS or no higher than before. 70 ps at SS corresponds to about
 53 ps at TT, below the 60 ps limit, since run rc1 read 76.6 ps at SS where
-it read 58.5 ps at TT. The step stops once both windows hold every flop, when
-no swap lowers the distance, or after 40 steps.
+it read 58.5 ps at TT. The step stops once the spread at both corners is
+within 24 ps, when no swap lowers the distance, or after 40 steps.
 
 The step reads both corners in one session in ``func``. Each corner's
 midpoint arrival is taken from the latest and earliest arrivals, divided by
