@@ -105,11 +105,13 @@ Release 1.0
 
 Release 1.0 delivers ``iksano_roi``, the region-of-interest QP offset engine,
 as a flat ASAP7 hard macro of 254.34 x 127.17 um for the encoder partition.
-The RTL is frozen at commit 3dcd36e. The layout and the views come from run
-rc1, a ``make signoff`` from a clean checkout, and the release bars were
-applied to the same database. The sign-off command gave SIGNOFF PASS in both runs.
-The block is not signed off against all of its own targets, because the
-project's clock-skew check still misses the planned 30 ps at the flops.
+The RTL is frozen at commit 3dcd36e. The layout and the views come from
+run release_1_0, a ``make signoff`` from a clean checkout of the release
+commit 0c306ce, and the release bars were applied to the same database. The
+sign-off command gave SIGNOFF PASS in both, and every figure equals that of
+the earlier run rc1. Release 1.0 is not signed off against all of its own
+targets, because the project's clock-skew check misses the planned 30 ps at
+the flops. Release 1.1 meets it.
 
 Every figure of a layout in these notes rests on the abstract SRAM views
 (timing at a typical corner only, power from the fakeram Liberty and the
@@ -170,30 +172,31 @@ The documents of the release are:
 Sign-off
 ~~~~~~~~
 
-Run rc1 built the block from a fresh clone of commit fd72b24 with an empty
-build folder, by ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``. The
-checkout was moved on to commit f026fe0 before its stage balance ran, which
-changed only that stage's hold step. Its first verdict failed on four pending
-rows that no longer matched a miss. The rows were removed (commit bed595b),
-and ``make signoff`` was run again on the same build, which rebuilt no stage.
-The release commit changes only documents and run records after that, so
-``make signoff`` on it rebuilds the same database. The verdicts were::
+Run release_1_0 built the block from a fresh clone of the release commit
+0c306ce with an empty build folder, by ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` once, and then applied the release bars to the same
+database (``runs/release_1_0.rst``). A first attempt was killed by the
+machine's out-of-memory killer during detailed routing, because a second
+detailed route ran beside it, and was started again from a new clone. The
+verdicts were::
 
-    make signoff, first (fd72b24, then f026fe0):
-    SIGNOFF FAIL iksano_roi (not signed off): 23 passed; failed: ir, drc, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-    make signoff, again at bed595b:
+    make signoff (0c306ce):
     SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    signoff run signoff/iksano_roi.toml --release, at bed595b:
+    signoff run signoff/iksano_roi.toml --release, on the same database:
     SIGNOFF PASS iksano_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its stage balance wrote the same swaps as run rc1 and its sign-off report
+has the same figures. Run rc1 had been built from commit fd72b24, moved to
+f026fe0 before its stage balance, and judged again at bed595b, with the same
+two verdicts after its stale pending rows were removed (``runs/rc1.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - target
-     - result (run rc1)
+     - result (runs release_1_0 and rc1)
    * - setup WNS, ``func`` at SS / TT / FF
      - 0 ps or more
      - +44.3 / +168.8 / +211.9 ps
@@ -266,7 +269,7 @@ Open items
    :header-rows: 1
 
    * - item
-     - figure (run rc1)
+     - figure (runs release_1_0 and rc1)
      - cause
    * - ``clk_core`` skew at the flops (``signoff/pending``)
      - 45.0 ps at SS and 31.1 ps at FF against the planned 30 ps, insertion
@@ -276,14 +279,16 @@ Open items
        (394.1 ps) and the gated leaves of ``u_writeback`` and
        ``u_operand_stage`` (387 to 388 ps). The tree stage had estimated the
        spread at 29.6 ps. Three trees have missed 30 ps (54.1, 101.9 and
-       45.0 ps at SS). Sign-off's own clock checks pass.
+       45.0 ps at SS). Sign-off's own clock checks pass. Release 1.1
+       closes the item with the clock step.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The worst register clock pin, ``u_requantizer/gen_lane[3].u_lane/bias_sum_reg[15]``,
-  reads 58.5 ps of slew at TT against 60 ps and 76.6 ps at SS, because its
-  far-pin buffer stands 57.8 um away.
+* The worst register clock pin reads 58.5 ps of slew at TT against 60 ps
+  (sign-off's figure, at ``u_writeback/staged[73]``), and
+  ``u_requantizer/gen_lane[3].u_lane/bias_sum_reg[15]`` reads 76.6 ps at SS,
+  because its far-pin buffer stands 57.8 um away.
 * The Liberty models' port timing differs from the block's own by up to
   33 ps at SS, better for input setup and hold (see the integration notes).
 * The core reset is placed at one cycle of the map swap's crossing to

@@ -155,6 +155,18 @@ run that decided something is in its own file.
      - 53,124
      - 60,156 after routing
      - 31,255
+   * - release_1_0
+     - 0c306ce, release 1.0 (RTL 3dcd36e)
+     - 4
+     - GDS, ``make signoff`` and ``--release`` PASS (own clock-skew FAIL)
+     - +44.3
+     - 0
+     - +4.7 (SS), +5.2 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 53,124
+     - 60,156 after routing
+     - 31,255
    * - release_1_1
      - 97da30c, release 1.1 (RTL 3dcd36e)
      - 4

@@ -17,8 +17,9 @@ the database it built. Every own check passed, and every target of the
 table below is met. Release 1.1 adds a clock step to the stage balance on
 the routed block, which swaps the threshold flavour of 19 clock cells and
 brings the clock skew at the flops within the planned 30 ps. Release 1.0
-(commit 0c306ce) passed the sign-off command as well but missed that target
-(`doc/release_notes.rst`). The RTL is frozen at commit 3dcd36e.
+(commit 0c306ce) passed the sign-off command as well in its release run
+(`runs/release_1_0.rst`), with the same verdicts, but missed that target
+with 45.0 ps at SS and 31.1 ps at FF (`doc/release_notes.rst`). The RTL is frozen at commit 3dcd36e.
 
 ## Targets and results
 
