@@ -22,8 +22,11 @@ Stage times, on 12 threads: synthesis 47 s, floorplan 1.5 min, placement
 7.1 min, tree 8.6 min, global route 6.6 min, detailed route 91.2 min of
 wall time (17 minutes of it held), and the final report 3.6 min. The
 machine ran other flows beside it for most of this. Detailed routing went
-through the same marker counts as run rc1's (10,934, 1,476, 1,057, 58, 7, 7
-and 0) and peaked at 24.9 GB.
+through the same marker counts as run rc1's (17,142 after the first pass,
+then 1,989, 1,365, 74, 7, 7 and 0, from the ``Number of violations`` lines of
+its own log) and peaked at 24.9 GB. An earlier version of this record gave
+10,934, 1,476, 1,057, 58, 7, 7 and 0, which are the progress counts at 100%
+of each pass, not the counts at the end of each pass.
 
 Verdicts
 --------

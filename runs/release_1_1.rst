@@ -12,8 +12,11 @@ Stage times, on 12 threads: synthesis 58 s, floorplan 1.6 min, placement
 7.8 min, tree 8.9 min, global route 8.0 min with no overflow, detailed route
 77.4 min, and the final report 3.4 min. The machine ran a second flow at the
 same time for most of this, so the times are longer than run rc1's. Detailed
-routing went through the same marker counts as rc1's (10,934 after the first
-optimization pass, then 1,476, 1,057, 58, 7, 7 and 0) and peaked at 24.1 GB.
+routing went through the same marker counts as rc1's (17,142 after the first
+pass, then 1,989, 1,365, 74, 7, 7 and 0, from the ``Number of violations``
+lines of its own log) and peaked at 24.1 GB. An earlier version of this
+record gave 10,934, 1,476, 1,057, 58, 7, 7 and 0, which are the progress
+counts at 100% of each pass, not the counts at the end of each pass.
 
 Verdicts
 --------
