@@ -38,16 +38,14 @@ set input_database [expr {$step eq "swap" ? $::env(RECOVER_INPUT_ODB) : $::env(R
 set block [session::read_database $input_database]
 puts "Recovery $step at $corner in $mode on $input_database"
 
-# Read the constraints
+# Read the corner's parasitics, then the constraints
+set spef [file join $::env(RECOVER_SPEF_DIR) $corner.spef]
 if {$corner eq "TT"} {
+    session::read_parasitics $spef
     source $::env(RECOVER_POWER_DIR)/ports.sdc
 } else {
-    session::read_constraints $mode
+    session::read_timing $mode $spef
 }
-
-# Read the corner's parasitics
-set spef [file join $::env(RECOVER_SPEF_DIR) $corner.spef]
-session::read_parasitics $spef
 puts "Parasitics $spef"
 
 # Map database instances to timing instances

@@ -1,7 +1,7 @@
 # Shared setup of the sessions on the routed database
 #
 # The stage balance, the power recovery and the post-route checks read the
-# same libraries, names, constraints and parasitics. Each step fails with an
+# same libraries, names, parasitics and constraints. Each step fails with an
 # ERROR line where an input is missing or does not fit the database.
 
 namespace eval session {
@@ -115,6 +115,17 @@ proc session::read_parasitics {spef {corners {}}} {
         puts "ERROR: $spef does not annotate this database"
         exit 1
     }
+}
+
+# Read the parasitics, then a mode's constraints
+# The SDC asks for the mean clock arrival at the registers and takes the
+# register nearest it as the reference pin of the port budgets. Without the
+# SPEF that choice rests on unannotated wires, and the port paths then differ
+# from sign-off's. The SDC sets every load before it asks for an arrival. A
+# load set after that would need the SPEF read once more.
+proc session::read_timing {mode spef {corners {}}} {
+    read_parasitics $spef $corners
+    read_constraints $mode
 }
 
 # The register groups of the pipeline stages, as the stage table names them

@@ -6,11 +6,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage_db $::env(STAGE_ODB)
 set stage_sdc $::env(STAGE_SDC)
 read_db $stage_db
-read_sdc $stage_sdc
 source $::env(LAYER_PARASITICS_FILE)
+
+# Read an extraction before the constraints, so that the port budgets count
+# from the extracted clock arrivals. Placement estimates come after them,
+# because the estimate gives clock nets their own wire RC and needs the clocks.
 if {[info exists ::env(STAGE_SPEF)]} {
     read_spef $::env(STAGE_SPEF)
+    read_sdc $stage_sdc
 } else {
+    read_sdc $stage_sdc
     estimate_parasitics -placement
 }
 puts "Stage slack on $stage_db"

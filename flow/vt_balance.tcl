@@ -13,9 +13,8 @@ foreach {corner suffix} {slow SS fast FF} {
 set block [session::read_database $::env(BALANCE_INPUT_ODB)]
 puts "Stage balance on $::env(BALANCE_INPUT_ODB)"
 
-# Read the func constraints, and the extraction at each corner
-session::read_constraints func
-session::read_parasitics $::env(BALANCE_SPEF) {slow fast}
+# Read the extraction at each corner, then the func constraints
+session::read_timing func $::env(BALANCE_SPEF) {slow fast}
 
 # Find the registers of each stage
 set stage_pins {}

@@ -41,9 +41,8 @@ if {$spef_origin eq "sign-off extraction"} {
     session::plain_names [ord::get_db_block]
 }
 
-# Read the mode's constraints as sign-off does, and the parasitics
-session::read_constraints $mode
-session::read_parasitics $spef
+# Read the parasitics, then the mode's constraints as sign-off does
+session::read_timing $mode $spef
 puts "Parasitics at $corner in $mode: $spef_origin $spef"
 
 # Stop when the SPEF leaves a loaded driver unannotated, since it then
