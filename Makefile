@@ -289,7 +289,7 @@ grid-trial:
 
 # Sign-off: the routed block, the signoff command, the own checks and the views
 # Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv.
-OWN_CHECKS := power-sources check-final slvt-share clock-skew stage-table scan-shift reset-x
+OWN_CHECKS := power-sources check-final slvt-share clock-skew stage-table timing-correlation scan-shift reset-x
 
 signoff: final
 	@failed=""; \
@@ -356,7 +356,8 @@ POST_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	POST_ROUTE_ODB=$(abspath $(POST_ROUTE_CHECK_ODB)) POST_ROUTE_SOURCE_ODB=$(abspath $(POST_ROUTE_ODB)) \
 	POST_ROUTE_SIGNOFF_SPEF=$(abspath $(POST_ROUTE_SIGNOFF_SPEF)) POST_ROUTE_FLOW_SPEF=$(abspath $(POST_ROUTE_FLOW_SPEF))
 
-.PHONY: post-route-database slvt-share slvt-share-broken clock-skew clock-skew-broken stage-table stage-table-broken check-final check-final-broken
+.PHONY: post-route-database slvt-share slvt-share-broken clock-skew clock-skew-broken stage-table stage-table-broken check-final check-final-broken \
+	timing-correlation timing-correlation-broken
 
 post-route-database:
 	@test -f $(POST_ROUTE_CHECK_ODB) || { echo "no final database at $(POST_ROUTE_CHECK_ODB)"; exit 1; }
@@ -422,6 +423,46 @@ stage-table-broken: post-route-database
 		echo "stage-table failed on the copy with an RVT requantizer, as it must"; \
 	else \
 		echo "stage-table did not report the RVT requantizer"; exit 1; \
+	fi
+
+# Setup and hold WNS of the sessions against sign-off's, in each mode and corner
+# The sessions read the final database and sign-off's own extraction as
+# flow/session.tcl sets them up, one corner each, and the figures come from
+# the report of the sign-off run that timed that database.
+POST_ROUTE_SIGNOFF_REPORT ?= $(dir $(POST_ROUTE_SIGNOFF_SPEF))report.json
+POST_ROUTE_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(POST_ROUTE_CORES) -exit
+CORRELATION_TOLERANCE := 0.5
+CORRELATION_ORDER ?= parasitics_first
+CORRELATION_LOGS ?= $(POST_ROUTE_BUILD)/correlation
+
+timing-correlation: post-route-database
+	@rm -rf $(CORRELATION_LOGS); mkdir -p $(CORRELATION_LOGS); \
+	failed=0; \
+	for mode in func shift; do \
+		for corner in SS TT FF; do \
+			echo "timing-correlation: session at $$corner in $$mode"; \
+			log=$(CORRELATION_LOGS)/$${mode}_$$corner.log; \
+			POST_ROUTE_MODE=$$mode POST_ROUTE_CORNER=$$corner POST_ROUTE_ORDER=$(CORRELATION_ORDER) \
+				POST_ROUTE_ODB=$(abspath $(POST_ROUTE_CHECK_ODB)) POST_ROUTE_SIGNOFF_SPEF=$(abspath $(POST_ROUTE_SIGNOFF_SPEF)) \
+				$(POST_ROUTE_OPENROAD) scripts/post_route_correlation.tcl > $$log 2>&1 || failed=1; \
+			grep -E '^(SESSION|ERROR|Error|\[ERROR)' $$log; \
+		done; \
+	done; \
+	python3 scripts/timing_correlation.py --report $(POST_ROUTE_SIGNOFF_REPORT) --database $(POST_ROUTE_CHECK_ODB) \
+		--logs $(CORRELATION_LOGS) --tolerance $(CORRELATION_TOLERANCE) || failed=1; \
+	test $$failed -eq 0
+
+# Read the constraints before the parasitics, as release 1.1 did, and pass
+# only when the check reports the miss
+timing-correlation-broken: post-route-database
+	@$(MAKE) --no-print-directory timing-correlation CORRELATION_ORDER=constraints_first \
+		CORRELATION_LOGS=$(POST_ROUTE_BUILD)/correlation_broken > $(POST_ROUTE_BUILD)/correlation_broken.log 2>&1; \
+	grep -E '^(func|shift|timing-correlation: (FAIL|PASS|ERROR))' $(POST_ROUTE_BUILD)/correlation_broken.log; \
+	if grep -qE '^(func|shift) .* FAIL$$' $(POST_ROUTE_BUILD)/correlation_broken.log \
+			&& ! grep -q '^timing-correlation: ERROR' $(POST_ROUTE_BUILD)/correlation_broken.log; then \
+		echo "timing-correlation failed on the sessions that read the constraints first, as it must"; \
+	else \
+		echo "timing-correlation did not report the sessions that read the constraints first"; exit 1; \
 	fi
 
 # Floorplan, scan and fanout targets on the final database

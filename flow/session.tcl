@@ -21,13 +21,60 @@ proc session::read_cell_libraries {suffix {corner ""}} {
                 puts "ERROR: no $family $vt library at $suffix in $library_dir"
                 exit 1
             }
+            set library [lindex $found 0]
+            if {$family eq "SEQ"} {
+                set library [clock_gate_copy $library]
+            }
             if {$corner eq ""} {
-                read_liberty [lindex $found 0]
+                read_liberty $library
             } else {
-                read_liberty -corner $corner [lindex $found 0]
+                read_liberty -corner $corner $library
             }
         }
     }
+}
+
+# Write a copy of a sequential library whose clock gates pass the clock
+# unconditionally
+# OpenSTA reads the when condition "(ENA) + (!ENA * SE)" of an ICG's CLK to
+# GCLK arc as unknown where scan_en is held at 1, and then passes no clock
+# edge, which leaves every gated flop of the shift mode untimed. The arc is
+# the same for either enable, so the copy drops the condition from that arc
+# and keeps it on the pulse width check and the power groups.
+proc session::clock_gate_copy {path} {
+    variable project_dir
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set gates [regexp -all {\n\s*cell\s*\(\s*ICG} $text]
+    set lines {}
+    set group ""
+    set arc ""
+    set dropped 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(timing|internal_power|leakage_power|pin|cell)\s*\(} $line -> group]} {
+            set arc ""
+        }
+        regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> arc
+        if {$group eq "timing" && [string match combinational* $arc]
+                && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$} $line]} {
+            incr dropped
+            continue
+        }
+        lappend lines $line
+    }
+    if {$gates == 0 || $dropped != $gates} {
+        puts "ERROR: $path has $gates clock gates and $dropped conditional clock arcs, expected one for each"
+        exit 1
+    }
+    set directory [file join $project_dir build libraries]
+    file mkdir $directory
+    set copy [file join $directory [file tail $path]]
+    set channel [open $copy.[pid] w]
+    puts -nonewline $channel [join $lines "\n"]
+    close $channel
+    file rename -force $copy.[pid] $copy
+    return $copy
 }
 
 # Read the platform's SRAM timing views
