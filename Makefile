@@ -350,11 +350,10 @@ POST_ROUTE_TABLE ?= $(POST_ROUTE_BUILD)/stage_table.csv
 POST_ROUTE_CORES := 4
 POST_ROUTE_LINES := ^(CLOCK|STAGE|ERROR|Error|\[ERROR|Parasitics|clock-skew|stage-table)
 
-POST_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(POST_ROUTE_BUILD) FLOW_VARIANT=base \
-	NUM_CORES=$(POST_ROUTE_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(PLACE_DONT_USE)" \
-	POST_ROUTE_ODB=$(abspath $(POST_ROUTE_CHECK_ODB)) POST_ROUTE_SOURCE_ODB=$(abspath $(POST_ROUTE_ODB)) \
-	POST_ROUTE_SIGNOFF_SPEF=$(abspath $(POST_ROUTE_SIGNOFF_SPEF)) POST_ROUTE_FLOW_SPEF=$(abspath $(POST_ROUTE_FLOW_SPEF))
+POST_ROUTE_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(POST_ROUTE_CORES) -exit
+POST_ROUTE_SESSION = POST_ROUTE_ODB=$(abspath $(POST_ROUTE_CHECK_ODB)) POST_ROUTE_SOURCE_ODB=$(abspath $(POST_ROUTE_ODB)) \
+	POST_ROUTE_SIGNOFF_SPEF=$(abspath $(POST_ROUTE_SIGNOFF_SPEF)) POST_ROUTE_FLOW_SPEF=$(abspath $(POST_ROUTE_FLOW_SPEF)) \
+	$(POST_ROUTE_OPENROAD)
 
 .PHONY: post-route-database slvt-share slvt-share-broken clock-skew clock-skew-broken stage-table stage-table-broken check-final check-final-broken \
 	timing-correlation timing-correlation-broken
@@ -378,14 +377,14 @@ slvt-share-broken: post-route-database
 		echo "slvt-share did not report the SLVT copy"; exit 1; \
 	fi
 
-# Skew, insertion and clock slew in each mode at SS and FF
+# Skew, insertion and clock slew in each mode at SS, TT and FF
 clock-skew: post-route-database
 	@failed=0; \
 	for mode in func shift; do \
-		for corner in slow fast; do \
+		for corner in SS TT FF; do \
 			log=$(POST_ROUTE_BUILD)/clock_$${mode}_$$corner.log; \
-			$(POST_ROUTE_ORFS) CORNERS=$$corner POST_ROUTE_MODE=$$mode RUN_SCRIPT=$(abspath scripts/post_route_clock.tcl) \
-				RUN_LOG_NAME_STEM=clock_$${mode}_$$corner run > $$log 2>&1 || failed=1; \
+			POST_ROUTE_MODE=$$mode POST_ROUTE_CORNER=$$corner $(POST_ROUTE_SESSION) scripts/post_route_clock.tcl \
+				> $$log 2>&1 || failed=1; \
 			grep -E '$(POST_ROUTE_LINES)' $$log; \
 		done; \
 	done; \
@@ -396,19 +395,20 @@ clock-skew-broken: post-route-database
 		openroad -no_init -exit scripts/post_route_break_clock.tcl
 	@$(MAKE) --no-print-directory clock-skew POST_ROUTE_CHECK_ODB=$(POST_ROUTE_BUILD)/clock.odb > $(POST_ROUTE_BUILD)/clock_broken.log 2>&1; \
 	grep -E '$(POST_ROUTE_LINES)' $(POST_ROUTE_BUILD)/clock_broken.log; \
-	if grep -qE '^CLOCK clk_core .* skew .* FAIL$$' $(POST_ROUTE_BUILD)/clock_broken.log; then \
-		echo "clock-skew failed on the copy with a weak leaf buffer, as it must"; \
+	if grep -qE '^CLOCK clk_core .* skew .* FAIL$$' $(POST_ROUTE_BUILD)/clock_broken.log \
+			&& grep -qE '^CLOCK clk_core .* TT +slew +register clock pins .* FAIL$$' $(POST_ROUTE_BUILD)/clock_broken.log \
+			&& grep -qE '^CLOCK clk_core .* TT +slew +tree pins .* FAIL$$' $(POST_ROUTE_BUILD)/clock_broken.log; then \
+		echo "clock-skew failed on the copy with a weak leaf and branch buffer, as it must"; \
 	else \
-		echo "clock-skew did not report the weak leaf buffer"; exit 1; \
+		echo "clock-skew did not report the weak leaf and branch buffer"; exit 1; \
 	fi
 
 # Worst setup slack per arithmetic stage at SS in func
 stage-table: post-route-database
 	@rm -f $(POST_ROUTE_TABLE); \
 	log=$(POST_ROUTE_BUILD)/stage_table.log; \
-	$(POST_ROUTE_ORFS) CORNERS=slow POST_ROUTE_MODE=func RUN_SCRIPT=$(abspath scripts/post_route_stages.tcl) \
-		POST_ROUTE_STAGE_GROUPS=$(abspath $(POST_ROUTE_STAGE_GROUPS)) POST_ROUTE_TABLE=$(abspath $(POST_ROUTE_TABLE)) \
-		RUN_LOG_NAME_STEM=stage_table run > $$log 2>&1; status=$$?; \
+	POST_ROUTE_CORNER=SS POST_ROUTE_MODE=func POST_ROUTE_STAGE_GROUPS=$(abspath $(POST_ROUTE_STAGE_GROUPS)) \
+		POST_ROUTE_TABLE=$(abspath $(POST_ROUTE_TABLE)) $(POST_ROUTE_SESSION) scripts/post_route_stages.tcl > $$log 2>&1; status=$$?; \
 	grep -E '$(POST_ROUTE_LINES)' $$log; \
 	test -f $(POST_ROUTE_TABLE) && cat $(POST_ROUTE_TABLE); \
 	exit $$status
@@ -430,7 +430,6 @@ stage-table-broken: post-route-database
 # flow/session.tcl sets them up, one corner each, and the figures come from
 # the report of the sign-off run that timed that database.
 POST_ROUTE_SIGNOFF_REPORT ?= $(dir $(POST_ROUTE_SIGNOFF_SPEF))report.json
-POST_ROUTE_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(POST_ROUTE_CORES) -exit
 CORRELATION_TOLERANCE := 0.5
 CORRELATION_ORDER ?= parasitics_first
 CORRELATION_LOGS ?= $(POST_ROUTE_BUILD)/correlation

@@ -30,13 +30,45 @@ if {$chosen eq ""} {
     exit 1
 }
 
-# Swap it for a hold buffer, which adds about 100 ps at SS, so that its
-# flops come out well behind the rest of the tree
-set weak_name HB1xp67_ASAP7_75t_L
-set old_name [[$chosen getMaster] getName]
-if {![$chosen swapMaster [[ord::get_db] findMaster $weak_name]]} {
-    puts "ERROR: can't swap [$chosen getName] to $weak_name"
+# Find the branch buffer that drives the most clock cells
+set branch ""
+set most_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set cells 0
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                incr cells
+            }
+        }
+    }
+    if {$cells > $most_cells} {
+        set most_cells $cells
+        set branch $inst
+    }
+}
+if {$branch eq ""} {
+    puts "ERROR: no branch clock buffer found"
     exit 1
 }
+
+# Swap both for a hold buffer
+# It adds about 100 ps at SS, so that the leaf's flops come out well behind
+# the rest of the tree, and it drives the branch's clock cells with a slow edge.
+set weak_name HB1xp67_ASAP7_75t_L
+foreach {inst loads} [list $chosen "$most flops" $branch "$most_cells clock cells"] {
+    set old_name [[$inst getMaster] getName]
+    if {![$inst swapMaster [[ord::get_db] findMaster $weak_name]]} {
+        puts "ERROR: can't swap [$inst getName] to $weak_name"
+        exit 1
+    }
+    puts "Swapped [$inst getName] ($loads) from $old_name to $weak_name"
+}
 write_db $::env(POST_ROUTE_BROKEN_ODB)
-puts "Swapped [$chosen getName] ($most flops) from $old_name to $weak_name in $::env(POST_ROUTE_BROKEN_ODB)"
+puts "Wrote $::env(POST_ROUTE_BROKEN_ODB)"

@@ -4,13 +4,14 @@ source [file join [file dirname [info script]] post_route_timing.tcl]
 
 set skew_limit 30.0
 
-# Free scan_en again in shift
-# OpenSTA passes no clock edge through a clock gate whose test enable is held
-# at 1, which leaves the gated flops without an arrival. The gate's clock arc
-# is the same with the enable free.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    puts "CLOCK note: scan_en is left free in shift, so that the gated flops are clocked"
+# Hold the clock slew 10% under sign-off's 60 ps at TT, and report it at the
+# other corners
+set slew_limit [expr {$corner eq "TT" ? 54.0 : ""}]
+proc slew_verdict {slew} {
+    if {$::slew_limit eq ""} {
+        return "(limit at TT only)"
+    }
+    return [format "(limit %.0f)  %s" $::slew_limit [expr {$slew > $::slew_limit ? "FAIL" : "PASS"}]]
 }
 
 # Follow a clock net through buffers, inverters and clock gates to its sinks
@@ -58,16 +59,9 @@ foreach clock {clk_core clk_reg} {
     set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
     set tree [tree_pins [get_nets [$port_net getName]]]
     set reached {}
-    set tree_slew 0.0
-    set tree_slew_pin ""
     set macro_pins {}
     foreach pin $tree {
         dict set reached [get_full_name $pin] 1
-        set slew [get_property $pin slew_max]
-        if {$slew > $tree_slew} {
-            set tree_slew $slew
-            set tree_slew_pin [get_full_name $pin]
-        }
         if {[get_property $pin direction] eq "input" && [on_macro $pin]} {
             lappend macro_pins $pin
         }
@@ -79,6 +73,18 @@ foreach clock {clk_core clk_reg} {
     set flop_slew_pin ""
     set off_tree {}
     set untimed {}
+    set register_pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[on_macro $pin]} {
+            continue
+        }
+        dict set register_pins [get_full_name $pin] 1
+        set slew [get_property $pin slew_max]
+        if {$slew > $flop_slew} {
+            set flop_slew $slew
+            set flop_slew_pin [get_full_name $pin]
+        }
+    }
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         if {[on_macro $pin]} {
             continue
@@ -91,11 +97,6 @@ foreach clock {clk_core clk_reg} {
             continue
         }
         lappend flop_times [arrival $pin]
-        set slew [get_property $pin slew_max]
-        if {$slew > $flop_slew} {
-            set flop_slew $slew
-            set flop_slew_pin [get_full_name $pin]
-        }
     }
     if {[llength $flop_times] == 0} {
         puts "ERROR: $clock reaches no flop in $mode at $corner"
@@ -133,9 +134,39 @@ foreach clock {clk_core clk_reg} {
         set macro_slew none
     }
 
-    # Report the clock slew, which the constraints do not limit yet
-    puts [format "CLOCK %-8s %-5s %-4s slew   flop clock pins %.1f ps at %s, SRAM clock pins %s, tree %.1f ps at %s (%d pins)" \
-        $clock $mode $corner $flop_slew $flop_slew_pin $macro_slew $tree_slew $tree_slew_pin [llength $tree]]
+    # Find the worst slew on the tree's own pins
+    # Every traced pin counts except the register and SRAM clock pins, so
+    # the inputs and outputs of buffers, inverters and clock gates do.
+    set tree_slew 0.0
+    set tree_slew_pin ""
+    set tree_count 0
+    foreach pin $tree {
+        set name [get_full_name $pin]
+        if {[dict exists $register_pins $name] || $pin in $macro_pins} {
+            continue
+        }
+        incr tree_count
+        set slew [get_property $pin slew_max]
+        if {$slew > $tree_slew} {
+            set tree_slew $slew
+            set tree_slew_pin $name
+        }
+    }
+    if {$tree_count == 0} {
+        puts "ERROR: the tree of $clock has no pin between the port and the registers"
+        set failed 1
+        continue
+    }
+
+    # Report the clock slew
+    puts [format "CLOCK %-8s %-5s %-4s slew   register clock pins %5.1f ps at %s  %s" \
+        $clock $mode $corner $flop_slew $flop_slew_pin [slew_verdict $flop_slew]]
+    puts [format "CLOCK %-8s %-5s %-4s slew   tree pins %5.1f ps at %s, %d pins  %s" \
+        $clock $mode $corner $tree_slew $tree_slew_pin $tree_count [slew_verdict $tree_slew]]
+    puts [format "CLOCK %-8s %-5s %-4s slew   SRAM clock pins %s" $clock $mode $corner $macro_slew]
+    if {$slew_limit ne "" && ($flop_slew > $slew_limit || $tree_slew > $slew_limit)} {
+        set failed 1
+    }
 }
 
 if {$failed} {

@@ -1,16 +1,21 @@
 # Post-route timing session
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] .. flow session.tcl]
+suppress_message STA 1212
 
 # Load one corner, so that every arrival and slew belongs to it
-set corner $::env(CORNERS)
-if {[llength $corner] != 1 || $corner ni {slow fast}} {
-    puts "ERROR: one corner, slow or fast, must be loaded, not '$corner'"
+set corner $::env(POST_ROUTE_CORNER)
+if {$corner ni {SS TT FF}} {
+    puts "ERROR: one corner, SS, TT or FF, must be named, not '$corner'"
     exit 1
 }
 set mode $::env(POST_ROUTE_MODE)
+
+# Read the corner's libraries of all three flavours and the SRAM views
+# The SRAMs have a typical view only, which serves every corner.
+session::read_cell_libraries $corner
+session::read_platform_macros
+
 set database $::env(POST_ROUTE_ODB)
 if {![file exists $database]} {
     puts "ERROR: no database at $database"
@@ -21,7 +26,7 @@ read_db $database
 # Choose the parasitics
 # The sign-off extraction is read only when it is newer than the final
 # database, because an older one belongs to an earlier layout.
-set signoff_spef [file join $::env(POST_ROUTE_SIGNOFF_SPEF) [dict get {slow SS fast FF} $corner].spef]
+set signoff_spef [file join $::env(POST_ROUTE_SIGNOFF_SPEF) $corner.spef]
 set flow_spef $::env(POST_ROUTE_FLOW_SPEF)
 set source_database $::env(POST_ROUTE_SOURCE_ODB)
 if {[file exists $signoff_spef] && [file exists $source_database]
