@@ -108,7 +108,7 @@ def main():
         print(f"timing-correlation: ERROR {problem}")
     if misses or problems:
         print(f"timing-correlation: FAIL, {misses} of {len(MODES) * len(CORNERS) * len(CHECKS)} pairs differ by more than "
-              f"{arguments.tolerance} ps or are missing")
+              f"{arguments.tolerance} ps or are missing, and {len(problems)} errors")
         return 1
     print(f"timing-correlation: PASS, every pair within {arguments.tolerance} ps")
     return 0
