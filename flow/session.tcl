@@ -1,7 +1,7 @@
 # Shared setup of the sessions on the routed database
 #
 # The stage balance, the power recovery and the post-route checks read the
-# same libraries, names, constraints and parasitics. Each step fails with an
+# same libraries, names, parasitics and constraints. Each step fails with an
 # ERROR line where an input is missing or does not fit the database.
 
 namespace eval session {
@@ -21,13 +21,60 @@ proc session::read_cell_libraries {suffix {corner ""}} {
                 puts "ERROR: no $family $vt library at $suffix in $library_dir"
                 exit 1
             }
+            set library [lindex $found 0]
+            if {$family eq "SEQ"} {
+                set library [clock_gate_copy $library]
+            }
             if {$corner eq ""} {
-                read_liberty [lindex $found 0]
+                read_liberty $library
             } else {
-                read_liberty -corner $corner [lindex $found 0]
+                read_liberty -corner $corner $library
             }
         }
     }
+}
+
+# Write a copy of a sequential library whose clock gates pass the clock
+# unconditionally
+# OpenSTA reads the when condition "(ENA) + (!ENA * SE)" of an ICG's CLK to
+# GCLK arc as unknown where scan_en is held at 1, and then passes no clock
+# edge, which leaves every gated flop of the shift mode untimed. The arc is
+# the same for either enable, so the copy drops the condition from that arc
+# and keeps it on the pulse width check and the power groups.
+proc session::clock_gate_copy {path} {
+    variable project_dir
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set gates [regexp -all {\n\s*cell\s*\(\s*ICG} $text]
+    set lines {}
+    set group ""
+    set arc ""
+    set dropped 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(timing|internal_power|leakage_power|pin|cell)\s*\(} $line -> group]} {
+            set arc ""
+        }
+        regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> arc
+        if {$group eq "timing" && [string match combinational* $arc]
+                && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$} $line]} {
+            incr dropped
+            continue
+        }
+        lappend lines $line
+    }
+    if {$gates == 0 || $dropped != $gates} {
+        puts "ERROR: $path has $gates clock gates and $dropped conditional clock arcs, expected one for each"
+        exit 1
+    }
+    set directory [file join $project_dir build libraries]
+    file mkdir $directory
+    set copy [file join $directory [file tail $path]]
+    set channel [open $copy.[pid] w]
+    puts -nonewline $channel [join $lines "\n"]
+    close $channel
+    file rename -force $copy.[pid] $copy
+    return $copy
 }
 
 # Read the platform's SRAM timing views
@@ -115,6 +162,17 @@ proc session::read_parasitics {spef {corners {}}} {
         puts "ERROR: $spef does not annotate this database"
         exit 1
     }
+}
+
+# Read the parasitics, then a mode's constraints
+# The SDC asks for the mean clock arrival at the registers and takes the
+# register nearest it as the reference pin of the port budgets. Without the
+# SPEF that choice rests on unannotated wires, and the port paths then differ
+# from sign-off's. The SDC sets every load before it asks for an arrival. A
+# load set after that would need the SPEF read once more.
+proc session::read_timing {mode spef {corners {}}} {
+    read_parasitics $spef $corners
+    read_constraints $mode
 }
 
 # The register groups of the pipeline stages, as the stage table names them
