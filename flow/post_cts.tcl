@@ -112,6 +112,7 @@ foreach net [$block getNets] {
     incr moved_buffers
 }
 puts "Moved $moved_buffers upper clock buffers toward their loads"
+
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the built tree
@@ -124,9 +125,10 @@ estimate_parasitics -placement
 # which put 18 register clock pins of the first routed block over the 60 ps
 # clock slew limit at TT. A buffer behind the leaf driver clocked its flops
 # about 60 ps late, and the balancing delayed it again with its leaf. The far
-# pins of a leaf therefore get a BUFx4 at their centroid, fed from the input
-# net of the leaf buffer, so that it runs in parallel with that buffer.
+# pins of a leaf therefore get BUFx4 buffers, fed from the input net of the
+# leaf buffer, so that they run in parallel with that buffer.
 set split_distance 20.0
+set group_reach 20.0
 set split_buffer BUFx4_ASAP7_75t_L
 set far_groups {}
 foreach net [$block getNets] {
@@ -144,22 +146,40 @@ foreach net [$block getNets] {
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     set far_pins {}
-    set sum_x 0.0
-    set sum_y 0.0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
             continue
         }
         lassign [$iterm getAvgXY] found x y
-        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($unit) >= $split_distance} {
-            lappend far_pins $iterm
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($unit)}]
+        if {$distance >= $split_distance} {
+            lappend far_pins [list $distance $x $y $iterm]
         }
     }
-    if {[llength $far_pins] > 0} {
-        set count [llength $far_pins]
-        lappend far_groups [list $driver $far_pins [expr {$sum_x / $count / $unit}] [expr {$sum_y / $count / $unit}]]
+
+    # Gather the far pins into groups of at most 20 um around the furthest
+    # pin left, because one buffer for pins 70 um apart drove the furthest
+    # at 58.5 ps of slew at TT
+    set far_pins [lsort -real -decreasing -index 0 $far_pins]
+    while {[llength $far_pins] > 0} {
+        lassign [lindex $far_pins 0] distance seed_x seed_y
+        set group {}
+        set rest {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $far_pins {
+            lassign $item distance x y iterm
+            if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($unit) <= $group_reach} {
+                lappend group $iterm
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            } else {
+                lappend rest $item
+            }
+        }
+        set far_pins $rest
+        set count [llength $group]
+        lappend far_groups [list $driver $group [expr {$sum_x / $count / $unit}] [expr {$sum_y / $count / $unit}]]
     }
 }
 
@@ -204,6 +224,127 @@ foreach group $moved_groups {
     incr split_pins [llength $pin_names]
 }
 puts "Buffered $split_pins clock pins far from their leaf driver with $split buffers, $parallel of them in parallel with the leaf buffer"
+estimate_parasitics -placement
+
+# Split slow upper clock nets
+# Some branch buffers drive leaf buffers spread over 60 to 150 um, and the
+# routed block read up to 98.9 ps of slew at TT at the far leaves of such a
+# net under the snapshot clock gate. Each upper net whose estimated slew at
+# a load exceeds 55 ps gets a copy of its driver at the centroid of its far
+# half, fed from the same input net, so that the tree keeps its depth. A net
+# fed by a clock gate is left alone, because a copy would load the gate.
+set split_slew 55.0
+set clones 0
+for {set round 1} {$round <= 3} {incr round} {
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver "NULL"
+        set loads {}
+        set tree_loads 1
+        set worst_slew 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                    set tree_loads 0
+                }
+                set pin [sta::find_pin [$iterm getName]]
+                if {$pin ne "NULL"} {
+                    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+                }
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] < 2 || !$tree_loads || $worst_slew <= $split_slew
+                || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set feed_net "NULL"
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set feed_net [$iterm getNet]
+            }
+        }
+        set feed_driver "NULL"
+        if {$feed_net ne "NULL"} {
+            foreach iterm [$feed_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set feed_driver $iterm
+                }
+            }
+        }
+        if {$feed_driver eq "NULL" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+            puts [format "Clock net %s reads %.1f ps, fed by a clock gate or the port, not split" [$net getName] $worst_slew]
+            continue
+        }
+        lappend slow_nets [list $net $driver $feed_net $loads]
+    }
+    if {[llength $slow_nets] == 0} {
+        break
+    }
+
+    foreach entry $slow_nets {
+        lassign $entry net driver feed_net loads
+
+        # Order the loads along the longer side and move the far half
+        set keyed {}
+        set xs {}
+        set ys {}
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            lappend keyed [list $x $y $load]
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set keyed [lsort -integer -index $axis $keyed]
+        set half [expr {[llength $keyed] / 2}]
+        if {abs([lindex $keyed 0 $axis] - [lindex [list $driver_x $driver_y] $axis]) >
+                abs([lindex $keyed end $axis] - [lindex [list $driver_x $driver_y] $axis])} {
+            set moved [lrange $keyed 0 [expr {[llength $keyed] - $half - 1}]]
+        } else {
+            set moved [lrange $keyed [expr {[llength $keyed] - $half}] end]
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $moved {
+            set sum_x [expr {$sum_x + [lindex $item 0]}]
+            set sum_y [expr {$sum_y + [lindex $item 1]}]
+        }
+        set count [llength $moved]
+        set master [[$driver getInst] getMaster]
+        set clone [odb::dbInst_create $block $master clock_clone_$clones]
+        set clone_net [odb::dbNet_create $block clock_clone_net_$clones]
+        $clone_net setSigType CLOCK
+        $clone setLocation [expr {int($sum_x / $count - [$master getWidth] / 2)}] \
+            [expr {int($sum_y / $count - [$master getHeight] / 2)}]
+        $clone setPlacementStatus PLACED
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$mterm getIoType] eq "INPUT"} {
+                [$clone findITerm [$mterm getName]] connect $feed_net
+            } else {
+                [$clone findITerm [$mterm getName]] connect $clone_net
+            }
+        }
+        foreach item $moved {
+            set load [lindex $item 2]
+            $load disconnect
+            $load connect $clone_net
+        }
+        incr clones
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "Split slow upper clock nets with $clones copies of their drivers"
 
 # Delay the early leaves of the core tree
 source $::env(FLOW_SCRIPTS)/balance_clock.tcl
