@@ -74,6 +74,15 @@ name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 2.25]
 
+# Core reset in each cycle of the swap's crossing to irq. Each run takes about
+# 30 s, because every step needs a whole frame, so they stay out of the
+# design's bench list, which gatesim repeats on both netlists.
+[[extra_bench]]
+top = "iksano_roi_tb"
+files = ["tb/models/sram_probe_pkg.sv", "tb/iksano_roi_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_swap_reg_first", "+test=reset_swap_core_first"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"

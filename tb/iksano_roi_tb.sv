@@ -105,16 +105,22 @@ module iksano_roi_tb;
         .scan_out    (scan_out)
     );
 
-    // Edge counters
+    // Edge counters and edge times
     longint core_edge = 0;
     longint reg_edge = 0;
+    realtime core_edge_time = 0;
+    realtime core_step_time = 1.0;
+    realtime reg_edge_time = 0;
 
     always @(posedge clk_core) begin
         core_edge <= core_edge + 1;
+        core_step_time <= $realtime - core_edge_time;
+        core_edge_time <= $realtime;
     end
 
     always @(posedge clk_reg) begin
         reg_edge <= reg_edge + 1;
+        reg_edge_time <= $realtime;
     end
 
     // Errors
@@ -455,6 +461,7 @@ module iksano_roi_tb;
     longint wgt_beats_accepted = 0;
     longint pix_first_edge = -1;
     longint wgt_first_edge = -1;
+    longint frame_start_edge = -1;
 
     // Stream monitors, weights first so that a weight beat sees the frame state before this edge
     bit rules_on = 1'b1;
@@ -518,6 +525,7 @@ module iksano_roi_tb;
                 fail("pixel beat accepted after the frame's 84th tile and before its swap");
             end
             if (pix_tuser) begin
+                frame_start_edge = core_edge;
                 pix_discarding = 1'b0;
                 frame_beat = 0;
                 frame_active = 1'b1;
@@ -1135,12 +1143,14 @@ module iksano_roi_tb;
 
     // Hold rst_core_n low for a number of core edges, starting between two edges
     longint core_rise_edge = 0;
+    longint core_fall_edge = 0;
 
     task automatic core_reset(input int core_edges, input bit flush);
         longint start_reg_edge;
         @(negedge clk_core);
         #(core_period * ($urandom_range(10, 40) / 100.0));
         rst_core_n = 1'b0;
+        core_fall_edge = core_edge;
         probe_suspend = 1'b1;
         start_reg_edge = reg_edge;
         if (flush) begin
@@ -1584,6 +1594,242 @@ module iksano_roi_tb;
                  irq_rise_core_edge >= 0 ? $sformatf("rose at edge %0d", irq_rise_core_edge) : "stayed low");
     endtask
 
+    // Core reset swept over the crossing of a swap's pending flag to irq
+    localparam int CORE_RESET_ACTS = 35;
+    localparam int SWAP_DELAY_MAX = 40;
+
+    longint swap_frame_cycles = -1;
+    int swap_mark = 0;
+    string swap_order = "";
+    int swap_delay = 0;
+    bit swap_settled = 1'b0;
+    int swap_rises = 0;
+    int swap_edges_passed[$];
+    realtime swap_since_edge[$];
+    realtime swap_until_edge[$];
+
+    bit irq_watch = 1'b0;
+    realtime irq_watch_edge[$];
+    bit irq_watch_level[$];
+
+    // Sample irq in the middle of each register cycle, keyed by the edge that set it
+    always @(negedge clk_reg) begin
+        if (irq_watch) begin
+            irq_watch_edge.push_back($realtime - REG_PERIOD / 2.0);
+            irq_watch_level.push_back(irq === 1'b1);
+        end
+    end
+
+    function automatic realtime cycle_start_time(longint cycle);
+        return core_edge_time + (cycle - core_edge) * core_step_time;
+    endfunction
+
+    function automatic realtime reg_edge_after(realtime moment);
+        longint count;
+        count = longint'($floor((moment - reg_edge_time) / REG_PERIOD)) + 1;
+        return reg_edge_time + count * REG_PERIOD;
+    endfunction
+
+    // Wait for the core edge that starts a cycle
+    task automatic wait_cycle(input longint cycle);
+        while (core_edge < cycle - 1) begin
+            @(negedge clk_core);
+        end
+        @(posedge clk_core);
+    endtask
+
+    // Take the frame timing from the reference frame and mark the start of the repeated steps
+    task automatic swap_sweep_start(input string order);
+        if (order != "reg_first" && order != "core_first") begin
+            fail($sformatf("swap_sweep: unknown order '%s'", order));
+            return;
+        end
+        if (frame_start_edge < 0 || map_write_last <= frame_start_edge) begin
+            fail("swap_sweep: no reference frame was run");
+            return;
+        end
+        swap_order = order;
+        swap_frame_cycles = map_write_last - frame_start_edge;
+        swap_delay = 0;
+        swap_settled = 1'b0;
+        swap_rises = 0;
+        swap_edges_passed.delete();
+        swap_since_edge.delete();
+        swap_until_edge.delete();
+        swap_mark = $ftell(case_file);
+        $display("%s: edge %0d: the reference frame wrote its last map word %0d cycles after its first beat", test_name,
+                 core_edge, swap_frame_cycles);
+    endtask
+
+    // One step: a frame whose swap meets clk_reg in the chosen order, and a core reset that acts swap_delay
+    // cycles after the swap cycle
+    task automatic swap_sweep_step();
+        longint first_cycle;
+        longint swap_cycle;
+        longint pin_cycle;
+        realtime best_gap;
+        realtime set_time;
+        realtime clear_time;
+        realtime rise_time;
+        realtime fall_time;
+        realtime first_reg_edge;
+        int rises;
+        int high_before_clear;
+        bit level_before;
+        string irq_text;
+        string order_text;
+
+        // Choose the first cycle of the frame
+        @(negedge clk_core);
+        best_gap = REG_PERIOD;
+        first_cycle = -1;
+        for (longint start = core_edge + 2; start < core_edge + 52; start++) begin
+            realtime flag_time;
+            realtime gap;
+            flag_time = cycle_start_time(start + swap_frame_cycles + 2);
+            if (swap_order == "reg_first") begin
+                gap = flag_time - (reg_edge_after(flag_time) - REG_PERIOD);
+            end
+            else begin
+                gap = reg_edge_after(flag_time + core_step_time) - (flag_time + core_step_time);
+            end
+            if (gap < best_gap) begin
+                best_gap = gap;
+                first_cycle = start;
+            end
+        end
+        swap_cycle = first_cycle + swap_frame_cycles + 1;
+        pin_cycle = swap_cycle + swap_delay - CORE_RESET_ACTS;
+
+        // Queue the frame so that its first beat is offered in that cycle
+        wait_cycle(first_cycle);
+        #(core_step_time / 4.0);
+        irq_watch_edge.delete();
+        irq_watch_level.delete();
+        irq_watch = 1'b1;
+        queue_tiles(0, 84);
+
+        // Drop rst_core_n in the cycle that puts the delayed reset swap_delay cycles after the swap
+        wait_cycle(pin_cycle);
+        if (frame_start_edge != first_cycle) begin
+            fail($sformatf("swap sweep step %0d: frame started in cycle %0d, expected %0d", swap_delay,
+                           frame_start_edge, first_cycle));
+        end
+        core_reset(CORE_RESET_MIN, 1'b1);
+        irq_watch = 1'b0;
+        if (core_fall_edge != pin_cycle) begin
+            fail($sformatf("swap sweep step %0d: rst_core_n fell in cycle %0d, expected %0d", swap_delay,
+                           core_fall_edge, pin_cycle));
+        end
+        if (map_write_last != swap_cycle - 1) begin
+            fail($sformatf("swap sweep step %0d: last map write in cycle %0d, expected %0d", swap_delay,
+                           map_write_last, swap_cycle - 1));
+        end
+
+        // The pending flag is set at the end of the swap cycle and cleared at the end of the reset's first cycle
+        set_time = cycle_start_time(swap_cycle + 1);
+        clear_time = cycle_start_time(core_fall_edge + CORE_RESET_ACTS + 1);
+
+        // Judge irq against the pending flag's set and clear
+        rises = 0;
+        high_before_clear = 0;
+        level_before = 1'b0;
+        rise_time = -1;
+        fall_time = -1;
+        foreach (irq_watch_edge[index]) begin
+            realtime moment;
+            moment = irq_watch_edge[index];
+            if (irq_watch_level[index]) begin
+                if (!level_before) begin
+                    rises = rises + 1;
+                    rise_time = moment;
+                end
+                if (moment <= set_time) begin
+                    fail($sformatf("swap sweep step %0d: irq high %0.3f ns before the swap sets the pending flag",
+                                   swap_delay, set_time - moment));
+                end
+                if (moment > clear_time + REG_RESET_MIN * REG_PERIOD) begin
+                    fail($sformatf("swap sweep step %0d: irq high %0.3f ns after the core reset cleared the pending flag",
+                                   swap_delay, moment - clear_time));
+                end
+                if (moment < clear_time) begin
+                    high_before_clear = high_before_clear + 1;
+                end
+            end
+            else if (level_before) begin
+                fall_time = moment;
+            end
+            level_before = irq_watch_level[index];
+        end
+        if (rises > 1) begin
+            fail($sformatf("swap sweep step %0d: irq rose %0d times", swap_delay, rises));
+        end
+        if (clear_time - set_time >= REG_RESET_MIN * REG_PERIOD
+                && (rise_time < 0 || rise_time > set_time + REG_RESET_MIN * REG_PERIOD)) begin
+            fail($sformatf("swap sweep step %0d: the pending flag was set for %0.3f ns and irq did not follow it",
+                           swap_delay, clear_time - set_time));
+        end
+        swap_rises = swap_rises + (rises > 0);
+        swap_settled = high_before_clear >= 2;
+
+        // Note where the clear fell among the register edges of the crossing
+        first_reg_edge = reg_edge_after(set_time);
+        swap_edges_passed.push_back(clear_time > first_reg_edge ? int'($floor((clear_time - first_reg_edge) / REG_PERIOD)) + 1 : 0);
+        swap_since_edge.push_back(clear_time - (reg_edge_after(clear_time) - REG_PERIOD));
+        swap_until_edge.push_back(reg_edge_after(clear_time) - clear_time);
+        order_text = "after the next core edge";
+        if (swap_order == "reg_first") begin
+            order_text = "before the flag is set";
+        end
+        if (rises == 0) begin
+            irq_text = "irq stayed low";
+        end
+        else begin
+            irq_text = $sformatf("irq rose at %0.3f ns and fell at %0.3f ns", rise_time - set_time, fall_time - set_time);
+        end
+        $display("%s: edge %0d: step %0d: swap cycle %0d, clk_reg edge %0.3f ns %s; reset acts in cycle %0d, clears at %0.3f ns, %0.3f ns after clk_reg edge %0d; %s",
+                 test_name, core_edge, swap_delay, swap_cycle, best_gap, order_text, core_fall_edge + CORE_RESET_ACTS,
+                 clear_time - set_time, swap_since_edge[$],
+                 swap_edges_passed[$], irq_text);
+    endtask
+
+    // Repeat the step one cycle later until irq had risen and settled before the reset cleared the flag
+    task automatic swap_sweep_next();
+        int last_edge;
+        if (!swap_settled && swap_delay < SWAP_DELAY_MAX && !finished) begin
+            swap_delay = swap_delay + 1;
+            void'($fseek(case_file, swap_mark, 0));
+            return;
+        end
+        if (!swap_settled) begin
+            fail($sformatf("swap sweep: irq had not settled %0d cycles after the swap", swap_delay));
+            return;
+        end
+
+        // Every register edge of the crossing must have met a clear in the core cycle before it and in the one after
+        last_edge = swap_edges_passed[$];
+        for (int edge_index = 1; edge_index <= last_edge; edge_index++) begin
+            bit met_before;
+            bit met_after;
+            met_before = 1'b0;
+            met_after = 1'b0;
+            foreach (swap_edges_passed[step]) begin
+                if (swap_edges_passed[step] == edge_index - 1 && swap_until_edge[step] < core_step_time) begin
+                    met_before = 1'b1;
+                end
+                if (swap_edges_passed[step] == edge_index && swap_since_edge[step] < core_step_time) begin
+                    met_after = 1'b1;
+                end
+            end
+            if (!met_before || !met_after) begin
+                fail($sformatf("swap sweep: clk_reg edge %0d of the crossing lacks a clear %s it", edge_index,
+                               met_before ? "after" : "before"));
+            end
+        end
+        $display("%s: edge %0d: core reset in each of cycles 0 to %0d after the swap, irq rose in %0d steps; clk_reg edges 1 to %0d of the crossing each met by a clear in the core cycle before and in the one after",
+                 test_name, core_edge, swap_delay, swap_rises, last_edge);
+    endtask
+
     // Wait until the given number of register edges have passed since rst_reg_n rose
     task automatic wait_reg_release(input int edges);
         @(posedge clk_reg);
@@ -1993,6 +2239,17 @@ module iksano_roi_tb;
             end
             "irq_sweep": begin
                 irq_crossing_sweep();
+            end
+            "swap_sweep": begin
+                string order;
+                void'($fscanf(case_file, "%s", order));
+                swap_sweep_start(order);
+            end
+            "swap_step": begin
+                swap_sweep_step();
+            end
+            "swap_next": begin
+                swap_sweep_next();
             end
             "swap_reset": begin
                 string kind;
