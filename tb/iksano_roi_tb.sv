@@ -75,34 +75,10 @@ module iksano_roi_tb;
     wire [15:0] scan_out;
 
     iksano_roi dut (
-        .pix_tdata   (pix_tdata),
-        .pix_tvalid  (pix_tvalid),
-        .pix_tready  (pix_tready),
-        .pix_tlast   (pix_tlast),
-        .pix_tuser   (pix_tuser),
-        .pix_tid     (pix_tid),
-        .wgt_tdata   (wgt_tdata),
-        .wgt_tvalid  (wgt_tvalid),
-        .wgt_tready  (wgt_tready),
-        .wgt_tlast   (wgt_tlast),
-        .map_rd_en   (map_rd_en),
-        .map_rd_addr (map_rd_addr),
-        .map_rd_data (map_rd_data),
-        .reg_req     (reg_req),
-        .reg_wr      (reg_wr),
-        .reg_addr    (reg_addr),
-        .reg_wdata   (reg_wdata),
-        .reg_ack     (reg_ack),
-        .reg_rdata   (reg_rdata),
-        .irq         (irq),
-        .clk_core    (clk_core),
-        .rst_core_n  (rst_core_n),
-        .clk_reg     (clk_reg),
-        .rst_reg_n   (rst_reg_n),
-        .scan_mode   (1'b0),
-        .scan_en     (1'b0),
-        .scan_in     (16'b0),
-        .scan_out    (scan_out)
+        .*,
+        .scan_mode (1'b0),
+        .scan_en   (1'b0),
+        .scan_in   (16'b0)
     );
 
     // Edge counters and edge times
@@ -211,26 +187,24 @@ module iksano_roi_tb;
     longint irq_rise_core_edge = -1;
     longint irq_rise_reg_edge = -1;
 
+    // Note the register edge at which a reset pin falls or rises
+    function automatic void track_reset_pin(logic pin, ref bit low, ref longint fall_edge, ref longint rise_edge);
+        if (pin !== 1'b1 && !low) begin
+            low = 1'b1;
+            fall_edge = reg_edge;
+        end
+        else if (pin === 1'b1 && low) begin
+            low = 1'b0;
+            rise_edge = reg_edge;
+        end
+    endfunction
+
     // Register port protocol, with the windows in which a reset forbids an acknowledge
     always @(posedge clk_reg) begin
         bit adapter_blocked;
         bit core_blocked_here;
-        if (rst_reg_n !== 1'b1 && !reg_pin_low) begin
-            reg_pin_low = 1'b1;
-            reg_fall_edge = reg_edge;
-        end
-        else if (rst_reg_n === 1'b1 && reg_pin_low) begin
-            reg_pin_low = 1'b0;
-            reg_rise_edge = reg_edge;
-        end
-        if (rst_core_n !== 1'b1 && !reg_core_pin_low) begin
-            reg_core_pin_low = 1'b1;
-            reg_core_fall_edge = reg_edge;
-        end
-        else if (rst_core_n === 1'b1 && reg_core_pin_low) begin
-            reg_core_pin_low = 1'b0;
-            reg_core_rise_edge = reg_edge;
-        end
+        track_reset_pin(rst_reg_n, reg_pin_low, reg_fall_edge, reg_rise_edge);
+        track_reset_pin(rst_core_n, reg_core_pin_low, reg_core_fall_edge, reg_core_rise_edge);
         adapter_blocked = reg_pin_low ? reg_edge >= reg_fall_edge + REG_BLOCK_EDGES
                                       : reg_edge <= reg_rise_edge + 3;
         core_blocked_here = reg_core_pin_low ? reg_edge >= reg_core_fall_edge + REG_BLOCK_EDGES
@@ -395,6 +369,13 @@ module iksano_roi_tb;
         end
     end
 
+    function automatic void pixel_push(logic [63:0] data, bit user, bit last, logic [2:0] id);
+        pix_queue_data.push_back(data);
+        pix_queue_user.push_back(user);
+        pix_queue_last.push_back(last);
+        pix_queue_id.push_back(id);
+    endfunction
+
     function automatic void pixel_flush();
         pix_queue_data.delete();
         pix_queue_user.delete();
@@ -434,6 +415,11 @@ module iksano_roi_tb;
             end
         end
     end
+
+    function automatic void weight_push(logic [63:0] data, bit last);
+        wgt_queue_data.push_back(data);
+        wgt_queue_last.push_back(last);
+    endfunction
 
     function automatic void weight_flush();
         wgt_queue_data.delete();
@@ -1236,15 +1222,8 @@ module iksano_roi_tb;
                     int y;
                     x = 8 * tx - 4 + i;
                     y = 8 * ty - 4 + j;
-                    if (x >= 0 && x < 96 && y >= 0 && y < 54) begin
-                        pix_queue_data.push_back(frame_pixels[y][x]);
-                    end
-                    else begin
-                        pix_queue_data.push_back(64'b0);
-                    end
-                    pix_queue_user.push_back(tile == 0 && i == 0 && j == 0);
-                    pix_queue_last.push_back(i == 15 && j == 15);
-                    pix_queue_id.push_back(frame_camera[2:0]);
+                    pixel_push((x >= 0 && x < 96 && y >= 0 && y < 54) ? frame_pixels[y][x] : 64'b0,
+                               tile == 0 && i == 0 && j == 0, i == 15 && j == 15, frame_camera[2:0]);
                 end
             end
         end
@@ -1264,6 +1243,12 @@ module iksano_roi_tb;
             fail("case file: expected a hex word");
         end
         return value;
+    endfunction
+
+    function automatic void read_map(ref logic [63:0] words[256]);
+        for (int address = 0; address < 255; address++) begin
+            words[address] = read_hex();
+        end
     endfunction
 
     task automatic wait_edges(input int edges);
@@ -1404,39 +1389,51 @@ module iksano_roi_tb;
         end
     endtask
 
-    task automatic start_reset(input string kind);
+    task automatic start_reset(input string kind, input bit flush);
         if (kind == "reg") begin
             reg_reset(REG_RESET_MIN);
         end
         else if (kind == "core") begin
-            core_reset(CORE_RESET_MIN, 1'b0);
+            core_reset(CORE_RESET_MIN, flush);
         end
         else begin
             both_reset(CORE_RESET_MIN, REG_RESET_MIN);
         end
     endtask
 
+    // Access GATE and start a reset against it. The request rises after lead register cycles, and the reset
+    // starts after the given register edges and delay.
+    task automatic handshake_trial(input string kind, input int phase, input bit write, input logic [31:0] value,
+                                   input int lead, input int reset_edges, input real reset_delay);
+        logic [31:0] read_data;
+        bit acked;
+        wait_core_ready();
+        reg_write(ADDR_GATE, 32'h11);
+        fork
+            begin
+                if (lead > 0) begin
+                    @(negedge clk_reg);
+                    repeat (lead - 1) @(negedge clk_reg);
+                end
+                reg_access(write, ADDR_GATE, value, read_data, acked);
+            end
+            begin
+                @(negedge clk_reg);
+                repeat (reset_edges) @(posedge clk_reg);
+                if (reset_delay > 0.0) begin
+                    #(reset_delay);
+                end
+                start_reset(kind, 1'b0);
+            end
+        join
+        handshake_outcome(kind, phase, write, value, read_data, acked);
+    endtask
+
     // Reset in each register cycle of a handshake, for a write and a read of GATE
     task automatic handshake_sweep(input string kind, input int phases);
         for (int phase = 0; phase < phases; phase++) begin
             for (int write = 1; write >= 0; write--) begin
-                logic [31:0] value;
-                logic [31:0] read_data;
-                bit acked;
-                value = 32'h40 + phase;
-                wait_core_ready();
-                reg_write(ADDR_GATE, 32'h11);
-
-                // Start the access and the reset together
-                fork
-                    reg_access(write[0], ADDR_GATE, value, read_data, acked);
-                    begin
-                        @(negedge clk_reg);
-                        repeat (phase) @(posedge clk_reg);
-                        start_reset(kind);
-                    end
-                join
-                handshake_outcome(kind, phase, write[0], value, read_data, acked);
+                handshake_trial(kind, phase, write[0], 32'h40 + phase, 0, phase, 0.0);
             end
         end
         core_reset(CORE_RESET_MIN, 1'b1);
@@ -1465,27 +1462,8 @@ module iksano_roi_tb;
 
         for (int offset = first; offset <= last; offset++) begin
             for (int write = 1; write >= 0; write--) begin
-                logic [31:0] value;
-                logic [31:0] read_data;
-                bit acked;
-                value = 32'h80 + offset - first;
-                wait_core_ready();
-                reg_write(ADDR_GATE, 32'h11);
-
-                // Raise the request lead register cycles on, and drop the reset pin against it
-                fork
-                    begin
-                        @(negedge clk_reg);
-                        repeat (lead - 1) @(negedge clk_reg);
-                        reg_access(write[0], ADDR_GATE, value, read_data, acked);
-                    end
-                    begin
-                        @(negedge clk_reg);
-                        #(lead * REG_PERIOD + (offset - 1) * core_period);
-                        start_reset(kind);
-                    end
-                join
-                handshake_outcome(kind, offset, write[0], value, read_data, acked);
+                handshake_trial(kind, offset, write[0], 32'h80 + offset - first, lead, 0,
+                                lead * REG_PERIOD + (offset - 1) * core_period);
             end
         end
         $display("%s: edge %0d: %s reset dropped at core offsets %0d to %0d of a handshake", test_name, core_edge, kind,
@@ -1581,15 +1559,7 @@ module iksano_roi_tb;
         $display("%s: edge %0d: %s reset against the swap predicted at edge %0d, offset %0d", test_name, core_edge,
                  kind, swap_predicted, offset);
         irq_rise_core_edge = -1;
-        if (kind == "core") begin
-            core_reset(CORE_RESET_MIN, 1'b1);
-        end
-        else if (kind == "reg") begin
-            reg_reset(REG_RESET_MIN);
-        end
-        else begin
-            both_reset(CORE_RESET_MIN, REG_RESET_MIN);
-        end
+        start_reset(kind, 1'b1);
         $display("%s: edge %0d: last map write at edge %0d, irq %s", test_name, core_edge, map_write_last,
                  irq_rise_core_edge >= 0 ? $sformatf("rose at edge %0d", irq_rise_core_edge) : "stayed low");
     endtask
@@ -1895,10 +1865,7 @@ module iksano_roi_tb;
 
             // Queue beats with pix_tuser and pix_tlast, each one a framing error
             for (int beat = 0; beat < 200; beat++) begin
-                pix_queue_data.push_back(64'(beat));
-                pix_queue_user.push_back(1'b1);
-                pix_queue_last.push_back(1'b1);
-                pix_queue_id.push_back(3'b0);
+                pixel_push(64'(beat), 1'b1, 1'b1, 3'b0);
             end
             wait_edges(10 + trial);
 
@@ -1941,14 +1908,18 @@ module iksano_roi_tb;
         void'($urandom(seed));
         stop = core_edge + edges;
         for (int beat = 0; beat < edges / 2; beat++) begin
-            pix_queue_data.push_back({$urandom, $urandom});
-            pix_queue_user.push_back($urandom_range(99) < 2);
-            pix_queue_last.push_back($urandom_range(99) < 2);
-            pix_queue_id.push_back(3'($urandom_range(7)));
+            logic [63:0] data;
+            bit user;
+            bit last;
+            data = {$urandom, $urandom};
+            user = $urandom_range(99) < 2;
+            last = $urandom_range(99) < 2;
+            pixel_push(data, user, last, 3'($urandom_range(7)));
         end
         for (int beat = 0; beat < edges / 4; beat++) begin
-            wgt_queue_data.push_back({$urandom, $urandom});
-            wgt_queue_last.push_back($urandom_range(99) < 4);
+            logic [63:0] data;
+            data = {$urandom, $urandom};
+            weight_push(data, $urandom_range(99) < 4);
         end
         fork
             begin
@@ -2054,14 +2025,12 @@ module iksano_roi_tb;
                     value = read_hex();
                     for (int half = 0; half < 2; half++) begin
                         if (2 * word + half <= last) begin
-                            wgt_queue_data.push_back(half ? value[127:64] : value[63:0]);
-                            wgt_queue_last.push_back(2 * word + half == last);
+                            weight_push(half ? value[127:64] : value[63:0], 2 * word + half == last);
                         end
                     end
                 end
                 for (int beat = 2 * words; beat <= last; beat++) begin
-                    wgt_queue_data.push_back(64'b0);
-                    wgt_queue_last.push_back(beat == last);
+                    weight_push(64'b0, beat == last);
                 end
             end
             "frame": begin
@@ -2112,11 +2081,10 @@ module iksano_roi_tb;
             end
             "beat": begin
                 logic [63:0] data;
+                bit user;
                 data = read_hex();
-                pix_queue_data.push_back(data);
-                pix_queue_user.push_back(read_int() != 0);
-                pix_queue_last.push_back(read_int() != 0);
-                pix_queue_id.push_back(frame_camera[2:0]);
+                user = read_int() != 0;
+                pixel_push(data, user, read_int() != 0, frame_camera[2:0]);
             end
             "together": begin
                 pix_force = 1'b1;
@@ -2150,19 +2118,13 @@ module iksano_roi_tb;
             end
             "map": begin
                 logic [63:0] expected[256];
-                for (int address = 0; address < 255; address++) begin
-                    expected[address] = read_hex();
-                end
+                read_map(expected);
                 expected[255] = '0;
                 map_check(expected);
             end
             "map_stream_start": begin
-                for (int address = 0; address < 255; address++) begin
-                    map_old[address] = read_hex();
-                end
-                for (int address = 0; address < 255; address++) begin
-                    map_new[address] = read_hex();
-                end
+                read_map(map_old);
+                read_map(map_new);
                 map_old_count = 0;
                 map_new_count = 0;
                 @(negedge clk_core);

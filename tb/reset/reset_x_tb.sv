@@ -41,34 +41,10 @@ module reset_x_tb;
     wire [15:0] scan_out;
 
     iksano_roi dut (
-        .pix_tdata   (pix_tdata),
-        .pix_tvalid  (pix_tvalid),
-        .pix_tready  (pix_tready),
-        .pix_tlast   (pix_tlast),
-        .pix_tuser   (pix_tuser),
-        .pix_tid     (pix_tid),
-        .wgt_tdata   (wgt_tdata),
-        .wgt_tvalid  (wgt_tvalid),
-        .wgt_tready  (wgt_tready),
-        .wgt_tlast   (wgt_tlast),
-        .map_rd_en   (map_rd_en),
-        .map_rd_addr (map_rd_addr),
-        .map_rd_data (map_rd_data),
-        .reg_req     (reg_req),
-        .reg_wr      (reg_wr),
-        .reg_addr    (reg_addr),
-        .reg_wdata   (reg_wdata),
-        .reg_ack     (reg_ack),
-        .reg_rdata   (reg_rdata),
-        .irq         (irq),
-        .clk_core    (clk_core),
-        .rst_core_n  (rst_core_n),
-        .clk_reg     (clk_reg),
-        .rst_reg_n   (rst_reg_n),
-        .scan_mode   (1'b0),
-        .scan_en     (1'b0),
-        .scan_in     (16'd0),
-        .scan_out    (scan_out)
+        .*,
+        .scan_mode (1'b0),
+        .scan_en   (1'b0),
+        .scan_in   (16'd0)
     );
 
     always #(CORE_HALF) clk_core = ~clk_core;
@@ -128,6 +104,20 @@ module reset_x_tb;
         if (judge_irq && ^irq === 1'bx) fail("irq", irq);
     end
 
+    // Wait for a number of edges of each clock, watching both
+    task wait_clock_edges(input integer core_count, input integer reg_count);
+        integer core_start;
+        integer reg_start;
+        begin
+            core_start = core_edges;
+            reg_start = reg_edges;
+            while (core_edges - core_start < core_count || reg_edges - reg_start < reg_count) begin
+                @(posedge clk_core or posedge clk_reg);
+                #0.001;
+            end
+        end
+    endtask
+
     // Hold rst_core_n low for its minimum length in both clocks
     task core_reset;
         integer core_start;
@@ -136,16 +126,9 @@ module reset_x_tb;
             @(negedge clk_core);
             rst_core_n = 1'b0;
             core_start = core_edges;
+            wait_clock_edges(CORE_RESET_CYCLES, 0);
             reg_start = reg_edges;
-            while (core_edges - core_start < CORE_RESET_CYCLES) begin
-                @(posedge clk_core or posedge clk_reg);
-                #0.001;
-            end
-            reg_start = reg_edges;
-            while (reg_edges - reg_start < CORE_RESET_REG_CYCLES) begin
-                @(posedge clk_core or posedge clk_reg);
-                #0.001;
-            end
+            wait_clock_edges(0, CORE_RESET_REG_CYCLES);
             @(negedge clk_core);
             rst_core_n = 1'b1;
             $display("%0t ps: rst_core_n released after %0d core and %0d register edges",
