@@ -62,6 +62,19 @@ Runs
      - resets against a swap while its pending flag crosses to ``irq``, a
        register reset in each ``clk_reg`` cycle of that crossing, and a
        register reset inside random traffic and from the state it leaves
+   * - ``test=reset_swap_reg_first``, ``test=reset_swap_core_first``
+     - a core reset in each core cycle of a swap's crossing to ``irq``, one
+       frame for each cycle (see Reset tests below)
+
+The last two runs take about 30 s each, because every step of their sweep
+needs a whole frame of about 345,000 core cycles. They are therefore listed
+as an extra bench in ``signoff/iksano_roi.toml`` and not in ``design.json``,
+which already holds 11 of the 12 runs that the sign-off command allows. The
+sign-off command runs an extra bench in its ``coverage`` and ``mutants``
+checks only, so these two runs are not part of the ``bench`` and ``gatesim``
+checks, and together with the other runs they exceed the 40 s that the
+command asks for. Their case files come from ``tests/make_reset_swap.py``,
+which uses the case writer and the reference model of ``model/``.
 
 Every run checks the stream handshakes, the map port's 3-cycle answer, the
 register handshake and the ``tready`` levels around each reset. The workload
@@ -349,16 +362,63 @@ ends.
    * - in each cycle of a transfer between clocks
      - core
      - ``test=reset_cross``: ``swap_reset core -34`` at a second frame whose
-       map build repeats the first
-     - ``rst_core_n`` falls 34 cycles before the swap predicted from the
-       first build, so that the core's delayed reset clears the pending flag
-       two cycles after the swap sets it and ``irq``'s level is a pulse of
-       one core cycle. The last map write confirms the swap edge. ``irq``
-       must be low when the reset ends, every register reads its reset
-       value, and 64 map reads answer zero.
-     - partial. The core reset is placed at one cycle of the crossing. Each
-       further cycle needs a frame of about 345,000 core cycles, which the
-       bench's time budget does not allow.
+       map build repeats the first. ``test=reset_swap_reg_first`` and
+       ``test=reset_swap_core_first``: ``swap_sweep``, ``swap_step`` and
+       ``swap_next``.
+     - ``swap_reset core -34`` drops ``rst_core_n`` 34 cycles before the
+       swap predicted from the first build, so that the core's delayed reset
+       clears the pending flag two cycles after the swap sets it. The last
+       map write confirms the swap edge. ``irq`` must be low when the reset
+       ends, every register reads its reset value, and 64 map reads answer
+       zero. The ``swap_sweep`` runs time a reference frame, check its map,
+       tracks and ``STATUS`` against the model, and then repeat the same
+       frame after a core reset. At step ``d`` the core's reset is active in
+       the cycle ``d`` cycles after the swap cycle (``d`` = 0 is the swap
+       cycle itself), and the sweep ends at the first step at which ``irq``
+       was high at two ``clk_reg`` edges before the reset cleared the pending
+       flag. Each frame starts in the core cycle that puts a ``clk_reg`` edge
+       within 0.13 ns before the core edge that sets the pending flag
+       (``reg_first``), or within 0.13 ns after the core edge that follows it
+       (``core_first``). The step fails if the frame start, the pin's fall or
+       the last map write is not in the planned cycle. ``irq`` must stay low
+       before the flag is set, rise at most once, be low from 4 ``clk_reg``
+       cycles after the flag is cleared, follow the flag within 4 ``clk_reg``
+       cycles when the flag was set for 4 or more, and be low when the reset
+       ends. After each reset every register reads the model's reset value,
+       64 map reads answer zero, and ``irq`` is low. At the end, every
+       ``clk_reg`` edge of the crossing must have met a clear in the core
+       cycle before it and in the core cycle after it.
+     - covered (see the results below)
+
+Run function (``signoff run signoff/iksano_roi.toml -j 4 --only
+lock,design,bench,coverage,mutants --out build/signoff/function`` at commit
+af26519) ran both sweeps in its ``coverage`` and ``mutants`` checks, and both
+passed. The printed steps give these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - steps
+     - steps with an ``irq`` pulse
+     - ``irq`` rise after the flag is set
+     - ``clk_reg`` edges met on both sides
+   * - ``test=reset_swap_reg_first``
+     - 24 (``d`` = 0 to 23)
+     - 18 (``d`` = 6 to 23)
+     - 14.87 to 14.99 ns
+     - 1 to 4
+   * - ``test=reset_swap_core_first``
+     - 19 (``d`` = 0 to 18)
+     - 17 (``d`` = 2 to 18)
+     - 10.89 to 11.02 ns
+     - 1 to 4
+
+In the ``core_first`` order a pending flag that the reset clears two core
+cycles after the swap already reaches ``irq``, which then shows a pulse of one
+``clk_reg`` cycle before the reset ends. The specification allows this,
+because the interrupt was raised and then cleared by the reset, and ``irq``
+and ``STATUS`` agree once the reset ends.
 
 Mutants
 -------
@@ -391,6 +451,13 @@ and run through all ten runs after new checks were added.
      - no test: the extra loads of lane set 3 are always overwritten before
        the set is used
 
+Run baseline (at commit ce1b8cc, before the ``swap_sweep`` runs and the
+shared bench tasks) and run function (at commit af26519, with both) drew the
+same 54 mutants and caught the same 48 of them. The bars read 30 of 30 and 18
+of 20 in both runs, and the survivors are the ``detection_decoder.v`` and
+``operand_stage.v`` mutants above. The two new runs caught no further mutant.
+Both runs covered 100% of the lines and 99.3% of the branches.
+
 Known weaknesses
 ----------------
 
@@ -417,6 +484,8 @@ Known weaknesses
   run-time copy), and the SRAMs are black boxes.
 * The four-state reset simulation runs the RTL from all-X, not a netlist and
   not a random start.
+* The two ``swap_sweep`` runs are not simulated on the netlists, because
+  ``gatesim`` runs only the bench list of ``design.json``.
 
 Own checks on the layout
 ------------------------
