@@ -75,46 +75,28 @@ module iksano_roi_tb;
     wire [15:0] scan_out;
 
     iksano_roi dut (
-        .pix_tdata   (pix_tdata),
-        .pix_tvalid  (pix_tvalid),
-        .pix_tready  (pix_tready),
-        .pix_tlast   (pix_tlast),
-        .pix_tuser   (pix_tuser),
-        .pix_tid     (pix_tid),
-        .wgt_tdata   (wgt_tdata),
-        .wgt_tvalid  (wgt_tvalid),
-        .wgt_tready  (wgt_tready),
-        .wgt_tlast   (wgt_tlast),
-        .map_rd_en   (map_rd_en),
-        .map_rd_addr (map_rd_addr),
-        .map_rd_data (map_rd_data),
-        .reg_req     (reg_req),
-        .reg_wr      (reg_wr),
-        .reg_addr    (reg_addr),
-        .reg_wdata   (reg_wdata),
-        .reg_ack     (reg_ack),
-        .reg_rdata   (reg_rdata),
-        .irq         (irq),
-        .clk_core    (clk_core),
-        .rst_core_n  (rst_core_n),
-        .clk_reg     (clk_reg),
-        .rst_reg_n   (rst_reg_n),
-        .scan_mode   (1'b0),
-        .scan_en     (1'b0),
-        .scan_in     (16'b0),
-        .scan_out    (scan_out)
+        .*,
+        .scan_mode (1'b0),
+        .scan_en   (1'b0),
+        .scan_in   (16'b0)
     );
 
-    // Edge counters
+    // Edge counters and edge times
     longint core_edge = 0;
     longint reg_edge = 0;
+    realtime core_edge_time = 0;
+    realtime core_step_time = 1.0;
+    realtime reg_edge_time = 0;
 
     always @(posedge clk_core) begin
         core_edge <= core_edge + 1;
+        core_step_time <= $realtime - core_edge_time;
+        core_edge_time <= $realtime;
     end
 
     always @(posedge clk_reg) begin
         reg_edge <= reg_edge + 1;
+        reg_edge_time <= $realtime;
     end
 
     // Errors
@@ -205,26 +187,24 @@ module iksano_roi_tb;
     longint irq_rise_core_edge = -1;
     longint irq_rise_reg_edge = -1;
 
+    // Note the register edge at which a reset pin falls or rises
+    function automatic void track_reset_pin(logic pin, ref bit low, ref longint fall_edge, ref longint rise_edge);
+        if (pin !== 1'b1 && !low) begin
+            low = 1'b1;
+            fall_edge = reg_edge;
+        end
+        else if (pin === 1'b1 && low) begin
+            low = 1'b0;
+            rise_edge = reg_edge;
+        end
+    endfunction
+
     // Register port protocol, with the windows in which a reset forbids an acknowledge
     always @(posedge clk_reg) begin
         bit adapter_blocked;
         bit core_blocked_here;
-        if (rst_reg_n !== 1'b1 && !reg_pin_low) begin
-            reg_pin_low = 1'b1;
-            reg_fall_edge = reg_edge;
-        end
-        else if (rst_reg_n === 1'b1 && reg_pin_low) begin
-            reg_pin_low = 1'b0;
-            reg_rise_edge = reg_edge;
-        end
-        if (rst_core_n !== 1'b1 && !reg_core_pin_low) begin
-            reg_core_pin_low = 1'b1;
-            reg_core_fall_edge = reg_edge;
-        end
-        else if (rst_core_n === 1'b1 && reg_core_pin_low) begin
-            reg_core_pin_low = 1'b0;
-            reg_core_rise_edge = reg_edge;
-        end
+        track_reset_pin(rst_reg_n, reg_pin_low, reg_fall_edge, reg_rise_edge);
+        track_reset_pin(rst_core_n, reg_core_pin_low, reg_core_fall_edge, reg_core_rise_edge);
         adapter_blocked = reg_pin_low ? reg_edge >= reg_fall_edge + REG_BLOCK_EDGES
                                       : reg_edge <= reg_rise_edge + 3;
         core_blocked_here = reg_core_pin_low ? reg_edge >= reg_core_fall_edge + REG_BLOCK_EDGES
@@ -389,6 +369,13 @@ module iksano_roi_tb;
         end
     end
 
+    function automatic void pixel_push(logic [63:0] data, bit user, bit last, logic [2:0] id);
+        pix_queue_data.push_back(data);
+        pix_queue_user.push_back(user);
+        pix_queue_last.push_back(last);
+        pix_queue_id.push_back(id);
+    endfunction
+
     function automatic void pixel_flush();
         pix_queue_data.delete();
         pix_queue_user.delete();
@@ -429,6 +416,11 @@ module iksano_roi_tb;
         end
     end
 
+    function automatic void weight_push(logic [63:0] data, bit last);
+        wgt_queue_data.push_back(data);
+        wgt_queue_last.push_back(last);
+    endfunction
+
     function automatic void weight_flush();
         wgt_queue_data.delete();
         wgt_queue_last.delete();
@@ -455,6 +447,7 @@ module iksano_roi_tb;
     longint wgt_beats_accepted = 0;
     longint pix_first_edge = -1;
     longint wgt_first_edge = -1;
+    longint frame_start_edge = -1;
 
     // Stream monitors, weights first so that a weight beat sees the frame state before this edge
     bit rules_on = 1'b1;
@@ -518,6 +511,7 @@ module iksano_roi_tb;
                 fail("pixel beat accepted after the frame's 84th tile and before its swap");
             end
             if (pix_tuser) begin
+                frame_start_edge = core_edge;
                 pix_discarding = 1'b0;
                 frame_beat = 0;
                 frame_active = 1'b1;
@@ -1135,12 +1129,14 @@ module iksano_roi_tb;
 
     // Hold rst_core_n low for a number of core edges, starting between two edges
     longint core_rise_edge = 0;
+    longint core_fall_edge = 0;
 
     task automatic core_reset(input int core_edges, input bit flush);
         longint start_reg_edge;
         @(negedge clk_core);
         #(core_period * ($urandom_range(10, 40) / 100.0));
         rst_core_n = 1'b0;
+        core_fall_edge = core_edge;
         probe_suspend = 1'b1;
         start_reg_edge = reg_edge;
         if (flush) begin
@@ -1226,15 +1222,8 @@ module iksano_roi_tb;
                     int y;
                     x = 8 * tx - 4 + i;
                     y = 8 * ty - 4 + j;
-                    if (x >= 0 && x < 96 && y >= 0 && y < 54) begin
-                        pix_queue_data.push_back(frame_pixels[y][x]);
-                    end
-                    else begin
-                        pix_queue_data.push_back(64'b0);
-                    end
-                    pix_queue_user.push_back(tile == 0 && i == 0 && j == 0);
-                    pix_queue_last.push_back(i == 15 && j == 15);
-                    pix_queue_id.push_back(frame_camera[2:0]);
+                    pixel_push((x >= 0 && x < 96 && y >= 0 && y < 54) ? frame_pixels[y][x] : 64'b0,
+                               tile == 0 && i == 0 && j == 0, i == 15 && j == 15, frame_camera[2:0]);
                 end
             end
         end
@@ -1254,6 +1243,12 @@ module iksano_roi_tb;
             fail("case file: expected a hex word");
         end
         return value;
+    endfunction
+
+    function automatic void read_map(ref logic [63:0] words[256]);
+        for (int address = 0; address < 255; address++) begin
+            words[address] = read_hex();
+        end
     endfunction
 
     task automatic wait_edges(input int edges);
@@ -1394,39 +1389,51 @@ module iksano_roi_tb;
         end
     endtask
 
-    task automatic start_reset(input string kind);
+    task automatic start_reset(input string kind, input bit flush);
         if (kind == "reg") begin
             reg_reset(REG_RESET_MIN);
         end
         else if (kind == "core") begin
-            core_reset(CORE_RESET_MIN, 1'b0);
+            core_reset(CORE_RESET_MIN, flush);
         end
         else begin
             both_reset(CORE_RESET_MIN, REG_RESET_MIN);
         end
     endtask
 
+    // Access GATE and start a reset against it. The request rises after lead register cycles, and the reset
+    // starts after the given register edges and delay.
+    task automatic handshake_trial(input string kind, input int phase, input bit write, input logic [31:0] value,
+                                   input int lead, input int reset_edges, input real reset_delay);
+        logic [31:0] read_data;
+        bit acked;
+        wait_core_ready();
+        reg_write(ADDR_GATE, 32'h11);
+        fork
+            begin
+                if (lead > 0) begin
+                    @(negedge clk_reg);
+                    repeat (lead - 1) @(negedge clk_reg);
+                end
+                reg_access(write, ADDR_GATE, value, read_data, acked);
+            end
+            begin
+                @(negedge clk_reg);
+                repeat (reset_edges) @(posedge clk_reg);
+                if (reset_delay > 0.0) begin
+                    #(reset_delay);
+                end
+                start_reset(kind, 1'b0);
+            end
+        join
+        handshake_outcome(kind, phase, write, value, read_data, acked);
+    endtask
+
     // Reset in each register cycle of a handshake, for a write and a read of GATE
     task automatic handshake_sweep(input string kind, input int phases);
         for (int phase = 0; phase < phases; phase++) begin
             for (int write = 1; write >= 0; write--) begin
-                logic [31:0] value;
-                logic [31:0] read_data;
-                bit acked;
-                value = 32'h40 + phase;
-                wait_core_ready();
-                reg_write(ADDR_GATE, 32'h11);
-
-                // Start the access and the reset together
-                fork
-                    reg_access(write[0], ADDR_GATE, value, read_data, acked);
-                    begin
-                        @(negedge clk_reg);
-                        repeat (phase) @(posedge clk_reg);
-                        start_reset(kind);
-                    end
-                join
-                handshake_outcome(kind, phase, write[0], value, read_data, acked);
+                handshake_trial(kind, phase, write[0], 32'h40 + phase, 0, phase, 0.0);
             end
         end
         core_reset(CORE_RESET_MIN, 1'b1);
@@ -1455,27 +1462,8 @@ module iksano_roi_tb;
 
         for (int offset = first; offset <= last; offset++) begin
             for (int write = 1; write >= 0; write--) begin
-                logic [31:0] value;
-                logic [31:0] read_data;
-                bit acked;
-                value = 32'h80 + offset - first;
-                wait_core_ready();
-                reg_write(ADDR_GATE, 32'h11);
-
-                // Raise the request lead register cycles on, and drop the reset pin against it
-                fork
-                    begin
-                        @(negedge clk_reg);
-                        repeat (lead - 1) @(negedge clk_reg);
-                        reg_access(write[0], ADDR_GATE, value, read_data, acked);
-                    end
-                    begin
-                        @(negedge clk_reg);
-                        #(lead * REG_PERIOD + (offset - 1) * core_period);
-                        start_reset(kind);
-                    end
-                join
-                handshake_outcome(kind, offset, write[0], value, read_data, acked);
+                handshake_trial(kind, offset, write[0], 32'h80 + offset - first, lead, 0,
+                                lead * REG_PERIOD + (offset - 1) * core_period);
             end
         end
         $display("%s: edge %0d: %s reset dropped at core offsets %0d to %0d of a handshake", test_name, core_edge, kind,
@@ -1571,17 +1559,245 @@ module iksano_roi_tb;
         $display("%s: edge %0d: %s reset against the swap predicted at edge %0d, offset %0d", test_name, core_edge,
                  kind, swap_predicted, offset);
         irq_rise_core_edge = -1;
-        if (kind == "core") begin
-            core_reset(CORE_RESET_MIN, 1'b1);
-        end
-        else if (kind == "reg") begin
-            reg_reset(REG_RESET_MIN);
-        end
-        else begin
-            both_reset(CORE_RESET_MIN, REG_RESET_MIN);
-        end
+        start_reset(kind, 1'b1);
         $display("%s: edge %0d: last map write at edge %0d, irq %s", test_name, core_edge, map_write_last,
                  irq_rise_core_edge >= 0 ? $sformatf("rose at edge %0d", irq_rise_core_edge) : "stayed low");
+    endtask
+
+    // Core reset swept over the crossing of a swap's pending flag to irq
+    localparam int CORE_RESET_ACTS = 35;
+    localparam int SWAP_DELAY_MAX = 40;
+
+    longint swap_frame_cycles = -1;
+    int swap_mark = 0;
+    string swap_order = "";
+    int swap_delay = 0;
+    bit swap_settled = 1'b0;
+    int swap_rises = 0;
+    int swap_edges_passed[$];
+    realtime swap_since_edge[$];
+    realtime swap_until_edge[$];
+
+    bit irq_watch = 1'b0;
+    realtime irq_watch_edge[$];
+    bit irq_watch_level[$];
+
+    // Sample irq in the middle of each register cycle, keyed by the edge that set it
+    always @(negedge clk_reg) begin
+        if (irq_watch) begin
+            irq_watch_edge.push_back($realtime - REG_PERIOD / 2.0);
+            irq_watch_level.push_back(irq === 1'b1);
+        end
+    end
+
+    function automatic realtime cycle_start_time(longint cycle);
+        return core_edge_time + (cycle - core_edge) * core_step_time;
+    endfunction
+
+    function automatic realtime reg_edge_after(realtime moment);
+        longint count;
+        count = longint'($floor((moment - reg_edge_time) / REG_PERIOD)) + 1;
+        return reg_edge_time + count * REG_PERIOD;
+    endfunction
+
+    // Wait for the core edge that starts a cycle
+    task automatic wait_cycle(input longint cycle);
+        while (core_edge < cycle - 1) begin
+            @(negedge clk_core);
+        end
+        @(posedge clk_core);
+    endtask
+
+    // Take the frame timing from the reference frame and mark the start of the repeated steps
+    task automatic swap_sweep_start(input string order);
+        if (order != "reg_first" && order != "core_first") begin
+            fail($sformatf("swap_sweep: unknown order '%s'", order));
+            return;
+        end
+        if (frame_start_edge < 0 || map_write_last <= frame_start_edge) begin
+            fail("swap_sweep: no reference frame was run");
+            return;
+        end
+        swap_order = order;
+        swap_frame_cycles = map_write_last - frame_start_edge;
+        swap_delay = 0;
+        swap_settled = 1'b0;
+        swap_rises = 0;
+        swap_edges_passed.delete();
+        swap_since_edge.delete();
+        swap_until_edge.delete();
+        swap_mark = $ftell(case_file);
+        $display("%s: edge %0d: the reference frame wrote its last map word %0d cycles after its first beat", test_name,
+                 core_edge, swap_frame_cycles);
+    endtask
+
+    // One step: a frame whose swap meets clk_reg in the chosen order, and a core reset that acts swap_delay
+    // cycles after the swap cycle
+    task automatic swap_sweep_step();
+        longint first_cycle;
+        longint swap_cycle;
+        longint pin_cycle;
+        realtime best_gap;
+        realtime set_time;
+        realtime clear_time;
+        realtime rise_time;
+        realtime fall_time;
+        realtime first_reg_edge;
+        int rises;
+        int high_before_clear;
+        bit level_before;
+        string irq_text;
+        string order_text;
+
+        // Choose the first cycle of the frame
+        @(negedge clk_core);
+        best_gap = REG_PERIOD;
+        first_cycle = -1;
+        for (longint start = core_edge + 2; start < core_edge + 52; start++) begin
+            realtime flag_time;
+            realtime gap;
+            flag_time = cycle_start_time(start + swap_frame_cycles + 2);
+            if (swap_order == "reg_first") begin
+                gap = flag_time - (reg_edge_after(flag_time) - REG_PERIOD);
+            end
+            else begin
+                gap = reg_edge_after(flag_time + core_step_time) - (flag_time + core_step_time);
+            end
+            if (gap < best_gap) begin
+                best_gap = gap;
+                first_cycle = start;
+            end
+        end
+        swap_cycle = first_cycle + swap_frame_cycles + 1;
+        pin_cycle = swap_cycle + swap_delay - CORE_RESET_ACTS;
+
+        // Queue the frame so that its first beat is offered in that cycle
+        wait_cycle(first_cycle);
+        #(core_step_time / 4.0);
+        irq_watch_edge.delete();
+        irq_watch_level.delete();
+        irq_watch = 1'b1;
+        queue_tiles(0, 84);
+
+        // Drop rst_core_n in the cycle that puts the delayed reset swap_delay cycles after the swap
+        wait_cycle(pin_cycle);
+        if (frame_start_edge != first_cycle) begin
+            fail($sformatf("swap sweep step %0d: frame started in cycle %0d, expected %0d", swap_delay,
+                           frame_start_edge, first_cycle));
+        end
+        core_reset(CORE_RESET_MIN, 1'b1);
+        irq_watch = 1'b0;
+        if (core_fall_edge != pin_cycle) begin
+            fail($sformatf("swap sweep step %0d: rst_core_n fell in cycle %0d, expected %0d", swap_delay,
+                           core_fall_edge, pin_cycle));
+        end
+        if (map_write_last != swap_cycle - 1) begin
+            fail($sformatf("swap sweep step %0d: last map write in cycle %0d, expected %0d", swap_delay,
+                           map_write_last, swap_cycle - 1));
+        end
+
+        // The pending flag is set at the end of the swap cycle and cleared at the end of the reset's first cycle
+        set_time = cycle_start_time(swap_cycle + 1);
+        clear_time = cycle_start_time(core_fall_edge + CORE_RESET_ACTS + 1);
+
+        // Judge irq against the pending flag's set and clear
+        rises = 0;
+        high_before_clear = 0;
+        level_before = 1'b0;
+        rise_time = -1;
+        fall_time = -1;
+        foreach (irq_watch_edge[index]) begin
+            realtime moment;
+            moment = irq_watch_edge[index];
+            if (irq_watch_level[index]) begin
+                if (!level_before) begin
+                    rises = rises + 1;
+                    rise_time = moment;
+                end
+                if (moment <= set_time) begin
+                    fail($sformatf("swap sweep step %0d: irq high %0.3f ns before the swap sets the pending flag",
+                                   swap_delay, set_time - moment));
+                end
+                if (moment > clear_time + REG_RESET_MIN * REG_PERIOD) begin
+                    fail($sformatf("swap sweep step %0d: irq high %0.3f ns after the core reset cleared the pending flag",
+                                   swap_delay, moment - clear_time));
+                end
+                if (moment < clear_time) begin
+                    high_before_clear = high_before_clear + 1;
+                end
+            end
+            else if (level_before) begin
+                fall_time = moment;
+            end
+            level_before = irq_watch_level[index];
+        end
+        if (rises > 1) begin
+            fail($sformatf("swap sweep step %0d: irq rose %0d times", swap_delay, rises));
+        end
+        if (clear_time - set_time >= REG_RESET_MIN * REG_PERIOD
+                && (rise_time < 0 || rise_time > set_time + REG_RESET_MIN * REG_PERIOD)) begin
+            fail($sformatf("swap sweep step %0d: the pending flag was set for %0.3f ns and irq did not follow it",
+                           swap_delay, clear_time - set_time));
+        end
+        swap_rises = swap_rises + (rises > 0);
+        swap_settled = high_before_clear >= 2;
+
+        // Note where the clear fell among the register edges of the crossing
+        first_reg_edge = reg_edge_after(set_time);
+        swap_edges_passed.push_back(clear_time > first_reg_edge ? int'($floor((clear_time - first_reg_edge) / REG_PERIOD)) + 1 : 0);
+        swap_since_edge.push_back(clear_time - (reg_edge_after(clear_time) - REG_PERIOD));
+        swap_until_edge.push_back(reg_edge_after(clear_time) - clear_time);
+        order_text = "after the next core edge";
+        if (swap_order == "reg_first") begin
+            order_text = "before the flag is set";
+        end
+        if (rises == 0) begin
+            irq_text = "irq stayed low";
+        end
+        else begin
+            irq_text = $sformatf("irq rose at %0.3f ns and fell at %0.3f ns", rise_time - set_time, fall_time - set_time);
+        end
+        $display("%s: edge %0d: step %0d: swap cycle %0d, clk_reg edge %0.3f ns %s; reset acts in cycle %0d, clears at %0.3f ns, %0.3f ns after clk_reg edge %0d; %s",
+                 test_name, core_edge, swap_delay, swap_cycle, best_gap, order_text, core_fall_edge + CORE_RESET_ACTS,
+                 clear_time - set_time, swap_since_edge[$],
+                 swap_edges_passed[$], irq_text);
+    endtask
+
+    // Repeat the step one cycle later until irq had risen and settled before the reset cleared the flag
+    task automatic swap_sweep_next();
+        int last_edge;
+        if (!swap_settled && swap_delay < SWAP_DELAY_MAX && !finished) begin
+            swap_delay = swap_delay + 1;
+            void'($fseek(case_file, swap_mark, 0));
+            return;
+        end
+        if (!swap_settled) begin
+            fail($sformatf("swap sweep: irq had not settled %0d cycles after the swap", swap_delay));
+            return;
+        end
+
+        // Every register edge of the crossing must have met a clear in the core cycle before it and in the one after
+        last_edge = swap_edges_passed[$];
+        for (int edge_index = 1; edge_index <= last_edge; edge_index++) begin
+            bit met_before;
+            bit met_after;
+            met_before = 1'b0;
+            met_after = 1'b0;
+            foreach (swap_edges_passed[step]) begin
+                if (swap_edges_passed[step] == edge_index - 1 && swap_until_edge[step] < core_step_time) begin
+                    met_before = 1'b1;
+                end
+                if (swap_edges_passed[step] == edge_index && swap_since_edge[step] < core_step_time) begin
+                    met_after = 1'b1;
+                end
+            end
+            if (!met_before || !met_after) begin
+                fail($sformatf("swap sweep: clk_reg edge %0d of the crossing lacks a clear %s it", edge_index,
+                               met_before ? "after" : "before"));
+            end
+        end
+        $display("%s: edge %0d: core reset in each of cycles 0 to %0d after the swap, irq rose in %0d steps; clk_reg edges 1 to %0d of the crossing each met by a clear in the core cycle before and in the one after",
+                 test_name, core_edge, swap_delay, swap_rises, last_edge);
     endtask
 
     // Wait until the given number of register edges have passed since rst_reg_n rose
@@ -1649,10 +1865,7 @@ module iksano_roi_tb;
 
             // Queue beats with pix_tuser and pix_tlast, each one a framing error
             for (int beat = 0; beat < 200; beat++) begin
-                pix_queue_data.push_back(64'(beat));
-                pix_queue_user.push_back(1'b1);
-                pix_queue_last.push_back(1'b1);
-                pix_queue_id.push_back(3'b0);
+                pixel_push(64'(beat), 1'b1, 1'b1, 3'b0);
             end
             wait_edges(10 + trial);
 
@@ -1695,14 +1908,18 @@ module iksano_roi_tb;
         void'($urandom(seed));
         stop = core_edge + edges;
         for (int beat = 0; beat < edges / 2; beat++) begin
-            pix_queue_data.push_back({$urandom, $urandom});
-            pix_queue_user.push_back($urandom_range(99) < 2);
-            pix_queue_last.push_back($urandom_range(99) < 2);
-            pix_queue_id.push_back(3'($urandom_range(7)));
+            logic [63:0] data;
+            bit user;
+            bit last;
+            data = {$urandom, $urandom};
+            user = $urandom_range(99) < 2;
+            last = $urandom_range(99) < 2;
+            pixel_push(data, user, last, 3'($urandom_range(7)));
         end
         for (int beat = 0; beat < edges / 4; beat++) begin
-            wgt_queue_data.push_back({$urandom, $urandom});
-            wgt_queue_last.push_back($urandom_range(99) < 4);
+            logic [63:0] data;
+            data = {$urandom, $urandom};
+            weight_push(data, $urandom_range(99) < 4);
         end
         fork
             begin
@@ -1808,14 +2025,12 @@ module iksano_roi_tb;
                     value = read_hex();
                     for (int half = 0; half < 2; half++) begin
                         if (2 * word + half <= last) begin
-                            wgt_queue_data.push_back(half ? value[127:64] : value[63:0]);
-                            wgt_queue_last.push_back(2 * word + half == last);
+                            weight_push(half ? value[127:64] : value[63:0], 2 * word + half == last);
                         end
                     end
                 end
                 for (int beat = 2 * words; beat <= last; beat++) begin
-                    wgt_queue_data.push_back(64'b0);
-                    wgt_queue_last.push_back(beat == last);
+                    weight_push(64'b0, beat == last);
                 end
             end
             "frame": begin
@@ -1866,11 +2081,10 @@ module iksano_roi_tb;
             end
             "beat": begin
                 logic [63:0] data;
+                bit user;
                 data = read_hex();
-                pix_queue_data.push_back(data);
-                pix_queue_user.push_back(read_int() != 0);
-                pix_queue_last.push_back(read_int() != 0);
-                pix_queue_id.push_back(frame_camera[2:0]);
+                user = read_int() != 0;
+                pixel_push(data, user, read_int() != 0, frame_camera[2:0]);
             end
             "together": begin
                 pix_force = 1'b1;
@@ -1904,19 +2118,13 @@ module iksano_roi_tb;
             end
             "map": begin
                 logic [63:0] expected[256];
-                for (int address = 0; address < 255; address++) begin
-                    expected[address] = read_hex();
-                end
+                read_map(expected);
                 expected[255] = '0;
                 map_check(expected);
             end
             "map_stream_start": begin
-                for (int address = 0; address < 255; address++) begin
-                    map_old[address] = read_hex();
-                end
-                for (int address = 0; address < 255; address++) begin
-                    map_new[address] = read_hex();
-                end
+                read_map(map_old);
+                read_map(map_new);
                 map_old_count = 0;
                 map_new_count = 0;
                 @(negedge clk_core);
@@ -1993,6 +2201,17 @@ module iksano_roi_tb;
             end
             "irq_sweep": begin
                 irq_crossing_sweep();
+            end
+            "swap_sweep": begin
+                string order;
+                void'($fscanf(case_file, "%s", order));
+                swap_sweep_start(order);
+            end
+            "swap_step": begin
+                swap_sweep_step();
+            end
+            "swap_next": begin
+                swap_sweep_next();
             end
             "swap_reset": begin
                 string kind;
