@@ -7,7 +7,13 @@ VIEWS_WORK := $(VIEWS)/work
 VIEWS_CORES := 4
 VIEWS_SPEF := $(VIEWS)/iksano_roi.spef
 VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-VIEWS_LINES := ^(views|check_|model_sdc|ERROR|Error|\[ERROR|port  |[a-z_]+\[?[0-9]*\]? +(setup|hold|clock_to))
+VIEWS_LINES := ^(views|check_|model_sdc|ERROR|Error|\[ERROR)
+VIEWS_CORNER_ss := slow
+VIEWS_CORNER_ff := fast
+
+# Models that views-compare reads, by default those that views-write made
+VIEWS_MODELS ?= $(VIEWS)
+VIEWS_COMPARE_LIMIT := 3.0
 
 VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(VIEWS_WORK) FLOW_VARIANT=base \
@@ -24,7 +30,7 @@ define views_session
 	test $$status -eq 0 || { echo "views: $(2) failed, see $(VIEWS_WORK)/$(2).log"; exit 1; }
 endef
 
-.PHONY: views views-write views-check views-compare views-broken
+.PHONY: views views-write views-check views-compare views-compare-broken views-broken views-compare-ss views-compare-ff
 
 views: views-check
 
@@ -77,15 +83,41 @@ views-check: views-write
 	$(PYTHON_EXE) flow/views/check_gds.py $(VIEWS)/iksano_roi.gds $(VIEWS)/iksano_roi.lef
 	@ls -l $(VIEWS) | grep -v ' work$$'
 
-# Model port timing against the block at each corner
+# Time every signal port of the block and of the model at each corner, and
+# fail where the model is optimistic by more than the limit
 views-compare:
-	@test -f $(VIEWS)/iksano_roi_func_ss.lib || { echo "views: no views in $(VIEWS), run make views first"; exit 1; }
-	$(call views_session,compare_ports.tcl,compare_block_ss,CORNERS=slow VIEWS_COMPARE_SIDE=block VIEWS_COMPARE_TABLE=$(VIEWS_WORK)/compare_ss.tsv)
-	$(call views_session,compare_ports.tcl,compare_model_ss,CORNERS=slow VIEWS_COMPARE_SIDE=model VIEWS_COMPARE_TABLE=$(VIEWS_WORK)/compare_ss.tsv \
-		VIEWS_LIBERTY=$(VIEWS)/iksano_roi_func_ss.lib VIEWS_LEF=$(VIEWS)/iksano_roi.lef VIEWS_NETLIST=$(VIEWS)/iksano_roi.v)
-	$(call views_session,compare_ports.tcl,compare_block_ff,CORNERS=fast VIEWS_COMPARE_SIDE=block VIEWS_COMPARE_TABLE=$(VIEWS_WORK)/compare_ff.tsv)
-	$(call views_session,compare_ports.tcl,compare_model_ff,CORNERS=fast VIEWS_COMPARE_SIDE=model VIEWS_COMPARE_TABLE=$(VIEWS_WORK)/compare_ff.tsv \
-		VIEWS_LIBERTY=$(VIEWS)/iksano_roi_func_ff.lib VIEWS_LEF=$(VIEWS)/iksano_roi.lef VIEWS_NETLIST=$(VIEWS)/iksano_roi.v)
+	@test -f $(VIEWS_SPEF) || { echo "views: no extraction at $(VIEWS_SPEF), run make views first"; exit 1; }
+	@for corner in ss ff; do \
+		test -f $(VIEWS_MODELS)/iksano_roi_func_$$corner.lib || { echo "views: no model at $(VIEWS_MODELS)/iksano_roi_func_$$corner.lib"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_WORK)
+	@$(MAKE) --no-print-directory --output-sync=target -k -j2 views-compare-ss views-compare-ff
+
+views-compare-ss views-compare-ff: views-compare-%:
+	$(call views_session,compare_ports.tcl,compare_block_$*,CORNERS=$(VIEWS_CORNER_$*) VIEWS_COMPARE_SIDE=block \
+		VIEWS_COMPARE_TABLE=$(VIEWS_WORK)/compare_block_$*.tsv)
+	$(call views_session,compare_ports.tcl,compare_model_$*,CORNERS=$(VIEWS_CORNER_$*) VIEWS_COMPARE_SIDE=model \
+		VIEWS_COMPARE_TABLE=$(VIEWS_WORK)/compare_model_$*.tsv VIEWS_LIBERTY=$(VIEWS_MODELS)/iksano_roi_func_$*.lib \
+		VIEWS_LEF=$(VIEWS_MODELS)/iksano_roi.lef VIEWS_NETLIST=$(VIEWS_MODELS)/iksano_roi.v)
+	python3 flow/views/compare_ports.py $(VIEWS_WORK)/compare_block_$*.tsv $(VIEWS_WORK)/compare_model_$*.tsv \
+		--corner $* --limit $(VIEWS_COMPARE_LIMIT) --report $(VIEWS_WORK)/compare_$*.tsv
+
+# Show that the comparison fails on a model that is 4 ps optimistic in one
+# hold figure and on a model without one port, starting from the tables of a
+# passing views-compare
+views-compare-broken:
+	@test -f $(VIEWS_WORK)/compare_model_ss.tsv || { echo "views: no comparison in $(VIEWS_WORK), run make views-compare first"; exit 1; }
+	python3 flow/views/compare_ports.py $(VIEWS_WORK)/compare_block_ss.tsv $(VIEWS_WORK)/compare_model_ss.tsv --corner ss > /dev/null \
+		|| { echo "views: the last views-compare failed at SS, so it can't serve as the starting point"; exit 1; }
+	awk -F '\t' -v OFS='\t' '!done && $$3 == "hold" {$$5 = $$5 - 4; done = 1} {print}' \
+		$(VIEWS_WORK)/compare_model_ss.tsv > $(VIEWS_WORK)/compare_optimistic.tsv
+	grep -v -P '^pix_tvalid\t' $(VIEWS_WORK)/compare_model_ss.tsv > $(VIEWS_WORK)/compare_port_missing.tsv
+	@for broken in optimistic port_missing; do \
+		if python3 flow/views/compare_ports.py $(VIEWS_WORK)/compare_block_ss.tsv $(VIEWS_WORK)/compare_$$broken.tsv --corner ss; then \
+			echo "views: views-compare passed the $$broken model"; exit 1; \
+		fi; \
+		echo "views: views-compare failed on the $$broken model, as it must"; \
+	done
 
 # Show that the read-back fails on a truncated Liberty and on an abstract
 # without one pin

@@ -1,19 +1,16 @@
-# Port timing of the model against the block
+# Port timing of the block or of its model
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source [file join [file dirname [info script]] parasitics.tcl]
+set views_scripts [file dirname [info script]]
+source $views_scripts/parasitics.tcl
+source $views_scripts/ports.tcl
 
 set side $::env(VIEWS_COMPARE_SIDE)
 set table $::env(VIEWS_COMPARE_TABLE)
-set inputs {pix_tdata[0] pix_tvalid wgt_tdata[63] map_rd_addr[0] reg_wdata[0]}
-set outputs {pix_tready wgt_tready map_rd_data[0] map_rd_data[63] reg_rdata[0] irq}
-set register_ports {reg_wdata[0] reg_rdata[0] irq}
-
 if {$side eq "block"} {
-    # Load the routed block with its extraction
+    # Load the routed block
     read_db $::env(VIEWS_ODB)
-    read_block_spef $::env(VIEWS_SPEF)
 } else {
     # Wrap the model in a top with the block's own port declarations
     read_lef $::env(TECH_LEF)
@@ -28,7 +25,7 @@ if {$side eq "block"} {
     set declarations [regexp -all -inline -line {^\s*(?:input|output)\s.*;} $header]
     set names [lmap declaration $declarations {string trim [lindex [split [string trim $declaration ";"]] end]}]
     set connections [join [lmap name $names {format ".%s(%s)" $name $name}] ",\n    "]
-    set wrapper [file join [file dirname $table] wrapper.v]
+    set wrapper [file join [file dirname $table] wrapper_[file rootname [file tail $table]].v]
     set channel [open $wrapper w]
     puts $channel "module iksano_roi_wrapper ([join $names {, }]);"
     puts $channel [join $declarations "\n"]
@@ -38,80 +35,45 @@ if {$side eq "block"} {
     read_verilog $wrapper
     link_design iksano_roi_wrapper
 }
+puts "views: $side side loaded"
 
-# Apply the same bare constraints on both sides
-# Every port is timed from the clock pin with zero external delay and no
-# uncertainty, so that a slack reads as the port's own requirement. The
-# derate applies to the model as one cell, as it will in the parent.
-create_clock -name clk_core -period 888.88 [get_ports clk_core]
-create_clock -name clk_reg -period 5000 [get_ports clk_reg]
-set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
-set_load 5 [all_outputs]
-foreach port [concat $inputs $outputs] {
-    set clock [expr {$port in $register_ports ? "clk_reg" : "clk_core"}]
-    if {$port in $inputs} {
-        set_input_delay 0 -clock $clock [get_ports $port]
-    } else {
-        set_output_delay 0 -clock $clock [get_ports $port]
-    }
-}
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-set macros [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]
-if {[llength $macros]} {
-    set_timing_derate -early 0.90 -cell_delay $macros
-    set_timing_derate -late 1.10 -cell_delay $macros
+# Drive and load the ports
+# The data inputs get the sign-off driver and the outputs its load. The clock
+# pins get a clock buffer, as a parent's tree will drive them, because a timer
+# sees a pin of the model as one lumped capacitance and so reads a weak
+# driver's edge late into a pin that sits behind a long wire in the block.
+port_constraints
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports [concat [port_names input] $held_ports]]
+set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports [dict keys $port_clocks]]
+set_load 5 [get_ports [port_names output]]
+
+# Keep the derates off the model's own arcs, because they already hold the
+# block's derates
+if {$side eq "model"} {
+    set_timing_derate -early 1.0 -cell_delay [get_lib_cells */iksano_roi]
+    set_timing_derate -late 1.0 -cell_delay [get_lib_cells */iksano_roi]
 }
 
-# Measure setup and hold on the inputs, and the latest and earliest output
-# arrival after the clock pin
-set rows {}
-foreach port $inputs {
-    foreach {check delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1] 0]
-        if {$path eq ""} {
-            puts "ERROR: no $check path from $port on the $side side"
-            exit 1
-        }
-        lappend rows [list $port $check [format %.1f [get_property $path slack]]]
-    }
-}
-foreach port $outputs {
-    foreach {check delay} {clock_to_output_max max clock_to_output_min min} {
-        set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1] 0]
-        if {$path eq ""} {
-            puts "ERROR: no $check path to $port on the $side side"
-            exit 1
-        }
-        lappend rows [list $port $check [format %.1f [sta::time_sta_ui [$path data_arrival_time]]]]
-    }
-}
-
+# Read the extraction after the loads, which it would otherwise time wrongly
 if {$side eq "block"} {
-    set channel [open $table w]
-    foreach row $rows {
-        puts $channel [join $row "\t"]
-    }
-    close $channel
-    puts "views: block port timing in $table"
-    exit 0
+    read_block_spef $::env(VIEWS_SPEF)
 }
 
-# Print the model against the block
-set channel [open $table]
-set block_rows [split [string trim [read $channel]] "\n"]
-close $channel
-puts [format "%-16s %-20s %9s %9s %9s" port figure block model difference]
-foreach row $rows block_row $block_rows {
-    lassign $row port check model
-    lassign [split $block_row "\t"] block_port block_check block
-    if {$block_port ne $port || $block_check ne $check} {
-        puts "ERROR: the block table does not match at $port $check"
-        exit 1
+# Measure and write every port's figures
+set rows [measure_ports]
+set channel [open $table w]
+puts $channel [join {port clock figure transition value} "\t"]
+foreach direction {input output} {
+    foreach name [port_names $direction] {
+        puts $channel [join [list $name - $direction - -] "\t"]
     }
-    puts [format "%-16s %-20s %9.1f %9.1f %9.1f" $port $check $block $model [expr {$model - $block}]]
 }
-puts "views: slacks for setup and hold, arrivals for clock to output, in ps"
+foreach name $held_ports {
+    puts $channel [join [list $name - held - -] "\t"]
+}
+foreach row $rows {
+    lassign $row port clock figure edge value
+    puts $channel [join [list $port $clock $figure $edge [format %.2f $value]] "\t"]
+}
+close $channel
+puts "views: [llength [port_names input]] inputs and [llength [port_names output]] outputs measured, [llength $rows] figures in $table"
