@@ -7,7 +7,7 @@ VIEWS_WORK := $(VIEWS)/work
 VIEWS_CORES := 4
 VIEWS_SPEF := $(VIEWS)/iksano_roi.spef
 VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-VIEWS_LINES := ^(views|check_|model_sdc|ERROR|Error|\[ERROR)
+VIEWS_LINES := ^(views|check_|ERROR|Error|\[ERROR)
 VIEWS_CORNER_ss := slow
 VIEWS_CORNER_ff := fast
 
@@ -30,7 +30,7 @@ define views_session
 	test $$status -eq 0 || { echo "views: $(2) failed, see $(VIEWS_WORK)/$(2).log"; exit 1; }
 endef
 
-.PHONY: views views-write views-check views-compare views-compare-broken views-broken views-compare-ss views-compare-ff
+.PHONY: views views-write views-check views-compare views-compare-broken views-broken views-model-ss views-model-ff views-compare-ss views-compare-ff
 
 views: views-check
 
@@ -64,12 +64,8 @@ views-write:
 
 	$(call views_session,abstract.tcl,abstract,CORNERS=slow)
 
-# Drop the port drivers from the model constraints, because
-# write_timing_model counts them into every arc
-	python3 flow/views/model_sdc.py constraints/iksano_roi_func.sdc $(VIEWS_WORK)/iksano_roi_model_func.sdc
-
-	$(call views_session,timing_model.tcl,model_func_ss,CORNERS=slow VIEWS_SDC=$(VIEWS_WORK)/iksano_roi_model_func.sdc VIEWS_LIBERTY=$(VIEWS)/iksano_roi_func_ss.lib)
-	$(call views_session,timing_model.tcl,model_func_ff,CORNERS=fast VIEWS_SDC=$(VIEWS_WORK)/iksano_roi_model_func.sdc VIEWS_LIBERTY=$(VIEWS)/iksano_roi_func_ff.lib)
+# Write the timing model of each corner, two sessions at a time
+	@$(MAKE) --no-print-directory --output-sync=target -j2 views-model-ss views-model-ff
 
 # Read each view back
 views-check: views-write
@@ -82,6 +78,12 @@ views-check: views-write
 	$(call views_session,check_spef.tcl,check_spef,CORNERS=slow VIEWS_NETLIST=$(VIEWS)/iksano_roi.v)
 	$(PYTHON_EXE) flow/views/check_gds.py $(VIEWS)/iksano_roi.gds $(VIEWS)/iksano_roi.lef
 	@ls -l $(VIEWS) | grep -v ' work$$'
+
+# Measure the block over the model's table points and write the model
+views-model-ss views-model-ff: views-model-%:
+	$(call views_session,timing_model.tcl,model_func_$*,CORNERS=$(VIEWS_CORNER_$*) \
+		VIEWS_SKELETON=$(VIEWS_WORK)/skeleton_$*.lib VIEWS_FIGURES=$(VIEWS_WORK)/model_figures_$*.tsv)
+	python3 flow/views/model_liberty.py $(VIEWS_WORK)/skeleton_$*.lib $(VIEWS_WORK)/model_figures_$*.tsv $(VIEWS)/iksano_roi_func_$*.lib
 
 # Time every signal port of the block and of the model at each corner, and
 # fail where the model is optimistic by more than the limit
