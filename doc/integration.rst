@@ -327,10 +327,10 @@ made by run release_1_1 at commit 97da30c.
      - the outline, every signal pin on M5, the M9 straps as ``VDD`` and
        ``VSS`` pins, and obstructions on every layer that the block uses
    * - Liberty
-     - ``func`` at SS and at FF, each written in an OpenROAD session of its
-       own with only that corner loaded, from the ``func`` constraints without
-       ``set_driving_cell``, so that your driver sets the input slew. Its
-       figures rest on the abstract SRAM views and are estimates.
+     - ``func`` at SS and at FF, each measured on the routed block in an
+       OpenROAD session of its own with only that corner loaded (see Timing
+       models below). Its figures rest on the abstract SRAM views and are
+       estimates.
    * - netlists
      - one logical netlist without the physical-only cells (taps, fill and
        decap), and one with every cell
@@ -343,66 +343,133 @@ made by run release_1_1 at commit 97da30c.
    * - stage table
      - the worst post-route setup slack of each arithmetic stage
 
-Timing models against the block
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing models
+~~~~~~~~~~~~~
 
-``make views-compare`` times a few ports of the block in its own session,
-with the sign-off extraction, and the same ports of the Liberty model, both
-with the clock at the pin, no external delay, no uncertainty, the 5% derates
-and a 5 fF load. In run release_1_1 the model read as follows, as it had in run rc1 (slack for setup and
-hold, arrival for clock to output, in ps).
+The Liberty views ``iksano_roi_func_ss.lib`` and ``iksano_roi_func_ff.lib``
+describe the ports in the ``func`` mode, in which ``scan_mode`` and
+``scan_en`` are held at 0 and have no arcs. Each view is measured on the
+routed block with the sign-off extraction at its corner, with propagated
+clocks, the sign-off derates and no clock uncertainty. Every arc counts from
+the block's clock pin, so the clock's insertion delay inside the block is part
+of it.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - figure
-     - block, SS
-     - model, SS
-     - block, FF
-     - model, FF
-   * - ``pix_tdata[0]``
-     - setup
-     - 1046.7
-     - 1070.9
-     - 1015.9
-     - 1030.0
-   * - ``pix_tdata[0]``
-     - hold
-     - -257.3
-     - -234.1
-     - -177.3
-     - -163.0
-   * - ``reg_wdata[0]``
-     - hold
-     - 3.5
-     - 10.3
-     - -10.0
-     - -6.3
-   * - ``map_rd_data[0]``
-     - clock to output, latest
-     - 569.7
-     - 582.4
+   * - pins
+     - arcs
+     - table indices
+   * - every data input, ``scan_in`` included
+     - ``setup_rising`` and ``hold_rising`` against its clock
+     - clock pin transition (10 to 90 ps) by data pin transition (5 to
+       160 ps)
+   * - ``rst_core_n``, ``rst_reg_n``
+     - ``setup_rising`` against each clock that they reach, and no hold arc,
+       since the mode leaves the resets without a hold check
+     - as above
+   * - every output, ``scan_out`` included
+     - two ``rising_edge`` arcs, the latest and the earliest arrival
+     - clock pin transition (10 to 90 ps) by load (1.44 to 92.16 fF)
+   * - ``clk_core``, ``clk_reg``
+     - ``min_clock_tree_path`` and ``max_clock_tree_path``, for your tree
+       builder
      -
-     -
-   * - ``map_rd_data[0]``
-     - clock to output, earliest
-     - 496.0
-     - 523.1
-     -
-     -
-   * - ``pix_tready``
-     - clock to output, earliest
-     - 450.7
-     - 483.2
-     - 269.6
-     - 286.9
 
-Over all ports compared, the model gives input setup and hold 23 to 31 ps
-more slack at SS (7 ps on the register port) and 14 to 18 ps more at FF,
-and output arrivals 13 to 15 ps later (latest) and 21 to 33 ps later
-(earliest) at SS. Its hold figures are therefore optimistic by up to 33 ps
-at SS and 18 ps at FF. The cause has not been traced. The derates that the
-block's session applies to its own clock and data paths are likely to be
-part of it. Keep that much hold margin at the ports when you time against
-the models, or time the block flat.
+A Liberty timing group holds one delay, so each output has two arcs with
+conditions that are always true. A timer such as OpenSTA keeps both and
+takes the later for setup and the earlier for hold. The output pins have no capacitance, because
+the tables already hold the wiring inside the block. The clock tree path arcs
+are written by ``write_timing_model`` without derates and with an ideal edge
+at the pin (322.7 ps and 377.1 ps for a rising ``clk_core`` at SS), and
+OpenSTA uses them in no timing check.
+
+When you time your design against the models, apply the following.
+
+- The block's derates (5% early and late on cells and nets, 10% on the SRAM
+  macros) are already in every arc. Set the cell derate of the model to 1.0,
+  early and late (``set_timing_derate -cell_delay -early 1.0`` and
+  ``-late 1.0`` on ``[get_lib_cells */iksano_roi]``), and keep any
+  ``-cell_check`` derate off it. If your own 5% stays on the model, its
+  clock-to-output arcs read 5% pessimistic (in the comparison below, up to
+  36.6 ps for the latest and 28.9 ps for the earliest arrival at SS), and its
+  setup and hold arcs do not change.
+- Your derates on your own cells and wiring up to the pins apply as usual.
+- The arcs hold no clock uncertainty. Apply your clock uncertainty to the
+  checks at the model's pins and at your registers that capture its outputs,
+  as for any register (27 ps for setup and 8 ps for hold on ``clk_core``,
+  150 ps and 8 ps on ``clk_reg`` in the block's own constraints).
+- Drive ``clk_core`` and ``clk_reg`` from a clock buffer at least as strong as
+  ``BUFx12_ASAP7_75t_L``, and each data input at least as strongly as
+  ``BUFx2_ASAP7_75t_L``. A timer loads the driver with the pin capacitance
+  as one lumped load, while the block's clock pins sit behind a long wire. With
+  ``BUFx2_ASAP7_75t_L`` on ``clk_core`` the model read the clock 3.8 ps
+  later than the extracted block at SS, which made input setup and the
+  earliest output arrival up to 3.8 ps optimistic.
+- Keep at least 9 ps of hold slack at every port. ``make views-compare``
+  lets a model through that is up to 3 ps optimistic, and flat timing in a
+  parent typically reads hold 4 to 6 ps worse than the block's own timing
+  (see Port timing).
+
+``make views-compare`` checks each model against the block. At each corner it
+times every signal port of the routed block with the views' extraction in
+one session, and every port of the model, wrapped in a top with the block's
+port declarations, in another. Both sides get the ``func`` mode, the sign-off
+derates, the clock at its pin with no external delay and no uncertainty,
+``BUFx2_ASAP7_75t_L`` on every data input, ``BUFx12_ASAP7_75t_L`` on each
+clock and 5 fF on every output, and the model side sets its cell derate to
+1.0 as above. The comparison covers input setup and hold, and the latest and
+earliest output arrival, for each rising and falling edge of each port
+against each clock. It fails where a port or figure is missing on either side
+or where the model is optimistic by more than 3 ps, and prints one summary
+line per corner. ``make views-compare-broken`` shows it failing on a model
+table with one hold figure 4 ps optimistic and on one without
+``pix_tvalid``. ``VIEWS_MODELS`` points the comparison at another set of
+models.
+
+On the final database of run release_1_1 the comparison gave the following,
+as the worst optimism of each kind over all 321 signal ports (1,282 figures at
+each corner, in ps, negative where the model is pessimistic). Release 1.1's
+own models were compared with your 5% derates left on the model cell, as
+their notes asked, and the models of this section with the derate set to
+1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 models, SS
+     - release 1.1 models, FF
+     - current models, SS
+     - current models, FF
+   * - input setup
+     - 37.6
+     - 20.9
+     - 1.7
+     - 1.1
+   * - input hold
+     - 30.9
+     - 17.1
+     - 1.0
+     - 0.3
+   * - earliest output arrival
+     - 43.7
+     - 22.5
+     - 1.7
+     - 1.2
+   * - latest output arrival
+     - -8.3
+     - -4.7
+     - -0.4
+     - -0.3
+   * - result
+     - fail
+     - fail
+     - pass
+     - pass
+
+Release 1.1's models were optimistic because ``write_timing_model`` leaves the
+derates out of every arc and writes a single clock-to-output arc from the late
+path, which a parent also reads for hold. They also added a pin capacitance
+to each output's load, on top of tables that already held the block's
+wiring.
