@@ -422,7 +422,8 @@ clock and 5 fF on every output, and the model side sets its cell derate to
 earliest output arrival, for each rising and falling edge of each port
 against each clock. It fails where a port or figure is missing on either side
 or where the model is optimistic by more than 3 ps, and prints one summary
-line per corner. ``make views-compare-broken`` shows it failing on a model
+line per corner. ``make views`` runs it after the read-back, so ``make
+signoff`` does too. ``make views-compare-broken`` shows it failing on a model
 table with one hold figure 4 ps optimistic and on one without
 ``pix_tvalid``. ``VIEWS_MODELS`` points the comparison at another set of
 models.

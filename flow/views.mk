@@ -32,7 +32,9 @@ endef
 
 .PHONY: views views-write views-check views-compare views-compare-broken views-broken views-model-ss views-model-ff views-compare-ss views-compare-ff
 
+# Write the views, read them back and hold the models to the block
 views: views-check
+	@$(MAKE) --no-print-directory views-compare
 
 # Views written from the final database
 views-write:
