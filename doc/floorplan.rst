@@ -322,17 +322,38 @@ of each earlier leaf's driver, one per round, until every leaf lies within
 87 ps to 51 ps at SS before repair. The late tenth of the leaves is not
 touched, so it sets the remaining skew.
 
+The tree stage's transition target is 54 ps at TT at every pin of the tree,
+10% under sign-off's 60 ps limit for clock pins. Three steps of the
+post-tree hook serve it, and the clock nets are routed on M4 to M7 (see
+Routing), where the tree's M5 estimate holds.
+
 Register and SRAM clock pins that lie more than 20 um from their leaf
 driver are driven apart. Such pins hang on the leaves of small clock-gate
 subtrees, whose sinks can be 100 um apart, and in the first routed block 18
 of them were over the 60 ps clock slew limit at TT. The far pins of a leaf
-move to the net that feeds its leaf buffer, and one BUFx4 at their centroid
-drives them, in parallel with the leaf buffer. A buffer at each flop instead
-clocked it about 50 ps late, and the balancing then delayed it again with its
-leaf (run first_pass_tree). Before that, every branch buffer that drives only
-buffers and stands 40 um or more from its loads' centroid moves halfway
-toward them, so that its input and output wires share the length. Both
-steps come before the balancing.
+move to the net that feeds its leaf buffer, and they are gathered into groups
+that reach at most 20 um from the furthest pin left. Each group gets one
+BUFx4 at its centroid, which runs in parallel with the leaf buffer. In
+release 1.1 one buffer served all the far pins of a leaf, and it stood up to
+59 um from them, so ``u_writeback/staged[73]`` read 58.5 ps at TT. A buffer
+at each flop, behind the leaf buffer, clocked it about 50 ps late, and the
+balancing then delayed it again with its leaf (run first_pass_tree). Before
+the grouping, every branch buffer that drives only buffers and stands 40 um
+or more from its loads' centroid moves halfway toward them, so that its
+input and output wires share the length.
+
+Some upper nets spread their leaf buffers over 60 to 150 um, and in release
+1.1 the far inputs of such a net under the snapshot clock gate read 98.9 ps
+at TT. After the grouping, every upper net whose estimated slew exceeds
+55 ps at a load at SS is split. A copy of its driver is placed at the
+centroid of its far half and fed from the same net, so the tree keeps its
+depth, and the split repeats up to three times. A net fed by a clock gate or
+by the port is reported and left alone, because a copy would load the gate.
+On release 1.1's placement (trial tree1), the split made 15 copies, and the
+worst estimated slew at TT fell to 42.8 ps at the register and SRAM clock
+pins and 47.2 ps inside the tree. The port's own input pin reads 76.6 ps on
+the estimate, which comes from the port driver that the constraints assume.
+The balancing comes after both steps.
 
 After the tree is built, the constraints are read again with the tree in
 place, so that the port budgets count from the mean clock arrival at the
@@ -374,24 +395,29 @@ most lowers the sum of the squared distances of all flops outside the
 windows. A swap stays only while the worst setup slack of both corners stays
 at or above 30 ps (or its starting value, if lower), the worst hold slack at
 or above zero (likewise), and the slew on the net that the cell drives under
-70 ps at SS or no higher than before. 70 ps at SS corresponds to about
-53 ps at TT, below the 60 ps limit, since run rc1 read 76.6 ps at SS where
-it read 58.5 ps at TT. The step stops once the spread at both corners is
+54 ps at SS or no higher than before. Slew at SS bounds slew at TT, so the
+guard keeps the tree's target of 54 ps at TT. Release 1.1 used 70 ps at SS,
+taken from the ratio of 76.6 to 58.5 ps at a register pin, but inside the
+tree, where the wire sets the slew, SS and TT differ by only 7%. The step stops once the spread at both corners is
 within 24 ps, when no swap lowers the distance, or after 40 steps.
 
 The step reads both corners in one session in ``func``. Each corner's
 midpoint arrival is taken from the latest and earliest arrivals, divided by
 the 5% derates, which the step reads from the constraints. This estimate came
 within 1 ps of make's one-corner sessions in run clock_trial, and the
-clock-skew check of make, at 30 ps in each mode and corner, is what the
-block is judged by. The hold step at the end of the stage balance then
+clock-skew check of make is what the block is judged by. It measures each
+mode at SS, TT and FF, and fails on skew over 30 ps at any corner, or on a
+register or tree pin over 54 ps of slew at TT. The hold step at the end of the stage balance then
 restores the 3 ps hold margin that the swaps may take.
 
 Routing
 -------
 
 Signals are routed on M2 to M7, with M1 used only inside the cells and for
-pin access. The power grid keeps the shapes that the floorplan gave it: rails
+pin access. The clock nets are held to M4 to M7. In release 1.1 the router
+put 55% of the clock wire on M2 and M3, whose resistance is about twice that
+of M4 and M5, and the routed tree then spread 15 ps wider than its M5
+estimate. The power grid keeps the shapes that the floorplan gave it: rails
 on M1 and M2, the sparse M5 straps and the mesh on M8 and M9. The global
 router is run first, and timing is repaired once more on its parasitics. The
 detailed router then works from its guides. The kit has no antenna rules, so
