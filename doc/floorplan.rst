@@ -482,3 +482,19 @@ inputs missed hold at FF by 1.7 ps. The tree stage of the parallel far-pin
 buffers and the moved branch buffers gave 29.6 ps at SS and 30.7 ps at FF on
 the first_pass placement, with estimated parasitics (run tree_trial). The
 routed figures are in the run record of the release run.
+
+Sessions on the routed block
+----------------------------
+
+Every session on the routed block (the stage balance with its clock step, the
+post-route checks and the views) reads the extraction before the
+constraints. The constraints ask for the mean clock arrival at the
+registers and take the register nearest to it as the reference of the port
+budgets, so read first they choose on unannotated wires. In run rc1 the
+balance session read a worst setup slack of 37.9 ps where sign-off read
+44.3 ps for that reason. The sessions read each sequential library through a
+copy in which the clock gates' CLK to GCLK arc carries no condition. OpenSTA
+passes no clock edge through a gate whose test enable is held at 1, which
+left every gated flop untimed in ``shift``. ``make timing-correlation``
+holds the sessions to sign-off's figures on the final database, within
+0.5 ps (see the verification notes, Own checks on the layout).

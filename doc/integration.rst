@@ -432,8 +432,9 @@ On the final database of run release_1_1 the comparison gave the following,
 as the worst optimism of each kind over all 321 signal ports (1,282 figures at
 each corner, in ps, negative where the model is pessimistic). Release 1.1's
 own models were compared with your 5% derates left on the model cell, as
-their notes asked, and the models of this section with the derate set to
-1.0. ``make views-compare`` itself sets the derate to 1.0 for both, and then
+their notes asked, by a copy of the comparison script with the derate lines
+removed, which is not a make target. The models of this section were
+compared by ``make views-compare`` with the derate set to 1.0. ``make views-compare`` itself sets the derate to 1.0 for both, and then
 reads release 1.1's models up to 76.8 ps optimistic at SS and 42.2 ps at FF.
 
 .. list-table::

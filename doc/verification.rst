@@ -522,10 +522,29 @@ check reports the damage.
      - every cell swapped to SLVT
    * - ``make clock-skew``
      - skew and insertion delay of both clocks at the flop clock pins (SRAM
-       pins apart), and clock slew, in ``func`` and ``shift`` at SS and FF,
-       one corner a session, on the sign-off parasitics. It fails over 30 ps
-       of skew.
-     - a leaf buffer of ``clk_core`` replaced by a hold buffer
+       pins apart), the worst slew at a register clock pin and at any other
+       pin of the tree, in ``func`` and ``shift`` at SS, TT and FF, one corner
+       a session, on the sign-off parasitics. It fails over 30 ps of skew at
+       any corner, and where a register clock pin or a tree pin reads more
+       than 54 ps of slew at TT.
+     - a leaf buffer of ``clk_core`` replaced by a hold buffer, and the
+       branch buffer that drives the most clock cells weakened
+   * - ``make timing-correlation``
+     - the worst setup and hold slack of the project's own sessions on the
+       final database (the libraries, names, sign-off extraction and
+       constraints that the stage balance and the post-route checks read),
+       in ``func`` and ``shift`` at SS, TT and FF, beside sign-off's figures
+       for the same database. It fails where a pair differs by more than
+       0.5 ps, where a figure is missing, or where sign-off's report belongs
+       to another database.
+     - the sessions run with the constraints read before the parasitics
+       (``make timing-correlation-broken``)
+   * - ``make views-compare``
+     - every signal port of each Liberty model against the routed block at
+       SS and FF (see the integration notes, Timing models). It fails where
+       the model is optimistic by more than 3 ps or a figure is missing.
+     - one hold figure made 4 ps optimistic, and ``pix_tvalid`` removed
+       (``make views-compare-broken``)
    * - ``make stage-table``
      - worst setup slack of each arithmetic stage at SS in ``func`` on the
        sign-off parasitics, and the spread against 106.6 ps
