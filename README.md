@@ -67,7 +67,8 @@ Closed:
   `PIXELS` = 4, frozen at commit 3dcd36e
 - self-checking bench of eleven runs, which passes in `signoff` on the RTL
   and on both netlists, with coverage (100% of lines, 99.3% of branches) and
-  mutants, and a table of the required reset tests (`tb/`,
+  mutants, two more runs of the core reset across the map swap's crossing
+  to `irq`, and a table of the required reset tests (`tb/`,
   `doc/verification.rst`)
 - constraints for `func` and `shift` (`constraints/`)
 - synthesis, floorplan, power grid, scan swap and stitch, placement, clock
@@ -77,24 +78,33 @@ Closed:
   SDC, stage table) by `make views`, each read back
 - sign-off configuration with crossings, inserted scan and feed points
   (`signoff/`), and the own checks of the layout: scan shift, four-state
-  reset, SLVT share, clock skew, stage table, floorplan and fanout
+  reset, SLVT share, clock skew and slew, stage table, floorplan and fanout,
+  and the correlation of the project's sessions with sign-off
 - release 1.0 and release 1.1, each with its release run (`runs/`)
 
 Open:
 
-- the Liberty models read hold at the ports up to 33 ps better at SS and 18 ps at
-  FF than the block's own port timing (run release_1_1,
-  `make views-compare`), so a parent should keep
-  that margin at the ports or time the block flat
-- the sessions of the stage balance and of the post-route checks read the
-  constraints before the parasitics, so the register that the port budgets
-  count from is chosen on unextracted timing. Their port paths then read up
-  to 6.4 ps worse than sign-off's (the balance's worst setup slack was
-  37.9 ps where sign-off read 44.3 ps in run rc1). Sign-off's port timing is
-  the judged figure.
-- the worst register clock pin reads 58.5 ps of slew at TT against 60 ps
-- one reset case is covered in part: a core reset at one cycle of the map
-  swap's crossing to `irq`, not at each (`doc/verification.rst`)
+- release 1.2, on main since release 1.1 and not yet through a release run.
+  It rebuilds the Liberty models from the derated block and holds every
+  signal port of them to the block within 3 ps (`make views-compare`; on
+  release 1.1's database the new models read at most 1.7 ps optimistic at SS
+  and 1.2 ps at FF, where release 1.1's own models read up to 76.8 ps and
+  42.2 ps), reads the extraction before the constraints in every session on
+  the routed block and checks those sessions against sign-off within 0.5 ps
+  (`make timing-correlation`), and changes the clock tree for a slew target
+  of 54 ps at TT (`doc/floorplan.rst`, Clock tree). Until its release run,
+  the figures above and the views are release 1.1's.
+- release 1.1's worst register clock pin reads 58.5 ps of slew at TT, over
+  the 54 ps target of release 1.2, and a net inside its tree reads 98.9 ps at
+  TT (`make clock-skew` of release 1.2 on release 1.1's database fails on
+  both)
+- the release 1.1 models read hold at the ports up to 33 ps better than the
+  block's own port timing, so a parent of release 1.1 should keep that
+  margin at the ports or time the block flat
+- the two runs of the core reset at each cycle of the map swap's crossing to
+  `irq` (`test=reset_swap_reg_first`, `test=reset_swap_core_first`) run in
+  the coverage and mutants checks only, not in `bench` or on the netlists,
+  because each takes about 30 s
 
 ## Using it
 
@@ -115,12 +125,13 @@ packages and checks the rest.
 | `make report-route` | routed timing in each mode at SS and FF, and the routed picture |
 | `make route`, `make balance` | detailed routing, then the clock step and the stage balance by threshold swaps on the routed block |
 | `make signoff` | builds to GDS, runs `signoff run signoff/iksano_roi.toml`, the own checks below and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make views` | the hand-off views under `build/flow/views`, each read back; `make views-compare` compares the Liberty models' port timing with the block's |
+| `make views` | the hand-off views under `build/flow/views`, each read back, and `make views-compare`, which holds every signal port of the Liberty models to the block within 3 ps |
 | `make grid-trial` | rebuilds the power grid on a routed database and solves its static drop at a sign-off run's instance power |
 | `make scan-shift`, `make reset-x` | scan shift simulation through all 16 chains of the final netlist, and the four-state reset simulation of the RTL |
-| `make slvt-share`, `make clock-skew`, `make stage-table`, `make check-final`, `make power-sources` | SLVT share, clock skew and insertion, post-route stage table, floorplan and fanout on the final database, and the IR feed points |
+| `make slvt-share`, `make clock-skew`, `make stage-table`, `make check-final`, `make power-sources` | SLVT share, clock skew, insertion and slew at SS, TT and FF, post-route stage table, floorplan and fanout on the final database, and the IR feed points |
+| `make timing-correlation` | the project's own sessions' setup and hold slack beside sign-off's, within 0.5 ps |
 | `make <check>-broken` | runs each own check on a damaged copy and passes only if the check fails |
 | `make doc/placed.png` | the layout picture of this file |
-| `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
+| `python3 model/make_cases.py`, `python3 tests/make_reset_swap.py` | regenerate `tests/cases/` from the model, and the two cases of the core reset across the swap's crossing to `irq` |
 
 Continuous integration runs `.ci/run`, which calls `make ci`.
