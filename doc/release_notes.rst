@@ -1,6 +1,30 @@
 Iksano-ROI release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 delivers the block of release 1.1 with a changed clock tree,
+new timing models and sessions that time the routed block as sign-off does.
+The RTL and the constraints are those of release 1.1.
+
+* The clock tree stage gathers far clock pins into groups of at most 20 um,
+  each with its own buffer, and splits the upper clock nets whose slew
+  exceeds 55 ps at SS on its estimate by a copy of their driver. The clock
+  nets are routed on M4 to M7. Release 1.2 holds every clock pin to 54 ps of
+  slew at TT, 10% under sign-off's bar (Iksano-ROI floorplan, Clock tree).
+* The Liberty models are measured on the routed block with its derates,
+  with the latest and the earliest clock-to-output arrival as separate arcs
+  and without output pin capacitance. ``make views-compare`` holds every
+  signal port of them to the block within 3 ps, and the integration notes
+  say which derates and margins a parent applies (Iksano-ROI integration
+  notes, Timing models).
+* Every session on the routed block reads the extraction before the
+  constraints, and ``make timing-correlation`` holds them to sign-off's slack
+  within 0.5 ps. ``make clock-skew`` measures TT as well as SS and FF.
+* The bench covers a core reset at each cycle of the map swap's crossing to
+  ``irq`` (Iksano-ROI verification, Reset tests).
+
 Release 1.1
 -----------
 
