@@ -168,10 +168,13 @@ the budget from the pin. The block meets the rest of the period inside.
 The minimum delay is 0 ps on both sides of every port. The block's own hold
 check therefore assumes that an input changes no earlier than the clock edge
 at its registers, and your capture registers must meet hold on the block's
-outputs with their own wiring. Keep at least 6 ps of hold slack at every port
-in your timing. A block timed flat inside its parent typically reads hold 4
-to 6 ps worse than in its own timing, because the wiring and clock arrival at
-the boundary change, and this block has not yet been timed flat in a parent.
+outputs with their own wiring. When you time the block flat, from its
+netlist and SPEF, keep at least 6 ps of hold slack at every port. A block
+timed flat inside its parent typically reads hold 4 to 6 ps worse than in
+its own timing, because the wiring and clock arrival at the boundary change.
+This block has not yet been timed flat in a parent, so the 6 ps is an
+allowance, not a measured figure. When you time against the Liberty models,
+keep the 9 ps that Timing models gives.
 Its own worst hold slack is +4.7 ps at SS and +5.2 ps at FF, in both modes.
 
 The budgets were checked with every input driven by ``BUFx2_ASAP7_75t_L`` and
@@ -377,8 +380,13 @@ of it.
      -
 
 A Liberty timing group holds one delay, so each output has two arcs with
-conditions that are always true. A timer such as OpenSTA keeps both and
-takes the later for setup and the earlier for hold. The output pins have no capacitance, because
+conditions that are always true. OpenSTA keeps both and takes the later for
+setup and the earlier for hold. A timer that merges arcs of the same type
+and sense keeps only one, which could read hold optimistic by the spread
+between the two arrivals, so time the models with OpenSTA. The models
+describe ``func`` only. In ``shift``, time the scan ports and the resets
+against the block's own ``shift`` budgets (see Port timing), or time the
+block flat. The output pins have no capacitance, because
 the tables already hold the wiring inside the block. The clock tree path arcs
 are written by ``write_timing_model`` without derates and with an ideal edge
 at the pin (322.7 ps and 377.1 ps for a rising ``clk_core`` at SS), and
@@ -407,9 +415,12 @@ When you time your design against the models, apply the following.
   later than the extracted block at SS, which made input setup and the
   earliest output arrival up to 3.8 ps optimistic.
 - Keep at least 9 ps of hold slack at every port. ``make views-compare``
-  lets a model through that is up to 3 ps optimistic, and flat timing in a
-  parent typically reads hold 4 to 6 ps worse than the block's own timing
-  (see Port timing).
+  lets a model through that is up to 3 ps optimistic, and the 6 ps allowance
+  of Port timing comes on top.
+- The comparison holds the models to the block with each data input driven
+  by ``BUFx2_ASAP7_75t_L`` and each output loaded with 5 fF. The other
+  points of the tables are measured on the block in the same way but are not
+  compared, so keep to that drive and load, as Port timing asks.
 
 ``make views-compare`` checks each model against the block. At each corner it
 times every signal port of the routed block with the views' extraction in
