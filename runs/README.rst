@@ -209,3 +209,18 @@ their own files. They are not flow runs and have no row above.
      - rc1, routed
      - the clock step of commit 7e688ad, threshold swaps of 19 clock cells:
        skew 24.8 ps at SS and 23.6 ps at FF against 45.0 and 31.1 ps
+   * - tree1_trial
+     - release_1_1, placed
+     - the tree stage of commit 9441577: far-pin groups of 20 um and copies
+       of the drivers of slow upper nets, worst slew at TT 42.8 ps at the
+       register pins and 47.2 ps in the tree on the estimate, against
+       54.2 ps and 102.2 ps
+   * - views_trace
+     - release_1_1, final
+     - the timing models measured on the derated block: worst optimism
+       1.7 ps at SS and 1.2 ps at FF over 321 ports, against 76.8 ps and
+       42.2 ps for release 1.1's models
+   * - session_order
+     - rc1 and release_1_1, final
+     - parasitics before constraints in every session, and the clock-gate
+       library copy for ``shift``: every slack within 0.001 ps of sign-off's
