@@ -13,7 +13,9 @@ the stage balance by threshold swaps on the routed block. Rows 43 to 50 come
 from the review of the clock step, which swaps the flavour of clock cells on
 the routed block. Run r2 is ``make signoff`` at commit 7e688ad on a copy of
 run rc1's build folder, which rebuilt the stage balance and the final
-database only.
+database only. Rows 51 to 62 come from the review of release 1.2's changes:
+the timing models measured on the block, the session order with its
+correlation check, and the clock tree's slew steps.
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +386,116 @@ database only.
        step is part of, and the integration notes give the insertion delays
        of the release run.
      - run r2: insertion 359.1 to 383.9 ps at SS (mean 372.9) and 217.1 to 240.6 ps at FF (mean 228.0); ``make views`` passed
+   * - 51
+     - The integration notes' list of views still names the views of run
+       release_1_1, whose models read up to 76.8 ps optimistic under the new
+       rule of a cell derate of 1.0, and both sets of models carry the same
+       file names.
+     - serious
+     - The views and the integration notes are renewed from the release
+       run of release 1.2, which names its run and commit and gives the
+       ``views-compare`` summary of each corner. The release notes say that
+       release 1.1's models must not be used with the new rules.
+     - release run of release 1.2, ``make views``
+   * - 52
+     - The notes asked for 6 ps of hold slack at the ports in one section and
+       9 ps in another, and the 4 to 6 ps that flat timing may lose was not
+       measured on this block.
+     - minor
+     - One rule for flat timing (6 ps, stated as an allowance) and one for
+       the models (9 ps, the 3 ps of the comparison on top), each given once.
+     - integration notes, Port timing and Timing models
+   * - 53
+     - ``views-compare`` holds the models to the block at one drive and one
+       load only, while the tables reach 92.16 fF and 160 ps.
+     - minor
+     - The notes say that the comparison covers inputs driven by
+       ``BUFx2_ASAP7_75t_L`` and 5 fF loads, and ask the parent to keep to
+       that drive and load, as the port budgets already do.
+     - integration notes, Timing models
+   * - 54
+     - The models describe ``func`` only, so a parent has no arcs for
+       ``scan_en``, ``scan_mode`` or the resets in ``shift``.
+     - minor
+     - No shift model. The notes ask the parent to time the scan ports and
+       resets against the block's own ``shift`` budgets, or to time the block
+       flat. Listed as an open item.
+     - integration notes, Timing models
+   * - 55
+     - The latest and earliest clock-to-output arcs are two groups with
+       conditions that are always true, and a timer that merges them keeps
+       one arc for both checks.
+     - minor
+     - The notes name OpenSTA as the timer for which the arcs hold. A min and
+       a max library for each corner are not built. Listed as an open item.
+     - run views_trace: OpenSTA took the later arc for setup and the earlier
+       for hold
+   * - 56
+     - The stage balance and the clock step time SS and FF in one session,
+       and a port budget has one reference register for both corners, which
+       may differ from sign-off's one-corner choice. The constraints are not
+       read again after the clock step.
+     - minor
+     - No change. Each budget counts from its reference register's own
+       arrival at each corner, so the 145 ps between the SS and FF means is
+       followed, and the reference follows the swaps. The two-corner session
+       chose ``u_map_builder/right_half_width[6]`` where sign-off chose
+       ``u_register_file/threshold[2]``. ``make timing-correlation`` holds the
+       one-corner sessions of the post-route checks to sign-off, not the
+       two-corner session.
+     - run session_order: the two-corner session read 44.33 ps of setup and
+       4.81 ps of hold on release 1.1's balanced database, as sign-off did
+   * - 57
+     - The sessions read a copy of the sequential libraries in which the
+       clock gates pass the clock unconditionally. If sign-off left the gated
+       flops unclocked in ``shift``, the correlation would compare different
+       endpoints.
+     - minor
+     - No change. Sign-off times the gated flops in ``shift``, and the
+       sessions match its figures there, which they did not before the copy.
+     - run session_order: ``shift`` pairs within 0.001 ps on release 1.1, up
+       to 9.9 ps apart without the copy
+   * - 58
+     - The correlation pairs the worst setup and hold slack only, and asked
+       for TT figures that sign-off might not give.
+     - minor
+     - Sign-off's report gives setup and hold at SS, TT and FF in both modes,
+       and a missing figure fails the check. Stage and port-group slacks are
+       not paired, since sign-off reports no such groups.
+     - run session_order: 12 pairs on release 1.1, every one within 0.001 ps
+   * - 59
+     - The requirements ask for a tree built to meet the clock slew limit at
+       the slow corner, while the project targets 54 ps at TT, and the
+       split (55 ps at SS) and the clock step's guard (54 ps at SS) use
+       other corners, which may block the step's slowing swaps.
+     - serious
+     - No change to the targets. The constraints set no limit on clock-path
+       transitions, so the requirement's slow-corner rule does not apply,
+       and sign-off's clock slew bar (60 ps) is at TT. The split at 55 ps at
+       SS on the estimate and the guard at 54 ps at SS both bound TT below
+       54 ps. Whether the guard stops the step short of 24 ps is read from
+       the clock step's log in run r3.
+     - run r3, balance log and ``make clock-skew``
+   * - 60
+     - The ``clk_core`` port's own input pin reads 76.6 ps at TT on the tree
+       stage's estimate, from the driver that the constraints assume.
+     - minor
+     - ``make clock-skew`` counts that pin as a tree pin and holds it to
+       54 ps at TT on the extracted block. Release 1.1 read it under 51.2 ps
+       at TT there.
+     - run r3, ``make clock-skew``
+   * - 61
+     - A split or a far-pin group can add load to a net fed by a clock gate
+       or the port, which the split only reports.
+     - minor
+     - The tree stage reports such nets, and none was reported. A tree stage
+       that stops on them is not built.
+     - run tree1_trial, attempt 3: 0 nets reported, 15 copies
+   * - 62
+     - A far-pin group takes pins within 20 um of its furthest pin and puts
+       its buffer at their centroid, which can stand 31 um from a pin.
+     - minor
+     - No change. The largest distance is read from the tree stage's
+       database.
+     - run tree1_trial, attempt 3: at most 14.0 um from a far-pin buffer to
+       its pins, 0 pins over 20 um (59.9 um and 16 pins in release 1.1)
