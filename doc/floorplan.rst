@@ -323,9 +323,8 @@ of each earlier leaf's driver, one per round, until every leaf lies within
 touched, so it sets the remaining skew.
 
 The tree stage's transition target is 54 ps at TT at every pin of the tree,
-10% under sign-off's 60 ps limit for clock pins. Three steps of the
-post-tree hook serve it, and the clock nets are routed on M4 to M7 (see
-Routing), where the tree's M5 estimate holds.
+10% under sign-off's 60 ps limit for clock pins. The far-pin groups and the
+split of slow upper nets below serve it.
 
 Register and SRAM clock pins that lie more than 20 um from their leaf
 driver are driven apart. Such pins hang on the leaves of small clock-gate
@@ -414,10 +413,13 @@ Routing
 -------
 
 Signals are routed on M2 to M7, with M1 used only inside the cells and for
-pin access. The clock nets are held to M4 to M7. In release 1.1 the router
-put 55% of the clock wire on M2 and M3, whose resistance is about twice that
-of M4 and M5, and the routed tree then spread 15 ps wider than its M5
-estimate. The power grid keeps the shapes that the floorplan gave it: rails
+pin access. The platform gives the clock nets M4 to M7, but the global
+router's guides still take them onto M2 and M3, and the detailed router put
+55% of the clock wire there in release 1.1 and 53% in run r3. Those layers
+have about twice the resistance of M4 and M5, so the routed tree spreads
+wider than its M5 estimate (45.8 ps against 23.5 ps at SS in run r3), and
+the clock step closes the difference. Setting the same range again before
+global routing, as the release 1.2 commit does, changed no guide. The power grid keeps the shapes that the floorplan gave it: rails
 on M1 and M2, the sparse M5 straps and the mesh on M8 and M9. The global
 router is run first, and timing is repaired once more on its parasitics. The
 detailed router then works from its guides. The kit has no antenna rules, so

@@ -10,9 +10,12 @@ The RTL and the constraints are those of release 1.1.
 
 * The clock tree stage gathers far clock pins into groups of at most 20 um,
   each with its own buffer, and splits the upper clock nets whose slew
-  exceeds 55 ps at SS on its estimate by a copy of their driver. The clock
-  nets are routed on M4 to M7. Release 1.2 holds every clock pin to 54 ps of
-  slew at TT, 10% under sign-off's bar (Iksano-ROI floorplan, Clock tree).
+  exceeds 55 ps at SS on its estimate by a copy of their driver. Release 1.2
+  holds every clock pin to 54 ps of slew at TT, 10% under sign-off's bar
+  (Iksano-ROI floorplan, Clock tree). Its commit also sets the clock nets'
+  layers to M4 to M7 before global routing, which repeats the platform's
+  range and changes nothing, since the global router still uses M2 and M3
+  for them.
 * The Liberty models are measured on the routed block with its derates,
   with the latest and the earliest clock-to-output arrival as separate arcs
   and without output pin capacitance. ``make views-compare`` holds every

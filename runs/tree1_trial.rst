@@ -82,7 +82,10 @@ after the far-pin step and reported no net fed by a gate or the port. Its
 far-pin buffers stand at most 14.0 um from their pins, against 59.9 um in
 release 1.1. The port's own input pin (``wire2931/A``) reads 76.6 ps on the
 estimate, set by the port driver that the constraints assume. Global
-routing of attempt 3 with the clock nets on M4 to M7 gave no overflow
+routing of attempt 3 gave no overflow
 (15.25% of the capacity used) and a worst setup slack of -60.4 ps before
-its repair, against -63.4 ps in release 1.1. The routed figures are in the
-record of run r3.
+its repair, against -63.4 ps in release 1.1. The clock layer range of M4 to
+M7 that attempt 3 set before global routing was already the platform's, and
+its guides still ran on M2 and M3 (17,431 and 11,729 um of guide against
+9,397 um on M4), as did a global route in a scratch session with the range
+set. The routed figures are in the record of run r3.
