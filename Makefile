@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" $(FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts global-route route balance final report-route signoff power-sources power-sources-broken ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route balance eco final report-route signoff power-sources power-sources-broken ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
 
 all: place
 
@@ -34,6 +34,7 @@ cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
 route: $(FLOW_WORK)/routed.odb
 balance: $(FLOW_WORK)/balanced.odb
+eco: $(FLOW_WORK)/eco_routed.odb
 final: $(FLOW_WORK)/final.gds
 
 # Stage inputs by content
@@ -48,6 +49,7 @@ CTS_INPUTS := $(CTS_SCRIPTS) flow/config.mk constraints/iksano_roi_func.sdc
 ROUTE_INPUTS := flow/config.mk flow/cts.mk flow/pre_global_route.tcl
 BALANCE_INPUTS := flow/session.tcl flow/extract.tcl flow/recover_power.tcl flow/vt_balance.tcl flow/clock_swap.tcl \
 	flow/stage_slack.tcl constraints/iksano_roi_func.sdc
+ECO_INPUTS := flow/eco_route.tcl flow/eco_nets.tcl
 FINAL_INPUTS := flow/config.mk flow/cts.mk
 
 # The cell restrictions count as an input of every stage.
@@ -74,6 +76,9 @@ $(STAMPS)/route.sha: FORCE
 
 $(STAMPS)/balance.sha: FORCE
 	$(call stamp,$(BALANCE_INPUTS),$(PLACE_DONT_USE))
+
+$(STAMPS)/eco.sha: FORCE
+	$(call stamp,$(ECO_INPUTS),$(PLACE_DONT_USE))
 
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(FINAL_INPUTS),$(PLACE_DONT_USE))
@@ -157,8 +162,19 @@ $(FLOW_WORK)/balanced.odb: $(FLOW_WORK)/routed.odb $(STAMPS)/balance.sha
 	cp $@.new $(RESULTS)/5_route.odb
 	mv $@.new $@
 
+# Routing ECO on the balanced block
+# The listed nets are routed again where sign-off's routing check found a
+# marker that the detailed router had not reported.
+$(FLOW_WORK)/eco_routed.odb: $(FLOW_WORK)/balanced.odb $(STAMPS)/eco.sha
+	@echo "== routing ECO"
+	@ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$@.new ECO_NETS=flow/eco_nets.tcl ECO_DRC_REPORT=$(FLOW_WORK)/eco_drc.rpt \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco_route.tcl > $(FLOW_WORK)/eco.log 2>&1; status=$$?; \
+	grep -E '^(ECO|ERROR|Error)|DRT-0199' $(FLOW_WORK)/eco.log; test $$status -eq 0
+	cp $@.new $(RESULTS)/5_route.odb
+	mv $@.new $@
+
 # Final database, netlist, SPEF and GDS
-$(FLOW_WORK)/final.gds: $(FLOW_WORK)/balanced.odb $(STAMPS)/final.sha
+$(FLOW_WORK)/final.gds: $(FLOW_WORK)/eco_routed.odb $(STAMPS)/final.sha
 	@echo "== final database and GDS"
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(FLOW_WORK)/final.odb

@@ -130,6 +130,10 @@ estimate_parasitics -placement
 set split_distance 20.0
 set group_reach 20.0
 set split_buffer BUFx4_ASAP7_75t_L
+
+# Drive an SRAM clock pin with a tree buffer, because a BUFx4 gave
+# 55.9 ps at its output at TT in run r3
+set macro_split_buffer BUFx12_ASAP7_75t_L
 set far_groups {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -202,14 +206,18 @@ foreach group $far_groups {
         incr parallel
     }
     set pin_names {}
+    set buffer $split_buffer
     foreach iterm $far_pins {
         if {$feed_net ne [$iterm getNet]} {
             $iterm disconnect
             $iterm connect $feed_net
         }
         lappend pin_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set buffer $macro_split_buffer
+        }
     }
-    lappend moved_groups [list $pin_names $location_x $location_y]
+    lappend moved_groups [list $pin_names $location_x $location_y $buffer]
 }
 estimate_parasitics -placement
 
@@ -217,8 +225,8 @@ estimate_parasitics -placement
 set split 0
 set split_pins 0
 foreach group $moved_groups {
-    lassign $group pin_names location_x location_y
-    insert_buffer -buffer_cell $split_buffer -buffer_name clock_split_$split -net_name clock_split_net_$split \
+    lassign $group pin_names location_x location_y buffer
+    insert_buffer -buffer_cell $buffer -buffer_name clock_split_$split -net_name clock_split_net_$split \
         -load_pins $pin_names -location [list $location_x $location_y]
     incr split
     incr split_pins [llength $pin_names]
