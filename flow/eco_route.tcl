@@ -11,6 +11,10 @@ if {[llength $eco_nets] == 0} {
     exit 0
 }
 
+# Take the filler cells out, since the router was run before them and would
+# otherwise repair every wire that meets a filler
+remove_fillers
+
 # Take the listed nets' wires off, keeping their guides
 foreach name $eco_nets {
     set net [$block findNet $name]
@@ -47,4 +51,8 @@ if {$markers > 0} {
     exit 1
 }
 puts "ECO routed [llength $eco_nets] nets again with no router marker"
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+check_placement
 write_db $::env(ECO_OUTPUT_ODB)
