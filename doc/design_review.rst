@@ -473,9 +473,10 @@ correlation check, and the clock tree's slew steps.
        transitions, so the requirement's slow-corner rule does not apply,
        and sign-off's clock slew bar (60 ps) is at TT. The split at 55 ps at
        SS on the estimate and the guard at 54 ps at SS both bound TT below
-       54 ps. Whether the guard stops the step short of 24 ps is read from
-       the clock step's log in run r3.
-     - run r3, balance log and ``make clock-skew``
+       54 ps. The guard did not stop the step short of 24 ps in run r3.
+     - run r3: 19 steps (9 to SLVT, 10 to RVT), 23.2 ps at SS and 23.9 ps at
+       FF by the step's estimate; ``make clock-skew`` 24.5, 22.7 and 23.2 ps
+       at SS, TT and FF
    * - 60
      - The ``clk_core`` port's own input pin reads 76.6 ps at TT on the tree
        stage's estimate, from the driver that the constraints assume.
@@ -483,7 +484,8 @@ correlation check, and the clock tree's slew steps.
      - ``make clock-skew`` counts that pin as a tree pin and holds it to
        54 ps at TT on the extracted block. Release 1.1 read it under 51.2 ps
        at TT there.
-     - run r3, ``make clock-skew``
+     - run r3: 49.7 ps at TT, the second worst tree pin after the SRAM's
+       far-pin buffer (55.9 ps, since given a BUFx12)
    * - 61
      - A split or a far-pin group can add load to a net fed by a clock gate
        or the port, which the split only reports.

@@ -179,6 +179,18 @@ run that decided something is in its own file.
      - 53,124
      - 60,156 after routing
      - 31,255
+   * - r3
+     - f817cdc
+     - 4
+     - GDS, ``make signoff``: sign-off FAIL (1 routing marker), ``clock-skew`` FAIL (55.9 ps tree pin at TT)
+     - +43.4
+     - 0
+     - +11.2 (SS), +7.1 (FF)
+     - 0
+     - 0 router markers, 1 judged routing marker
+     - 53,124
+     - 60,130 after routing
+     - 31,255
 
 Trials on a saved database
 --------------------------
