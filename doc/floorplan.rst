@@ -332,7 +332,9 @@ subtrees, whose sinks can be 100 um apart, and in the first routed block 18
 of them were over the 60 ps clock slew limit at TT. The far pins of a leaf
 move to the net that feeds its leaf buffer, and they are gathered into groups
 that reach at most 20 um from the furthest pin left. Each group gets one
-BUFx4 at its centroid, which runs in parallel with the leaf buffer. In
+BUFx4 at its centroid, which runs in parallel with the leaf buffer, or a
+BUFx12 where the group holds an SRAM clock pin, since in run r3 a BUFx4 in
+front of one SRAM read 55.9 ps at its output at TT. In
 release 1.1 one buffer served all the far pins of a leaf, and it stood up to
 59 um from them, so ``u_writeback/staged[73]`` read 58.5 ps at TT. A buffer
 at each flop, behind the leaf buffer, clocked it about 50 ps late, and the
@@ -419,7 +421,17 @@ router's guides still take them onto M2 and M3, and the detailed router put
 have about twice the resistance of M4 and M5, so the routed tree spreads
 wider than its M5 estimate (45.8 ps against 23.5 ps at SS in run r3), and
 the clock step closes the difference. Setting the same range again before
-global routing, as the release 1.2 commit does, changed no guide. The power grid keeps the shapes that the floorplan gave it: rails
+global routing, as the release 1.2 commit does, changed no guide.
+
+Sign-off's routing check can find a marker that the detailed router did
+not report (one corner spacing on M3 in run r3). Such markers are mended by
+a routing ECO on the balanced block (``make eco``, ``flow/eco_route.tcl``),
+which takes the fillers out, routes the nets listed in
+``flow/eco_nets.tcl`` again with the flow's router settings, and fills the
+rows again. It stops with an error on a listed net that is missing, on a net
+left unrouted or on a marker of the router. Each entry of the list names the
+marker, its run and its place. With an empty list the stage passes the
+database through. The power grid keeps the shapes that the floorplan gave it: rails
 on M1 and M2, the sparse M5 straps and the mesh on M8 and M9. The global
 router is run first, and timing is repaired once more on its parasitics. The
 detailed router then works from its guides. The kit has no antenna rules, so
