@@ -84,16 +84,24 @@ Closed:
 
 Open:
 
-- release 1.2, on main since release 1.1 and not yet through a release run.
+- release 1.2, on main since release 1.1, which has not passed a release run.
   It rebuilds the Liberty models from the derated block and holds every
-  signal port of them to the block within 3 ps (`make views-compare`; on
-  release 1.1's database the new models read at most 1.7 ps optimistic at SS
-  and 1.2 ps at FF, where release 1.1's own models read up to 76.8 ps and
-  42.2 ps), reads the extraction before the constraints in every session on
-  the routed block and checks those sessions against sign-off within 0.5 ps
-  (`make timing-correlation`), and changes the clock tree for a slew target
-  of 54 ps at TT (`doc/floorplan.rst`, Clock tree). Until its release run,
-  the figures above and the views are release 1.1's.
+  signal port of them to the block within 3 ps (`make views-compare`: at most
+  1.7 ps optimistic at SS and 1.2 ps at FF in run r3, where release 1.1's own
+  models read up to 76.8 ps and 42.2 ps on its database), reads the
+  extraction before the constraints in every session on the routed block
+  and checks those sessions against sign-off within 0.5 ps
+  (`make timing-correlation`: every pair within 0.001 ps in run r3), and
+  changes the clock tree for a slew target of 54 ps at TT
+  (`doc/floorplan.rst`, Clock tree). Run r3 (`runs/r3.rst`) brought the
+  worst register clock pin from 58.5 ps to 39.1 ps at TT, but failed
+  sign-off on one routing marker that the detailed router had not reported,
+  and `make clock-skew` on one far-pin buffer in front of an SRAM clock pin
+  (55.9 ps at TT). Both have a fix on main that has not yet been through a
+  full run: a BUFx12 for far SRAM clock pins, and a routing ECO stage whose
+  route has not yet run to its end. The release run of commit 7a7bd9c was
+  stopped during its detailed route. Until release 1.2 passes, the figures
+  above and the views are release 1.1's.
 - release 1.1's worst register clock pin reads 58.5 ps of slew at TT, over
   the 54 ps target of release 1.2, and a net inside its tree reads 98.9 ps at
   TT (`make clock-skew` of release 1.2 on release 1.1's database fails on
@@ -101,6 +109,12 @@ Open:
 - the release 1.1 models read hold at the ports up to 33 ps better than the
   block's own port timing, so a parent of release 1.1 should keep that
   margin at the ports or time the block flat
+- the models describe `func` only, and a parent must time them with a
+  timer that keeps both clock-to-output arcs of each output (OpenSTA does)
+- the routed clock tree spreads about 20 ps wider at SS than the tree
+  stage's estimate, because the global router takes clock nets onto M2 and
+  M3 although the platform gives them M4 to M7, so the clock step on the
+  routed block still closes the skew (19 swaps in run r3)
 - the two runs of the core reset at each cycle of the map swap's crossing to
   `irq` (`test=reset_swap_reg_first`, `test=reset_swap_core_first`) run in
   the coverage and mutants checks only, not in `bench` or on the netlists,
@@ -123,7 +137,7 @@ packages and checks the rest.
 | `make fanout` | register fanout on the placed database |
 | `make cts`, `make global-route`, `make final` | clock tree, global routing, fill and GDS, each stage saved under `build/flow` |
 | `make report-route` | routed timing in each mode at SS and FF, and the routed picture |
-| `make route`, `make balance` | detailed routing, then the clock step and the stage balance by threshold swaps on the routed block |
+| `make route`, `make balance`, `make eco` | detailed routing, the clock step and the stage balance by threshold swaps on the routed block, and the routing ECO of the nets in `flow/eco_nets.tcl` |
 | `make signoff` | builds to GDS, runs `signoff run signoff/iksano_roi.toml`, the own checks below and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views under `build/flow/views`, each read back, and `make views-compare`, which holds every signal port of the Liberty models to the block within 3 ps |
 | `make grid-trial` | rebuilds the power grid on a routed database and solves its static drop at a sign-off run's instance power |
