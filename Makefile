@@ -167,8 +167,9 @@ $(FLOW_WORK)/balanced.odb: $(FLOW_WORK)/routed.odb $(STAMPS)/balance.sha
 # marker that the detailed router had not reported.
 $(FLOW_WORK)/eco_routed.odb: $(FLOW_WORK)/balanced.odb $(STAMPS)/eco.sha
 	@echo "== routing ECO"
-	@ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$@.new ECO_NETS=flow/eco_nets.tcl ECO_DRC_REPORT=$(FLOW_WORK)/eco_drc.rpt \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco_route.tcl > $(FLOW_WORK)/eco.log 2>&1; status=$$?; \
+	@$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco \
+		ECO_INPUT_ODB=$(abspath $<) ECO_OUTPUT_ODB=$(abspath $@.new) ECO_NETS=$(abspath flow/eco_nets.tcl) \
+		ECO_DRC_REPORT=$(FLOW_WORK)/eco_drc.rpt run > $(FLOW_WORK)/eco.log 2>&1; status=$$?; \
 	grep -E '^(ECO|ERROR|Error)|DRT-0199' $(FLOW_WORK)/eco.log; test $$status -eq 0
 	cp $@.new $(RESULTS)/5_route.odb
 	mv $@.new $@

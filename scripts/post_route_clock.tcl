@@ -124,13 +124,14 @@ foreach clock {clk_core clk_reg} {
     # Report the SRAM clock pins apart, against the flop mean
     if {[llength $macro_pins]} {
         set macro_times [lmap pin $macro_pins {arrival $pin}]
-        set macro_slew [tcl::mathfunc::max {*}[lmap pin $macro_pins {get_property $pin slew_max}]]
+        set macro_slew_value [tcl::mathfunc::max {*}[lmap pin $macro_pins {get_property $pin slew_max}]]
         puts [format "CLOCK %-8s %-5s %-4s SRAMs %5d  insertion %6.1f to %6.1f ps, %+.1f to %+.1f ps from the flop mean" \
             $clock $mode $corner [llength $macro_pins] [tcl::mathfunc::min {*}$macro_times] \
             [tcl::mathfunc::max {*}$macro_times] [expr {[tcl::mathfunc::min {*}$macro_times] - $mean}] \
             [expr {[tcl::mathfunc::max {*}$macro_times] - $mean}]]
-        set macro_slew [format "%.1f ps" $macro_slew]
+        set macro_slew [format "%.1f ps  %s" $macro_slew_value [slew_verdict $macro_slew_value]]
     } else {
+        set macro_slew_value 0.0
         set macro_slew none
     }
 
@@ -164,7 +165,7 @@ foreach clock {clk_core clk_reg} {
     puts [format "CLOCK %-8s %-5s %-4s slew   tree pins %5.1f ps at %s, %d pins  %s" \
         $clock $mode $corner $tree_slew $tree_slew_pin $tree_count [slew_verdict $tree_slew]]
     puts [format "CLOCK %-8s %-5s %-4s slew   SRAM clock pins %s" $clock $mode $corner $macro_slew]
-    if {$slew_limit ne "" && ($flop_slew > $slew_limit || $tree_slew > $slew_limit)} {
+    if {$slew_limit ne "" && ($flop_slew > $slew_limit || $tree_slew > $slew_limit || $macro_slew_value > $slew_limit)} {
         set failed 1
     }
 }
