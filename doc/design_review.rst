@@ -15,7 +15,9 @@ the routed block. Run r2 is ``make signoff`` at commit 7e688ad on a copy of
 run rc1's build folder, which rebuilt the stage balance and the final
 database only. Rows 51 to 62 come from the review of release 1.2's changes:
 the timing models measured on the block, the session order with its
-correlation check, and the clock tree's slew steps.
+correlation check, and the clock tree's slew steps. Rows 63 to 68 come from
+the review of the two changes after run r3: the BUFx12 in front of far SRAM
+clock pins and the routing ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -501,3 +503,50 @@ correlation check, and the clock tree's slew steps.
        database.
      - run tree1_trial, attempt 3: at most 14.0 um from a far-pin buffer to
        its pins, 0 pins over 20 um (59.9 um and 16 pins in release 1.1)
+   * - 63
+     - The ECO stage passes when the router reports no marker, but in run r3
+       the router had reported none where sign-off found one, so the nets may
+       be routed the same way again.
+     - serious
+     - The stage's own pass only says that the router is clean. Sign-off's
+       routing check on the final database, which the ECO feeds, is the
+       judge. A blockage at the marker's place during the reroute is not
+       built. Listed as an open item.
+     - none yet; the ECO has not finished a route
+   * - 64
+     - Nothing after the ECO re-balances or repairs the block, and its route
+       may move wires outside the list, including clock leaf nets.
+     - serious
+     - Sign-off, ``make clock-skew`` and ``make timing-correlation`` time
+       the final database, which comes from the ECO, so a loss of slack or
+       skew fails there. The stage does not count the nets whose wires it
+       moved. Listed as an open item.
+     - none yet; the ECO has not finished a route
+   * - 65
+     - The list names nets by repair names such as ``net2817``, which can
+       move to another net after an earlier stage changes.
+     - serious
+     - Each entry now gives the marker's place, and the stage stops where the
+       net's pins span no box within 5 um of it.
+     - trial on run r3's balanced block: ``net2817`` listed at (10, 10) stopped the stage
+   * - 66
+     - The ECO stage has never finished a route, and the Routing section did
+       not say that the final database, the views and sign-off read its
+       output.
+     - minor
+     - The Routing section says where its database goes. The unfinished
+       route is an open item.
+     - run r3 record
+   * - 67
+     - The BUFx12 in front of far SRAM clock pins rests on one routed reading
+       and no figure shows its effect.
+     - minor
+     - Run r4 rebuilds the tree with it and ``make clock-skew`` reads the
+       SRAM clock pins and the tree pins at TT.
+     - run r4
+   * - 68
+     - ``make clock-skew`` reported the SRAM clock pins' slew without a limit,
+       so the pins that the BUFx12 protects were not held to the target.
+     - minor
+     - The check now fails where an SRAM clock pin reads over 54 ps at TT.
+     - run r3: 46.4 ps at TT at the SRAM clock pins

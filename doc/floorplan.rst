@@ -429,9 +429,13 @@ a routing ECO on the balanced block (``make eco``, ``flow/eco_route.tcl``),
 which takes the fillers out, routes the nets listed in
 ``flow/eco_nets.tcl`` again with the flow's router settings, and fills the
 rows again. It stops with an error on a listed net that is missing, on a net
-left unrouted or on a marker of the router. Each entry of the list names the
-marker, its run and its place. With an empty list the stage passes the
-database through. The power grid keeps the shapes that the floorplan gave it: rails
+left unrouted or on a marker of the router. Each entry of the list gives
+the net and the marker's place, and the stage stops where the net's pins
+span no box within 5 um of that place, since repair names change when an
+earlier stage changes. With an empty list the stage passes the database
+through. The final database, the views and sign-off all read the ECO's
+output, so sign-off's routing check judges the reroute, and its timing and
+the clock check judge any wire that the reroute moved. The power grid keeps the shapes that the floorplan gave it: rails
 on M1 and M2, the sparse M5 straps and the mesh on M8 and M9. The global
 router is run first, and timing is repaired once more on its parasitics. The
 detailed router then works from its guides. The kit has no antenna rules, so
