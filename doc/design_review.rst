@@ -541,9 +541,11 @@ clock pins and the routing ECO stage.
      - The BUFx12 in front of far SRAM clock pins rests on one routed reading
        and no figure shows its effect.
      - minor
-     - Run r4 rebuilds the tree with it and ``make clock-skew`` reads the
+     - Run r4 rebuilt the tree with it and ``make clock-skew`` read the
        SRAM clock pins and the tree pins at TT.
-     - run r4
+     - run r4: 46.2 ps at the SRAM clock pins and 49.9 ps at the worst tree
+       pin at TT (the port buffer's input), against 55.9 ps at the far SRAM
+       buffer's output in run r3
    * - 68
      - ``make clock-skew`` reported the SRAM clock pins' slew without a limit,
        so the pins that the BUFx12 protects were not held to the target.

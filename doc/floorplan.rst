@@ -402,6 +402,19 @@ taken from the ratio of 76.6 to 58.5 ps at a register pin, but inside the
 tree, where the wire sets the slew, SS and TT differ by only 7%. The step stops once the spread at both corners is
 within 24 ps, when no swap lowers the distance, or after 40 steps.
 
+After the tree changes of release 1.2 the routed block still spread its
+flops over about 46 ps at SS and 30 ps at FF before the step, because the
+routed clock wire lies half on M2 and M3 (see Routing). In run r4 the step
+swapped 21 cells. It sped 10 to SLVT on the paths to the latest flops: the
+root buffer, the register tree's first buffer, two upper branch buffers,
+three of the delay buffers that the tree builder puts in front of the clock
+gates' tree, two buffers inside gated subtrees and a driver copy. It slowed 11 to RVT above the earliest flops: the
+``u_tracker`` gate's subtree (its first buffer and three of its leaves), the
+snapshot clock gate, two upper branch buffers, a driver copy and three
+far-pin buffers. Every other clock cell stays LVT, the flavour of the tree
+builder, so after the step the cells that drive clock nets in both trees
+are 2,016 LVT, 12 SLVT and 10 RVT buffers and 30 LVT and 1 RVT clock gates.
+
 The step reads both corners in one session in ``func``. Each corner's
 midpoint arrival is taken from the latest and earliest arrivals, divided by
 the 5% derates, which the step reads from the constraints. This estimate came

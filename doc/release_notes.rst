@@ -32,10 +32,11 @@ Release 1.2 has not yet passed a release run, and its views are not
 delivered. Run r3, its flow on release 1.1's placement, failed sign-off on
 one corner spacing marker that the detailed router had not reported, and
 ``make clock-skew`` on a far-pin BUFx4 in front of an SRAM clock pin
-(55.9 ps at TT). Its other figures are in its record. Main now gives far
-SRAM clock pins a BUFx12 and adds a routing ECO stage after the stage
-balance. The release run of commit 7a7bd9c was stopped in its detailed
-route, since its flow was r3's. Release 1.1's Liberty models must not be
+(55.9 ps at TT). Main then gave far SRAM clock pins a BUFx12 and added a
+routing ECO stage after the stage balance. Run r4, on the same placement
+with both, gave SIGNOFF PASS with every own check passing, and its figures
+are in its record. The release run of commit 7a7bd9c was stopped in its
+detailed route, since its flow was r3's. Release 1.1's Liberty models must not be
 used with the rules of the integration notes for release 1.2, which set the
 parent's derate on the models to 1.0.
 

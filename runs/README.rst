@@ -191,6 +191,18 @@ run that decided something is in its own file.
      - 53,124
      - 60,130 after routing
      - 31,255
+   * - r4
+     - 4653deb
+     - 4
+     - GDS, ``make signoff``: sign-off PASS, every own check passed
+     - +40.4
+     - 0
+     - +10.6 (SS), +7.8 (FF)
+     - 0
+     - 0 router markers, 0 judged markers
+     - 53,124
+     - 60,112 after routing
+     - 31,255
 
 Trials on a saved database
 --------------------------

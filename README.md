@@ -86,22 +86,24 @@ Open:
 
 - release 1.2, on main since release 1.1, which has not passed a release run.
   It rebuilds the Liberty models from the derated block and holds every
-  signal port of them to the block within 3 ps (`make views-compare`: at most
-  1.7 ps optimistic at SS and 1.2 ps at FF in run r3, where release 1.1's own
-  models read up to 76.8 ps and 42.2 ps on its database), reads the
-  extraction before the constraints in every session on the routed block
-  and checks those sessions against sign-off within 0.5 ps
-  (`make timing-correlation`: every pair within 0.001 ps in run r3), and
-  changes the clock tree for a slew target of 54 ps at TT
-  (`doc/floorplan.rst`, Clock tree). Run r3 (`runs/r3.rst`) brought the
-  worst register clock pin from 58.5 ps to 39.1 ps at TT, but failed
-  sign-off on one routing marker that the detailed router had not reported,
-  and `make clock-skew` on one far-pin buffer in front of an SRAM clock pin
-  (55.9 ps at TT). Both have a fix on main that has not yet been through a
-  full run: a BUFx12 for far SRAM clock pins, and a routing ECO stage whose
-  route has not yet run to its end. The release run of commit 7a7bd9c was
-  stopped during its detailed route. Until release 1.2 passes, the figures
+  signal port of them to the block within 3 ps (`make views-compare`),
+  reads the extraction before the constraints in every session on the
+  routed block and checks those sessions against sign-off within 0.5 ps
+  (`make timing-correlation`), and changes the clock tree for a slew target
+  of 54 ps at TT (`doc/floorplan.rst`, Clock tree). Run r4
+  (`runs/r4.rst`), its flow at commit 4653deb on release 1.1's placement,
+  gave SIGNOFF PASS with every own check passing: worst register clock pin
+  40.5 ps at TT (release 1.1: 58.5 ps), worst tree pin 49.9 ps (98.9 ps),
+  skew 24.7, 22.7 and 23.2 ps at SS, TT and FF, mean insertion 364.5 ps at
+  SS, setup +40.4 ps and hold +7.8 ps at FF, and every session within
+  0.001 ps of sign-off. Run r3 before it failed sign-off on one routing
+  marker that the detailed router had not reported and `make clock-skew` on
+  a far-pin buffer in front of an SRAM clock pin (`runs/r3.rst`). The
+  release run of commit 7a7bd9c was stopped during its detailed route, since
+  its flow was r3's. Until release 1.2's release run passes, the figures
   above and the views are release 1.1's.
+- the routing ECO stage (`make eco`) has not yet finished a route. Its list
+  is empty, so runs pass the database through it.
 - release 1.1's worst register clock pin reads 58.5 ps of slew at TT, over
   the 54 ps target of release 1.2, and a net inside its tree reads 98.9 ps at
   TT (`make clock-skew` of release 1.2 on release 1.1's database fails on
