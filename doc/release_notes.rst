@@ -12,10 +12,13 @@ The RTL and the constraints are those of release 1.1.
   each with its own buffer, and splits the upper clock nets whose slew
   exceeds 55 ps at SS on its estimate by a copy of their driver. Release 1.2
   holds every clock pin to 54 ps of slew at TT, 10% under sign-off's bar
-  (Iksano-ROI floorplan, Clock tree). Its commit also sets the clock nets'
-  layers to M4 to M7 before global routing, which repeats the platform's
-  range and changes nothing, since the global router still uses M2 and M3
-  for them.
+  (Iksano-ROI floorplan, Clock tree). Far SRAM clock pins get a BUFx12.
+  The clock nets keep the platform's layers, M4 to M7, which the global
+  router does not hold them to: it still routes much of the clock wire on M2
+  and M3.
+* A routing ECO stage (``make eco``) follows the stage balance. It reroutes
+  the nets of a listed sign-off routing marker; the list is empty in this
+  release, so the stage passes the database through.
 * The Liberty models are measured on the routed block with its derates,
   with the latest and the earliest clock-to-output arrival as separate arcs
   and without output pin capacitance. ``make views-compare`` holds every
@@ -28,17 +31,18 @@ The RTL and the constraints are those of release 1.1.
 * The bench covers a core reset at each cycle of the map swap's crossing to
   ``irq`` (Iksano-ROI verification, Reset tests).
 
-Release 1.2 has not yet passed a release run, and its views are not
-delivered. Run r3, its flow on release 1.1's placement, failed sign-off on
-one corner spacing marker that the detailed router had not reported, and
-``make clock-skew`` on a far-pin BUFx4 in front of an SRAM clock pin
-(55.9 ps at TT). Main then gave far SRAM clock pins a BUFx12 and added a
-routing ECO stage after the stage balance. Run r4, on the same placement
-with both, gave SIGNOFF PASS with every own check passing, and its figures
-are in its record. The release run of commit 7a7bd9c was stopped in its
-detailed route, since its flow was r3's. Release 1.1's Liberty models must not be
-used with the rules of the integration notes for release 1.2, which set the
-parent's derate on the models to 1.0.
+Release 1.2's release run builds the release commit that follows run r4
+from a clean checkout. Until its record lands, release 1.2 has not passed a
+release run and its views are not delivered. Run r3, release 1.2's first
+flow on release 1.1's placement, failed sign-off on one corner spacing
+marker that the detailed router had not reported, and ``make clock-skew`` on
+a far-pin BUFx4 in front of an SRAM clock pin (55.9 ps at TT). Main then
+gave far SRAM clock pins a BUFx12 and added the routing ECO stage. Run r4,
+on the same placement with both, gave SIGNOFF PASS with every own check
+passing, and its figures are in its record. The release run of commit
+7a7bd9c was stopped in its detailed route, since its flow was r3's. Release
+1.1's Liberty models must not be used with the rules of the integration
+notes for release 1.2, which set the parent's derate on the models to 1.0.
 
 Release 1.1
 -----------
