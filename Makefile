@@ -414,10 +414,11 @@ clock-skew-broken: post-route-database
 	grep -E '$(POST_ROUTE_LINES)' $(POST_ROUTE_BUILD)/clock_broken.log; \
 	if grep -qE '^CLOCK clk_core .* skew .* FAIL$$' $(POST_ROUTE_BUILD)/clock_broken.log \
 			&& grep -qE '^CLOCK clk_core .* TT +slew +register clock pins .* FAIL$$' $(POST_ROUTE_BUILD)/clock_broken.log \
-			&& grep -qE '^CLOCK clk_core .* TT +slew +tree pins .* FAIL$$' $(POST_ROUTE_BUILD)/clock_broken.log; then \
-		echo "clock-skew failed on the copy with a weak leaf and branch buffer, as it must"; \
+			&& grep -qE '^CLOCK clk_core .* TT +slew +tree pins .* FAIL$$' $(POST_ROUTE_BUILD)/clock_broken.log \
+			&& grep -qE '^CLOCK clk_core .* TT +slew +SRAM clock pins .* FAIL$$' $(POST_ROUTE_BUILD)/clock_broken.log; then \
+		echo "clock-skew failed on the copy with a weak leaf, branch and SRAM clock buffer, as it must"; \
 	else \
-		echo "clock-skew did not report the weak leaf and branch buffer"; exit 1; \
+		echo "clock-skew did not report the weak leaf, branch and SRAM clock buffer"; exit 1; \
 	fi
 
 # Worst setup slack per arithmetic stage at SS in func

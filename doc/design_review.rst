@@ -550,5 +550,9 @@ clock pins and the routing ECO stage.
      - ``make clock-skew`` reported the SRAM clock pins' slew without a limit,
        so the pins that the BUFx12 protects were not held to the target.
      - minor
-     - The check now fails where an SRAM clock pin reads over 54 ps at TT.
-     - run r3: 46.4 ps at TT at the SRAM clock pins
+     - The check now fails where an SRAM clock pin reads over 54 ps at TT,
+       and ``make clock-skew-broken`` weakens the buffer in front of one
+       SRAM clock pin and requires that line to fail.
+     - run r3: 46.4 ps at TT at the SRAM clock pins; ``make
+       clock-skew-broken`` on run r4's database: 223.2 ps at TT, FAIL, as it
+       must

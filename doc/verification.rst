@@ -525,10 +525,12 @@ check reports the damage.
        pins apart), the worst slew at a register clock pin and at any other
        pin of the tree, in ``func`` and ``shift`` at SS, TT and FF, one corner
        a session, on the sign-off parasitics. It fails over 30 ps of skew at
-       any corner, and where a register clock pin or a tree pin reads more
-       than 54 ps of slew at TT.
-     - a leaf buffer of ``clk_core`` replaced by a hold buffer, and the
-       branch buffer that drives the most clock cells weakened
+       any corner, and where a register clock pin, an SRAM clock pin or a
+       tree pin reads more than 54 ps of slew at TT.
+     - a leaf buffer of ``clk_core``, the branch buffer that drives the most
+       clock cells and the buffer in front of an SRAM clock pin replaced by a
+       hold buffer; each of the skew, register, tree and SRAM lines must fail
+       (on run r4's database: SRAM clock pins 223.2 ps at TT)
    * - ``make timing-correlation``
      - the worst setup and hold slack of the project's own sessions on the
        final database (the libraries, names, sign-off extraction and

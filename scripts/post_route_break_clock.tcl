@@ -58,11 +58,38 @@ if {$branch eq ""} {
     exit 1
 }
 
-# Swap both for a hold buffer
+# Find the clock cell that drives an SRAM clock pin
+set sram_driver ""
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set sram_driver [$iterm getInst]
+            set sram_name [$inst getName]
+            break
+        }
+    }
+    if {$sram_driver ne ""} {
+        break
+    }
+}
+if {$sram_driver eq ""} {
+    puts "ERROR: no clock buffer drives an SRAM clock pin"
+    exit 1
+}
+
+# Swap all three for a hold buffer
 # It adds about 100 ps at SS, so that the leaf's flops come out well behind
-# the rest of the tree, and it drives the branch's clock cells with a slow edge.
+# the rest of the tree, and it drives the branch's clock cells and the SRAM
+# clock pin with a slow edge.
 set weak_name HB1xp67_ASAP7_75t_L
-foreach {inst loads} [list $chosen "$most flops" $branch "$most_cells clock cells"] {
+foreach {inst loads} [list $chosen "$most flops" $branch "$most_cells clock cells" $sram_driver "the clock pin of $sram_name"] {
     set old_name [[$inst getMaster] getName]
     if {![$inst swapMaster [[ord::get_db] findMaster $weak_name]]} {
         puts "ERROR: can't swap [$inst getName] to $weak_name"
