@@ -112,5 +112,8 @@ place, it runs through the flow's run target, and ``make clock-skew`` holds
 the SRAM clock pins to 54 ps at TT. ``make eco`` at main on r4's balanced
 block passed the database through with the empty list, and ``make
 clock-skew`` at main on r4's final database passed in both modes at every
-corner, with the SRAM clock pins at 46.2 ps at TT. The SRAM limit has not
-been seen failing on a damaged copy.
+corner, with the SRAM clock pins at 46.2 ps at TT. ``make
+clock-skew-broken`` at commit 0dc55a3 on r4's final database, with the
+buffer in front of ``u_feature_bank_0/u_macro``'s clock pin also replaced by
+a hold buffer, failed every limit as it must, the SRAM clock pins at
+223.2 ps at TT.
