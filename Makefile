@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" $(FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts global-route route balance eco final report-route signoff power-sources power-sources-broken ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route balance eco final report-route clock-estimate signoff power-sources power-sources-broken ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
 
 all: place
 
@@ -189,6 +189,19 @@ report-route: | $(FLOW_WORK)/final.gds
 	done
 	PICTURE_ODB=$(FLOW_WORK)/final.odb PICTURE_PNG=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/route_picture.tcl
+
+# The tree stage's clock estimate against the extraction of the routed block
+# before the clock step, with the clock wire figures that the tree stage uses
+CLOCK_ESTIMATE_WIRE ?= layer M5
+# It reads the databases as they are, and never rebuilds them.
+clock-estimate:
+	@test -f $(FLOW_WORK)/routed.odb || { echo "no routed database at $(FLOW_WORK)/routed.odb"; exit 1; }
+	@test -f $(BALANCE_WORK)/parasitics/SS.spef || { echo "no extraction at $(BALANCE_WORK)/parasitics/SS.spef"; exit 1; }
+	CLOCK_ESTIMATE_ODB=$(FLOW_WORK)/routed.odb CLOCK_ESTIMATE_SPEF=$(BALANCE_WORK)/parasitics/SS.spef \
+		CLOCK_ESTIMATE_WIRE="$(CLOCK_ESTIMATE_WIRE)" CLOCK_ESTIMATE_TABLE=$(FLOW_WORK)/clock_estimate.tsv \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -exit scripts/clock_estimate.tcl > $(FLOW_WORK)/clock_estimate.log 2>&1; status=$$?; \
+	grep -E '^(CLOCK-ESTIMATE|ERROR|Error)' $(FLOW_WORK)/clock_estimate.log; exit $$status
 
 # Reports read the placed database as it is, and never rebuild it
 $(RESULTS)/placed.exists:

@@ -404,7 +404,8 @@ within 24 ps, when no swap lowers the distance, or after 40 steps.
 
 After the tree changes of release 1.2 the routed block still spread its
 flops over about 46 ps at SS and 30 ps at FF before the step, because the
-routed clock wire lies half on M2 and M3 (see Routing). In run r4 the step
+tree stage balances to an estimate that puts 1.7 times too much capacitance
+on the clock wires (see Routing). In run r4 the step
 swapped 21 cells. It sped 10 to SLVT on the paths to the latest flops: the
 root buffer, the register tree's first buffer, two upper branch buffers,
 three of the delay buffers that the tree builder puts in front of the clock
@@ -428,13 +429,22 @@ Routing
 -------
 
 Signals are routed on M2 to M7, with M1 used only inside the cells and for
-pin access. The platform gives the clock nets M4 to M7, but the global
-router's guides still take them onto M2 and M3, and the detailed router put
-55% of the clock wire there in release 1.1 and 53% in run r3. Those layers
-have about twice the resistance of M4 and M5, so the routed tree spreads
-wider than its M5 estimate (45.8 ps against 23.5 ps at SS in run r3), and
-the clock step closes the difference. Setting the same range again before
-global routing, as the release 1.2 commit does, changed no guide.
+pin access. The platform gives the clock nets M4 to M7, and the tree's long
+wires run there. The clock wire on M2 and M3 (half of the total) is the way
+up from the M1 pins of about 11,000 clock sinks: three quarters of it lies
+in segments under 2 um (run clock_estimate, ``make clock-estimate``).
+
+The routed tree spreads wider than the tree stage's estimate (46.1 ps
+against 23.5 ps at SS in run r4), and the clock step closes the difference.
+The cause is the estimate's wire capacitance, not the layers. The tree stage
+estimates clock wires with M5's figures (19.3 ohm/um, 0.172 fF/um), and on
+run r4's routed tree that estimate reads every flop's clock 40 to 76 ps
+later than the extraction does. Cells that drive much wire lose the most
+(the ``u_tracker`` clock gate: 40.1 ps on the estimate, 31.1 ps routed), so
+the flops behind them come out earliest on the routed block. With
+0.10 fF/um the same estimate comes within 13.1 ps of the extraction at
+every flop. Run r5 tries that figure in the tree stage; release 1.2 keeps
+M5's.
 
 Sign-off's routing check can find a marker that the detailed router did
 not report (one corner spacing on M3 in run r3). Such markers are mended by

@@ -13,9 +13,7 @@ The RTL and the constraints are those of release 1.1.
   exceeds 55 ps at SS on its estimate by a copy of their driver. Release 1.2
   holds every clock pin to 54 ps of slew at TT, 10% under sign-off's bar
   (Iksano-ROI floorplan, Clock tree). Far SRAM clock pins get a BUFx12.
-  The clock nets keep the platform's layers, M4 to M7, which the global
-  router does not hold them to: it still routes much of the clock wire on M2
-  and M3.
+  The clock nets keep the platform's layers, M4 to M7.
 * A routing ECO stage (``make eco``) follows the stage balance. It reroutes
   the nets of a listed sign-off routing marker; the list is empty in this
   release, so the stage passes the database through.

@@ -248,3 +248,9 @@ their own files. They are not flow runs and have no row above.
      - rc1 and release_1_1, final
      - parasitics before constraints in every session, and the clock-gate
        library copy for ``shift``: every slack within 0.001 ps of sign-off's
+   * - clock_estimate
+     - r4, routed before the clock step
+     - the tree stage's clock estimate against the extraction: flops 40 to
+       76 ps late on M5's figures and within 13.1 ps at 0.10 fF/um; the
+       clock wire on M2 and M3 is pin access, three quarters in segments
+       under 2 um

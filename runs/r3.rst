@@ -92,6 +92,12 @@ The clock layer range that commit f817cdc set before global routing was
 already the platform's (M4 to M7), and the router still put 53% of the
 clock wire on M2 and M3 (14,278 of 26,988 um), so the setting was removed.
 
+Correction (run clock_estimate): the clock wire on M2 and M3 is the way up
+from the sinks' M1 pins, three quarters of it in segments under 2 um; the
+tree's long wires run on M4 to M6. The routed spread comes from the tree
+stage's estimate, which puts about 1.7 times the extracted capacitance on the
+clock wires.
+
 The release run started from commit 7a7bd9c, whose flow is that of r3, was
 stopped during its detailed route once r3 had shown both failures. Its
 first pass had reached the same 16,842 markers as r3's.

@@ -100,6 +100,12 @@ cells that drive clock nets, in both trees, are 2,016 LVT, 12 SLVT and 10 RVT
 buffers and 30 LVT and 1 RVT clock gates. The router still put 53%
 of the clock wire on M2 and M3 (14,225 of 26,998 um).
 
+Correction (run clock_estimate): the clock wire on M2 and M3 is the way up
+from the sinks' M1 pins, three quarters of it in segments under 2 um; the
+tree's long wires run on M4 to M6. The routed spread comes from the tree
+stage's estimate, which puts about 1.7 times the extracted capacitance on the
+clock wires.
+
 The corner spacing marker of run r3 did not recur in this routing, so the
 ECO list stays empty. Its route was
 tried a third time on r3's balanced block, at 4 threads beside r4's

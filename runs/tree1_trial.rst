@@ -89,3 +89,9 @@ M7 that attempt 3 set before global routing was already the platform's, and
 its guides still ran on M2 and M3 (17,431 and 11,729 um of guide against
 9,397 um on M4), as did a global route in a scratch session with the range
 set. The routed figures are in the record of run r3.
+
+Correction (run clock_estimate): the clock wire on M2 and M3 is the way up
+from the sinks' M1 pins, three quarters of it in segments under 2 um; the
+tree's long wires run on M4 to M6. The routed spread comes from the tree
+stage's estimate, which puts about 1.7 times the extracted capacitance on the
+clock wires.

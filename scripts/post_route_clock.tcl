@@ -1,6 +1,7 @@
 # Post-route clock skew and insertion
 
 source [file join [file dirname [info script]] post_route_timing.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 set skew_limit 30.0
 
@@ -12,31 +13,6 @@ proc slew_verdict {slew} {
         return "(limit at TT only)"
     }
     return [format "(limit %.0f)  %s" $::slew_limit [expr {$slew > $::slew_limit ? "FAIL" : "PASS"}]]
-}
-
-# Follow a clock net through buffers, inverters and clock gates to its sinks
-proc tree_pins {net} {
-    set pins {}
-    foreach pin [get_pins -quiet -of_objects $net] {
-        if {[$pin is_top_level_port]} {
-            continue
-        }
-        lappend pins $pin
-        if {[get_property $pin direction] ne "input"} {
-            continue
-        }
-        set cell [get_cells -of_objects $pin]
-        if {![regexp {^(BUF|INV|CKINV|HB[0-9]|ICG)} [get_property $cell ref_name]]} {
-            continue
-        }
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-            set next [get_nets -quiet -of_objects $output]
-            if {$next ni {"" NULL}} {
-                lappend pins {*}[tree_pins $next]
-            }
-        }
-    }
-    return $pins
 }
 
 proc on_macro {pin} {

@@ -114,9 +114,12 @@ Open:
 - the models describe `func` only, and a parent must time them with a
   timer that keeps both clock-to-output arcs of each output (OpenSTA does)
 - the routed clock tree spreads about 20 ps wider at SS than the tree
-  stage's estimate, because the global router takes clock nets onto M2 and
-  M3 although the platform gives them M4 to M7, so the clock step on the
-  routed block still closes the skew (19 swaps in run r3)
+  stage's estimate (46.1 against 23.5 ps in run r4), so the clock step on
+  the routed block still closes the skew (21 swaps in run r4). The cause is
+  the estimate's clock wire capacitance, 1.7 times the extracted figure,
+  which makes flops behind wire-heavy branches come out early once routed
+  (`runs/clock_estimate.rst`); an earlier record blamed the clock wire on M2
+  and M3, which is pin access. Run r5 tries a calibrated estimate.
 - the two runs of the core reset at each cycle of the map swap's crossing to
   `irq` (`test=reset_swap_reg_first`, `test=reset_swap_core_first`) run in
   the coverage and mutants checks only, not in `bench` or on the netlists,
@@ -139,6 +142,7 @@ packages and checks the rest.
 | `make fanout` | register fanout on the placed database |
 | `make cts`, `make global-route`, `make final` | clock tree, global routing, fill and GDS, each stage saved under `build/flow` |
 | `make report-route` | routed timing in each mode at SS and FF, and the routed picture |
+| `make clock-estimate` | the tree stage's clock estimate against the extraction of the routed block, and the routed clock wire per layer |
 | `make route`, `make balance`, `make eco` | detailed routing, the clock step and the stage balance by threshold swaps on the routed block, and the routing ECO of the nets in `flow/eco_nets.tcl` |
 | `make signoff` | builds to GDS, runs `signoff run signoff/iksano_roi.toml`, the own checks below and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views under `build/flow/views`, each read back, and `make views-compare`, which holds every signal port of the Liberty models to the block within 3 ps |
