@@ -12,9 +12,11 @@ routed database before the clock step (``routed.odb``) and the extraction
 that the stage balance made of it (``balance/parasitics/SS.spef``), times
 ``clk_core`` at SS in ``func`` once on the placement estimate and once on the
 extraction, and sums the routed clock wire per layer by segment length. It
-was run at commit 4165b5a plus the script, with the tree stage's clock wire
-figures (M5: 19.3 ohm/um, 0.172 fF/um) and with 0.10 fF/um at the same
-resistance. Every figure rests on the abstract SRAM views and is an
+was run with the tree stage's clock wire figures (M5: 19.3 ohm/um,
+0.172 fF/um) and with 0.10 fF/um at the same resistance
+(``CLOCK_ESTIMATE_WIRE="0.0193 0.10"``), at commit 4165b5a with the script
+as it was then; the run with M5's figures was repeated at commit 58fcaed,
+where the script's tree tracing moved to a shared file, with the same lines. Every figure rests on the abstract SRAM views and is an
 estimate.
 
 ::
