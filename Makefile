@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
 	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" $(FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts global-route route balance eco final report-route clock-estimate signoff power-sources power-sources-broken ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route balance eco final report-route clock-estimate doc-picture signoff power-sources power-sources-broken ci ci-function ci-place ci-early bench model-test stage-slack check-floorplan check-floorplan-broken report-place clean-flow FORCE
 
 all: place
 
@@ -189,6 +189,15 @@ report-route: | $(FLOW_WORK)/final.gds
 	done
 	PICTURE_ODB=$(FLOW_WORK)/final.odb PICTURE_PNG=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/route_picture.tcl
+
+# The layout picture of the README, drawn from the final database and scaled
+# to 700 pixels wide by ImageMagick
+doc-picture:
+	@test -f $(FLOW_WORK)/final.odb || { echo "no final database at $(FLOW_WORK)/final.odb"; exit 1; }
+	@command -v convert > /dev/null || { echo "doc-picture needs ImageMagick's convert"; exit 1; }
+	PICTURE_ODB=$(FLOW_WORK)/final.odb PICTURE_PNG=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/route_picture.tcl
+	convert $(FLOW_WORK)/routed.png -resize 700x doc/routed.png
 
 # The tree stage's clock estimate against the extraction of the routed block
 # before the clock step, with the clock wire figures that the tree stage uses

@@ -404,9 +404,9 @@ within 24 ps, when no swap lowers the distance, or after 40 steps.
 
 After the tree changes of release 1.2 the routed block still spread its
 flops over about 46 ps at SS and 30 ps at FF before the step, because the
-tree stage balances to an estimate that puts 1.7 times too much capacitance
-on the clock wires (see Routing). In run r4 the step
-swapped 21 cells. It sped 10 to SLVT on the paths to the latest flops: the
+tree stage balances to an estimate that puts about 1.7 times the extracted
+capacitance on the clock wires (see Routing). In run r4, and in release
+1.2's release run, which repeated it, the step swapped 21 cells. It sped 10 to SLVT on the paths to the latest flops: the
 root buffer, the register tree's first buffer, two upper branch buffers,
 three of the delay buffers that the tree builder puts in front of the clock
 gates' tree, two buffers inside gated subtrees and a driver copy. It slowed 11 to RVT above the earliest flops: the

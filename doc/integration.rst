@@ -6,8 +6,8 @@ registers and timing budgets are given in the interface document, and its
 behaviour in the specification. This note says how you bring it up and what
 you must provide around it.
 
-Figures from a layout come from run release_1_1, the release run of
-release 1.1, unless another run is named. Every such figure rests on the abstract SRAM views, so it is an
+Figures from a layout come from run release_1_2, the release run of
+release 1.2 at commit 64a6875, unless another run is named. Every such figure rests on the abstract SRAM views, so it is an
 estimate.
 
 Clocks and resets
@@ -33,30 +33,40 @@ and is not yours to balance.
      - range at the SRAM clock pins, estimate (ps)
    * - ``clk_core``
      - SS
-     - 372.9
-     - 359.1 to 383.9
-     - 374.4 to 400.8
+     - 364.5
+     - 352.6 to 377.3
+     - 367.2 to 387.9
+   * - ``clk_core``
+     - TT
+     - 275.0
+     - 262.8 to 285.5
+     - 277.4 to 294.2
    * - ``clk_core``
      - FF
-     - 228.0
-     - 217.1 to 240.6
-     - 228.5 to 244.7
+     - 225.1
+     - 212.0 to 235.1
+     - 227.2 to 242.1
    * - ``clk_reg``
      - SS
-     - 73.6
-     - 72.7 to 75.4
+     - 73.8
+     - 72.8 to 75.4
+     -
+   * - ``clk_reg``
+     - TT
+     - 54.3
+     - 53.3 to 55.9
      -
    * - ``clk_reg``
      - FF
-     - 42.8
-     - 41.9 to 44.9
+     - 43.0
+     - 41.9 to 44.6
      -
 
-The figures were measured by ``make clock-skew`` in run release_1_1 on the
-sign-off parasitics, and agree with the mean arrivals that the sign-off
-command found in that run (372.9 ps and 228.0 ps). Release 1.0 read 372.0 ps
-and 227.6 ps, with a wider range at the registers. Note that the mean
-insertion of ``clk_core`` falls by 144.9 ps from SS to FF. If your tree is
+The figures were measured by ``make clock-skew`` in run release_1_2 on the
+sign-off parasitics; sign-off's port register skew in that run counts from
+the same mean (364.5 ps at SS). Release 1.1 read 372.9 ps at SS and
+228.0 ps at FF. Note that the mean insertion of ``clk_core`` falls by
+139.4 ps from SS to FF. If your tree is
 balanced at one corner only, the residue at the other corner must fit your
 own port timing.
 
@@ -202,7 +212,7 @@ The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop
 passes its data on through its inverting output, so a chain with an odd
 number of flops delivers the shifted pattern inverted. The chain lengths
 follow the layout. These are from ``make scan-shift`` on the netlist of run
-release_1_1, which shifted a 664-bit pattern through every chain and passed.
+release_1_2, which shifted a 664-bit pattern through every chain and passed.
 
 .. list-table::
    :header-rows: 1
@@ -308,14 +318,14 @@ The block uses 2.23% on ``VDD`` (15.6 mV) and 2.29% on ``VSS`` (16.0 mV),
 about three quarters of its share. If the 3% is to hold from your bumps to
 the cells, your grid may drop at most 0.71% up to the feed points. The SRAM power in that figure counts the fakeram Liberty's own
 power on top of the specification's figures, 38.8 mW in all against
-13.2 mW. The block drew 60.55 mW at TT.
+13.2 mW. The block drew 60.52 mW at TT.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final database under
 ``build/flow/views/``, and ``make signoff`` runs it. The delivered views were
-made by run release_1_1 at commit 97da30c.
+made by run release_1_2 at commit 64a6875.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +399,7 @@ against the block's own ``shift`` budgets (see Port timing), or time the
 block flat. The output pins have no capacitance, because
 the tables already hold the wiring inside the block. The clock tree path arcs
 are written by ``write_timing_model`` without derates and with an ideal edge
-at the pin (322.7 ps and 377.1 ps for a rising ``clk_core`` at SS), and
+at the pin (316.6 ps and 364.4 ps for a rising ``clk_core`` at SS), and
 OpenSTA uses them in no timing check.
 
 When you time your design against the models, apply the following.
@@ -399,8 +409,9 @@ When you time your design against the models, apply the following.
   early and late (``set_timing_derate -cell_delay -early 1.0`` and
   ``-late 1.0`` on ``[get_lib_cells */iksano_roi]``), and keep any
   ``-cell_check`` derate off it. If your own 5% stays on the model, its
-  clock-to-output arcs read 5% pessimistic (in the comparison below, up to
-  36.6 ps for the latest and 28.9 ps for the earliest arrival at SS), and its
+  clock-to-output arcs read 5% pessimistic (up to 36.6 ps for the latest
+  and 28.9 ps for the earliest arrival at SS in run views_trace, on release
+  1.1's database), and its
   setup and hold arcs do not change.
 - Your derates on your own cells and wiring up to the pins apply as usual.
 - The arcs hold no clock uncertainty. Apply your clock uncertainty to the
@@ -439,13 +450,15 @@ table with one hold figure 4 ps optimistic and on one without
 ``pix_tvalid``. ``VIEWS_MODELS`` points the comparison at another set of
 models.
 
-On the final database of run release_1_1 the comparison gave the following,
-as the worst optimism of each kind over all 321 signal ports (1,282 figures at
-each corner, in ps, negative where the model is pessimistic). Release 1.1's
-own models were compared with your 5% derates left on the model cell, as
-their notes asked, by a copy of the comparison script with the derate lines
-removed, which is not a make target. The models of this section were
-compared by ``make views-compare`` with the derate set to 1.0. ``make views-compare`` itself sets the derate to 1.0 for both, and then
+The comparison gave the following, as the worst optimism of each kind over
+all 321 signal ports (1,282 figures at each corner, in ps, negative where the
+model is pessimistic). Release 1.1's models were compared on release 1.1's
+final database (run views_trace) with your 5% derates left on the model
+cell, as their notes asked, by a copy of the comparison script with the
+derate lines removed, which is not a make target. Release 1.2's models were
+compared on run release_1_2's database by ``make views-compare`` with the
+derate set to 1.0 (on release 1.1's database the models measured there read
+the same but for input setup at FF, 1.1 ps). ``make views-compare`` itself sets the derate to 1.0 for both, and then
 reads release 1.1's models up to 76.8 ps optimistic at SS and 42.2 ps at FF.
 
 .. list-table::
@@ -454,13 +467,13 @@ reads release 1.1's models up to 76.8 ps optimistic at SS and 42.2 ps at FF.
    * - figure
      - release 1.1 models, SS
      - release 1.1 models, FF
-     - current models, SS
-     - current models, FF
+     - release 1.2 models, SS
+     - release 1.2 models, FF
    * - input setup
      - 37.6
      - 20.9
      - 1.7
-     - 1.1
+     - 1.2
    * - input hold
      - 30.9
      - 17.1

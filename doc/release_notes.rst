@@ -29,18 +29,148 @@ The RTL and the constraints are those of release 1.1.
 * The bench covers a core reset at each cycle of the map swap's crossing to
   ``irq`` (Iksano-ROI verification, Reset tests).
 
-Release 1.2's release run builds the release commit that follows run r4
-from a clean checkout. Until its record lands, release 1.2 has not passed a
-release run and its views are not delivered. Run r3, release 1.2's first
-flow on release 1.1's placement, failed sign-off on one corner spacing
-marker that the detailed router had not reported, and ``make clock-skew`` on
-a far-pin BUFx4 in front of an SRAM clock pin (55.9 ps at TT). Main then
-gave far SRAM clock pins a BUFx12 and added the routing ECO stage. Run r4,
-on the same placement with both, gave SIGNOFF PASS with every own check
-passing, and its figures are in its record. The release run of commit
-7a7bd9c was stopped in its detailed route, since its flow was r3's. Release
-1.1's Liberty models must not be used with the rules of the integration
-notes for release 1.2, which set the parent's derate on the models to 1.0.
+Release 1.2 is signed off: the sign-off command passed in its release run,
+every own check passed, and every target of the specification and every
+project target of release 1.2 is met. Every figure of a layout in these
+notes rests on the abstract SRAM views and is an estimate.
+
+Sign-off
+~~~~~~~~
+
+Run release_1_2 built the block from a fresh clone of the release commit
+64a6875 with an empty build folder, by ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` once, and then applied the release bars to the same
+database. The verdicts were::
+
+    make signoff (64a6875):
+    SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    signoff run signoff/iksano_roi.toml --release, on the same database:
+    SIGNOFF PASS iksano_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In the same run ``make views-compare`` passed over every signal port::
+
+    views-compare ss: PASS, 321 ports compared (1282 figures, 2 held by the mode), worst optimism 1.7 ps (scan_out[8] early rise), limit 3.0 ps, 0 failures
+    views-compare ff: PASS, 321 ports compared (1282 figures, 2 held by the mode), worst optimism 1.2 ps (map_rd_data[53] early fall), limit 3.0 ps, 0 failures
+
+and ``make timing-correlation`` read the same worst setup and hold slack as
+sign-off in all twelve pairs of mode and corner, to the 0.001 ps that the
+sessions print. The build repeated run r4 to the last digit printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - target
+     - release 1.1
+     - release 1.2
+   * - worst register clock pin slew at TT (``make clock-skew``; sign-off
+       reads the same)
+     - at most 54 ps (sign-off: 60 ps)
+     - 58.5 ps
+     - 40.5 ps
+   * - worst register clock pin slew at SS / FF
+     -
+     - 76.6 ps at SS
+     - 52.5 / 34.7 ps
+   * - worst slew inside the tree at TT (SS / FF)
+     - at most 54 ps at TT
+     - 98.9 ps (105.8 ps at SS)
+     - 49.9 ps (67.8 / 46.7 ps)
+   * - worst SRAM clock pin slew at TT
+     - at most 54 ps
+     - 46.4 ps
+     - 46.2 ps
+   * - ``clk_core`` skew at SS / TT / FF
+     - at most 30 ps
+     - 24.8 / 23.0 / 23.6 ps
+     - 24.7 / 22.7 / 23.2 ps
+   * - ``clk_core`` mean insertion at SS / FF
+     - no later than 372.9 ps at SS
+     - 372.9 / 228.0 ps
+     - 364.5 / 225.1 ps
+   * - clock cells swapped by the clock step
+     -
+     - 19 (16 to SLVT, 3 to RVT)
+     - 21 (10 to SLVT, 11 to RVT)
+   * - models' worst optimism against the block, SS / FF
+     - at most 3 ps
+     - 76.8 / 42.2 ps (derate 1.0 on the model)
+     - 1.7 / 1.2 ps
+   * - sessions' WNS against sign-off's, worst of 12 pairs
+     - within 0.5 ps
+     - 6.4 ps in the balance session of run rc1
+     - 0.000 ps
+   * - setup WNS, ``func`` at SS / TT / FF
+     - 0 ps or more
+     - +44.3 / +167.4 / +211.1 ps
+     - +40.4 / +171.4 / +214.3 ps
+   * - setup WNS, ``shift`` at SS
+     - 0 ps or more
+     - +80.1 ps
+     - +77.3 ps
+   * - hold WNS at SS / TT / FF, both modes
+     - 0 ps or more
+     - +6.6 / +9.4 / +4.8 ps
+     - +10.6 / +12.1 / +7.8 ps
+   * - port register skew at SS (sign-off)
+     - at most 44.4 ps
+     - 11.3 ps
+     - 11.6 ps
+   * - stage spread, SLVT share
+     - 106.6 ps, 28%
+     - 91.6 ps, 5.3%
+     - 91.4 ps, 5.4%
+   * - IR drop ``VDD`` / ``VSS``, power at TT
+     - 3%
+     - 2.23% / 2.29%, 60.55 mW
+     - 2.23% / 2.29%, 60.52 mW
+   * - placed cells
+     - about 50,000
+     - 60,156
+     - 60,112
+   * - mutants caught
+     -
+     - 48 of 54
+     - 48 of 54
+
+Release 1.1's slew and skew at TT were read by release 1.2's ``make
+clock-skew`` on release 1.1's database (run r3's record), its worst slews at
+SS by the tree1_trial probe. The bench, coverage, gate simulation,
+equivalence, scan and reset results are those of release 1.1, with the two
+reset sweep runs added (Iksano-ROI verification, Reset tests).
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. The known weaknesses are:
+
+* The clock step on the routed block still closes the skew: the routed tree
+  spreads its flops over 46.1 ps at SS before the step, against 23.5 ps on
+  the tree stage's estimate. Cause (run clock_estimate): the tree stage
+  estimates clock wires with M5's figures, which put about 1.7 times the
+  extracted capacitance on them, so flops behind wire-heavy branches come
+  out early once routed. An earlier record gave the clock wire on M2 and M3
+  as the cause; that wire is pin access. Run r5 tries a calibrated
+  estimate (see its record).
+* The worst tree pin at TT is the port buffer's input, 49.9 ps against the
+  54 ps target, because its slew follows the port driver that the
+  constraints assume (``BUFx2_ASAP7_75t_L``).
+* The routing ECO stage has not finished a route; its list is empty and it
+  passes the database through. A router-clean ECO would still need
+  sign-off's routing check, since run r3 showed a corner spacing marker that
+  the detailed router had not reported.
+* The models describe ``func`` only and need a timer that keeps both
+  clock-to-output arcs (OpenSTA does). ``make views-compare`` drives the
+  clock pins with a BUFx12; with a BUFx2 the models read up to 3.8 ps
+  optimistic, so the integration notes ask for a BUFx12 or stronger.
+* The two reset sweep runs run in coverage and mutants only, not in the
+  bench or on the netlists, because each takes about 30 s.
+* Release 1.1's Liberty models must not be used with the rules of the
+  integration notes for release 1.2, which set the parent's derate on the
+  models to 1.0.
+
+What was not run is listed under release 1.0 and holds for 1.2 as well.
 
 Release 1.1
 -----------

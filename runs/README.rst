@@ -203,6 +203,18 @@ run that decided something is in its own file.
      - 53,124
      - 60,112 after routing
      - 31,255
+   * - release_1_2
+     - 64a6875, release 1.2 (RTL 3dcd36e)
+     - 4
+     - GDS, ``make signoff`` and ``--release`` PASS
+     - +40.4
+     - 0
+     - +10.6 (SS), +7.8 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 53,124
+     - 60,112 after routing
+     - 31,255
 
 Trials on a saved database
 --------------------------

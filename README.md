@@ -10,42 +10,45 @@ encoder's rate control reads.
 
 ![Routed layout](doc/routed.png)
 
-Release 1.1 (commit 97da30c) is signed off. Its release run, a `make
+Release 1.2 (commit 64a6875) is signed off. Its release run, a `make
 signoff` from a clean checkout of that commit, gave SIGNOFF PASS for
 `iksano_roi`, and so did `signoff run signoff/iksano_roi.toml --release` on
-the database it built. Every own check passed, and every target of the
-table below is met. Release 1.1 adds a clock step to the stage balance on
-the routed block, which swaps the threshold flavour of 19 clock cells and
-brings the clock skew at the flops within the planned 30 ps. Release 1.0
-(commit 0c306ce) passed the sign-off command as well in its release run
-(`runs/release_1_0.rst`), with the same verdicts, but missed that target
-with 45.0 ps at SS and 31.1 ps at FF (`doc/release_notes.rst`). The RTL is frozen at commit 3dcd36e.
+the database it built (`runs/release_1_2.rst`). Every own check passed, and
+every target of the table below is met. Release 1.2 keeps the RTL and
+constraints of release 1.1 and changes the clock tree stage for a clock
+slew of at most 54 ps at TT, delivers Liberty models measured on the derated
+block that `make views-compare` holds within 3 ps of the block at every
+signal port, and times every session on the routed block on the extraction,
+as sign-off does (`doc/release_notes.rst`). Release 1.1 (commit 97da30c)
+and release 1.0 (commit 0c306ce) passed their release runs as well
+(`runs/release_1_1.rst`, `runs/release_1_0.rst`); release 1.0 missed the
+30 ps skew target. The RTL is frozen at commit 3dcd36e.
 
 ## Targets and results
 
-Figures come from the release run of release 1.1 (`runs/release_1_1.rst`).
+Figures come from the release run of release 1.2 (`runs/release_1_2.rst`, commit 64a6875).
 Figures that rest on the abstract SRAM models (timing through the SRAMs,
 power, IR drop) are estimates.
 
 | target | specification | result | check |
 |---|---|---|---|
-| core clock | 888.88 ps at SS, 0.63 V, 100 C | +44.3 ps setup at SS, extracted (TNS 0) | `signoff` slack |
-| hold | met at FF | +4.8 ps at FF, +6.6 ps at SS | `signoff` slack |
-| scan shift at 100 MHz | met | +80.1 ps setup at SS; 16 chains shift a pattern through | `signoff`, `make scan-shift` |
-| placed cells | about 50,000 | 60,156 after routing (49,604 logic cells) | `signoff` placement |
+| core clock | 888.88 ps at SS, 0.63 V, 100 C | +40.4 ps setup at SS, extracted (TNS 0) | `signoff` slack |
+| hold | met at FF | +7.8 ps at FF, +10.6 ps at SS | `signoff` slack |
+| scan shift at 100 MHz | met | +77.3 ps setup at SS; 16 chains shift a pattern through | `signoff`, `make scan-shift` |
+| placed cells | about 50,000 | 60,112 after routing (49,604 logic cells) | `signoff` placement |
 | pixels in parallel | 2 to 8, nearest 50,000 placed cells | 4 | `runs/trial_netlist.rst` |
 | cycles per pixel group, 16-to-16 layer | at most 288 | 288 (72 x 4) | bench `test=workload` |
 | requantizer latency | at most 16 cycles | 13 | bench `test=workload` |
-| stage balance | slack spread within 106.6 ps | 91.6 ps: multiply 266.8 ps, the other stages 175.3 to 177.0 ps | `make stage-table` |
+| stage balance | slack spread within 106.6 ps | 91.4 ps: multiply 266.8 ps, the other stages 175.4 to 177.3 ps | `make stage-table` |
 | register fanout | at most 24 sinks | worst 24 sinks | `make check-final` |
 | utilization at the floorplan | 54% | 54.0% (57.2% after routing) | `signoff` placement |
-| SLVT share | at most 28% of cells | 5.3% | `make slvt-share` |
-| clock skew and insertion | under 30 ps, about 300 ps | 24.8 ps at SS, 23.6 ps at FF; 359.1 to 383.9 ps at SS | `make clock-skew` |
-| clock slew | at most 60 ps at TT | 58.5 ps | `signoff` clocks |
-| port register skew | within the bar of `signoff` | 11.3 ps | `signoff` clocks |
+| SLVT share | at most 28% of cells | 5.4% | `make slvt-share` |
+| clock skew and insertion | under 30 ps, about 300 ps | 24.7, 22.7 and 23.2 ps at SS, TT and FF; 352.6 to 377.3 ps at SS (mean 364.5) | `make clock-skew` |
+| clock slew | at most 60 ps at TT (project: 54 ps) | 40.5 ps at the register clock pins, 46.2 ps at the SRAM clock pins, 49.9 ps inside the tree | `signoff` clocks, `make clock-skew` |
+| port register skew | within the bar of `signoff` | 11.6 ps | `signoff` clocks |
 | static IR drop | at most 3% per rail | 2.29% (16.0 mV) | `signoff` ir |
 | DRC, LVS | clean | no marker beyond a stock block's; LVS clean | `signoff` drc, lvs |
-| power at TT | | 60.55 mW (38.8 mW of it counted in the SRAMs) | `signoff` power |
+| power at TT | | 60.52 mW (38.8 mW of it counted in the SRAMs) | `signoff` power |
 | outline | 2:1 | core 250.02 x 125.01 um, die 254.34 x 127.17 um | `signoff` placement |
 
 Acceptance rests on the bench, which ran its eleven runs in the `bench`
@@ -80,42 +83,32 @@ Closed:
   (`signoff/`), and the own checks of the layout: scan shift, four-state
   reset, SLVT share, clock skew and slew, stage table, floorplan and fanout,
   and the correlation of the project's sessions with sign-off
-- release 1.0 and release 1.1, each with its release run (`runs/`)
+- hand-off Liberty models measured on the derated block, within 3 ps of
+  its port timing at every signal port at SS and FF (`make views-compare`)
+- release 1.0, release 1.1 and release 1.2, each with its release run
+  (`runs/`)
 
 Open:
 
-- release 1.2, on main since release 1.1, which has not passed a release run.
-  It rebuilds the Liberty models from the derated block and holds every
-  signal port of them to the block within 3 ps (`make views-compare`),
-  reads the extraction before the constraints in every session on the
-  routed block and checks those sessions against sign-off within 0.5 ps
-  (`make timing-correlation`), and changes the clock tree for a slew target
-  of 54 ps at TT (`doc/floorplan.rst`, Clock tree). Run r4
-  (`runs/r4.rst`), its flow at commit 4653deb on release 1.1's placement,
-  gave SIGNOFF PASS with every own check passing: worst register clock pin
-  40.5 ps at TT (release 1.1: 58.5 ps), worst tree pin 49.9 ps (98.9 ps),
-  skew 24.7, 22.7 and 23.2 ps at SS, TT and FF, mean insertion 364.5 ps at
-  SS, setup +40.4 ps and hold +7.8 ps at FF, and every session within
-  0.001 ps of sign-off. Run r3 before it failed sign-off on one routing
-  marker that the detailed router had not reported and `make clock-skew` on
-  a far-pin buffer in front of an SRAM clock pin (`runs/r3.rst`). The
-  release run of commit 7a7bd9c was stopped during its detailed route, since
-  its flow was r3's. Until release 1.2's release run passes, the figures
-  above and the views are release 1.1's.
 - the routing ECO stage (`make eco`) has not yet finished a route. Its list
-  is empty, so runs pass the database through it.
-- release 1.1's worst register clock pin reads 58.5 ps of slew at TT, over
-  the 54 ps target of release 1.2, and a net inside its tree reads 98.9 ps at
-  TT (`make clock-skew` of release 1.2 on release 1.1's database fails on
-  both)
-- the release 1.1 models read hold at the ports up to 33 ps better than the
-  block's own port timing, so a parent of release 1.1 should keep that
-  margin at the ports or time the block flat
+  is empty, so runs pass the database through it; a router-clean ECO would
+  still need sign-off's routing check, since run r3 showed one marker that
+  the router had not reported.
+- the worst tree pin at TT is the port buffer's input (49.9 ps, 4.1 ps
+  under the target), whose slew follows the port driver that the
+  constraints assume
+- release 1.1's models read hold at the ports up to 33 ps better than the
+  block's own port timing; they must not be used with release 1.2's
+  integration rules
 - the models describe `func` only, and a parent must time them with a
-  timer that keeps both clock-to-output arcs of each output (OpenSTA does)
+  timer that keeps both clock-to-output arcs of each output (OpenSTA does).
+  `make views-compare` drives the clock pins with a BUFx12; with a BUFx2
+  the models read up to 3.8 ps optimistic (integration notes, Timing
+  models).
 - the routed clock tree spreads about 20 ps wider at SS than the tree
-  stage's estimate (46.1 against 23.5 ps in run r4), so the clock step on
-  the routed block still closes the skew (21 swaps in run r4). The cause is
+  stage's estimate (46.1 against 23.5 ps in run r4, whose build the release
+  run repeated), so the clock step on the routed block still closes the
+  skew (21 swaps in the release run). The cause is
   the estimate's clock wire capacitance, 1.7 times the extracted figure,
   which makes flops behind wire-heavy branches come out early once routed
   (`runs/clock_estimate.rst`); an earlier record blamed the clock wire on M2
@@ -142,6 +135,7 @@ packages and checks the rest.
 | `make fanout` | register fanout on the placed database |
 | `make cts`, `make global-route`, `make final` | clock tree, global routing, fill and GDS, each stage saved under `build/flow` |
 | `make report-route` | routed timing in each mode at SS and FF, and the routed picture |
+| `make doc-picture` | the layout picture of this README from the final database (needs ImageMagick) |
 | `make clock-estimate` | the tree stage's clock estimate against the extraction of the routed block, and the routed clock wire per layer |
 | `make route`, `make balance`, `make eco` | detailed routing, the clock step and the stage balance by threshold swaps on the routed block, and the routing ECO of the nets in `flow/eco_nets.tcl` |
 | `make signoff` | builds to GDS, runs `signoff run signoff/iksano_roi.toml`, the own checks below and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
