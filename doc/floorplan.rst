@@ -443,8 +443,11 @@ later than the extraction does. Cells that drive much wire lose the most
 (the ``u_tracker`` clock gate: 40.1 ps on the estimate, 31.1 ps routed), so
 the flops behind them come out earliest on the routed block. With
 0.10 fF/um the same estimate comes within 13.1 ps of the extraction at
-every flop. Run r5 tries that figure in the tree stage; release 1.2 keeps
-M5's.
+every flop. Run r5 tried that figure in the tree stage and was not
+adopted: the routed spread before the step fell only from 46.1 to 42.8 ps,
+since the leaf balance only delays leaves below its 90th-percentile target
+and leaves the latest tenth up to 22 ps late, and one upper net that the
+split no longer took read 60.2 ps at TT. Release 1.2 keeps M5's figures.
 
 Sign-off's routing check can find a marker that the detailed router did
 not report (one corner spacing on M3 in run r3). Such markers are mended by

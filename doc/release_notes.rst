@@ -151,8 +151,11 @@ Open items and known weaknesses
   estimates clock wires with M5's figures, which put about 1.7 times the
   extracted capacitance on them, so flops behind wire-heavy branches come
   out early once routed. An earlier record gave the clock wire on M2 and M3
-  as the cause; that wire is pin access. Run r5 tries a calibrated
-  estimate (see its record).
+  as the cause; that wire is pin access. Run r5 tried the calibrated
+  estimate: the spread before the step fell only from 46.1 to 42.8 ps,
+  because the leaf balance leaves the latest tenth of the leaves up to 22 ps
+  late, and one tree pin read 60.2 ps at TT, since the split thresholds
+  were set on the old estimate. It was not adopted.
 * The worst tree pin at TT is the port buffer's input, 49.9 ps against the
   54 ps target, because its slew follows the port driver that the
   constraints assume (``BUFx2_ASAP7_75t_L``).

@@ -266,3 +266,9 @@ their own files. They are not flow runs and have no row above.
        76 ps late on M5's figures and within 13.1 ps at 0.10 fF/um; the
        clock wire on M2 and M3 is pin access, three quarters in segments
        under 2 um
+   * - r5
+     - release_1_1, placed
+     - the tree stage at 0.10 fF/um (branch ``clock-rc``, commit f8a2f54):
+       sign-off PASS, but ``make clock-skew`` failed on a tree pin at
+       60.2 ps at TT; spread before the clock step 42.8 ps at SS against
+       46.1 ps, and 27 step swaps; not adopted

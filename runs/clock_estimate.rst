@@ -54,6 +54,7 @@ Findings
 
 The tree builder balances to the estimate, so a tree stage that estimates
 clock wires at 0.10 fF/um should leave less skew for the clock step. That
-is a change of the tree stage; run r5 tries it. The slew targets of the tree
+is a change of the tree stage; run r5 tried it, and it was not adopted
+(see its record). The slew targets of the tree
 stage (far-pin groups, the 55 ps split threshold at SS) were set on the
 M5 estimate, which reads slews higher than the routed tree has them.

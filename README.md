@@ -112,7 +112,10 @@ Open:
   the estimate's clock wire capacitance, 1.7 times the extracted figure,
   which makes flops behind wire-heavy branches come out early once routed
   (`runs/clock_estimate.rst`); an earlier record blamed the clock wire on M2
-  and M3, which is pin access. Run r5 tries a calibrated estimate.
+  and M3, which is pin access. Run r5 (`runs/r5.rst`) tried a calibrated
+  estimate in the tree stage: it took only 3.3 ps off that spread, since
+  the leaf balance leaves the latest tenth of the leaves up to 22 ps late,
+  and one tree pin then read 60.2 ps at TT, so it was not adopted.
 - the two runs of the core reset at each cycle of the map swap's crossing to
   `irq` (`test=reset_swap_reg_first`, `test=reset_swap_core_first`) run in
   the coverage and mutants checks only, not in `bench` or on the netlists,
