@@ -147,10 +147,11 @@ Open items and known weaknesses
 
 * The clock step on the routed block still closes the skew: the routed tree
   spreads its flops over 46.1 ps at SS before the step, against 23.5 ps on
-  the tree stage's estimate. Cause (run clock_estimate): the tree stage
-  estimates clock wires with M5's figures, which put about 1.7 times the
-  extracted capacitance on them, so flops behind wire-heavy branches come
-  out early once routed. An earlier record gave the clock wire on M2 and M3
+  the tree stage's estimate. Two causes are known. The tree stage estimates
+  clock wires with M5's figures, which put about 1.7 times the extracted
+  capacitance on them and hide how early the wire-heavy branches come out
+  once routed (run clock_estimate), and its leaf balance only delays
+  leaves, toward a 90th-percentile target, so the latest tenth stays late. An earlier record gave the clock wire on M2 and M3
   as the cause; that wire is pin access. Run r5 tried the calibrated
   estimate: the spread before the step fell only from 46.1 to 42.8 ps,
   because the leaf balance leaves the latest tenth of the leaves up to 22 ps

@@ -24,6 +24,14 @@ and release 1.0 (commit 0c306ce) passed their release runs as well
 (`runs/release_1_1.rst`, `runs/release_1_0.rst`); release 1.0 missed the
 30 ps skew target. The RTL is frozen at commit 3dcd36e.
 
+Main after the release commit adds two reports (`make clock-estimate`,
+`make doc-picture`), lets `make clock-skew-broken` also weaken an SRAM
+clock buffer, moves the clock tree tracing of `make clock-skew` into a
+shared file (its figures on run r4's database did not change), and adds the
+release record and the records of runs clock_estimate and r5. None of these
+changes an input of a stage that builds the block, so the figures below
+stand for main as well.
+
 ## Targets and results
 
 Figures come from the release run of release 1.2 (`runs/release_1_2.rst`, commit 64a6875).
@@ -108,14 +116,16 @@ Open:
 - the routed clock tree spreads about 20 ps wider at SS than the tree
   stage's estimate (46.1 against 23.5 ps in run r4, whose build the release
   run repeated), so the clock step on the routed block still closes the
-  skew (21 swaps in the release run). The cause is
-  the estimate's clock wire capacitance, 1.7 times the extracted figure,
-  which makes flops behind wire-heavy branches come out early once routed
-  (`runs/clock_estimate.rst`); an earlier record blamed the clock wire on M2
-  and M3, which is pin access. Run r5 (`runs/r5.rst`) tried a calibrated
-  estimate in the tree stage: it took only 3.3 ps off that spread, since
-  the leaf balance leaves the latest tenth of the leaves up to 22 ps late,
-  and one tree pin then read 60.2 ps at TT, so it was not adopted.
+  skew (21 swaps in the release run). Two causes are known: the
+  estimate puts about 1.7 times the extracted capacitance on clock wires,
+  which hides how early the wire-heavy branches come out once routed
+  (`runs/clock_estimate.rst`), and the tree stage's leaf balance only
+  delays leaves, toward its 90th-percentile target, so the latest tenth
+  stays late. An earlier record blamed the clock wire on M2 and M3, which
+  is pin access. Run r5 (`runs/r5.rst`) tried a calibrated estimate in the
+  tree stage: it took only 3.3 ps off that spread, left the latest leaves up
+  to 22 ps over the target, and one tree pin then read 60.2 ps at TT, so it
+  was not adopted.
 - the two runs of the core reset at each cycle of the map swap's crossing to
   `irq` (`test=reset_swap_reg_first`, `test=reset_swap_core_first`) run in
   the coverage and mutants checks only, not in `bench` or on the netlists,
