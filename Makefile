@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPTS) constraints/iksano_roi_func.sdc
 PLACE_INPUTS := $(PLACE_SCRIPTS) flow/config.mk
 CTS_INPUTS := $(CTS_SCRIPTS) flow/config.mk constraints/iksano_roi_func.sdc
 ROUTE_INPUTS := flow/config.mk flow/cts.mk flow/pre_global_route.tcl
-BALANCE_INPUTS := flow/session.tcl flow/extract.tcl flow/recover_power.tcl flow/vt_balance.tcl flow/clock_swap.tcl \
+BALANCE_INPUTS := flow/balance.mk flow/session.tcl flow/extract.tcl flow/recover_power.tcl flow/vt_balance.tcl flow/clock_swap.tcl \
 	flow/stage_slack.tcl constraints/iksano_roi_func.sdc
 ECO_INPUTS := flow/eco_route.tcl flow/eco_nets.tcl
 FINAL_INPUTS := flow/config.mk flow/cts.mk
@@ -134,7 +134,7 @@ $(FLOW_WORK)/routed.odb: $(RESULTS)/5_1_grt.odb
 # flavours share one footprint, so no wire moves, and the result replaces the
 # routed database that the final step reads.
 BALANCE_WORK := $(FLOW_WORK)/balance
-RECOVER_TARGET := 120
+include flow/balance.mk
 BALANCE_CORES := 4
 BALANCE_OPENROAD = openroad -no_init -no_splash -threads $(BALANCE_CORES) -exit
 BALANCE_LINES := ^(RECOVER|BALANCE|Parasitics|ERROR|Error)|RCX-0045
@@ -153,10 +153,10 @@ $(FLOW_WORK)/balanced.odb: $(FLOW_WORK)/routed.odb $(STAMPS)/balance.sha
 	grep -E '$(BALANCE_LINES)' $(BALANCE_WORK)/recover.log; test $$status -eq 0
 	@BALANCE_INPUT_ODB=$(BALANCE_WORK)/recovered.odb BALANCE_OUTPUT_ODB=$@.new BALANCE_SWAPS=$(BALANCE_WORK)/balance_swaps.csv \
 		BALANCE_SPEF=$(BALANCE_WORK)/parasitics/SS.spef BALANCE_STAGE_GROUPS=$(abspath flow/stage_slack.tcl) \
-		BALANCE_MARGIN=15 BALANCE_HOLD_GUARD=15 BALANCE_HOLD_MARGIN=3 BALANCE_FLOP_SETUP_GUARD=60 \
-		BALANCE_SLVT_SHARE=20 BALANCE_ROUNDS=12 \
-		BALANCE_CLOCK_TARGET=24 BALANCE_CLOCK_STEPS=40 BALANCE_CLOCK_SLEW=54 \
-		BALANCE_CLOCK_SETUP_FLOOR=30 BALANCE_CLOCK_HOLD_FLOOR=0 \
+		BALANCE_MARGIN=$(BALANCE_MARGIN) BALANCE_HOLD_GUARD=$(BALANCE_HOLD_GUARD) BALANCE_HOLD_MARGIN=$(BALANCE_HOLD_MARGIN) \
+		BALANCE_FLOP_SETUP_GUARD=$(BALANCE_FLOP_SETUP_GUARD) BALANCE_SLVT_SHARE=$(BALANCE_SLVT_SHARE) BALANCE_ROUNDS=$(BALANCE_ROUNDS) \
+		BALANCE_CLOCK_TARGET=$(BALANCE_CLOCK_TARGET) BALANCE_CLOCK_STEPS=$(BALANCE_CLOCK_STEPS) BALANCE_CLOCK_SLEW=$(BALANCE_CLOCK_SLEW) \
+		BALANCE_CLOCK_SETUP_FLOOR=$(BALANCE_CLOCK_SETUP_FLOOR) BALANCE_CLOCK_HOLD_FLOOR=$(BALANCE_CLOCK_HOLD_FLOOR) \
 		$(BALANCE_OPENROAD) flow/vt_balance.tcl > $(BALANCE_WORK)/balance.log 2>&1; status=$$?; \
 	grep -E '$(BALANCE_LINES)' $(BALANCE_WORK)/balance.log; test $$status -eq 0
 	cp $@.new $(RESULTS)/5_route.odb
@@ -263,14 +263,26 @@ stage-slack: $(RESULTS)/placed.exists
 fanout: $(RESULTS)/placed.exists
 	FANOUT_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/fanout.tcl
 
+# Grades
+# One layout, built for 800 ps, is signed off under the configuration of
+# each grade. CORE_PERIOD gives the constraints the grade's core period in ps,
+# and GRADE picks the grade of the checks that depend on it.
+GRADES := iksano_roi iksano_roi_1250
+CORE_PERIOD_iksano_roi := 888.88
+CORE_PERIOD_iksano_roi_1250 := 800
+GRADE ?= iksano_roi_1250
+CORE_PERIOD = $(CORE_PERIOD_$(GRADE))
+
 # Function checks in signoff
 SIGNOFF = signoff run signoff/iksano_roi.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+SIGNOFF_1250 = signoff run signoff/iksano_roi_1250.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(SIGNOFF_1250) --only lock,design,bench --out build/signoff/ci-function-1250
 
 model-test:
 	python3 model/test_model.py
@@ -278,6 +290,7 @@ model-test:
 # Constraints and taps on the globally placed database
 ci-early: ci-place
 	$(SIGNOFF) --early $(FLOW_WORK)/global_placed.odb --out build/signoff/ci-early
+	$(SIGNOFF_1250) --early $(FLOW_WORK)/global_placed.odb --out build/signoff/ci-early-1250
 
 # The test command of continuous integration
 ci:
@@ -326,20 +339,41 @@ grid-trial:
 
 .PHONY: grid-trial
 
-# Sign-off: the routed block, the signoff command, the own checks and the views
-# Pass SIGNOFF_ARGS=--record to renew runs/signoff.csv.
-OWN_CHECKS := power-sources check-final slvt-share clock-skew stage-table timing-correlation scan-shift reset-x
+# Sign-off: the routed block, the signoff command in each grade, the own
+# checks and the views
+# The two grades are signed off side by side, each on half the threads. Pass
+# SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+OWN_CHECKS := power-sources check-final slvt-share clock-skew scan-shift reset-x
+GRADE_CHECKS := stage-table timing-correlation
+SIGNOFF_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
 signoff: final
 	@failed=""; \
-	echo "== signoff: signoff run"; \
-	$(SIGNOFF) || failed="$$failed signoff"; \
-	for target in $(OWN_CHECKS) views; do \
+	echo "== signoff: signoff run, both grades"; \
+	mkdir -p build/signoff; \
+	for grade in $(GRADES); do \
+		signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/$$grade.log 2>&1 & \
+	done; \
+	wait; \
+	for grade in $(GRADES); do \
+		echo "== signoff: $$grade"; \
+		grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF)' build/signoff/$$grade.log; \
+		tail -1 build/signoff/$$grade.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$grade"; \
+	done; \
+	for target in $(OWN_CHECKS); do \
 		echo "== signoff: $$target"; \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	for grade in $(GRADES); do \
+		for target in $(GRADE_CHECKS); do \
+			echo "== signoff: $$target, $$grade"; \
+			$(MAKE) --no-print-directory $$target GRADE=$$grade || failed="$$failed $$target-$$grade"; \
+		done; \
+	done; \
+	echo "== signoff: views"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "== signoff: failed:$$failed"; exit 1; fi; \
-	echo "== signoff: the command and the own checks returned no failure; the verdict line above says whether the block is signed off"
+	echo "== signoff: both grades SIGNOFF PASS, and every own check passed"
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
@@ -382,14 +416,14 @@ POST_ROUTE_CHECK_ODB ?= $(POST_ROUTE_ODB)
 POST_ROUTE_RESULTS ?= $(dir $(POST_ROUTE_ODB))results/asap7/iksano_roi/base
 POST_ROUTE_FLOORPLAN ?= $(POST_ROUTE_RESULTS)/2_floorplan.odb
 POST_ROUTE_FLOW_SPEF ?= $(POST_ROUTE_RESULTS)/6_final.spef
-POST_ROUTE_SIGNOFF_SPEF ?= build/signoff/iksano_roi/parasitics
+POST_ROUTE_SIGNOFF_SPEF ?= build/signoff/$(GRADE)/parasitics
 POST_ROUTE_STAGE_GROUPS ?= flow/stage_slack.tcl
 POST_ROUTE_BUILD := $(abspath build/postroute)
-POST_ROUTE_TABLE ?= $(POST_ROUTE_BUILD)/stage_table.csv
+POST_ROUTE_TABLE ?= $(POST_ROUTE_BUILD)/stage_table_$(GRADE).csv
 POST_ROUTE_CORES := 4
 POST_ROUTE_LINES := ^(CLOCK|STAGE|ERROR|Error|\[ERROR|Parasitics|clock-skew|stage-table)
 
-POST_ROUTE_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(POST_ROUTE_CORES) -exit
+POST_ROUTE_OPENROAD = CORE_PERIOD=$(CORE_PERIOD) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(POST_ROUTE_CORES) -exit
 POST_ROUTE_SESSION = POST_ROUTE_ODB=$(abspath $(POST_ROUTE_CHECK_ODB)) POST_ROUTE_SOURCE_ODB=$(abspath $(POST_ROUTE_ODB)) \
 	POST_ROUTE_SIGNOFF_SPEF=$(abspath $(POST_ROUTE_SIGNOFF_SPEF)) POST_ROUTE_FLOW_SPEF=$(abspath $(POST_ROUTE_FLOW_SPEF)) \
 	$(POST_ROUTE_OPENROAD)
@@ -472,7 +506,7 @@ stage-table-broken: post-route-database
 POST_ROUTE_SIGNOFF_REPORT ?= $(dir $(POST_ROUTE_SIGNOFF_SPEF))report.json
 CORRELATION_TOLERANCE := 0.5
 CORRELATION_ORDER ?= parasitics_first
-CORRELATION_LOGS ?= $(POST_ROUTE_BUILD)/correlation
+CORRELATION_LOGS ?= $(POST_ROUTE_BUILD)/correlation_$(GRADE)
 
 timing-correlation: post-route-database
 	@rm -rf $(CORRELATION_LOGS); mkdir -p $(CORRELATION_LOGS); \

@@ -1,7 +1,11 @@
 # Iksano-ROI scan shift mode
 
 set shift_period 10000
-set core_period 888.88
+# Crossings keep the functional core period of the grade being timed
+set core_period 800
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 
 # Core clock
 create_clock -name clk_core -period $shift_period [get_ports clk_core]

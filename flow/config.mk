@@ -11,8 +11,9 @@ export PLATFORM = asap7
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
 export SDC_FILE = $(PROJECT_DIR)/constraints/iksano_roi_func.sdc
 
-# The platform parses the period out of the SDC, which holds it in a variable
-export ABC_CLOCK_PERIOD_IN_PS = 888.88
+# The platform parses the period out of the SDC, which holds it in a variable.
+# The layout is built for the 1.25 GHz grade, and meets 888.88 ps with it.
+export ABC_CLOCK_PERIOD_IN_PS = 800
 
 # Leave scan_en and scan_mode free, so that repair also sees the shift paths
 export FLOW_TEST_CONTROLS_FREE = 1
@@ -49,7 +50,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-# Outline from the synthesized area, with the flops counted as scan flops
+# Release 1.2's outline, fixed, so that both grades keep its die and pins.
+# The hook checks it and reports the utilization, with flops counted as scan
+# flops.
+export DIE_AREA = 0 0 254.340 127.170
+export CORE_AREA = 2.160 1.080 252.180 126.090
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export OUTLINE_UTILIZATION = 54
 export OUTLINE_ASPECT = 2

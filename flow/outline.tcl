@@ -21,26 +21,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a core twice as wide as tall on whole rows
+# Check the fixed outline against whole rows and the 2:1 shape
+# The core was sized once, for 54% utilization of release 1.2's netlist, and
+# is kept, because sizing it from each netlist would add or drop a row for a
+# change of under 1% in cell area and move every pin.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} break
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(OUTLINE_UTILIZATION)}]
-set aspect $::env(OUTLINE_ASPECT)
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set height [expr {$rows * $row_height}]
-set width [expr {$aspect * $height}]
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+set width [expr {$core_right - $core_left}]
+set height [expr {$core_top - $core_bottom}]
+set rows [expr {$height / $row_height}]
+if {abs($rows - round($rows)) > 1e-6} {
+    utl::error FLW 2 [format "The core height %.3f um is not a whole number of %.3f um rows" $height $row_height]
+}
+foreach {label ratio} [list core [expr {$width / $height}] die [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]] {
+    if {abs($ratio - $::env(OUTLINE_ASPECT)) > 0.005} {
+        utl::error FLW 3 [format "The %s is %.4f times as wide as tall, not %s" $label $ratio $::env(OUTLINE_ASPECT)]
+    }
+}
 
-# Keep the die in the same proportion, with a margin of four rows
-set margin_y [expr {4 * $row_height}]
-set margin_x [expr {$aspect * $margin_y}]
-set die_width [expr {$width + 2 * $margin_x}]
-set die_height [expr {$height + 2 * $margin_y}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
-
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
-    $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows) at %.1f%%, sized for %s%%" \
+    $cell_area $macro_area $width $height [expr {round($rows)}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] $::env(OUTLINE_UTILIZATION)]
 puts "Outline: DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"

@@ -42,17 +42,27 @@ views-write:
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS_WORK)
 
-# Copy the layout and the constraints of each mode
+# Copy the layout
 	cp $(VIEWS_ODB) $(VIEWS)/iksano_roi.odb
 	cp $(VIEWS_GDS) $(VIEWS)/iksano_roi.gds
-	cp constraints/iksano_roi_func.sdc constraints/iksano_roi_shift.sdc $(VIEWS)/
 
-# Copy the stage table, which make signoff writes
-	@if [ -f $(POST_ROUTE_TABLE) ]; then \
-		cp $(POST_ROUTE_TABLE) $(VIEWS)/stage_table.csv; echo "views: copied $(POST_ROUTE_TABLE)"; \
-	else \
-		echo "views: no stage table at $(POST_ROUTE_TABLE), run make stage-table to add it"; \
-	fi
+# Write the constraints of each grade with its core period in place of the
+# default, and stop where a file holds no such line
+	@for mode in func shift; do \
+		grep -q '^set core_period 800$$' constraints/iksano_roi_$$mode.sdc || { echo "views: no default core period in constraints/iksano_roi_$$mode.sdc"; exit 1; }; \
+		cp constraints/iksano_roi_$$mode.sdc $(VIEWS)/iksano_roi_1250_$$mode.sdc; \
+		sed 's/^set core_period 800$$/set core_period $(CORE_PERIOD_iksano_roi)/' constraints/iksano_roi_$$mode.sdc > $(VIEWS)/iksano_roi_1125_$$mode.sdc; \
+	done
+
+# Copy the stage table of each grade, which make signoff writes
+	@for grade in $(GRADES); do \
+		table=$(POST_ROUTE_BUILD)/stage_table_$$grade.csv; \
+		if [ -f $$table ]; then \
+			cp $$table $(VIEWS)/; echo "views: copied $$table"; \
+		else \
+			echo "views: no stage table at $$table, run make stage-table GRADE=$$grade to add it"; \
+		fi; \
+	done
 
 # Extract the routed block with the sign-off rules
 	@echo "== views: extraction"

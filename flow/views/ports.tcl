@@ -1,6 +1,6 @@
 # Port timing of the func mode
 
-set port_clocks {clk_core 888.88 clk_reg 5000}
+set port_clocks {clk_core 800 clk_reg 5000}
 
 # Hold the scan controls low and leave the reset pins without a hold check, as
 # the func mode does, because the models describe that mode alone
