@@ -52,6 +52,14 @@ BALANCE_INPUTS := flow/balance.mk flow/session.tcl flow/extract.tcl flow/recover
 ECO_INPUTS := flow/eco_route.tcl flow/eco_nets.tcl
 FINAL_INPUTS := flow/config.mk flow/cts.mk
 
+# Floorplan and placement period
+# The floorplan and placement stages time the block at the 1.125 GHz grade's
+# period, as release 1.2 did, and the clock tree stage repairs it at 800 ps.
+# Placed at 800 ps, the block gave a tree whose leaves the tree stage spread
+# over 139 ps before its balance (74 ps on release 1.2's placement), and
+# 66.7 ps of estimated skew after it (run g1).
+PLACE_PERIOD := 888.88
+
 # The cell restrictions count as an input of every stage.
 define stamp
 	@mkdir -p $(STAMPS)
@@ -63,10 +71,10 @@ $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE))
 
 $(STAMPS)/floorplan.sha: FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(PLACE_DONT_USE))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PLACE_DONT_USE) $(PLACE_PERIOD))
 
 $(STAMPS)/place.sha: FORCE
-	$(call stamp,$(PLACE_INPUTS),$(PLACE_DONT_USE))
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DONT_USE) $(PLACE_PERIOD))
 
 $(STAMPS)/cts.sha: FORCE
 	$(call stamp,$(CTS_INPUTS),$(PLACE_DONT_USE))
@@ -95,18 +103,18 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 # Floorplan, macros, pins, taps, power grid and scan swap
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	@echo "== floorplan"
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan
+	CORE_PERIOD=$(PLACE_PERIOD) $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan
 
 # Global placement and scan stitching
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	@echo "== global placement"
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	CORE_PERIOD=$(PLACE_PERIOD) $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $@ $(FLOW_WORK)/global_placed.odb
 
 # Repair and detailed placement
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	@echo "== detailed placement"
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	CORE_PERIOD=$(PLACE_PERIOD) $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $@ $(FLOW_WORK)/placed.odb
 
 # Clock tree and timing repair on the built tree
@@ -154,7 +162,7 @@ $(FLOW_WORK)/balanced.odb: $(FLOW_WORK)/routed.odb $(STAMPS)/balance.sha
 	@BALANCE_INPUT_ODB=$(BALANCE_WORK)/recovered.odb BALANCE_OUTPUT_ODB=$@.new BALANCE_SWAPS=$(BALANCE_WORK)/balance_swaps.csv \
 		BALANCE_SPEF=$(BALANCE_WORK)/parasitics/SS.spef BALANCE_STAGE_GROUPS=$(abspath flow/stage_slack.tcl) \
 		BALANCE_MARGIN=$(BALANCE_MARGIN) BALANCE_HOLD_GUARD=$(BALANCE_HOLD_GUARD) BALANCE_HOLD_MARGIN=$(BALANCE_HOLD_MARGIN) \
-		BALANCE_FLOP_SETUP_GUARD=$(BALANCE_FLOP_SETUP_GUARD) BALANCE_SLVT_SHARE=$(BALANCE_SLVT_SHARE) BALANCE_ROUNDS=$(BALANCE_ROUNDS) \
+		BALANCE_FLOP_SETUP_GUARD=$(BALANCE_FLOP_SETUP_GUARD) BALANCE_SETUP_MARGIN=$(BALANCE_SETUP_MARGIN) BALANCE_SLVT_SHARE=$(BALANCE_SLVT_SHARE) BALANCE_ROUNDS=$(BALANCE_ROUNDS) \
 		BALANCE_CLOCK_TARGET=$(BALANCE_CLOCK_TARGET) BALANCE_CLOCK_STEPS=$(BALANCE_CLOCK_STEPS) BALANCE_CLOCK_SLEW=$(BALANCE_CLOCK_SLEW) \
 		BALANCE_CLOCK_SETUP_FLOOR=$(BALANCE_CLOCK_SETUP_FLOOR) BALANCE_CLOCK_HOLD_FLOOR=$(BALANCE_CLOCK_HOLD_FLOOR) \
 		$(BALANCE_OPENROAD) flow/vt_balance.tcl > $(BALANCE_WORK)/balance.log 2>&1; status=$$?; \

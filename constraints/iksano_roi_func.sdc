@@ -75,7 +75,7 @@ set_output_delay {*}$reg_clock -min 0 $register_outputs
 # on each side, which keeps them timed without binding. Chain 15 holds the
 # clk_reg flops, so its ports follow clk_reg. The test controls are held or,
 # in the implementation flow, arrive with the clock.
-set scan_budget [expr {$core_period / 2.0}]
+set scan_budget [expr {floor($core_period / 2.0)}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs

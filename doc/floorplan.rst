@@ -16,43 +16,44 @@ views and are estimates.
 Outline
 -------
 
-The core is sized for 54% utilization from the synthesized cell area plus the
-macro area. Each plain flop is counted at the area of the scan flop that
-replaces it right after the floorplan is made, so that the floorplan that you
-check reads close to 54% with the scan flops in place.
+Both speed grades keep the outline of release 1.2. That outline was sized
+for 54% utilization from release 1.2's synthesized cell area plus the macro
+area, with each plain flop counted at the area of the scan flop that replaces
+it right after the floorplan is made. It is now fixed in the flow's settings.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - rule
-     - value *(trial run)*
-   * - cell area, flops as scan flops
-     - from the synthesized netlist
-     - 8,224 um2
+     - value
    * - macro area
      - 5 x 16.72 x 84.0 + 2 x 16.72 x 42.0 + 16.72 x 21.6
      - 8,788 um2
-   * - core area
-     - (cells + macros) / 0.54
-     - 31,503 um2
-   * - core height
-     - square root of half the core area, rounded up to whole rows of 0.27 um
-     - 125.55 um (465 rows)
-   * - core width
-     - twice the height
-     - 251.10 um
+   * - core
+     - twice as wide as tall, on whole rows of 0.27 um
+     - 250.02 x 125.01 um (463 rows), 31,255 um2
    * - die
      - core plus 4 rows at the top and bottom and 2.16 um at each side, so
        that the die is 2:1 as well
-     - 255.42 x 127.71 um
-   * - utilization at the floorplan
-     - cells, taps and macros over the core
-     - 53.5%
+     - 254.34 x 127.17 um, 32,344 um2 against the specification's limit of
+       32,345 um2
 
-The floorplan step repairs timing before the scan swap, which takes back a
-little of the counted area, so the utilization reads slightly under the
-target.
+The core is no longer sized from each netlist, because the sizing rule steps
+by a whole row. At 54% the row count changes for every 73 um2 of cells and
+macros, which is under 1% of the cell area, so any new netlist, such as one
+synthesized and repaired at 800 ps for the faster grade, can add or drop a
+row. One row more gives a die of 254.88 x 127.44 um (32,482 um2), over the
+limit, and a row more or less moves every pin of the north edge.
+
+With the outline fixed, the utilization follows the netlist. The floorplan
+hook (``flow/outline.tcl``) checks that the core is a whole number of rows
+and that core and die are twice as wide as tall, and reports the cell and
+macro area, counted as above, and the utilization. The floorplan check holds
+the utilization at the floorplan within 2 points of 54% (see Checking the
+floorplan). The floorplan step repairs timing before the scan swap, which
+takes back a little of the counted area, so the checked utilization can read
+slightly under the reported one.
 
 Macros
 ------
@@ -237,8 +238,8 @@ feed points. On the first_pass_tree database it reproduced sign-off's
      - 16.1 mV
      - 14.1 mV
 
-The limit is 21 mV (3% of 0.7 V). The sign-off figure of the routed block is
-in its run record.
+The limit is 21 mV (3% of 0.7 V). Release 1.2's sign-off figures are in the
+record of run release_1_2.
 
 Scan
 ----
@@ -525,7 +526,7 @@ buffered pins arrived about 50 ps late. Its skew was 101.9 ps at SS and
 inputs missed hold at FF by 1.7 ps. The tree stage of the parallel far-pin
 buffers and the moved branch buffers gave 29.6 ps at SS and 30.7 ps at FF on
 the first_pass placement, with estimated parasitics (run tree_trial). The
-routed figures are in the run record of the release run.
+routed figures of release 1.2 are in the record of run release_1_2.
 
 Sessions on the routed block
 ----------------------------
@@ -539,6 +540,96 @@ balance session read a worst setup slack of 37.9 ps where sign-off read
 44.3 ps for that reason. The sessions read each sequential library through a
 copy in which the clock gates' CLK to GCLK arc carries no condition. OpenSTA
 passes no clock edge through a gate whose test enable is held at 1, which
-left every gated flop untimed in ``shift``. ``make timing-correlation``
-holds the sessions to sign-off's figures on the final database, within
+left every gated flop untimed in ``shift``. The stage balance reads the
+constraints at 800 ps. The post-route checks read them at the period of the
+grade that ``GRADE`` names (``iksano_roi`` or ``iksano_roi_1250``, the
+latter by default), and ``make signoff`` runs the stage table and the timing
+correlation once for each grade. ``make timing-correlation`` holds the
+sessions to that grade's sign-off figures on the final database, within
 0.5 ps (see the verification notes, Own checks on the layout).
+
+Speed grades
+------------
+
+One layout serves both speed grades. It is built for the 1.25 GHz grade, so
+synthesis, the timing repair from the clock tree stage on and the stage
+balance work at 800 ps, the constraints' default core period. The floorplan
+and placement stages keep the 1.125 GHz grade's period (``PLACE_PERIOD`` in
+the Makefile), which rebuilds release 1.2's placement and clock tree. Placed
+at 800 ps, the block gave a tree whose slow branch left 66.7 ps of skew on
+the tree stage's estimate, against 23.5 ps on release 1.2's placement, and
+repair could not recover it (run g1). Sign-off judges it twice, side by side in
+``make signoff``. The ``iksano_roi`` configuration holds it to the
+specification's 1.125 GHz limits with a core period of 888.88 ps. The
+``iksano_roi_1250`` configuration, with its own design file
+(``design_1250.json``), runs ``clk_core`` at 0.8 ns in ``func``, so the
+bench's workload, and with it the power and IR analysis, runs at the grade's
+clock. Its limits differ from the specification's only in the core period
+and in the SRAM power of the IR analysis, which is scaled by 1.25 / 1.125 to
+2.23, 1.34 and 0.89 mW for the 256x128, 256x64 and 128x64 macros. Every
+``clk_core`` setup slack is larger at 888.88 ps than at 800 ps, and hold does
+not depend on the period, so a layout that meets the faster grade meets the
+slower one with the same hold, and the parent sees one LEF. ``make views``
+writes the constraints of each grade (``iksano_roi_1125_func.sdc``,
+``iksano_roi_1250_func.sdc`` and the two ``shift`` files). Release 1.2 was
+built for 888.88 ps and can still be built from its own commit (64a6875).
+
+The budgets below follow from the two periods, with the 27 ps setup
+uncertainty of ``clk_core``. A budget inside the block is the period less
+the budget outside and the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - rule
+     - 1.125 GHz (888.88 ps)
+     - 1.25 GHz (800 ps)
+   * - stream ports, inside
+     - 355 ps outside
+     - 506.9 ps
+     - 418 ps
+   * - offset-map port, inside
+     - 445 ps outside
+     - 416.9 ps
+     - 328 ps
+   * - scan ports in ``func``, outside
+     - half the core period
+     - 444.44 ps
+     - 400 ps
+   * - crossings and reset pins, ``func`` and ``shift``
+     - one core period
+     - 888.88 ps
+     - 800 ps
+   * - ``clk_core`` skew at the flops
+     - at most 30 ps at every corner
+     - 3.4% of the period
+     - 3.75% of the period
+   * - skew of the registers on port paths (sign-off)
+     - 5% of the period
+     - 44.4 ps
+     - 40.0 ps
+   * - stage spread
+     - 12% of the period, rounded down to 0.1 ps
+     - 106.6 ps
+     - 96.0 ps
+   * - SLVT share
+     - the specification's limit
+     - 28% of the cells
+     - 28% of the cells
+   * - register port, ``clk_reg``, shift clocks
+     - fixed
+     - 2.25 ns, 5 ns, 10 ns
+     - 2.25 ns, 5 ns, 10 ns
+
+At 800 ps every setup slack of ``clk_core`` in ``func`` loses 88.9 ps, the
+difference of the periods, on the paths between registers and at the stream
+and offset-map ports, whose outside budgets are fixed. A path between
+registers at release 1.2's worst setup slack, +40.4 ps at SS (run
+release_1_2), would read -48.5 ps at 800 ps, so such paths must gain about
+49 ps in the layout of the faster grade. The scan ports' outside budget
+shrinks with the period, so their slack loses 44.4 ps, and they keep 373 ps
+inside. The crossing and reset-pin bounds lose the full 88.9 ps in ``shift``
+as well, because that mode bounds them by the functional core period. The
+stage balance works to the 96.0 ps spread with the margin and SLVT cap that
+the specification gives (Iksano-ROI specification, section Pipeline).

@@ -10,7 +10,8 @@ Ports
 
 All signal pins are on the north edge, in the order of this table from west to
 east. Times are budgets in ``func`` mode, from the clock's mean arrival at the
-block's registers.
+block's registers. They are the same in both speed grades (1.125 GHz and
+1.25 GHz) except at the scan ports, whose budget follows the core period.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +125,7 @@ block's registers.
      - in
      -
      -
-     - core clock, 1.125 GHz
+     - core clock, 1.125 GHz or 1.25 GHz by speed grade
    * - ``rst_core_n``
      - in
      -
@@ -153,12 +154,12 @@ block's registers.
    * - ``scan_in[15:0]``
      - in
      - both
-     -
+     - half the ``clk_core`` period (444.44 ps or 400 ps)
      - chain inputs, 15 on ``clk_core`` (bits 0 to 14), bit 15 on ``clk_reg``
    * - ``scan_out[15:0]``
      - out
      - both
-     -
+     - half the ``clk_core`` period (444.44 ps or 400 ps)
      - chain outputs, in the same order
 
 Hold ``scan_mode`` and ``scan_en`` at 0 in normal operation.

@@ -7,9 +7,12 @@ convolutional detector over each frame in tiles, tracks the detected boxes of
 each camera across frames, and builds a map of signed QP offsets, one for each
 32x32 block of the 1080p frame, which the encoder's rate control reads.
 
-The block is one flat ASAP7 hard macro, ``iksano_roi``, closed at 1.125 GHz at
-the SS corner (0.63 V, 100 C) with hold met at FF. This document fixes every
-rule that the RTL, the reference model (``model/``) and the testbench share.
+The block is one flat ASAP7 hard macro, ``iksano_roi``, in two speed grades.
+Its core clock runs at 1.125 GHz, the specification's target, or at 1.25 GHz
+in the faster grade, both at the SS corner (0.63 V, 100 C) with hold met at
+FF. The grades share the function, the RTL, the outline, the pins and one
+layout, which is built for 1.25 GHz. This document fixes every rule that the
+RTL, the reference model (``model/``) and the testbench share.
 What is seen at the ports and registers is given in the interface document
 (Iksano-ROI interface), and the floorplan in the floorplan document.
 
@@ -26,7 +29,10 @@ Names and sizes
    * - sizing parameter
      - ``PIXELS``, pixels computed in parallel, 4 (accepted 2 to 5)
    * - core clock
-     - ``clk_core``, 888.88 ps (1.125 GHz)
+     - ``clk_core``, 888.88 ps (1.125 GHz) or 800 ps (1.25 GHz)
+   * - sign-off configurations
+     - ``iksano_roi`` at 888.88 ps, ``iksano_roi_1250`` at 800 ps, on the
+       same layout
    * - register clock
      - ``clk_reg``, 5 ns (200 MHz), asynchronous to ``clk_core``
    * - modes
@@ -424,6 +430,11 @@ the synchronized reset, so each gated flop sees its reset. ``scan_en`` drives
 the test enable of every clock gate, and ``scan_mode`` selects each reset pin
 directly in place of its synchronizer's output.
 
+The constraints of both modes take the core period in ps from the
+environment variable ``CORE_PERIOD``, which is 800 unless it is set. Sign-off
+of ``iksano_roi`` sets it to 888.88. The bounds below that are given in
+``clk_core`` periods follow it.
+
 Core reset
 ~~~~~~~~~~
 
@@ -436,12 +447,12 @@ register port below). The core leaves reset 32 cycles after the synchronizer's
 output releases, and the streams accept again in the cycle after that.
 
 ``rst_core_n`` must be low for at least 48 ``clk_core`` cycles followed by 4
-``clk_reg`` cycles (62.7 ns at the highest clock rates), with both clocks
-running. The ``clk_reg`` cycles let the cleared pending flag reach the
-``irq`` output register before the reset ends. At power-up that register can
-leave its own reset while the flag behind it is still unknown, and with 48
-``clk_core`` cycles alone ``irq`` could show a false interrupt for one
-``clk_reg`` cycle. A core reset alone clears the
+``clk_reg`` cycles (62.7 ns at 1.125 GHz and 58.4 ns at 1.25 GHz, with
+``clk_reg`` at 200 MHz), with both clocks running. The ``clk_reg`` cycles let
+the cleared pending flag reach the ``irq`` output register before the reset
+ends. At power-up that register can leave its own reset while the flag behind
+it is still unknown, and with 48 ``clk_core`` cycles alone ``irq`` could show
+a false interrupt for one ``clk_reg`` cycle. A core reset alone clears the
 engine, its registers, the valid flags of the track table, the written flags
 of both maps, the weights-loaded flag and the interrupt's pending flag. The
 SRAM contents are kept but are never used without their flags.
@@ -469,16 +480,18 @@ Each handshake signal crosses through a two-stage synchronizer.
 ``rst_core_n`` also enters a three-stage synchronizer on ``clk_reg``. While its
 output shows the core in reset, the adapter raises no ``reg_ack`` and keeps
 its request pending. The request is performed once the core is out of reset,
-and acknowledged then. The core's 32-cycle reset delay (28.4 ns) is longer
-than that synchronizer's worst latency (4 ``clk_reg`` cycles, 20 ns), so an
-acknowledge that the adapter accepts always carries data of the core before
-its reset.
+and acknowledged then. The core's 32-cycle reset delay (28.4 ns at 1.125 GHz,
+25.6 ns at 1.25 GHz) is longer than that synchronizer's worst latency
+(4 ``clk_reg`` cycles, 20 ns), so an acknowledge that the adapter accepts
+always carries data of the core before its reset.
 
 The interrupt's pending flag lives in the core. Its level crosses to
 ``clk_reg`` through a two-stage synchronizer and drives the ``irq`` output
 register, so a reset of either side leaves ``irq`` and the status consistent.
 
-Every crossing is bounded by a maximum delay of one ``clk_core`` period.
+Every crossing, and every path from a reset pin, is bounded by a maximum
+delay of one functional ``clk_core`` period of the grade (888.88 ps or
+800 ps), in ``shift`` as in ``func``.
 
 Scan
 ----
@@ -522,25 +535,39 @@ at SS:
      - staging of pass 1 results and the 128-bit bank write
 
 The arithmetic stages judged for balance are multiply, accumulate and the
-three requantizer stages. No register drives more than 24 sinks, counted
-through buffers and inverters to the first logic or register input.
+three requantizer stages. The specification's spread limit holds their worst
+setup slacks at SS in ``func`` within 12% of the core period of one another,
+which is 106.6 ps at 888.88 ps and 96.0 ps at 800 ps. No register drives
+more than 24 sinks, counted through buffers and inverters to the first logic
+or register input.
 
-The balance is set on the routed block, at SS in ``func`` with the
-extracted wires. It starts with the clock step of the floorplan document's
-clock tree section, which swaps clock cells toward 24 ps of skew at the
-flops at SS and at FF, so that the 30 ps target holds with margin. It comes
-first because every stage's slack follows the clock arrivals. The multiply stage comes out fastest, and its cells are
-moved to the highest threshold flavour (RVT) that keeps its slack above
-120 ps. In run first_pass_tree 6,082 of its 6,370 cells were RVT already, so
-the stage cannot be slowed further without added cells. The accumulate and
-requantizer stages are therefore raised instead: the cells on their worst
-paths move to SLVT until each stage lies within the spread limit of the
-multiply stage, less 15 ps of margin. A cell whose hold slack at FF is under
-15 ps keeps its flavour. The step stops with an error if the SLVT share of
-the placed standard cells, those it found and those it adds, would pass 20%,
-well under the 28% limit. The flavours share one footprint, so
-the swaps move no wire. On the first_pass_tree database this took 3,727
-cells and brought the spread from 242.0 ps to 91.6 ps (run stage_trial).
+The balance is set on the routed block, at SS in ``func`` with the extracted
+wires and the 800 ps constraints. It starts with the clock step of the
+floorplan document's clock tree section, which swaps clock cells toward 24 ps
+of skew at the flops at SS and at FF, so that the 30 ps target holds with
+margin. It comes first because every stage's slack follows the clock arrivals.
+The multiply stage comes out fastest, and its cells are moved to the highest
+threshold flavour (RVT) that keeps its slack above 120 ps. In run
+first_pass_tree 6,082 of its 6,370 cells were RVT already, so the stage cannot
+be slowed further without added cells. The accumulate and requantizer stages
+are therefore raised instead: the cells on their worst paths move to SLVT
+until each stage's slack lies within the spread limit of the multiply stage's,
+with 5 ps to spare. A cell whose hold slack at FF is under 15 ps keeps its
+flavour. The step stops with an error if the SLVT share of the placed standard
+cells, those it found and those it adds, would pass 25%, 3 points under the
+specification's 28%. The flavours share one footprint, so the swaps move no
+wire. The settings are kept in ``flow/balance.mk``.
+
+Release 1.2 balanced at 888.88 ps with 15 ps to spare and a cap of 20%. On
+the first_pass_tree database those settings took 3,727 cells and brought the
+spread from 242.0 ps to 91.6 ps (run stage_trial), and release 1.2 ended at
+91.4 ps (run release_1_2). At 800 ps a margin of 15 ps would ask more of the
+first requantizer stage than it can give. Every stage's setup slack is
+88.9 ps lower at 800 ps, so release 1.2's multiply stage (266.8 ps) would
+read about 178 ps, and the target of the slower stages would be about 97 ps.
+With every requantizer cell in SLVT the first requantizer stage reached
+184.6 ps at 888.88 ps (run stage_trial), about 95.7 ps at 800 ps. With 5 ps to spare the
+target is about 87 ps.
 
 RTL freeze
 ----------
@@ -548,4 +575,5 @@ RTL freeze
 The RTL is frozen at commit 3dcd36e, the netlist that the first routed
 block was built from. Later changes to ``rtl/`` need a new run of the whole
 flow and of sign-off. The block's outline at the freeze is a core of
-250.02 x 125.01 um inside a die of 254.34 x 127.17 um.
+250.02 x 125.01 um inside a die of 254.34 x 127.17 um, and both grades keep
+it (Iksano-ROI floorplan, section Outline).

@@ -10,6 +10,12 @@ It reads one command file a run from ``tests/cases/``, which
 sign-off command with ``make bench``, and the model's own self-test with
 ``make model-test``.
 
+The sign-off command clocks the bench at the core period of the
+configuration's design file, 888.89 ps for ``iksano_roi`` (``design.json``)
+and 800 ps for ``iksano_roi_1250`` (``design_1250.json``). ``make bench``
+runs the first. ``make ci-function`` runs the bench in both configurations,
+and ``make signoff`` runs the sign-off command in both.
+
 Runs
 ----
 
@@ -68,8 +74,9 @@ Runs
 
 The last two runs take about 30 s each, because every step of their sweep
 needs a whole frame of about 345,000 core cycles. They are therefore listed
-as an extra bench in ``signoff/iksano_roi.toml`` and not in ``design.json``,
-which already holds 11 of the 12 runs that the sign-off command allows. The
+as an extra bench in the settings that both configurations share
+(``signoff/iksano_roi.common.toml``) and not in the design files, which
+already hold 11 of the 12 runs that the sign-off command allows. The
 sign-off command runs an extra bench in its ``coverage`` and ``mutants``
 checks only, so these two runs are not part of the ``bench`` and ``gatesim``
 checks, and together with the other runs they exceed the 40 s that the
@@ -340,10 +347,10 @@ ends.
        ``sweep_core`` drops ``rst_core_n`` in each ``clk_core`` cycle from 40
        before to 8 after the rise of ``reg_req``, so that the core's delayed
        reset (35 cycles after the pin) lands on each core cycle from 5 before
-       to 43 after it. An undisturbed read spans 48 core edges from
-       ``reg_req`` rising to ``reg_ack`` falling, and the core's side ends a
-       few core cycles after ``reg_ack`` rises. The outcome is compared as
-       for the ``clk_reg`` sweeps.
+       to 43 after it. At 888.89 ps an undisturbed read spans 48 core edges
+       from ``reg_req`` rising to ``reg_ack`` falling, and the core's side
+       ends a few core cycles after ``reg_ack`` rises. The outcome is
+       compared as for the ``clk_reg`` sweeps.
      - covered
    * - in each cycle of a transfer between clocks
      - register
@@ -392,8 +399,8 @@ ends.
 
 Run function (``signoff run signoff/iksano_roi.toml -j 4 --only
 lock,design,bench,coverage,mutants --out build/signoff/function`` at commit
-af26519) ran both sweeps in its ``coverage`` and ``mutants`` checks, and both
-passed. The printed steps give these results.
+af26519) ran both sweeps at 888.89 ps in its ``coverage`` and ``mutants``
+checks, and both passed. The printed steps give these results.
 
 .. list-table::
    :header-rows: 1
@@ -485,14 +492,24 @@ Known weaknesses
 * The four-state reset simulation runs the RTL from all-X, not a netlist and
   not a random start.
 * The two ``swap_sweep`` runs are not simulated on the netlists, because
-  ``gatesim`` runs only the bench list of ``design.json``.
+  ``gatesim`` runs only the bench list of the design file.
+* No bench, coverage or mutant run at 800 ps has been recorded yet, so every
+  result above is at 888.89 ps. The ``sweep_core`` window of
+  ``test=reset_port`` was set at that period. A register handshake is paced
+  by ``clk_reg``, so at 800 ps it spans more core edges, and whether the
+  window still reaches the end of the core's side must be read from the span
+  that the run prints.
+* ``make reset-x`` clocks ``clk_core`` at the 1.125 GHz grade's period only.
 
 Own checks on the layout
 ------------------------
 
 These targets cover what the sign-off command does not. Each has a
 ``-broken`` target that runs it on a damaged copy and passes only when the
-check reports the damage.
+check reports the damage. ``make stage-table`` and ``make
+timing-correlation`` judge one grade a run, the one that ``GRADE`` names
+(``iksano_roi``, or ``iksano_roi_1250`` by default), and ``make signoff``
+runs them for both. The others judge the layout once.
 
 .. list-table::
    :header-rows: 1
@@ -535,10 +552,11 @@ check reports the damage.
      - the worst setup and hold slack of the project's own sessions on the
        final database (the libraries, names, sign-off extraction and
        constraints that the stage balance and the post-route checks read),
-       in ``func`` and ``shift`` at SS, TT and FF, beside sign-off's figures
-       for the same database. It fails where a pair differs by more than
-       0.5 ps, where a figure is missing, or where sign-off's report belongs
-       to another database.
+       in ``func`` and ``shift`` at SS, TT and FF, at the grade's core
+       period, beside the figures of that grade's sign-off run for the same
+       database. It fails where a pair differs by more than 0.5 ps, where a
+       figure is missing, or where sign-off's report belongs to another
+       database.
      - the sessions run with the constraints read before the parasitics
        (``make timing-correlation-broken``)
    * - ``make views-compare``
@@ -549,7 +567,8 @@ check reports the damage.
        (``make views-compare-broken``)
    * - ``make stage-table``
      - worst setup slack of each arithmetic stage at SS in ``func`` on the
-       sign-off parasitics, and the spread against 106.6 ps
+       grade's sign-off parasitics, and the spread against 12% of the
+       grade's core period (106.6 ps at 888.88 ps, 96.0 ps at 800 ps)
      - the requantizer swapped to RVT
    * - ``make check-final``
      - the floorplan, pin, chain and fanout checks on the final database

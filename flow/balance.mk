@@ -13,6 +13,8 @@ BALANCE_ROUNDS := 12
 BALANCE_HOLD_GUARD := 15
 BALANCE_HOLD_MARGIN := 3
 BALANCE_FLOP_SETUP_GUARD := 60
+# Paths left under this setup slack at SS after the stage balance get SLVT
+BALANCE_SETUP_MARGIN := 5
 
 # Clock step
 BALANCE_CLOCK_TARGET := 24

@@ -150,6 +150,58 @@ while {$rounds < $::env(BALANCE_ROUNDS)} {
     report_stages "round $rounds, [dict size $swapped] cells swapped"
 }
 
+# Swap the cells of the remaining setup misses to SLVT
+# Paths outside the stages can still miss at SS once routed, and a cell of the
+# same footprint mends them without a new wire. The swaps keep the hold guard
+# at FF and the SLVT limit, as above.
+set setup_margin $::env(BALANCE_SETUP_MARGIN)
+set setup_swapped 0
+for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $setup_margin -sort_by_slack]
+    if {[llength $paths] == 0} {
+        break
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set output_pins [path_output_pins $paths]
+    set candidates {}
+    dict for {pin_name pin} $output_pins {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $swapped $name] || [dict exists $candidates $name]} {
+            continue
+        }
+        set lib_cell [get_property $cell ref_name]
+        if {[regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} $lib_cell] || ![regexp {_ASAP7_75t_(L|R)$} $lib_cell]} {
+            continue
+        }
+        set hold [get_property $pin slack_min]
+        if {$hold eq "" || $hold < $hold_guard} {
+            continue
+        }
+        regsub {_ASAP7_75t_(L|R)$} $lib_cell _ASAP7_75t_SL twin
+        if {[get_lib_cells -quiet */$twin] eq ""} {
+            continue
+        }
+        dict set candidates $name [list $lib_cell $twin [[sta::sta_to_db_inst $cell] getName]]
+    }
+    puts [format "BALANCE setup round %d: %d endpoints under %.1f ps, worst %.1f ps, %d cells to SLVT" \
+        $round [llength $paths] $setup_margin $worst [dict size $candidates]]
+    if {[dict size $candidates] == 0} {
+        break
+    }
+    if {($slvt_cells + [dict size $swapped] + [dict size $candidates]) * 100.0 / $logic_cells > $share_limit} {
+        puts "ERROR: the setup swaps would take the SLVT share over $share_limit%"
+        exit 1
+    }
+    dict for {name cells} $candidates {
+        replace_cell $name [lindex [get_lib_cells */[lindex $cells 1]] 0]
+        dict set swapped $name $cells
+    }
+    incr setup_swapped [dict size $candidates]
+}
+puts "BALANCE $setup_swapped cells swapped to SLVT on setup misses"
+
 # Slow the short paths of the remaining hold misses
 # A cell on the worst hold path goes to RVT where its setup slack at the slow
 # corner is ample, which mends misses of a few picoseconds without a new cell.
