@@ -55,6 +55,9 @@ FINAL_INPUTS := flow/config.mk flow/cts.mk
 # Floorplan and placement period
 # The floorplan and placement stages time the block at the 1.125 GHz grade's
 # period, as release 1.2 did, and the clock tree stage repairs it at 800 ps.
+# Synthesis writes the constraints that those stages read, so it gets the
+# period too. Its mapping follows ABC_CLOCK_PERIOD_IN_PS alone, and gave the
+# same netlist at 800 ps as release 1.2's at 888.88 ps.
 # Placed at 800 ps, the block gave a tree whose leaves the tree stage spread
 # over 139 ps before its balance (74 ps on release 1.2's placement), and
 # 66.7 ps of estimated skew after it (run g1).
@@ -68,7 +71,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(PLACE_PERIOD))
 
 $(STAMPS)/floorplan.sha: FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PLACE_DONT_USE) $(PLACE_PERIOD))
@@ -97,7 +100,7 @@ FORCE:
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	@echo "== synth: $(words $(RTL_FILES)) RTL files"
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth
-	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	CORE_PERIOD=$(PLACE_PERIOD) $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	cp $(RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v
 
 # Floorplan, macros, pins, taps, power grid and scan swap

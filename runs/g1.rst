@@ -72,14 +72,15 @@ bank switch's take flags, the tracker's clock gate enable and
 release 1.2's placement and tree, and the repair from the tree stage on
 works at 800 ps (run g2).
 
-The first attempt at that (run g2) passed the period to the flow as a make
-variable on the command line, which the flow's own make does not hand on to
-its stages, so g2 placed at 800 ps again. Its tree stage repeated g1's to
-the last digit printed (314 far pins, 73 copies, leaf means 361.6 to
-500.4 ps) and it was stopped there. The period now reaches the stages as an
-environment variable, and the scan ports' budget is rounded down to whole
-picoseconds (444 ps at 888.88 ps, as in release 1.2), so that these stages
-see release 1.2's constraints exactly.
+The first attempt at that (run g2) gave the period to the floorplan and
+placement stages alone. Those stages read the constraints that synthesis
+writes out with every value evaluated, so g2 placed at 800 ps again: its
+tree stage repeated g1's to the last digit printed (314 far pins, 73
+copies, leaf means 361.6 to 500.4 ps), and it was stopped there. Synthesis
+now gets the period as well, and the scan ports' budget is rounded down to
+whole picoseconds (444 ps at 888.88 ps, as in release 1.2). The constraints
+that synthesis then writes equal release 1.2's line for line, and the
+netlist is unchanged.
 
 Not done: the placement at 800 ps was not tried with another tree setting,
 and the cause of the slow branch inside the tree builder was not traced.
