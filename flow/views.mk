@@ -149,3 +149,25 @@ views-broken:
 	grep -E '^check_lef' $(VIEWS_WORK)/pin_missing.log; \
 	if [ $$status -eq 0 ]; then echo "views: check_lef passed an abstract without pix_tvalid"; exit 1; fi; \
 	echo "views: check_lef failed on the abstract without pix_tvalid, as it must"
+
+# Outline and pins of the LEF against another release's LEF
+# Give the other LEF as VIEWS_REFERENCE_LEF, for example release 1.2's,
+# built from its own commit. Both grades and release 1.2 share one outline
+# and one pin placement, so a parent can swap the views.
+.PHONY: views-lef-compare views-lef-compare-broken
+
+views-lef-compare:
+	@test -n "$(VIEWS_REFERENCE_LEF)" || { echo "views: set VIEWS_REFERENCE_LEF to the LEF to compare with"; exit 1; }
+	python3 scripts/compare_lef.py $(VIEWS)/iksano_roi.lef $(VIEWS_REFERENCE_LEF)
+
+# Move one pin by two tracks in a copy, and pass only when the comparison fails
+views-lef-compare-broken:
+	@test -n "$(VIEWS_REFERENCE_LEF)" || { echo "views: set VIEWS_REFERENCE_LEF to the LEF to compare with"; exit 1; }
+	@mkdir -p $(VIEWS_WORK)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); print(re.sub(r"(PIN map_rd_addr\[0\].*?RECT\s+)(\S+)", lambda m: m.group(1) + "%.3f" % (float(m.group(2)) - 0.192), text, count=1, flags=re.S), end="")' \
+		$(VIEWS)/iksano_roi.lef > $(VIEWS_WORK)/moved_pin.lef
+	@if python3 scripts/compare_lef.py $(VIEWS_WORK)/moved_pin.lef $(VIEWS_REFERENCE_LEF); then \
+		echo "views-lef-compare passed a moved pin"; exit 1; \
+	else \
+		echo "views-lef-compare failed on the moved pin, as it must"; \
+	fi
