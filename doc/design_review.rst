@@ -17,7 +17,9 @@ database only. Rows 51 to 62 come from the review of release 1.2's changes:
 the timing models measured on the block, the session order with its
 correlation check, and the clock tree's slew steps. Rows 63 to 68 come from
 the review of the two changes after run r3: the BUFx12 in front of far SRAM
-clock pins and the routing ECO stage.
+clock pins and the routing ECO stage. Rows 69 to 73 come from the review of
+the 1.25 GHz grade, which worked cases through the plan with release 1.2's
+documents and run records.
 
 .. list-table::
    :header-rows: 1
@@ -556,3 +558,54 @@ clock pins and the routing ECO stage.
      - run r3: 46.4 ps at TT at the SRAM clock pins; ``make
        clock-skew-broken`` on run r4's database: 223.2 ps at TT, FAIL, as it
        must
+   * - 69
+     - The flow sized the core from the synthesized area on every build. A
+       netlist 73 um2 larger, as an 800 ps synthesis or repair might give,
+       adds a row, a die of 32,482 um2 over the 32,345 um2 goal, and moves
+       every pin.
+     - serious
+     - The outline is fixed at release 1.2's die (254.34 x 127.17 um) and
+       core (250.02 x 125.01 um, 463 rows). The floorplan hook checks whole
+       rows and the 2:1 shape and reports the utilization.
+     - run release_1_3: die 32,344 um2 in the goals of both
+       configurations; ``make views-lef-compare`` against release 1.2's LEF
+       (see the run record)
+   * - 70
+     - The stage balance aimed the slower stages 15 ps past the spread
+       limit and stopped at 20% SLVT. At 800 ps the target (multiply less
+       96.0 ps plus 15 ps) lies above what an all-SLVT first requantizer
+       stage reaches, so the step would end in its SLVT error.
+     - moderate
+     - The margin is 5 ps and the cap 25% (``flow/balance.mk``), with the
+       FF hold guard of 15 ps kept.
+     - run release_1_3: spread 91.0 ps against 96.0 ps, 2,870 cells
+       swapped, SLVT 6.2%
+   * - 71
+     - Shift is not unchanged at 800 ps: the crossing and reset-pin bounds
+       of one core period lose 88.9 ps (release 1.2's shift WNS of
+       +77.3 ps reads -11.5 ps on its own layout), and the scan ports' func
+       budget of half a period falls to 400 ps.
+     - moderate
+     - The constraints take the grade's period for both bounds and half of
+       it for the scan ports, and repair from the tree stage on works at
+       800 ps with the test controls free, so it sees the shift reset paths.
+     - run release_1_3: ``shift`` setup at SS +29.1 ps and ``func``
+       +12.1 ps in ``iksano_roi_1250``
+   * - 72
+     - With one design file, sign-off of ``iksano_roi_1250`` would run the
+       workload at 888.89 ps, 11% off its constraints, and fail power and
+       IR.
+     - moderate
+     - ``iksano_roi_1250`` has its own design file, ``design_1250.json``,
+       with ``clk_core`` at 0.8 ns.
+     - run release_1_3: power 67.16 mW and IR 2.53% in
+       ``iksano_roi_1250``, against 60.57 mW and 2.29% in ``iksano_roi``
+   * - 73
+     - The integration notes left the parent 0.71% of the 3% IR limit. At
+       the faster grade's drop a parent built to those notes would exceed
+       the limit.
+     - minor
+     - The integration notes give the block's drop and the parent's share
+       for each grade, and the release notes flag the change.
+     - run release_1_3: 2.53%, leaving 0.47% at 1.25 GHz, and 2.29%,
+       leaving 0.71% at 1.125 GHz

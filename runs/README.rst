@@ -4,7 +4,7 @@ Runs
 Each row is one flow run of the full-size block at SS in ``func``. Slack is
 setup slack in ps, with ideal clocks for runs that stop at placement and
 with the built tree and extracted wires for routed runs, against the 888.88 ps
-period with uncertainty and 5% derates. Cell counts leave out taps. Every
+period with uncertainty and 5% derates, unless the row names 800 ps. Cell counts leave out taps. Every
 figure rests on the abstract SRAM views and is an estimate. A record of each
 run that decided something is in its own file.
 
@@ -214,6 +214,42 @@ run that decided something is in its own file.
      - 0 router markers, 0 judged deck markers
      - 53,124
      - 60,112 after routing
+     - 31,255
+   * - g1
+     - 120681a, placed at 800 ps
+     - 4
+     - tree stage, then stopped
+     - -119.4 at 800 ps (estimate, test controls free)
+     - -70,524
+     - -6.2 (FF, estimate)
+     - not run
+     - not run
+     - 53,124
+     - 46,807 placed
+     - 31,255
+   * - g2
+     - 4273fdc, placed at 800 ps again
+     - 4
+     - tree stage, then stopped (repeated g1)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 53,124
+     - 46,807 placed
+     - 31,255
+   * - release_1_3
+     - 784d5e3, release 1.3 (RTL 3dcd36e)
+     - 4
+     - GDS, ``make signoff`` PASS in both grades
+     - +12.1 at 800 ps, +83.6 at 888.88 ps
+     - 0
+     - +10.8 (SS), +3.6 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 53,124
+     - 60,285 after routing
      - 31,255
 
 Trials on a saved database
