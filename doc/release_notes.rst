@@ -1,6 +1,171 @@
 Iksano-ROI release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a 1.25 GHz grade. One layout, built for 800 ps at SS, is
+signed off twice: as ``iksano_roi`` against the specification's 1.125 GHz
+limits, and as ``iksano_roi_1250`` against the same limits at a core period
+of 800 ps, with the SRAM power of the IR analysis scaled to the clock. The
+parent sees one LEF, one GDS and one set of Liberty models, and the
+constraints of each grade. The RTL and the bench are those of release 1.2.
+
+* The outline is release 1.2's, fixed in the flow's settings (die
+  254.34 x 127.17 um, core 250.02 x 125.01 um). The flow no longer sizes
+  the core from the synthesized area, since a change of under 1% in cell
+  area would add a row and move every pin. ``make views-lef-compare`` read
+  the same size and all 327 pins as release 1.2's LEF.
+* The constraints take the core period from ``CORE_PERIOD`` (800 ps unless
+  set). The scan ports' budget in ``func`` is half the period, rounded down
+  to whole picoseconds (444 ps or 400 ps), and the crossing and reset-pin
+  bounds are one period of the grade in both modes.
+* Synthesis, floorplan and placement run at 888.88 ps and rebuild release
+  1.2's netlist, placement and clock tree to the last digit printed. The
+  timing repair from the clock tree stage on, and the stage balance, work
+  at 800 ps. Placed at 800 ps, the block had given a tree with a slow
+  branch and 66.7 ps of estimated skew (run g1).
+* The stage balance aims the slower stages 5 ps inside the spread limit
+  (was 15 ps) with an SLVT cap of 25% (was 20%), and gains a round that
+  swaps the cells of any path still under 5 ps of setup slack at SS to
+  SLVT. In the release run that round found nothing to do.
+* ``make signoff`` runs both configurations side by side, and the stage
+  table and the timing correlation once per grade. CI runs the bench at
+  800 ps and the early checks in the faster grade's configuration as well.
+* The views carry ``iksano_roi_1125_func.sdc``, ``iksano_roi_1125_shift.sdc``,
+  ``iksano_roi_1250_func.sdc`` and ``iksano_roi_1250_shift.sdc``, and a stage
+  table for each grade.
+
+The parent's share of the 3% IR limit falls from 0.71% to 0.47% at
+1.25 GHz, because the block's own drop rises from 2.29% to 2.53%. Power
+rises at 1.125 GHz too, by 0.05 mW, since the shared layout carries the
+faster grade's cells. Release 1.3 is signed off in both grades: the sign-off
+command passed under both configurations in its release run, every own
+check passed, and every target of the specification is met in both. Every
+figure of a layout in these notes rests on the abstract SRAM views and is
+an estimate.
+
+Sign-off
+~~~~~~~~
+
+Run release_1_3 built the block from a fresh clone of commit 784d5e3 with an
+empty build folder, by ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``
+once (2 h 19 min). The verdicts were::
+
+    SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iksano_roi_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+In the same run ``make views-compare`` passed over every signal port::
+
+    views-compare ss: PASS, 321 ports compared (1282 figures, 2 held by the mode), worst optimism 1.7 ps (scan_out[2] early fall), limit 3.0 ps, 0 failures
+    views-compare ff: PASS, 321 ports compared (1282 figures, 2 held by the mode), worst optimism 1.2 ps (scan_out[8] early fall), limit 3.0 ps, 0 failures
+
+``make timing-correlation`` read the same worst setup and hold slack as
+sign-off in all twelve pairs of each grade, to the 0.001 ps printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - target
+     - release 1.2
+     - release 1.3, 1.125 GHz
+     - release 1.3, 1.25 GHz
+   * - setup WNS, ``func`` at SS / TT / FF
+     - 0 ps or more
+     - +40.4 / +171.4 / +214.3 ps
+     - +83.6 / +164.1 / +211.9 ps
+     - +12.1 / +119.2 / +167.0 ps
+   * - setup WNS, ``shift`` at SS
+     - 0 ps or more
+     - +77.3 ps
+     - +118.0 ps
+     - +29.1 ps
+   * - hold WNS at SS / TT / FF, both modes
+     - 0 ps or more
+     - +10.6 / +12.1 / +7.8 ps
+     - +10.8 / +11.9 / +3.6 ps
+     - the same
+   * - stage spread
+     - 12% of the period
+     - 91.4 ps against 106.6 ps
+     - 91.0 ps against 106.6 ps
+     - 91.0 ps against 96.0 ps
+   * - SLVT share
+     - at most 28%
+     - 5.4%
+     - 6.2%
+     - the same
+   * - ``clk_core`` skew at SS / TT / FF
+     - under 30 ps
+     - 24.7 / 22.7 / 23.2 ps
+     - 25.9 / 21.5 / 20.9 ps
+     - the same
+   * - ``clk_core`` mean insertion at SS
+     - no later than 364.5 ps
+     - 364.5 ps
+     - 360.8 ps
+     - the same
+   * - worst clock slew at TT, register pins / tree / SRAM pins
+     - at most 54 ps
+     - 40.5 / 49.9 / 46.2 ps
+     - 39.2 / 49.4 / 46.3 ps
+     - the same
+   * - port register skew
+     - within sign-off's bar
+     - 11.6 ps
+     - 11.0 ps
+     - 11.0 ps
+   * - IR drop, worst rail
+     - at most 3%
+     - 2.29%
+     - 2.29%
+     - 2.53%
+   * - power at TT
+     -
+     - 60.52 mW
+     - 60.57 mW
+     - 67.16 mW
+   * - placed cells
+     - about 50,000
+     - 60,112
+     - 60,285
+     - the same
+   * - mutants caught, all / control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+     - not run in this configuration
+
+The two surviving control mutants are those of release 1.2
+(``u_detection_decoder.step[2]`` stuck at 1, and ``capture_lane == lane``
+stuck at 1 in the operand stage). The bench is locked for this release, so
+no test was added for them.
+
+Open items and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No item is pending in ``signoff/`` or ``tb/``. The known weaknesses are:
+
+* Hold at FF is +3.6 ps, on a scan hop from ``u_tracker/step_y[2]`` to
+  ``u_operand_stage/buffer[1].set[3].word[3]`` (release 1.2: +7.8 ps). The
+  balance step's hold round acts only below 3 ps. Hold inside a block has
+  read 4 to 6 ps worse when the block was timed flat in a parent, so time
+  the block flat before you rely on it.
+* The parent's share of the IR limit is 0.47% at 1.25 GHz (Iksano-ROI
+  integration notes, Supply and IR drop).
+* The floorplan and placement stages keep the 1.125 GHz period, because the
+  block placed at 800 ps gave a tree with a slow branch. The cause inside
+  the tree builder was not traced (run g1).
+* The routed tree spreads its flops over 56.9 ps at SS before the clock
+  step (release 1.2: 46.1 ps), and the step took 29 swaps to reach 26.2 ps.
+  The causes of release 1.2 stand.
+* Coverage and mutants run in the ``iksano_roi`` configuration only. The
+  bench at 800 ps runs in ``iksano_roi_1250``, on the same RTL.
+* The weaknesses of release 1.2 below that concern the tree pin at the
+  port buffer, the routing ECO stage, the models and the reset sweep runs
+  hold for release 1.3.
+
 Release 1.2
 -----------
 

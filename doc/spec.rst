@@ -556,7 +556,12 @@ with 5 ps to spare. A cell whose hold slack at FF is under 15 ps keeps its
 flavour. The step stops with an error if the SLVT share of the placed standard
 cells, those it found and those it adds, would pass 25%, 3 points under the
 specification's 28%. The flavours share one footprint, so the swaps move no
-wire. The settings are kept in ``flow/balance.mk``.
+wire. A last round swaps the cells of any path that is still under 5 ps of
+setup slack at SS to SLVT, under the same hold guard and cap, and the hold
+round then slows cells on paths under 3 ps of hold slack at FF where their
+setup slack allows. The settings are kept in ``flow/balance.mk``. In run
+release_1_3 the step swapped 2,870 cells and left a spread of 91.0 ps
+against 96.0 ps, with the SLVT share at 6.2%.
 
 Release 1.2 balanced at 888.88 ps with 15 ps to spare and a cap of 20%. On
 the first_pass_tree database those settings took 3,727 cells and brought the
@@ -566,8 +571,8 @@ first requantizer stage than it can give. Every stage's setup slack is
 88.9 ps lower at 800 ps, so release 1.2's multiply stage (266.8 ps) would
 read about 178 ps, and the target of the slower stages would be about 97 ps.
 With every requantizer cell in SLVT the first requantizer stage reached
-184.6 ps at 888.88 ps (run stage_trial), about 95.7 ps at 800 ps. With 5 ps to spare the
-target is about 87 ps.
+184.6 ps at 888.88 ps (run stage_trial), about 95.7 ps at 800 ps. With 5 ps
+to spare the target is about 87 ps.
 
 RTL freeze
 ----------
