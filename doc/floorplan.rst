@@ -595,7 +595,7 @@ the budget outside and the uncertainty.
      - 328 ps
    * - scan ports in ``func``, outside
      - half the core period
-     - 444.44 ps
+     - 444 ps
      - 400 ps
    * - crossings and reset pins, ``func`` and ``shift``
      - one core period

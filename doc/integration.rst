@@ -6,22 +6,50 @@ registers and timing budgets are given in the interface document, and its
 behaviour in the specification. This note says how you bring it up and what
 you must provide around it.
 
-Figures from a layout come from run release_1_2, the release run of
-release 1.2 at commit 64a6875, unless another run is named. Every such figure rests on the abstract SRAM views, so it is an
-estimate.
+One layout, with one LEF, serves two speed grades. You can clock the block at
+up to 1.25 GHz in the 1.25 GHz grade (sign-off configuration
+``iksano_roi_1250``), or at up to 1.125 GHz, the specification's target, in
+the 1.125 GHz grade (``iksano_roi``).
+
+Figures from a layout come from run release_1_3, a ``make signoff`` from a
+fresh clone of commit 784d5e3, unless another run is named. Both
+configurations passed sign-off in that run. Every such figure rests on the
+abstract SRAM views, so it is an estimate.
 
 Clocks and resets
 -----------------
 
-Drive ``clk_core`` at up to 1.125 GHz and ``clk_reg`` at up to 200 MHz. The
-two clocks are asynchronous, and every path between them inside the block
+Drive ``clk_reg`` at up to 200 MHz, and ``clk_core`` at up to the rate of the
+grade that you integrate. The constraints of the two grades differ only in
+the core period, which also sets the scan ports' budget in ``func`` and the
+bound on the crossings and the reset pins, so each grade has its own SDC in
+the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core`` period
+     - sign-off configuration
+     - SDC of the views
+   * - 1.25 GHz
+     - 800 ps
+     - ``iksano_roi_1250``
+     - ``iksano_roi_1250_func.sdc``, ``iksano_roi_1250_shift.sdc``
+   * - 1.125 GHz
+     - 888.88 ps
+     - ``iksano_roi``, with the specification's limits
+     - ``iksano_roi_1125_func.sdc``, ``iksano_roi_1125_shift.sdc``
+
+The two clocks are asynchronous, and every path between them inside the block
 goes through a synchronizer or a held, qualified bus. Declare them
 asynchronous in your own constraints as well.
 
 The port budgets below count from the mean arrival of each clock at the
 block's registers, so balance your tree to each clock pin as to a sink with
 the mean insertion delay of the table. The spread inside the block is its own
-and is not yours to balance.
+and is not yours to balance. The insertion delays are the same in both
+grades, because they do not depend on the period.
 
 .. list-table::
    :header-rows: 1
@@ -33,40 +61,40 @@ and is not yours to balance.
      - range at the SRAM clock pins, estimate (ps)
    * - ``clk_core``
      - SS
-     - 364.5
-     - 352.6 to 377.3
-     - 367.2 to 387.9
+     - 360.8
+     - 347.0 to 372.8
+     - 363.3 to 385.0
    * - ``clk_core``
      - TT
-     - 275.0
-     - 262.8 to 285.5
-     - 277.4 to 294.2
+     - 273.1
+     - 261.0 to 282.5
+     - 275.1 to 293.0
    * - ``clk_core``
      - FF
-     - 225.1
-     - 212.0 to 235.1
-     - 227.2 to 242.1
+     - 224.2
+     - 211.7 to 232.6
+     - 225.9 to 241.9
    * - ``clk_reg``
      - SS
      - 73.8
-     - 72.8 to 75.4
+     - 73.1 to 75.4
      -
    * - ``clk_reg``
      - TT
      - 54.3
-     - 53.3 to 55.9
+     - 53.6 to 56.0
      -
    * - ``clk_reg``
      - FF
      - 43.0
-     - 41.9 to 44.6
+     - 42.2 to 44.7
      -
 
-The figures were measured by ``make clock-skew`` in run release_1_2 on the
-sign-off parasitics; sign-off's port register skew in that run counts from
-the same mean (364.5 ps at SS). Release 1.1 read 372.9 ps at SS and
-228.0 ps at FF. Note that the mean insertion of ``clk_core`` falls by
-139.4 ps from SS to FF. If your tree is
+The figures were measured by ``make clock-skew`` in run release_1_3 on the
+final database with the sign-off parasitics, in ``func``. Sign-off's port
+register skew in that run counts from the same mean (360.8 ps at SS).
+Release 1.2 read 364.5 ps at SS and 225.1 ps at FF. Note that the mean
+insertion of ``clk_core`` falls by 136.6 ps from SS to FF. If your tree is
 balanced at one corner only, the residue at the other corner must fit your
 own port timing.
 
@@ -81,7 +109,7 @@ be held low with both clocks running.
      - what it clears
    * - ``rst_core_n``
      - 48 ``clk_core`` cycles followed by 4 ``clk_reg`` cycles (62.7 ns at
-       the highest clock rates)
+       1.125 GHz and 58.4 ns at 1.25 GHz, with ``clk_reg`` at 200 MHz)
      - the engine, its registers, the track valid flags, the written flags of
        both maps, the weights-loaded flag and the interrupt's pending flag
    * - ``rst_reg_n``
@@ -94,8 +122,9 @@ cycles after its reset reaches the synchronizer, so that the register port
 has blocked its acknowledge first. A register request made during a core
 reset is held and performed after it. A register reset ends a handshake with
 no acknowledge, and the master repeats the access. The reset pins are timed
-only by a maximum delay of one ``clk_core`` period (888.88 ps) from the pin
-to the synchronizers, so a plain asynchronous reset tree is enough.
+only by a maximum delay of one ``clk_core`` period of the grade (888.88 ps or
+800 ps) from the pin to the synchronizers, in both modes, so a plain
+asynchronous reset tree is enough.
 
 Bring-up
 --------
@@ -134,7 +163,9 @@ Each budget is the share of the clock period that belongs to your side of the
 port, counted from the clock's mean arrival at the block's registers. For an
 input, your register and wiring must bring the data to the pin within the
 budget. For an output, your wiring and your capture register's setup may take
-the budget from the pin. The block meets the rest of the period inside.
+the budget from the pin. The block meets the rest of the period inside. The
+budgets are the same in both grades, except at the scan ports in ``func``,
+which get half the core period rounded down to whole picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -162,13 +193,13 @@ the budget from the pin. The block meets the rest of the period inside.
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``func``
      - ``clk_core``
-     - 444
-     - 444
+     - 444 at 1.125 GHz, 400 at 1.25 GHz
+     - 444 at 1.125 GHz, 400 at 1.25 GHz
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``func``
      - ``clk_reg``
-     - 444
-     - 444
+     - 444 at 1.125 GHz, 400 at 1.25 GHz
+     - 444 at 1.125 GHz, 400 at 1.25 GHz
    * - ``scan_*``
      - ``shift``
      - ``clk_core`` (chain 15 ``clk_reg``), 10 ns
@@ -185,14 +216,39 @@ its own timing, because the wiring and clock arrival at the boundary change.
 This block has not yet been timed flat in a parent, so the 6 ps is an
 allowance, not a measured figure. When you time against the Liberty models,
 keep the 9 ps that Timing models gives.
-Its own worst hold slack is +4.7 ps at SS and +5.2 ps at FF, in both modes.
+
+The block's own worst hold slack is the same in both grades and in both
+modes, because hold does not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst hold slack, release 1.3 (ps)
+     - worst hold slack, release 1.2 (ps)
+   * - SS
+     - +10.8
+     - +10.6
+   * - TT
+     - +11.9
+     - +12.1
+   * - FF
+     - +3.6
+     - +7.8
+
+The worst path at FF is a scan hop inside the block, from
+``u_tracker/step_y[2]`` to ``u_operand_stage/buffer[1].set[3].word[3]``.
+Note that its +3.6 ps is less than the 4 to 6 ps by which hold typically
+reads worse when a block is timed flat. You must therefore time the block
+flat, with its netlist and SPEF, before you rely on its hold, inside the
+block as well as at its ports.
 
 The budgets were checked with every input driven by ``BUFx2_ASAP7_75t_L`` and
 every output loaded with 5 fF. Drive each input at least that strongly, and
 keep each output's load at 5 fF or below, or time the port again with your
-own driver and load. The port registers of ``clk_core`` arrive within
-15.7 ps of the mean at SS, and all ``clk_reg`` flops within 2.7 ps of one
-another.
+own driver and load. Sign-off read 11.0 ps of skew across the ``clk_core``
+registers on port paths, and the ``clk_reg`` flops arrive within 2.5 ps of
+one another at every corner.
 
 The SDC of each mode sources the sign-off command's ``sdc.tcl``, which places
 every port delay at the mean clock arrival of the block's registers. Outside
@@ -211,8 +267,10 @@ strobe ``scan_out`` within 4 ns of the clock edge.
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop
 passes its data on through its inverting output, so a chain with an odd
 number of flops delivers the shifted pattern inverted. The chain lengths
-follow the layout. These are from ``make scan-shift`` on the netlist of run
-release_1_2, which shifted a 664-bit pattern through every chain and passed.
+follow the layout. The lengths below, which hold all 9,084 scan flops, were
+read by ``make scan-shift`` on the netlist of run release_1_2. In run
+release_1_3 the same check shifted its 664-bit pattern through all 16 chains
+of the new layout and passed.
 
 .. list-table::
    :header-rows: 1
@@ -234,13 +292,14 @@ release_1_2, which shifted a 664-bit pattern through every chain and passed.
      - 91
      - inverted
 
-The chains hold all 9,084 scan flops. Capture has not been simulated, and no test
-patterns are delivered with the block.
+Capture has not been simulated, and no test patterns are delivered with the
+block.
 
 Physical
 --------
 
-The die is 254.34 x 127.17 um, with a core of 250.02 x 125.01 um. The block
+The die is 254.34 x 127.17 um, with a core of 250.02 x 125.01 um, in both
+grades and as in release 1.2. The block
 uses M1 to M7 for signals and M8 and M9 for its power mesh. The outline and
 the macro placement are in the floorplan document.
 
@@ -312,20 +371,48 @@ directions, each on the nearest M9 strap of that rail (``VDD`` at x = 18.06,
 block's drop figure holds only for that feed.
 
 The specification limits the static drop to 3% per rail. In a hierarchy the
-drops of the levels add, so that 3% is the block's share, measured from its
-feed points, and the drop of your grid up to those points comes on top of it.
-The block uses 2.23% on ``VDD`` (15.6 mV) and 2.29% on ``VSS`` (16.0 mV),
-about three quarters of its share. If the 3% is to hold from your bumps to
-the cells, your grid may drop at most 0.71% up to the feed points. The SRAM power in that figure counts the fakeram Liberty's own
-power on top of the specification's figures, 38.8 mW in all against
-13.2 mW. The block drew 60.52 mW at TT.
+drops of the levels add, so the 3% is shared between the block, measured from
+its feed points, and your grid up to those points. The sign-off command runs
+the bench's workload at the grade's clock for the power and IR analysis, so
+the block's drop, and with it your share, depends on the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - power at TT, estimate
+     - of it in the SRAMs, estimate
+     - block's drop on the worst rail, estimate
+     - drop left to your grid up to the feed points
+   * - 1.125 GHz
+     - 60.57 mW
+     - 38.8 mW
+     - 2.29% (16.0 mV)
+     - 0.71%
+   * - 1.25 GHz
+     - 67.16 mW
+     - 43.0 mW
+     - 2.53% (17.7 mV)
+     - 0.47%
+
+Note that your share shrinks from 0.71% to 0.47% in the 1.25 GHz grade.
+Release 1.2 left 0.71%, as the 1.125 GHz grade does. If the 3% is to hold
+from your bumps to the cells with the block at 1.25 GHz, your grid may drop
+at most 0.47% up to the feed points.
+
+The SRAM power counts the fakeram Liberty's own power on top of the macro
+power that the IR analysis is given. That is the specification's 2.0, 1.2
+and 0.8 mW per 256x128, 256x64 and 128x64 macro at 1.125 GHz (13.2 mW in
+all), scaled with the clock to 2.23, 1.34 and 0.89 mW at 1.25 GHz (14.7 mW).
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final database under
-``build/flow/views/``, and ``make signoff`` runs it. The delivered views were
-made by run release_1_2 at commit 64a6875.
+``build/flow/views/``, and ``make signoff`` runs it. The views of release 1.3
+were made by run release_1_3 at commit 784d5e3. Both grades use the same
+views, except for the SDC and the stage table, of which there is one for each
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +429,9 @@ made by run release_1_2 at commit 64a6875.
    * - Liberty
      - ``func`` at SS and at FF, each measured on the routed block in an
        OpenROAD session of its own with only that corner loaded (see Timing
-       models below). Its figures rest on the abstract SRAM views and are
-       estimates.
+       models below). The models do not depend on the core period, so one set
+       serves both grades. Their figures rest on the abstract SRAM views and
+       are estimates.
    * - netlists
      - one logical netlist without the physical-only cells (taps, fill and
        decap), and one with every cell
@@ -351,10 +439,21 @@ made by run release_1_2 at commit 64a6875.
      - one for each corner (SS, TT, FF), all from one extraction with the
        sign-off rules, which hold a single model
    * - SDC
-     - one for each mode, ``func`` and ``shift``, as the sign-off runs read
-       them
+     - one for each grade and mode (see Clocks and resets), as the sign-off
+       run of that grade reads them. Each file still takes the core period
+       from the environment variable ``CORE_PERIOD`` when that is set, so
+       leave it unset when you read them.
    * - stage table
-     - the worst post-route setup slack of each arithmetic stage
+     - the worst post-route setup slack of each arithmetic stage, one table
+       for each grade
+
+To check that the LEF of another release has the same outline and pins, run
+``make views-lef-compare VIEWS_REFERENCE_LEF=`` with the path of that LEF
+(release 1.2's, for example, built from its commit 64a6875). It compares the
+size and every pin's direction, use and shapes, and fails on any difference.
+On release 1.3's views against release 1.2's it read the same size and all
+327 pins (``compare-lef: PASS, size 254.34 x 127.17 um and all 327 pins
+equal``), run on release_1_3's build folder after the run.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -399,7 +498,8 @@ against the block's own ``shift`` budgets (see Port timing), or time the
 block flat. The output pins have no capacitance, because
 the tables already hold the wiring inside the block. The clock tree path arcs
 are written by ``write_timing_model`` without derates and with an ideal edge
-at the pin (316.6 ps and 364.4 ps for a rising ``clk_core`` at SS), and
+at the pin (316.6 ps and 364.4 ps for a rising ``clk_core`` at SS in
+release 1.2's models), and
 OpenSTA uses them in no timing check.
 
 When you time your design against the models, apply the following.
@@ -423,8 +523,9 @@ When you time your design against the models, apply the following.
   ``BUFx2_ASAP7_75t_L``. A timer loads the driver with the pin capacitance
   as one lumped load, while the block's clock pins sit behind a long wire. With
   ``BUFx2_ASAP7_75t_L`` on ``clk_core`` the model read the clock 3.8 ps
-  later than the extracted block at SS, which made input setup and the
-  earliest output arrival up to 3.8 ps optimistic.
+  later than the extracted block at SS (run views_trace, on release 1.1's
+  database), which made input setup and the earliest output arrival up to
+  3.8 ps optimistic.
 - Keep at least 9 ps of hold slack at every port. ``make views-compare``
   lets a model through that is up to 3 ps optimistic, and the 6 ps allowance
   of Port timing comes on top.
@@ -460,6 +561,9 @@ compared on run release_1_2's database by ``make views-compare`` with the
 derate set to 1.0 (on release 1.1's database the models measured there read
 the same but for input setup at FF, 1.1 ps). ``make views-compare`` itself sets the derate to 1.0 for both, and then
 reads release 1.1's models up to 76.8 ps optimistic at SS and 42.2 ps at FF.
+Release 1.3's models were compared on run release_1_3's database by ``make
+views-compare`` in the same way, and the record of that run gives their
+figures.
 
 .. list-table::
    :header-rows: 1

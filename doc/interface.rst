@@ -154,12 +154,12 @@ block's registers. They are the same in both speed grades (1.125 GHz and
    * - ``scan_in[15:0]``
      - in
      - both
-     - half the ``clk_core`` period (444.44 ps or 400 ps)
+     - half the ``clk_core`` period, rounded down to whole picoseconds (444 ps or 400 ps)
      - chain inputs, 15 on ``clk_core`` (bits 0 to 14), bit 15 on ``clk_reg``
    * - ``scan_out[15:0]``
      - out
      - both
-     - half the ``clk_core`` period (444.44 ps or 400 ps)
+     - half the ``clk_core`` period, rounded down to whole picoseconds (444 ps or 400 ps)
      - chain outputs, in the same order
 
 Hold ``scan_mode`` and ``scan_en`` at 0 in normal operation.

@@ -135,7 +135,7 @@ sign-off in all twelve pairs of each grade, to the 0.001 ps printed.
      - 26 of 30, 14 of 20
      - 30 of 30, 18 of 20
      - 30 of 30, 18 of 20
-     - not run in this configuration
+     - 30 of 30, 18 of 20
 
 The two surviving control mutants are those of release 1.2
 (``u_detection_decoder.step[2]`` stuck at 1, and ``capture_lane == lane``
@@ -160,8 +160,9 @@ No item is pending in ``signoff/`` or ``tb/``. The known weaknesses are:
 * The routed tree spreads its flops over 56.9 ps at SS before the clock
   step (release 1.2: 46.1 ps), and the step took 29 swaps to reach 26.2 ps.
   The causes of release 1.2 stand.
-* Coverage and mutants run in the ``iksano_roi`` configuration only. The
-  bench at 800 ps runs in ``iksano_roi_1250``, on the same RTL.
+* CI runs coverage and mutants in the ``iksano_roi`` configuration only,
+  and the bench at 800 ps in ``iksano_roi_1250``. ``make signoff`` runs all
+  of them in both configurations.
 * The weaknesses of release 1.2 below that concern the tree pin at the
   port buffer, the routing ECO stage, the models and the reset sweep runs
   hold for release 1.3.

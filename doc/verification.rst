@@ -14,7 +14,8 @@ The sign-off command clocks the bench at the core period of the
 configuration's design file, 888.89 ps for ``iksano_roi`` (``design.json``)
 and 800 ps for ``iksano_roi_1250`` (``design_1250.json``). ``make bench``
 runs the first. ``make ci-function`` runs the bench in both configurations,
-and ``make signoff`` runs the sign-off command in both.
+and coverage and mutants in ``iksano_roi`` only, on the same RTL and bench.
+``make signoff`` runs every check of the sign-off command in both.
 
 Runs
 ----
@@ -184,6 +185,31 @@ Run first_pass_tree recorded the same three figures in ``runs/signoff.csv``,
 and its ``gatesim`` check passed all ten runs on the synthesized and on the
 final netlist, each from three random register states and from all ones.
 Run docs_bench did not simulate the netlists.
+
+Run release_1_3 (``make signoff`` at commit 784d5e3) gave these results in
+the two configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``iksano_roi``, 888.89 ps
+     - ``iksano_roi_1250``, 800 ps
+   * - ``bench``
+     - 15 of 15 items passed
+     - 15 of 15 items passed
+   * - ``gatesim``
+     - pass
+     - pass
+   * - ``coverage``
+     - pass, 100% of the lines and 99.3% of the branches
+     - pass
+   * - ``mutants``
+     - pass
+     - pass
+
+The bench also passed at 800 ps in CI, where ``make ci`` runs the bench and
+the early checks of both configurations.
 
 Reset tests
 -----------
@@ -493,12 +519,13 @@ Known weaknesses
   not a random start.
 * The two ``swap_sweep`` runs are not simulated on the netlists, because
   ``gatesim`` runs only the bench list of the design file.
-* No bench, coverage or mutant run at 800 ps has been recorded yet, so every
-  result above is at 888.89 ps. The ``sweep_core`` window of
-  ``test=reset_port`` was set at that period. A register handshake is paced
-  by ``clk_reg``, so at 800 ps it spans more core edges, and whether the
-  window still reaches the end of the core's side must be read from the span
-  that the run prints.
+* The ``sweep_core`` window of ``test=reset_port`` was set at 888.89 ps. A
+  register handshake is paced by ``clk_reg``, so at 800 ps it spans more
+  core edges. Whether the window still reaches the end of the core's side at
+  800 ps must be read from the span that the run prints, and no record gives
+  that span for run release_1_3 yet.
+* The step results of the two ``swap_sweep`` runs (see Reset tests) and the
+  mutant counts (see Mutants) were read at 888.89 ps only.
 * ``make reset-x`` clocks ``clk_core`` at the 1.125 GHz grade's period only.
 
 Own checks on the layout
@@ -509,7 +536,10 @@ These targets cover what the sign-off command does not. Each has a
 check reports the damage. ``make stage-table`` and ``make
 timing-correlation`` judge one grade a run, the one that ``GRADE`` names
 (``iksano_roi``, or ``iksano_roi_1250`` by default), and ``make signoff``
-runs them for both. The others judge the layout once.
+runs them for both. The others judge the layout once. In run release_1_3
+``make scan-shift`` passed through all 16 chains, ``make reset-x`` passed,
+and ``make timing-correlation`` found the sessions equal to sign-off in every
+pair of both grades, to the 0.001 ps that the sessions print.
 
 .. list-table::
    :header-rows: 1

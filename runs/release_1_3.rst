@@ -144,6 +144,14 @@ DRC passed in both configurations. The workload ran at 888.89 ps in
 ``iksano_roi`` and at 800 ps in ``iksano_roi_1250``, which gives each its
 own power and IR drop.
 
+Outline and pins
+----------------
+
+After the run, ``make views-lef-compare`` held this run's LEF to release
+1.2's (built by run release_1_2)::
+
+    compare-lef: PASS, size 254.34 x 127.17 um and all 327 pins equal
+
 What is thin
 ------------
 

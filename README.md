@@ -118,8 +118,12 @@ Open:
   `make views-compare` drives the clock pins with a BUFx12; with a BUFx2
   the models read up to 3.8 ps optimistic (integration notes, Timing
   models).
-- coverage and mutants run in the `iksano_roi` configuration only; the
-  faster grade's configuration runs the bench at 800 ps on the same RTL
+- CI runs coverage and mutants in the `iksano_roi` configuration only, and
+  the bench at 800 ps in `iksano_roi_1250`; `make signoff` runs them in both
+- the two surviving control mutants of release 1.2 survive again
+  (`u_detection_decoder.step[2]` and the operand stage's `capture_lane ==
+  lane`, each stuck at 1); the bench is locked for this release, so no test
+  was added
 - the two runs of the core reset at each cycle of the map swap's crossing to
   `irq` (`test=reset_swap_reg_first`, `test=reset_swap_core_first`) run in
   the coverage and mutants checks only, not in `bench` or on the netlists,
