@@ -11,7 +11,11 @@ BALANCE_MARGIN := 5
 BALANCE_SLVT_SHARE := 25
 BALANCE_ROUNDS := 12
 BALANCE_HOLD_GUARD := 15
-BALANCE_HOLD_MARGIN := 3
+# The hold round slows cells on paths under 8 ps of hold slack at FF. At
+# 3 ps it left a scan hop at +3.6 ps in the release run of commit 784d5e3,
+# under the 4 to 6 ps by which hold inside a block reads worse when timed
+# flat in a parent.
+BALANCE_HOLD_MARGIN := 8
 BALANCE_FLOP_SETUP_GUARD := 60
 # Paths left under this setup slack at SS after the stage balance get SLVT
 BALANCE_SETUP_MARGIN := 5
