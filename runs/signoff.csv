@@ -8,7 +8,7 @@ iksano_roi,cycles_per_pixel_group,288
 iksano_roi,die_area_um2,32344.4
 iksano_roi,excepted_endpoints,2716
 iksano_roi,exceptions,14
-iksano_roi,hold_slack_ns,0.003566
+iksano_roi,hold_slack_ns,0.008402
 iksano_roi,max_delays_ns,0.88888
 iksano_roi,period_ns,0.88888
 iksano_roi,power_mw,60.5664
@@ -25,7 +25,7 @@ iksano_roi_1250,cycles_per_pixel_group,288
 iksano_roi_1250,die_area_um2,32344.4
 iksano_roi_1250,excepted_endpoints,2716
 iksano_roi_1250,exceptions,14
-iksano_roi_1250,hold_slack_ns,0.003566
+iksano_roi_1250,hold_slack_ns,0.008402
 iksano_roi_1250,max_delays_ns,0.8
 iksano_roi_1250,period_ns,0.8
 iksano_roi_1250,power_mw,67.1645
