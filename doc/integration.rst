@@ -11,8 +11,8 @@ up to 1.25 GHz in the 1.25 GHz grade (sign-off configuration
 ``iksano_roi_1250``), or at up to 1.125 GHz, the specification's target, in
 the 1.125 GHz grade (``iksano_roi``).
 
-Figures from a layout come from run release_1_3, a ``make signoff`` from a
-fresh clone of commit 784d5e3, unless another run is named. Both
+Figures from a layout come from run release_1_3, the release build of
+release 1.3 at commit 3e2faa3, unless another run is named. Both
 configurations passed sign-off in that run. Every such figure rests on the
 abstract SRAM views, so it is an estimate.
 
@@ -227,21 +227,21 @@ modes, because hold does not depend on the period.
      - worst hold slack, release 1.3 (ps)
      - worst hold slack, release 1.2 (ps)
    * - SS
-     - +10.8
+     - +22.8
      - +10.6
    * - TT
-     - +11.9
+     - +18.3
      - +12.1
    * - FF
-     - +3.6
+     - +8.4
      - +7.8
 
 The worst path at FF is a scan hop inside the block, from
-``u_tracker/step_y[2]`` to ``u_operand_stage/buffer[1].set[3].word[3]``.
-Note that its +3.6 ps is less than the 4 to 6 ps by which hold typically
-reads worse when a block is timed flat. You must therefore time the block
-flat, with its netlist and SPEF, before you rely on its hold, inside the
-block as well as at its ports.
+``u_tracker/held_y[1]`` to ``u_operand_stage/buffer[0].set[3].word[83]``.
+Hold inside a block typically reads 4 to 6 ps worse when the block is timed
+flat, and the block keeps +8.4 ps for that. It has not been timed flat in a
+parent, so time it flat, with its netlist and SPEF, before you rely on its
+hold, inside the block as well as at its ports.
 
 The budgets were checked with every input driven by ``BUFx2_ASAP7_75t_L`` and
 every output loaded with 5 fF. Drive each input at least that strongly, and
@@ -410,7 +410,7 @@ Views
 
 ``make views`` builds the hand-off views from the final database under
 ``build/flow/views/``, and ``make signoff`` runs it. The views of release 1.3
-were made by run release_1_3 at commit 784d5e3. Both grades use the same
+were made by run release_1_3 at commit 3e2faa3. Both grades use the same
 views, except for the SDC and the stage table, of which there is one for each
 grade.
 

@@ -28,7 +28,9 @@ constraints of each grade. The RTL and the bench are those of release 1.2.
 * The stage balance aims the slower stages 5 ps inside the spread limit
   (was 15 ps) with an SLVT cap of 25% (was 20%), and gains a round that
   swaps the cells of any path still under 5 ps of setup slack at SS to
-  SLVT. In the release run that round found nothing to do.
+  SLVT. In the release build that round found nothing to do. The hold
+  round now slows cells on paths under 8 ps of hold slack at FF, where it
+  acted under 3 ps before.
 * ``make signoff`` runs both configurations side by side, and the stage
   table and the timing correlation once per grade. CI runs the bench at
   800 ps and the early checks in the faster grade's configuration as well.
@@ -48,12 +50,20 @@ an estimate.
 Sign-off
 ~~~~~~~~
 
-Run release_1_3 built the block from a fresh clone of commit 784d5e3 with an
-empty build folder, by ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``
-once (2 h 19 min). The verdicts were::
+Release 1.3 is commit 3e2faa3. Run r13a built commit 784d5e3 from a fresh
+clone with an empty build folder, by ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` once (2 h 19 min), and passed in both
+configurations, also with ``--release``. Its hold at FF was +3.6 ps, so
+commit 3e2faa3 raised the stage balance's hold round from 3 ps to 8 ps (run
+hold_trial). The release build ran ``make signoff`` at 3e2faa3 on a copy of
+r13a's build folder, which kept the stages up to detailed routing, whose
+inputs are unchanged, and redid the stage balance onward (run
+release_1_3). Its verdicts were::
 
     SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS iksano_roi_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A build of 3e2faa3 from an empty folder was not run.
 
 In the same run ``make views-compare`` passed over every signal port::
 
@@ -84,7 +94,7 @@ sign-off in all twelve pairs of each grade, to the 0.001 ps printed.
    * - hold WNS at SS / TT / FF, both modes
      - 0 ps or more
      - +10.6 / +12.1 / +7.8 ps
-     - +10.8 / +11.9 / +3.6 ps
+     - +22.8 / +18.3 / +8.4 ps
      - the same
    * - stage spread
      - 12% of the period
@@ -147,11 +157,9 @@ Open items and known weaknesses
 
 No item is pending in ``signoff/`` or ``tb/``. The known weaknesses are:
 
-* Hold at FF is +3.6 ps, on a scan hop from ``u_tracker/step_y[2]`` to
-  ``u_operand_stage/buffer[1].set[3].word[3]`` (release 1.2: +7.8 ps). The
-  balance step's hold round acts only below 3 ps. Hold inside a block has
-  read 4 to 6 ps worse when the block was timed flat in a parent, so time
-  the block flat before you rely on it.
+* The block has not been timed flat in a parent. Hold inside a block has
+  read 4 to 6 ps worse there than alone, and the block keeps +8.4 ps at FF
+  (release 1.2: +7.8 ps).
 * The parent's share of the IR limit is 0.47% at 1.25 GHz (Iksano-ROI
   integration notes, Supply and IR drop).
 * The floorplan and placement stages keep the 1.125 GHz period, because the

@@ -186,7 +186,7 @@ and its ``gatesim`` check passed all ten runs on the synthesized and on the
 final netlist, each from three random register states and from all ones.
 Run docs_bench did not simulate the netlists.
 
-Run release_1_3 (``make signoff`` at commit 784d5e3) gave these results in
+Run release_1_3 (``make signoff`` at commit 3e2faa3) gave these results in
 the two configurations.
 
 .. list-table::

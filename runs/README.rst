@@ -239,13 +239,25 @@ run that decided something is in its own file.
      - 53,124
      - 46,807 placed
      - 31,255
+   * - r13a
+     - 784d5e3 (RTL 3dcd36e)
+     - 4
+     - GDS, ``make signoff`` and ``--release`` PASS in both grades
+     - +12.1 at 800 ps, +83.6 at 888.88 ps
+     - 0
+     - +10.8 (SS), +3.6 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 53,124
+     - 60,285 after routing
+     - 31,255
    * - release_1_3
-     - 784d5e3, release 1.3 (RTL 3dcd36e)
+     - 3e2faa3, release 1.3, on r13a's build up to routing
      - 4
      - GDS, ``make signoff`` PASS in both grades
      - +12.1 at 800 ps, +83.6 at 888.88 ps
      - 0
-     - +10.8 (SS), +3.6 (FF)
+     - +22.8 (SS), +8.4 (FF)
      - 0
      - 0 router markers, 0 judged deck markers
      - 53,124

@@ -1,14 +1,32 @@
-release_1_3: the release run of release 1.3
-============================================
+release_1_3: the release build of release 1.3
+==============================================
 
-This run built release 1.3 from a fresh clone of commit 784d5e3, beside the
-project folder and with an empty build folder, by ``make signoff
-NUM_CORES=12 SIGNOFF_ARGS=--record``, once. ``make signoff`` signed the one
-layout off under both configurations side by side, ``iksano_roi`` at
-888.88 ps and ``iksano_roi_1250`` at 800 ps, and ran the own checks and the
-views. Every figure rests on the abstract SRAM views and is an estimate.
+Release 1.3 is commit 3e2faa3. Its build ran in two steps on one build
+folder. Every figure rests on the abstract SRAM views and is an estimate.
 
-Stage times, on 12 threads: synthesis 0.5 min, floorplan 1.3 min,
+Run r13a built commit 784d5e3 from a fresh clone, beside the project folder
+and with an empty build folder, by ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` (2 h 19 min). ``make signoff`` signed the one layout
+off under both configurations side by side, ``iksano_roi`` at 888.88 ps and
+``iksano_roi_1250`` at 800 ps, and ran the own checks and the views. Both
+verdicts were SIGNOFF PASS, every own check passed, and ``signoff run ...
+--release -j 4`` on its database then passed in both configurations (29
+passed). Its hold at FF was +3.6 ps, so the hold trial (``runs/hold_trial.rst``)
+ran the stage balance again with its hold round at 8 ps, and commit
+3e2faa3 took that setting into ``flow/balance.mk``.
+
+The release build then copied r13a's build folder to a fresh clone of
+3e2faa3 and ran ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` there.
+The stamps of synthesis, floorplan, placement, tree and routing read no
+changed input, so those stages were kept, and the stage balance, the
+routing ECO, the final stage, sign-off, the own checks and the views ran
+again. ``flow/balance.mk`` is the only input of the build that differs
+between the two commits. A build of 3e2faa3 from an empty folder was not
+run; it would repeat r13a up to detailed routing, since those stages have
+the same inputs and the flow repeats exactly at 12 threads (release 1.2's
+build was repeated to the last digit printed).
+
+Stage times of r13a, on 12 threads: synthesis 0.5 min, floorplan 1.3 min,
 placement 4.9 min, tree 8.1 min, global route 9.9 min with no overflow,
 detailed route 55.9 min (peak 24.8 GB), and the final report 3.4 min. The
 two sign-off runs took about 33 minutes side by side, on 6 jobs each.
@@ -31,7 +49,7 @@ routed block, read +1.0 ps with no failing endpoint, and ``shift`` read
 release 1.2's globally routed block had read -97.8 ps and its routed block
 -11.5 ps.
 
-The stage balance on the routed block::
+The stage balance of r13a on the routed block::
 
     BALANCE clock: 2332 cells, 8993 flops, skew 56.9 ps at SS and 33.7 ps at FF, target 24.0 ps
     BALANCE clock: 29 cells swapped, skew 26.2 ps at SS and 21.5 ps at FF
@@ -47,10 +65,18 @@ Verdicts
 
 ::
 
+    r13a, make signoff (784d5e3):
+    SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iksano_roi_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    r13a, --release on the same database:
+    SIGNOFF PASS iksano_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iksano_roi_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    release build, make signoff (3e2faa3):
     SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS iksano_roi_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every own check of ``make signoff`` passed: ``power-sources``,
+Every own check of ``make signoff`` passed in both steps: ``power-sources``,
 ``check-final``, ``slvt-share`` (6.2%), ``clock-skew``, ``scan-shift``,
 ``reset-x``, and ``stage-table`` and ``timing-correlation`` in each grade.
 The sessions read the same worst setup and hold slack as sign-off in all
@@ -62,7 +88,7 @@ Figures
 .. list-table::
    :header-rows: 1
 
-   * - quantity
+   * - quantity (release build)
      - target
      - 1.125 GHz grade
      - 1.25 GHz grade
@@ -79,8 +105,8 @@ Figures
      - +77.3 ps
    * - hold WNS at SS / TT / FF, both modes
      - 0 ps or more
-     - +10.8 / +11.9 / +3.6 ps
-     - +10.8 / +11.9 / +3.6 ps
+     - +22.8 / +18.3 / +8.4 ps
+     - +22.8 / +18.3 / +8.4 ps
      - +10.6 / +12.1 / +7.8 ps
    * - stage spread (``make stage-table``)
      - 12% of the period
@@ -152,10 +178,13 @@ After the run, ``make views-lef-compare`` held this run's LEF to release
 
     compare-lef: PASS, size 254.34 x 127.17 um and all 327 pins equal
 
-What is thin
-------------
+Hold
+----
 
-Hold at FF is +3.6 ps, on a scan hop from ``u_tracker/step_y[2]`` to
-``u_operand_stage/buffer[1].set[3].word[3]``. The balance step's hold round
-acts on paths under 3 ps, so it left this one. Hold inside a block has read
-4 to 6 ps worse when the block is timed flat in a parent.
+r13a read hold at +10.8 / +11.9 / +3.6 ps at SS / TT / FF, its worst path at
+FF a scan hop from ``u_tracker/step_y[2]`` to
+``u_operand_stage/buffer[1].set[3].word[3]``, and every other figure above
+as the release build. The hold round at 8 ps slowed three cells to RVT, and
+the release build reads +22.8 / +18.3 / +8.4 ps, its worst path at FF now
+from ``u_tracker/held_y[1]`` to ``u_operand_stage/buffer[0].set[3].word[83]``.
+Setup, power, IR drop, skew and the stage table did not move.

@@ -11,31 +11,34 @@ target, and 1.25 GHz, both at the SS corner.
 
 ![Routed layout](doc/routed.png)
 
-Release 1.3 (commit 784d5e3) is signed off in both grades. Its release run,
-a `make signoff` from a clean checkout of that commit, gave SIGNOFF PASS for
-`iksano_roi` (the specification's limits at 888.88 ps) and for
-`iksano_roi_1250` (the same limits at 800 ps, with the SRAM power of the IR
-analysis scaled to the clock) on the same database, and every own check
-passed (`runs/release_1_3.rst`). Release 1.3 keeps the RTL of release 1.1
+Release 1.3 (commit 3e2faa3) is signed off in both grades. Its release
+build gave SIGNOFF PASS for `iksano_roi` (the specification's limits at
+888.88 ps) and for `iksano_roi_1250` (the same limits at 800 ps, with the
+SRAM power of the IR analysis scaled to the clock) on the same database, and
+every own check passed (`runs/release_1_3.rst`). That build reused the
+stages up to detailed routing of run r13a, a `make signoff` from a clean
+checkout of commit 784d5e3 that passed both configurations and `--release`,
+and redid the stage balance onward with the one changed setting, the hold
+round at 8 ps. Release 1.3 keeps the RTL of release 1.1
 and 1.2 (frozen at commit 3dcd36e), release 1.2's outline, pins, macros,
 grid, placement and clock tree, and repairs and balances the block at
 800 ps from the clock tree stage on (`doc/release_notes.rst`). The commits
-after 784d5e3 add documents, run records and `make views-lef-compare`, and
-change no input of a stage that builds the block. Releases 1.2 (commit
+after 3e2faa3 add documents and run records, and change no input of a
+stage that builds the block. Releases 1.2 (commit
 64a6875), 1.1 (97da30c) and 1.0 (0c306ce) passed their release runs as well
 and stay buildable from their own commits.
 
 ## Targets and results
 
-Figures come from the release run of release 1.3 (`runs/release_1_3.rst`,
-commit 784d5e3). Figures that rest on the abstract SRAM models (timing
+Figures come from the release build of release 1.3 (`runs/release_1_3.rst`,
+commit 3e2faa3). Figures that rest on the abstract SRAM models (timing
 through the SRAMs, power, IR drop) are estimates. Rows without a grade
 column entry hold for the one layout.
 
 | target | specification | 1.125 GHz grade (`iksano_roi`) | 1.25 GHz grade (`iksano_roi_1250`) | check |
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 888.88 ps (faster grade 800 ps) | +83.6 ps setup, extracted (TNS 0) | +12.1 ps setup, extracted (TNS 0) | `signoff` slack |
-| hold | met at FF | +3.6 ps at FF, +10.8 ps at SS | the same | `signoff` slack |
+| hold | met at FF | +8.4 ps at FF, +22.8 ps at SS | the same | `signoff` slack |
 | scan shift at 100 MHz | met | +118.0 ps setup at SS | +29.1 ps setup at SS; 16 chains shift a pattern through | `signoff`, `make scan-shift` |
 | placed cells | about 50,000 | 60,285 after routing (49,604 logic cells) | | `signoff` placement |
 | pixels in parallel | 2 to 8, nearest 50,000 placed cells | 4 | | `runs/trial_netlist.rst` |
@@ -88,15 +91,13 @@ Closed:
   feed points (`signoff/`), and the own checks of the layout: scan shift,
   four-state reset, SLVT share, clock skew and slew, stage table, floorplan
   and fanout, and the correlation of the project's sessions with sign-off
-- releases 1.0 to 1.3, each with its release run (`runs/`)
+- releases 1.0 to 1.2, each with its release run, and release 1.3 with its
+  release build (`runs/`)
 
 Open:
 
-- hold at FF is +3.6 ps (release 1.2: +7.8 ps), on a scan hop into the
-  operand stage. That meets the specification, but hold inside a block has
-  read 4 to 6 ps worse when the block was timed flat in a parent, and the
-  balance step's hold round acts only under 3 ps. The block has not been
-  timed flat in a parent.
+- the block has not been timed flat in a parent. Hold inside a block has
+  read 4 to 6 ps worse there than alone; the block keeps +8.4 ps at FF.
 - the parent's share of the 3% IR limit is 0.47% at 1.25 GHz, against
   0.71% at 1.125 GHz (integration notes, Supply and IR drop)
 - the placement at 800 ps gave a clock tree with a slow branch (run g1), so
