@@ -63,7 +63,9 @@ release_1_3). Its verdicts were::
     SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS iksano_roi_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-A build of 3e2faa3 from an empty folder was not run.
+``signoff run ... --release`` then passed on the release build's database
+in both configurations (29 passed, with ``record`` against its figures). A
+build of 3e2faa3 from an empty folder was not run.
 
 In the same run ``make views-compare`` passed over every signal port::
 

@@ -75,12 +75,20 @@ Verdicts
     release build, make signoff (3e2faa3):
     SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS iksano_roi_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    release build, --release -j 5 on the same database, with its runs/signoff.csv (795d56a):
+    SIGNOFF PASS iksano_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iksano_roi_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every own check of ``make signoff`` passed in both steps: ``power-sources``,
 ``check-final``, ``slvt-share`` (6.2%), ``clock-skew``, ``scan-shift``,
 ``reset-x``, and ``stage-table`` and ``timing-correlation`` in each grade.
 The sessions read the same worst setup and hold slack as sign-off in all
-twelve pairs of each grade, to the 0.001 ps printed.
+twelve pairs of each grade, to the 0.001 ps printed. The release build's
+``make signoff`` took 1 h 0 min, and its views held the models to the
+block::
+
+    views-compare ss: PASS, 321 ports compared (1282 figures, 2 held by the mode), worst optimism 1.7 ps (scan_out[2] early fall), limit 3.0 ps, 0 failures
+    views-compare ff: PASS, 321 ports compared (1282 figures, 2 held by the mode), worst optimism 1.2 ps (scan_out[8] early fall), limit 3.0 ps, 0 failures
 
 Figures
 -------
@@ -173,8 +181,8 @@ own power and IR drop.
 Outline and pins
 ----------------
 
-After the run, ``make views-lef-compare`` held this run's LEF to release
-1.2's (built by run release_1_2)::
+After each step, ``make views-lef-compare`` held its LEF to release 1.2's
+(built by run release_1_2), with the same line both times::
 
     compare-lef: PASS, size 254.34 x 127.17 um and all 327 pins equal
 

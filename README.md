@@ -19,7 +19,8 @@ every own check passed (`runs/release_1_3.rst`). That build reused the
 stages up to detailed routing of run r13a, a `make signoff` from a clean
 checkout of commit 784d5e3 that passed both configurations and `--release`,
 and redid the stage balance onward with the one changed setting, the hold
-round at 8 ps. Release 1.3 keeps the RTL of release 1.1
+round at 8 ps. `signoff run ... --release` passed on the release build's
+database in both configurations. Release 1.3 keeps the RTL of release 1.1
 and 1.2 (frozen at commit 3dcd36e), release 1.2's outline, pins, macros,
 grid, placement and clock tree, and repairs and balances the block at
 800 ps from the clock tree stage on (`doc/release_notes.rst`). The commits
