@@ -9,7 +9,14 @@ RESULTS := $(FLOW_WORK)/results/asap7/iksano_roi/base
 FLOORPLAN_SCRIPTS := flow/config.mk flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/trace.tcl
 CTS_SCRIPTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/balance_clock.tcl flow/clock_report.tcl
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Release 1.3's RTL
+# The layout that the functional ECO patches is built from the RTL in rtl/.
+# The design files name the patched copy of the register file in build/eco,
+# so the base stages take its source instead.
+ECO_RTL_DIR := build/eco/rtl
+RTL_FILES ?= $(patsubst $(ECO_RTL_DIR)/%,rtl/%,$(DESIGN_FILES))
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin. Synthesis maps no flop to a scan flop, and no cell
@@ -42,7 +49,7 @@ final: $(FLOW_WORK)/final.gds
 # the hash changes, so a fresh checkout with new file dates reuses the stages
 # that a kept build folder already holds.
 STAMPS := $(FLOW_WORK)/stamps
-SYNTH_INPUTS := $(RTL_FILES) design.json constraints/iksano_roi_func.sdc flow/config.mk flow/synth_keep.tcl
+SYNTH_INPUTS := $(RTL_FILES) constraints/iksano_roi_func.sdc flow/config.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPTS) constraints/iksano_roi_func.sdc
 PLACE_INPUTS := $(PLACE_SCRIPTS) flow/config.mk
 CTS_INPUTS := $(CTS_SCRIPTS) flow/config.mk constraints/iksano_roi_func.sdc
@@ -288,10 +295,10 @@ CORE_PERIOD = $(CORE_PERIOD_$(GRADE))
 SIGNOFF = signoff run signoff/iksano_roi.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 SIGNOFF_1250 = signoff run signoff/iksano_roi_1250.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-bench:
+bench: eco-rtl
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
-ci-function:
+ci-function: eco-rtl
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(SIGNOFF_1250) --only lock,design,bench --out build/signoff/ci-function-1250
 
@@ -409,11 +416,11 @@ scan-shift-broken: $(SCAN_NETLIST)
 	done
 
 # Four-state reset simulation of the RTL
-reset-x:
+reset-x: eco-rtl
 	python3 tb/reset/reset_x.py --build $(SCANSIM)/reset
 
 # Show that the reset check fails on a copy of the RTL with a reset removed
-reset-x-broken:
+reset-x-broken: eco-rtl
 	python3 tb/reset/reset_x.py --broken --build $(SCANSIM)/reset-broken
 
 .PHONY: scan-shift scan-shift-broken reset-x reset-x-broken
@@ -572,6 +579,9 @@ check-final-broken: post-route-database
 	else \
 		echo "check-final did not report both damaged copies"; exit 1; \
 	fi
+
+# Functional ECO
+include eco/eco.mk
 
 # Hand-off views
 PYTHON_EXE ?= /opt/eda/bin/python
