@@ -76,7 +76,8 @@
       "+test=registers",
       "+test=reset_port",
       "+test=reset_frame",
-      "+test=reset_cross"
+      "+test=reset_cross",
+      "+test=error_irq"
     ],
     "timescale": "1ns/1ps"
   },

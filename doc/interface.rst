@@ -120,7 +120,7 @@ block's registers. They are the same in both speed grades (1.125 GHz and
      - out
      - ``clk_reg``
      - 2.25 ns
-     - frame-done interrupt, a level
+     - interrupt for a frame done or a stream error, a level
    * - ``clk_core``
      - in
      -
@@ -238,13 +238,14 @@ core reset. A register reset leaves them unchanged.
    * - 0x00
      - ``ID``
      - read
-     - 0x524F4901
-     - block identifier and version
+     - 0x524F4902
+     - block identifier and version (``[7:0]`` is the specification's
+       revision)
    * - 0x01
      - ``CONTROL``
      - read, write
      - 0
-     - ``[0]`` interrupt enable
+     - ``[0]`` frame interrupt enable, ``[1]`` error interrupt enable
    * - 0x02
      - ``STATUS``
      - read
@@ -340,8 +341,24 @@ core reset. A register reset leaves them unchanged.
    * - ``[19]``
      - a tile is running or a bank is loaded
 
-The interrupt is ``irq`` = pending and ``CONTROL[0]``. The pending flag is
-set at every swap.
+Interrupt
+---------
+
+``irq`` is high when the pending flag is set and ``CONTROL[0]`` is set, or
+when either error flag (``STATUS[1]`` or ``STATUS[2]``) is set and
+``CONTROL[1]`` is set. The pending flag is set at every swap and cleared by
+``IRQ_ACK``. The error flags are set by the weight and pixel streams (see the
+specification, sections Weights and Pixel stream framing) and cleared by
+``ERROR_CLEAR``.
+
+The level is formed in the core, registered there and synchronized to
+``clk_reg``, so ``irq`` follows a change of a flag or an enable within one
+``clk_core`` cycle and three ``clk_reg`` cycles. A write that clears the last
+term that holds the level (``IRQ_ACK``, ``ERROR_CLEAR`` for the flags that
+are set, or ``CONTROL`` with the enable of that term clear) drops ``irq`` in
+the same way, while a term that still holds keeps ``irq`` high with no gap.
+With ``CONTROL[1]`` at 0 the error flags do not reach ``irq``, as in revision
+1 of the specification.
 
 Where requests meet
 -------------------
@@ -373,7 +390,10 @@ Where requests meet
      - no second effect, since the sequence number no longer matches once the
        maps have swapped
    * - ``ERROR_CLEAR`` and a new error in the same cycle
-     - the new error wins, and the flag stays set
+     - the new error wins, and the flag stays set. With ``CONTROL[1]`` set,
+       ``irq`` stays high.
+   * - ``ERROR_CLEAR`` or ``IRQ_ACK`` while another term of ``irq`` holds
+     - ``irq`` stays high
    * - register access during a core reset
      - held pending, performed and acknowledged after the reset
    * - register access during a register reset

@@ -361,7 +361,8 @@ front map, and the builder writes the back map. The front map carries a
 sequence number (8 bits, 0 after reset) and a released flag, which is set
 after reset. When the builder has written the back map and the front map is
 released, the maps swap: the back map comes to the front, the sequence number
-rises by one, the released flag is cleared and the interrupt is raised. A
+rises by one, the released flag is cleared and the interrupt's pending flag is
+set. A
 release write releases the front map only when it carries the front map's
 sequence number, so a repeated release has no second effect.
 
@@ -464,7 +465,7 @@ Register reset
 for at least 4 ``clk_reg`` cycles. A register reset alone clears the register
 port adapter and the ``irq`` output register. A request that has already
 reached the core completes there, and the master, which sees no acknowledge,
-repeats it. ``irq`` follows the core's pending flag again within 4
+repeats it. ``irq`` follows the core's interrupt level again within 4
 ``clk_reg`` cycles of the reset's end.
 
 Register port crossing
@@ -485,9 +486,11 @@ and acknowledged then. The core's 32-cycle reset delay (28.4 ns at 1.125 GHz,
 (4 ``clk_reg`` cycles, 20 ns), so an acknowledge that the adapter accepts
 always carries data of the core before its reset.
 
-The interrupt's pending flag lives in the core. Its level crosses to
-``clk_reg`` through a two-stage synchronizer and drives the ``irq`` output
-register, so a reset of either side leaves ``irq`` and the status consistent.
+The interrupt's pending flag, the error flags and both enables live in the
+core, which registers the interrupt level from them (see the interface
+document, section Interrupt). The level crosses to ``clk_reg`` through a
+two-stage synchronizer and drives the ``irq`` output register, so a reset of
+either side leaves ``irq`` and the status consistent.
 
 Every crossing, and every path from a reset pin, is bounded by a maximum
 delay of one functional ``clk_core`` period of the grade (888.88 ps or
@@ -582,3 +585,33 @@ block was built from. Later changes to ``rtl/`` need a new run of the whole
 flow and of sign-off. The block's outline at the freeze is a core of
 250.02 x 125.01 um inside a die of 254.34 x 127.17 um, and both grades keep
 it (Iksano-ROI floorplan, section Outline).
+
+Revisions
+---------
+
+The low byte of the ``ID`` register gives the revision that the block
+implements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - releases
+     - ``ID``
+     - change
+   * - 1
+     - 1.0 to 1.3
+     - 0x524F4901
+     - first issue
+   * - 2
+     - 1.4
+     - 0x524F4902
+     - ``CONTROL[1]`` enables an error interrupt (read and write, 0 after a
+       core reset). ``irq`` is the pending flag and ``CONTROL[0]``, or either
+       error flag and ``CONTROL[1]``, registered in the core and synchronized
+       to ``clk_reg`` as before. With ``CONTROL[1]`` at 0 the block behaves
+       as revision 1 apart from the ``ID``.
+
+Revision 2 is made as a functional ECO on release 1.3's layout. The RTL in
+``rtl/`` stays at revision 1, and the build applies the change in ``eco/`` to
+a copy of the register file, which the design files name.

@@ -69,6 +69,12 @@ Runs
      - resets against a swap while its pending flag crosses to ``irq``, a
        register reset in each ``clk_reg`` cycle of that crossing, and a
        register reset inside random traffic and from the state it leaves
+   * - ``test=error_irq``
+     - the error interrupt of revision 2 (see Error interrupt below): the
+       ``ID``, ``CONTROL[1]``, each error flag with the enable set and clear,
+       each way to drop the error term, an error while a frame interrupt is
+       pending, ``ERROR_CLEAR`` against a framing error in every core cycle,
+       and each reset alone and both together with the error interrupt raised
    * - ``test=reset_swap_reg_first``, ``test=reset_swap_core_first``
      - a core reset in each core cycle of a swap's crossing to ``irq``, one
        frame for each cycle (see Reset tests below)
@@ -77,7 +83,7 @@ The last two runs take about 30 s each, because every step of their sweep
 needs a whole frame of about 345,000 core cycles. They are therefore listed
 as an extra bench in the settings that both configurations share
 (``signoff/iksano_roi.common.toml``) and not in the design files, which
-already hold 11 of the 12 runs that the sign-off command allows. The
+hold the 12 runs that the sign-off command allows. The
 sign-off command runs an extra bench in its ``coverage`` and ``mutants``
 checks only, so these two runs are not part of the ``bench`` and ``gatesim``
 checks, and together with the other runs they exceed the 40 s that the
@@ -211,6 +217,46 @@ the two configurations.
 The bench also passed at 800 ps in CI, where ``make ci`` runs the bench and
 the early checks of both configurations.
 
+Revision 2 of the specification changes the ``ID`` that ``test=registers``,
+``test=reset_port``, ``test=reset_frame``, ``test=reset_cross`` and the two
+``swap_sweep`` runs read, and the ``CONTROL`` value that ``test=registers``
+reads after writing every bit. Their case files were generated again from
+the changed model, and ``test=error_irq`` was added. These
+runs were made on commit aecd456 with revision 2's model, cases and
+testbench, before they were committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - result
+   * - h-bench
+     - ``signoff run signoff/iksano_roi.toml --only lock,design,bench -j 4
+       --out build/signoff/h-bench``
+     - ``bench`` 16 of 16 items passed
+   * - h-bench-1250
+     - ``signoff run signoff/iksano_roi_1250.toml --only lock,design,bench
+       -j 4 --out build/signoff/h-bench-1250``
+     - ``bench`` 16 of 16 items passed
+   * - h-function
+     - ``signoff run signoff/iksano_roi.toml --only
+       lock,design,bench,coverage,mutants -j 4 --out
+       build/signoff/h-function``
+     - ``coverage`` 100% of the lines and 99.3% of the branches,
+       ``mutants`` 30 of 30 and 18 of 20 (see Mutants)
+
+The sign-off command asks for the runs of the design file to take at most
+40 s together. Before the change they took 30.0 s at 888.89 ps on an idle
+machine. ``test=error_irq`` adds about 1.3 s there. Runs h-bench,
+h-bench-1250 and h-function were made while other jobs loaded the machine
+(a load average of 10 to 12), and the same runs then took 36.0 s at
+888.89 ps in run h-bench, 41.7 s at 800 ps in run h-bench-1250 and 42 s in
+run h-function, where the command noted the last two as over 40 s. Single
+runs varied by up to 70% between these runs (``test=map`` took 4.7 s to
+8.1 s). The netlists were not simulated, because the layout of revision 2
+was not built for these runs.
+
 Reset tests
 -----------
 
@@ -244,17 +290,24 @@ ends.
      - core
      - ``test=reset_port``: ``random_traffic`` seeds 1 to 3, each followed by
        ``core_reset 48``. ``test=reset_frame``: the core reset in mid-frame.
+       ``test=error_irq``: the core reset with both error flags set and
+       ``CONTROL`` at 3.
      - every register reads its reset value, ``STATUS`` reads 0x40 (weights
        loaded and pending flag clear), 64 map reads answer zero, ``irq`` is
-       low, and the next frame matches a model started with no tracks
+       low, and the next frame matches a model started with no tracks. After
+       the ``test=error_irq`` reset ``CONTROL`` reads 0 and ``irq`` stays low
+       for 8 ``clk_reg`` edges.
      - covered
    * - each reset alone
      - register
      - ``test=reset_port``: ``reg_reset 4`` and ``reg_reset 7`` while tiles
        run. ``test=reset_frame``: ``irq_reg_reset`` with an interrupt pending.
+       ``test=error_irq``: ``irq_reg_reset`` with the pixel error raising
+       ``irq``.
      - every register keeps its value, the weights stay loaded, the tiles in
-       progress are written bit-exact, and ``irq`` shows the pending flag
-       again 7 ``clk_reg`` edges after the reset
+       progress are written bit-exact, and ``irq`` shows its level (the
+       pending flag, or the error flag) again 7 ``clk_reg`` edges after the
+       reset
      - covered
    * - in mid-traffic
      - core
@@ -331,10 +384,13 @@ ends.
    * - the minimum length together
      - both
      - ``test=reset_port``: ``random_traffic`` seed 4 followed by
-       ``both_reset 48 4``, ``sweep both 10``. ``make reset-x``: ``both`` at
-       ten phases from 0 to 4.5 ns.
-     - every register reads its reset value, and for ``make reset-x``
-       ``STATUS`` reads 0x40 and no control output is unknown
+       ``both_reset 48 4``, ``sweep both 10``. ``test=error_irq``:
+       ``both_reset 48 4`` with the weight error raising ``irq``. ``make
+       reset-x``: ``both`` at ten phases from 0 to 4.5 ns.
+     - every register reads its reset value, ``irq`` is low when the core
+       reset ends and stays low after ``test=error_irq``'s reset, and for
+       ``make reset-x`` ``STATUS`` reads 0x40 and no control output is
+       unknown
      - covered
    * - from a random start state
      - core
@@ -361,8 +417,8 @@ ends.
        and ``registers_same``. ``make reset-x``: ``reg_power_up``.
      - every access after the reset inside the traffic is acknowledged. After
        the second reset all 20 registers read as before it (``STATUS``
-       without bit 19), and ``irq`` equals the saved pending flag and
-       ``CONTROL[0]`` five ``clk_reg`` edges after the reset ends.
+       without bit 19), and ``irq`` equals the level of the saved flags and
+       enables five ``clk_reg`` edges after the reset ends.
      - covered
    * - in each cycle of a transfer between clocks
      - register, core, both
@@ -453,6 +509,79 @@ cycles after the swap already reaches ``irq``, which then shows a pulse of one
 because the interrupt was raised and then cleared by the reset, and ``irq``
 and ``STATUS`` agree once the reset ends.
 
+Error interrupt
+---------------
+
+Revision 2 of the specification lets the error flags raise ``irq`` when
+``CONTROL[1]`` is set (Iksano-ROI interface, section Interrupt).
+``test=error_irq`` checks the new term against the model. The case writer
+follows every write, weight load and reset of the run with the model and
+writes the model's ``irq`` level after each step, as ``irq`` (the level must
+be reached within 12 ``clk_reg`` edges) or as ``irq_hold`` (the level must
+hold at each of the next 4 or 8 ``clk_reg`` edges, after a write that must not
+change it). Between ``irq_guard`` and ``irq_unguard`` the bench checks the
+level at every ``clk_reg`` edge. The run holds one frame and takes about
+1.3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what is checked
+   * - ``ID`` and ``CONTROL``
+     - ``ID`` reads 0x524F4902. ``CONTROL`` written with every bit set reads
+       0x3, and 2, 1 and 0 read back, with ``irq`` low at each.
+   * - weight error, enable clear
+     - a short load sets the weight error with ``CONTROL`` at 0 and then at
+       1, and ``irq`` stays low. ``CONTROL`` at 2 raises it. ``CONTROL`` at 3
+       and an ``ERROR_CLEAR`` of the pixel flag keep it high, and an
+       ``ERROR_CLEAR`` of the weight flag drops it.
+   * - weight error, enable set
+     - a long load raises ``irq``. ``CONTROL`` at 0 drops it while
+       ``STATUS`` still shows the flag, ``CONTROL`` at 2 raises it again, and
+       ``ERROR_CLEAR`` drops it.
+   * - error with a frame interrupt pending
+     - a frame swaps with ``CONTROL`` at 3 and raises ``irq``. ``CONTROL`` at
+       2 drops it with the pending flag set, and a short load raises it
+       again. Under the guard, ``CONTROL`` goes to 3, ``ERROR_CLEAR`` leaves
+       the pending flag holding ``irq``, a short load sets the error again,
+       ``CONTROL`` at 1 and then 3 changes the term that holds it, and
+       ``IRQ_ACK`` leaves the error holding it. The last ``ERROR_CLEAR``
+       drops it. The map, tracks and ``STATUS`` are compared with the model.
+   * - pixel error
+     - beats that carry both ``pix_tuser`` and ``pix_tlast`` are framing
+       errors outside a frame, and start none. With ``CONTROL`` at 1 ``irq``
+       stays low. ``CONTROL`` at 2 raises it, an ``ERROR_CLEAR`` of the
+       weight flag keeps it, and one of the pixel flag drops it. A new error
+       raises it, ``CONTROL`` at 0 drops it and ``CONTROL`` at 2 raises it.
+   * - a new error in the cycle of a clear
+     - ``error_race 16``, below
+   * - register reset
+     - with the pixel error raising ``irq``, ``irq`` is low while the
+       adapter is held and high again 7 ``clk_reg`` edges after the reset.
+       ``STATUS`` and ``CONTROL`` keep their values.
+   * - core reset
+     - with both error flags set and ``CONTROL`` at 3, ``irq`` is low when
+       the reset ends, every register reads its reset value, and ``irq``
+       stays low
+   * - both resets
+     - the weight error, raised by a load while ``WEIGHT_WORDS`` reads 0
+       after the core reset, raises ``irq``. Both resets of the minimum length
+       together leave every register at its reset value and ``irq`` low.
+
+``error_race`` offers a framing error beat at every core edge from the rise
+of an ``ERROR_CLEAR`` request to its acknowledge, and fails if an edge has
+none, so the core performs the clear in a cycle with a new error. The new
+error must win, so the flag and ``irq`` must not drop. ``irq`` is guarded at
+every ``clk_reg`` edge until ``STATUS`` has been read with the pixel error
+set. A flag that the clear dropped for one core cycle would reach ``irq`` only
+if a ``clk_reg`` edge sampled that cycle. Trial ``k`` therefore raises its
+request at a ``clk_reg`` edge whose number is ``k`` modulo 8, which steps
+the request through the 8 phases in which the two clocks repeat at
+888.89 ps (4 at 800 ps). With the pixel ingest's priority turned round by
+hand on a scratch copy of the RTL, so that the clear wins, the run failed at
+both periods.
+
 Mutants
 -------
 
@@ -478,11 +607,9 @@ and run through all ten runs after new checks were added.
        ``cross_wdata`` within one core cycle of the capture, which the
        specified clocks never allow
    * - ``detection_decoder.v``, ``step[2]`` stuck at 1
-     - no test: it changes only the decode bank's address while its enable
-       is low
+     - no test (see below)
    * - ``operand_stage.v``, ``capture_lane == lane`` stuck at 1
-     - no test: the extra loads of lane set 3 are always overwritten before
-       the set is used
+     - no test (see below)
 
 Run baseline (at commit ce1b8cc, before the ``swap_sweep`` runs and the
 shared bench tasks) and run function (at commit af26519, with both) drew the
@@ -490,6 +617,73 @@ same 54 mutants and caught the same 48 of them. The bars read 30 of 30 and 18
 of 20 in both runs, and the survivors are the ``detection_decoder.v`` and
 ``operand_stage.v`` mutants above. The two new runs caught no further mutant.
 Both runs covered 100% of the lines and 99.3% of the branches.
+
+The two survivors change no port in any run that the specification allows,
+so no test can catch them:
+
+* ``detection_decoder.v`` line 160: bit 2 of ``step`` stuck at 1 in the
+  value that ``step`` keeps when no branch assigns it (the idle, done and
+  emit states). In the emit state ``step`` is 11 and becomes 15, which
+  selects the same neighbour offset and issues no read. After the done state
+  the decoder goes idle with ``step`` at 4 in place of 0, so the decode
+  address points at another neighbour while ``decode_rd_en`` is low, and the
+  ``fetch_centre`` tag taken in that cycle goes with no valid read. The
+  decoder sets ``step`` to 0 before its first read of the next tile. The bank
+  switch routes the decode address only to the bank that holds the decode
+  role, which no other role uses in that cycle, so that bank sees the address
+  with its enable low and makes no access. In the idle state with no tile
+  waiting the decoder's clock is gated, so the stuck bit has no other cycle
+  in which to act (the one branch that coverage lists as unreached in the
+  decoder is that case).
+* ``operand_stage.v`` line 99: the lane compare of set 3 of buffer 0 stuck
+  at 1, so that set loads every feature word captured for buffer 0. In every
+  tap step the sequencer reads lanes 0 to 3 of one buffer in that order, and
+  the operand stage uses the four lanes of a buffer in the same cycles,
+  channel by channel. Set 3's extra loads therefore start at the cycle in
+  which lane 0's word is loaded, which the design already keeps after the
+  last use of the buffer, and end with its own word, which arrives before
+  the first use. Between uses the set holds the same word as in the design,
+  for any layer shape, any ``C_in`` and any reset.
+
+Run h-function (``signoff run signoff/iksano_roi.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/h-function`` on
+commit aecd456 with revision 2's model, cases and testbench, before they were
+committed) covered 100% of the lines and 99.3% of the branches, and drew 54
+mutants in all, of which four were replaced (three proved equivalent and one
+set aside by rule). It caught 30 of 30 and 18 of 20, and the survivors are
+the two above. The mutant check took 832 s of the run's 14 minutes. Its draw
+put one mutant in the new logic (bit 1 of the write data inverted into
+``error_irq_enable``), which ``test=reset_port`` caught. The new term was
+therefore also changed by hand in scratch copies of the patched register
+file and run through ``test=error_irq`` at 888.89 ps. Each copy failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to ``register_file.v`` (revision 2)
+     - first failure in ``test=error_irq``
+   * - error term removed from ``irq_level``
+     - ``irq`` is 0, expected 1
+   * - error term not gated by ``CONTROL[1]``
+     - ``irq`` is 1, expected it to stay 0
+   * - weight error alone in the term
+     - ``irq`` is 0, expected 1
+   * - pixel error alone in the term
+     - ``irq`` is 0, expected 1
+   * - error term gated by ``CONTROL[0]``
+     - ``irq`` is 1, expected it to stay 0
+   * - frame term gated by either enable
+     - ``irq`` is 1, expected 0
+   * - the two terms ANDed
+     - ``irq`` is 0, expected 1
+   * - no core reset of ``error_irq_enable``
+     - ``CONTROL`` reads 0x2 after the core reset, expected 0
+   * - ``error_irq_enable`` written from bit 0
+     - ``CONTROL`` reads 0x0, expected 0x2
+   * - ``CONTROL[1]`` not in the read data
+     - ``CONTROL`` reads 0x1, expected 0x3
+   * - ``ID`` left at 0x524F4901
+     - ``ID`` reads 0x524F4901, expected 0x524F4902
 
 Known weaknesses
 ----------------
@@ -501,8 +695,16 @@ Known weaknesses
 * ``irq`` may also rise in the first ``clk_reg`` edges of a register reset,
   before the adapter's synchronized reset takes hold (seen in
   ``test=reset_cross``). The bench accepts this.
-* A swap and an ``IRQ_ACK`` in the same cycle, and an ``ERROR_CLEAR`` with a
-  new error in the same cycle, are not targeted by a run.
+* A swap and an ``IRQ_ACK`` in the same cycle are not targeted by a run.
+  An ``ERROR_CLEAR`` with a new error in the same cycle is targeted for the
+  pixel error only (``error_race`` in ``test=error_irq``). A lost race shows
+  there only through ``irq``, at the clock phases at which a ``clk_reg`` edge
+  samples the cleared cycle.
+* ``test=error_irq`` raises the pixel error only with framing errors outside
+  a frame. A framing error inside a frame with ``CONTROL[1]`` set is not run,
+  because the specification leaves that frame undefined.
+* The changes to the new term in the table under Mutants were run through
+  ``test=error_irq`` alone, at 888.89 ps.
 * ``FIGURE pixels_parallel`` is read from the first tap step's read
   addresses, which assumes that lanes are read in lane order. The exact
   schedule check on every layer backs it up.

@@ -16,7 +16,7 @@ BLOCKS_DOWN = 34
 TRACKS = 16
 CAMERAS = 8
 
-ID_VALUE = 0x524F4901
+ID_VALUE = 0x524F4902
 
 ADDRESS_ID = 0x00
 ADDRESS_CONTROL = 0x01
@@ -35,7 +35,7 @@ ADDRESS_LAYER = (0x10, 0x11, 0x12)
 
 # Writable registers and the bits that they keep
 REGISTER_MASKS = {
-    ADDRESS_CONTROL: 0x1,
+    ADDRESS_CONTROL: 0x3,
     ADDRESS_WEIGHT_WORDS: 0x1FF,
     ADDRESS_THRESHOLD: 0xFFFF,
     ADDRESS_GATE: 0xFF,
@@ -545,7 +545,10 @@ class Engine:
                 | self.front_camera << 16)
 
     def irq(self):
-        return int(self.pending and self.registers[ADDRESS_CONTROL] & 1)
+        control = self.registers[ADDRESS_CONTROL]
+        frame_term = self.pending and control & 1
+        error_term = (self.weight_error or self.pixel_error) and control & 2
+        return int(bool(frame_term or error_term))
 
     def load_weights(self, beats, last=None):
         """Run one weight load; wgt_tlast is on beat `last` (default the final one)."""

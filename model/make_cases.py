@@ -64,6 +64,12 @@ class Case:
     def poll(self, address, value, mask, timeout):
         self.line(f"poll {address:02x} {value & 0xFFFFFFFF:08x} {mask:08x} {timeout}")
 
+    def check_irq(self):
+        self.line(f"irq {self.engine.irq()}")
+
+    def hold_irq(self, edges=8):
+        self.line(f"irq_hold {self.engine.irq()} {edges}")
+
     def check_all_registers(self, status_mask=0xFFFFFFFF):
         for address in range(0x14):
             self.check_register(address, status_mask if address == model.ADDRESS_STATUS else 0xFFFFFFFF)
@@ -990,6 +996,146 @@ def case_reset_cross():
     case.save()
 
 
+def error_beats(case, count):
+    """Offer beats with pix_tuser and pix_tlast together, each one a framing error outside a frame."""
+    for index in range(count):
+        case.line(f"beat {index + 1:016x} 1 1")
+    case.line("sync 1000")
+    case.line("cycles 20")
+    case.engine.pixel_error = True
+
+
+def case_error_irq():
+    case = Case("error_irq", 1_000_000)
+    bank, registers, words = identity_network()
+    case.log("identifier and the error interrupt enable")
+    case.check_register(model.ADDRESS_ID)
+    case.check_register(model.ADDRESS_CONTROL)
+    for value in (0xFFFFFFFF, 0x2, 0x1, 0x0):
+        case.write(model.ADDRESS_CONTROL, value)
+        case.check_register(model.ADDRESS_CONTROL)
+        case.hold_irq(4)
+
+    # Weight error with the enable clear, then set, then each clear
+    case.log("weight error with CONTROL[1] clear and set")
+    case.set_weight_words(words)
+    case.load(bank, words, last=2 * words - 3)
+    case.check_status()
+    case.hold_irq()
+    case.write(model.ADDRESS_CONTROL, 1)
+    case.hold_irq()
+    case.write(model.ADDRESS_CONTROL, 2)
+    case.check_irq()
+    case.write(model.ADDRESS_CONTROL, 3)
+    case.hold_irq()
+    case.write(model.ADDRESS_ERROR_CLEAR, 0x4)
+    case.hold_irq()
+    case.write(model.ADDRESS_ERROR_CLEAR, 0x2)
+    case.check_irq()
+    case.check_status()
+
+    case.log("weight error raising irq, cleared by CONTROL[1]")
+    case.write(model.ADDRESS_CONTROL, 2)
+    case.load(bank, words, last=2 * words + 1)
+    case.check_irq()
+    case.write(model.ADDRESS_CONTROL, 0)
+    case.check_irq()
+    case.check_status()
+    case.write(model.ADDRESS_CONTROL, 2)
+    case.check_irq()
+    case.write(model.ADDRESS_ERROR_CLEAR, 0x2)
+    case.check_irq()
+
+    # Error and frame interrupt together, each clear leaving the other
+    case.log("weight error while a frame interrupt is pending")
+    case.configure(registers, threshold=0x1414, gate=4, retire=1, offset=0x00_FD, budget=4095, control=3)
+    case.load(bank, words)
+    case.run_frame(2, frame_with([(40, 20, 0, 50, 10, 10)]), release=False)
+    case.check_irq()
+    case.write(model.ADDRESS_CONTROL, 2)
+    case.check_irq()
+    case.hold_irq()
+    case.load(bank, words, last=2 * words - 3)
+    case.check_irq()
+    case.line("irq_guard 1")
+    case.write(model.ADDRESS_CONTROL, 3)
+    case.write(model.ADDRESS_ERROR_CLEAR, 0x2)
+    case.check_status()
+    case.load(bank, words, last=2 * words - 3)
+    case.write(model.ADDRESS_CONTROL, 1)
+    case.write(model.ADDRESS_CONTROL, 3)
+    case.write(model.ADDRESS_IRQ_ACK, case.engine.sequence)
+    case.check_status()
+    case.line("irq_unguard")
+    case.check_irq()
+    case.write(model.ADDRESS_ERROR_CLEAR, 0x2)
+    case.check_irq()
+    case.release()
+    case.check_status()
+
+    # Framing errors outside a frame set the pixel error without starting one
+    case.log("pixel error with CONTROL[1] clear and set")
+    case.line("monitor 0")
+    case.line("gaps 0 0")
+    case.write(model.ADDRESS_CONTROL, 1)
+    error_beats(case, 3)
+    case.check_status()
+    case.hold_irq()
+    case.write(model.ADDRESS_CONTROL, 2)
+    case.check_irq()
+    case.write(model.ADDRESS_ERROR_CLEAR, 0x2)
+    case.hold_irq()
+    case.write(model.ADDRESS_ERROR_CLEAR, 0x4)
+    case.engine.pixel_error = False
+    case.check_irq()
+    error_beats(case, 1)
+    case.check_irq()
+    case.write(model.ADDRESS_CONTROL, 0)
+    case.check_irq()
+    case.check_status()
+    case.write(model.ADDRESS_CONTROL, 2)
+    case.check_irq()
+
+    # A framing error in the cycle of the clear keeps the flag and irq
+    case.log("ERROR_CLEAR with a framing error in every cycle")
+    case.write(model.ADDRESS_ERROR_CLEAR, 0x4)
+    case.engine.pixel_error = False
+    case.check_irq()
+    case.line("error_race 16")
+    case.check_irq()
+    case.check_status()
+
+    # Resets with the error interrupt raised
+    case.log("register reset with the error interrupt raised")
+    error_beats(case, 1)
+    case.check_irq()
+    case.engine.reset_register()
+    case.line(f"irq_reg_reset {case.engine.irq()}")
+    case.check_status()
+    case.check_register(model.ADDRESS_CONTROL)
+
+    case.log("core reset with the error interrupt raised")
+    case.write(model.ADDRESS_CONTROL, 3)
+    case.load(bank, words, last=2 * words - 3)
+    case.check_status(0x7)
+    case.check_irq()
+    case.core_reset()
+    case.line("monitor 1")
+    case.check_all_registers()
+    case.hold_irq()
+
+    case.log("both resets with the error interrupt raised")
+    case.write(model.ADDRESS_CONTROL, 2)
+    case.load(bank, 1)
+    case.check_status()
+    case.check_irq()
+    case.line("both_reset 48 4")
+    case.engine.reset_core()
+    case.check_all_registers()
+    case.hold_irq()
+    case.save()
+
+
 CASES = {
     "workload": case_workload,
     "requant": case_requant,
@@ -1002,6 +1148,7 @@ CASES = {
     "reset_port": case_reset_port,
     "reset_frame": case_reset_frame,
     "reset_cross": case_reset_cross,
+    "error_irq": case_error_irq,
 }
 
 

@@ -470,7 +470,7 @@ def test_reference_network():
 
 def test_engine_frames():
     engine = model.Engine()
-    assert engine.read_register(model.ADDRESS_ID) == 0x524F4901
+    assert engine.read_register(model.ADDRESS_ID) == 0x524F4902
     assert engine.status() == 0x40
     assert engine.read_map(0) == 0
 
@@ -563,6 +563,66 @@ def test_engine_reset_matches_fresh_start():
     assert engine.status() == fresh.status()
 
 
+def test_engine_error_interrupt():
+    engine, bank, registers = reference_engine(3)
+    engine.write_register(model.ADDRESS_CONTROL, 0xFFFFFFFF)
+    assert engine.read_register(model.ADDRESS_CONTROL) == 0x3
+    assert engine.irq() == 0
+
+    # Raise each error flag with the enable set and with it clear
+    for flag in ("weight_error", "pixel_error"):
+        for control, level in ((0, 0), (1, 0), (2, 1), (3, 1)):
+            engine.write_register(model.ADDRESS_CONTROL, control)
+            setattr(engine, flag, True)
+            assert engine.irq() == level, (flag, control)
+            engine.write_register(model.ADDRESS_ERROR_CLEAR, 0x6)
+            assert engine.irq() == 0 and engine.status() & 0x6 == 0
+
+    # Set the weight error with a short load, and clear it with the wrong and the right bit
+    engine.write_register(model.ADDRESS_CONTROL, 2)
+    engine.load_weights(model.beats_for_weights(bank, 10)[:19])
+    assert engine.status() & 0x3 == 0x2 and engine.irq() == 1
+    engine.write_register(model.ADDRESS_ERROR_CLEAR, 0x4)
+    assert engine.irq() == 1
+    engine.write_register(model.ADDRESS_ERROR_CLEAR, 0x2)
+    assert engine.irq() == 0
+
+    # Clearing CONTROL[1] drops the error term while the flag stays set
+    engine.pixel_error = True
+    assert engine.irq() == 1
+    engine.write_register(model.ADDRESS_CONTROL, 0)
+    assert engine.irq() == 0 and engine.status() >> 2 & 1
+    engine.write_register(model.ADDRESS_CONTROL, 2)
+    assert engine.irq() == 1
+    engine.write_register(model.ADDRESS_ERROR_CLEAR, 0x4)
+
+    # Keep the level while either term holds it
+    engine.load_weights(model.beats_for_weights(bank, model.REFERENCE_WORDS))
+    engine.write_register(model.ADDRESS_CONTROL, 3)
+    engine.run_frame(1, model.random_frame(7))
+    assert engine.pending and engine.irq() == 1
+    engine.weight_error = True
+    engine.write_register(model.ADDRESS_IRQ_ACK, engine.sequence)
+    assert not engine.pending and engine.irq() == 1
+    engine.write_register(model.ADDRESS_ERROR_CLEAR, 0x2)
+    assert engine.irq() == 0
+    engine.write_register(model.ADDRESS_MAP_RELEASE, engine.sequence)
+    engine.run_frame(1, model.random_frame(8))
+    engine.pixel_error = True
+    engine.write_register(model.ADDRESS_ERROR_CLEAR, 0x4)
+    assert engine.pending and engine.irq() == 1
+    engine.write_register(model.ADDRESS_CONTROL, 2)
+    assert engine.irq() == 0
+
+    # A register reset keeps the term, and a core reset clears the flags and the enable
+    engine.write_register(model.ADDRESS_CONTROL, 2)
+    engine.weight_error = True
+    engine.reset_register()
+    assert engine.irq() == 1
+    engine.reset_core()
+    assert engine.irq() == 0 and engine.read_register(model.ADDRESS_CONTROL) == 0 and engine.status() == 0x40
+
+
 TESTS = [
     test_requantize_corners,
     test_layer_register,
@@ -580,6 +640,7 @@ TESTS = [
     test_reference_network,
     test_engine_frames,
     test_engine_reset_matches_fresh_start,
+    test_engine_error_interrupt,
 ]
 
 

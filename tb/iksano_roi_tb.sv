@@ -1337,7 +1337,45 @@ module iksano_roi_tb;
         end
     endtask
 
-    // Register reset alone: irq is low during it and follows the pending flag again after it
+    // The interrupt must keep its level for a number of register edges
+    task automatic irq_hold(input bit level, input int edges);
+        repeat (edges) begin
+            @(posedge clk_reg);
+            if (irq !== level) begin
+                fail($sformatf("irq is %b, expected it to stay %b", irq, level));
+                break;
+            end
+        end
+    endtask
+
+    // Guard the interrupt level at every register edge while the case clears one of its terms
+    bit irq_guard_on = 1'b0;
+    bit irq_guard_level = 1'b0;
+    int irq_guard_edges = 0;
+
+    always @(posedge clk_reg) begin
+        if (irq_guard_on) begin
+            irq_guard_edges = irq_guard_edges + 1;
+            if (irq !== irq_guard_level) begin
+                fail($sformatf("irq is %b at a guarded register edge, expected %b", irq, irq_guard_level));
+            end
+        end
+    end
+
+    task automatic irq_guard_start(input bit level);
+        irq_expect(level);
+        irq_guard_level = level;
+        irq_guard_edges = 0;
+        irq_guard_on = 1'b1;
+    endtask
+
+    task automatic irq_guard_stop();
+        irq_guard_on = 1'b0;
+        $display("%s: edge %0d: irq held at %b over %0d register edges", test_name, core_edge, irq_guard_level,
+                 irq_guard_edges);
+    endtask
+
+    // Register reset alone: irq is low during it and shows the core's level again after it
     task automatic irq_register_reset(input bit level);
         reg_reset(REG_RESET_MIN);
         repeat (7) @(posedge clk_reg);
@@ -1818,15 +1856,16 @@ module iksano_roi_tb;
         end
     endtask
 
-    // Compare every register with the saved values, and irq with the saved pending flag and enable. Tiles that
-    // run may still move the busy flag.
+    // Compare every register with the saved values, and irq with the level of the saved flags and enables.
+    // Tiles that run may still move the busy flag.
     task automatic registers_same();
         bit level;
-        level = saved_register[8'h02][3] & saved_register[8'h01][0];
+        level = (saved_register[8'h02][3] & saved_register[8'h01][0])
+              | ((saved_register[8'h02][1] | saved_register[8'h02][2]) & saved_register[8'h01][1]);
         wait_reg_release(5);
         if (irq !== level) begin
-            fail($sformatf("irq is %b after a register reset, pending %b and enable %b", irq,
-                           saved_register[8'h02][3], saved_register[8'h01][0]));
+            fail($sformatf("irq is %b after a register reset, STATUS 0x%08h and CONTROL 0x%08h", irq,
+                           saved_register[8'h02], saved_register[8'h01]));
         end
         for (int address = 0; address < 8'h14; address++) begin
             logic [31:0] mask;
@@ -1900,6 +1939,70 @@ module iksano_roi_tb;
             end
         end
         $display("%s: edge %0d: %0d ERROR_CLEAR writes raced framing errors", test_name, core_edge, trials);
+    endtask
+
+    // Clear the pixel error with the error interrupt enabled while a framing error arrives in every core cycle.
+    // The new error wins over the clear, so neither the flag nor irq may drop.
+    task automatic error_race(input int trials);
+        for (int trial = 0; trial < trials; trial++) begin
+            logic [31:0] status;
+            longint refused;
+            bit done;
+
+            // Keep a framing error beat offered at every edge until the write is acknowledged
+            for (int beat = 0; beat < 600; beat++) begin
+                pixel_push(64'(beat), 1'b1, 1'b1, 3'b0);
+            end
+            irq_guard_start(1'b1);
+
+            // Step the request through the register edges in which the two clocks repeat their phase (8 at
+            // 888.89 ps, 4 at 800 ps). A flag that the clear dropped for one core cycle reaches irq only where a
+            // register edge samples that cycle, and one of the phases puts an edge there.
+            do begin
+                @(posedge clk_reg);
+            end while (reg_edge % 8 != trial % 8);
+
+            refused = 0;
+            done = 1'b0;
+            fork
+                begin
+                    reg_write(ADDR_ERROR_CLEAR, 32'h4);
+                end
+                begin
+                    while (reg_req !== 1'b1) begin
+                        @(posedge clk_core);
+                    end
+                    while (reg_ack !== 1'b1) begin
+                        @(posedge clk_core);
+                        if (pix_tvalid !== 1'b1 || pix_tready !== 1'b1) begin
+                            refused = refused + 1;
+                        end
+                    end
+                    @(negedge clk_core);
+                    pixel_flush();
+                    done = 1'b1;
+                end
+            join
+            if (!done || refused != 0) begin
+                fail($sformatf("trial %0d: %0d core edges without a framing error beat during the ERROR_CLEAR", trial,
+                               refused));
+            end
+
+            // The flag stays set, and irq with it
+            irq_hold(1'b1, 8);
+            reg_read(8'h02, status);
+            if (status[2] !== 1'b1) begin
+                fail($sformatf("trial %0d: a framing error in the cycle of the ERROR_CLEAR left the pixel error clear",
+                               trial));
+            end
+            irq_guard_stop();
+
+            // A clear with no beat behind it drops the error term
+            reg_write(ADDR_ERROR_CLEAR, 32'h4);
+            irq_expect(1'b0);
+        end
+        $display("%s: edge %0d: %0d ERROR_CLEAR writes met a framing error in every core cycle", test_name, core_edge,
+                 trials);
     endtask
 
     // Drive every port at random, to leave the design in an arbitrary state
@@ -2244,6 +2347,20 @@ module iksano_roi_tb;
             end
             "clear_race": begin
                 clear_race(read_int());
+            end
+            "irq_hold": begin
+                int level;
+                level = read_int();
+                irq_hold(level != 0, read_int());
+            end
+            "irq_guard": begin
+                irq_guard_start(read_int() != 0);
+            end
+            "irq_unguard": begin
+                irq_guard_stop();
+            end
+            "error_race": begin
+                error_race(read_int());
             end
             "irq_reg_reset": begin
                 irq_register_reset(read_int() != 0);
