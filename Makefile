@@ -211,9 +211,9 @@ report-route: | $(FLOW_WORK)/final.gds
 # The layout picture of the README, drawn from the final database and scaled
 # to 700 pixels wide by ImageMagick
 doc-picture:
-	@test -f $(FLOW_WORK)/final.odb || { echo "no final database at $(FLOW_WORK)/final.odb"; exit 1; }
+	@test -f $(SIGNOFF_BUILD)/final.odb || { echo "no final database at $(SIGNOFF_BUILD)/final.odb"; exit 1; }
 	@command -v convert > /dev/null || { echo "doc-picture needs ImageMagick's convert"; exit 1; }
-	PICTURE_ODB=$(FLOW_WORK)/final.odb PICTURE_PNG=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(SIGNOFF_BUILD)/final.odb PICTURE_PNG=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/route_picture.tcl
 	convert $(FLOW_WORK)/routed.png -resize 700x doc/routed.png
 
@@ -291,6 +291,13 @@ CORE_PERIOD_iksano_roi_1250 := 800
 GRADE ?= iksano_roi_1250
 CORE_PERIOD = $(CORE_PERIOD_$(GRADE))
 
+# Signed-off layout
+# Release 1.3's layout with the functional ECO of the specification's second
+# revision
+SIGNOFF_BUILD := build/eco
+VIEWS_ODB ?= $(SIGNOFF_BUILD)/final.odb
+VIEWS_GDS ?= $(SIGNOFF_BUILD)/final.gds
+
 # Function checks in signoff
 SIGNOFF = signoff run signoff/iksano_roi.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 SIGNOFF_1250 = signoff run signoff/iksano_roi_1250.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
@@ -362,10 +369,10 @@ grid-trial:
 # The two grades are signed off side by side, each on half the threads. Pass
 # SIGNOFF_ARGS=--record to renew runs/signoff.csv.
 OWN_CHECKS := power-sources check-final slvt-share clock-skew scan-shift reset-x
-GRADE_CHECKS := stage-table timing-correlation
+GRADE_CHECKS := stage-table timing-correlation eco-timing
 SIGNOFF_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
-signoff: final
+signoff: eco-patch
 	@failed=""; \
 	echo "== signoff: signoff run, both grades"; \
 	mkdir -p build/signoff; \
@@ -398,7 +405,7 @@ clean-flow:
 
 # Scan shift through every chain of the layout's netlist
 SCANSIM := build/scansim
-SCAN_DB ?= $(FLOW_WORK)/final.odb
+SCAN_DB ?= $(SIGNOFF_BUILD)/final.odb
 SCAN_NETLIST ?= $(SCANSIM)/netlist.v
 
 $(SCANSIM)/netlist.v: FORCE
@@ -429,11 +436,10 @@ reset-x-broken: eco-rtl
 # The sign-off parasitics are read when that run is newer than the database,
 # and the flow's SPEF otherwise. Each *-broken target passes only when its
 # check reports the miss on a damaged copy of the database.
-POST_ROUTE_ODB ?= $(FLOW_BUILD)/final.odb
+POST_ROUTE_ODB ?= $(SIGNOFF_BUILD)/final.odb
 POST_ROUTE_CHECK_ODB ?= $(POST_ROUTE_ODB)
-POST_ROUTE_RESULTS ?= $(dir $(POST_ROUTE_ODB))results/asap7/iksano_roi/base
-POST_ROUTE_FLOORPLAN ?= $(POST_ROUTE_RESULTS)/2_floorplan.odb
-POST_ROUTE_FLOW_SPEF ?= $(POST_ROUTE_RESULTS)/6_final.spef
+POST_ROUTE_FLOORPLAN ?= $(FLOW_BUILD)/results/asap7/iksano_roi/base/2_floorplan.odb
+POST_ROUTE_FLOW_SPEF ?= $(FLOW_BUILD)/results/asap7/iksano_roi/eco/6_final.spef
 POST_ROUTE_SIGNOFF_SPEF ?= build/signoff/$(GRADE)/parasitics
 POST_ROUTE_STAGE_GROUPS ?= flow/stage_slack.tcl
 POST_ROUTE_BUILD := $(abspath build/postroute)
