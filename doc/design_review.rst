@@ -19,7 +19,9 @@ correlation check, and the clock tree's slew steps. Rows 63 to 68 come from
 the review of the two changes after run r3: the BUFx12 in front of far SRAM
 clock pins and the routing ECO stage. Rows 69 to 73 come from the review of
 the 1.25 GHz grade, which worked cases through the plan with release 1.2's
-documents and run records.
+documents and run records. Rows 74 to 78 come from the review of the
+functional ECO of release 1.4, which worked the change through release 1.3's
+RTL, flow, sign-off configurations and records.
 
 .. list-table::
    :header-rows: 1
@@ -609,3 +611,65 @@ documents and run records.
        for each grade, and the release notes flag the change.
      - run release_1_3: 2.53%, leaving 0.47% at 1.25 GHz, and 2.29%,
        leaving 0.71% at 1.125 GHz
+   * - 74
+     - The routing ECO stage reroutes existing nets inside their old guides
+       and stops on a net without a wire or guide, so the first new net of
+       the patch would fail it, and a changed net would lose its whole wire.
+       Listing the nets in its file would also change release 1.3's own
+       build. The error flags come from the ingest units, not from the
+       register file.
+     - serious
+     - The patch has its own steps in ``eco/``: edits, placement and
+       incremental global routing (``eco/place.tcl``), then detailed routing
+       of the changed nets with every other net held as it was
+       (``eco/route.tcl``), with the fill taken out and put back.
+       ``flow/eco_route.tcl`` and ``flow/eco_nets.tcl`` are unchanged.
+     - run release_1_4: 25 changed nets and 60 neighbours routed, no open
+       net and no router marker, ``routing`` passes in both configurations,
+       ``nets_rerouted`` 78; ``make eco-route-broken`` stops on a copy with
+       an open net
+   * - 75
+     - The committed register case expected ID 0x524F4901 and CONTROL
+       0x00000001 after a write with every bit set, so ``test=registers``
+       would fail on the changed RTL and in gate simulation.
+     - moderate
+     - The model's ID, CONTROL mask and interrupt term changed first, and
+       the cases were generated again.
+     - ``make model-test``; ``bench`` and ``gatesim`` in run release_1_4, in
+       both configurations
+   * - 76
+     - ``frozen`` with placement and clock tree kept reports the new flop as
+       an extra sink and each replaced gate as a removed start cell, and a
+       block-wide filler removal as many more. Running the stage balance
+       again would let the clock step swap clock cells anew.
+     - moderate
+     - ``frozen.except`` names the two replaced gates and the new sink, with
+       the reason. The start is a copy of release 1.3's final database that
+       no ECO step writes. The routing step puts every filler back under
+       its own name, and the balance and clock step are not run again.
+     - run release_1_4: ``--only frozen`` without the list fails on exactly
+       the two replaced gates and the new sink, and passes with it,
+       ``cells_moved`` 0
+   * - 77
+     - The new scan hops are bare flop-to-flop wires, the block's worst
+       hold class. A hop at +2 ps passes sign-off but reads about -2 to
+       -4 ps when the block is timed flat in a parent.
+     - moderate
+     - ``make eco-timing`` requires 8 ps of hold at FF in both modes through
+       every changed net, on the global route estimate before detailed
+       routing and on sign-off's extraction after it. The new register is
+       an RVT flop.
+     - run release_1_4: ``eco-timing`` in both grades; min-delay report
+       through the new and rewired scan pins in the run record
+   * - 78
+     - Every SDFH shifts through its inverting output, so the chain that
+       takes the new flop changes its length and polarity, and a parent
+       test built from release 1.3's chain table compares that chain
+       wrongly.
+     - moderate
+     - The flop goes into chain 12, a 599-flop chain, between
+       ``release_request`` and ``write_control``, so the longest chain stays
+       at 600. The integration and release notes give its new length and
+       polarity from the chain table.
+     - ``make scan-shift`` on the ECO netlist in run release_1_4: chain 12
+       has 600 flops and passes the pattern as shifted in

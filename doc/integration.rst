@@ -11,10 +11,14 @@ up to 1.25 GHz in the 1.25 GHz grade (sign-off configuration
 ``iksano_roi_1250``), or at up to 1.125 GHz, the specification's target, in
 the 1.125 GHz grade (``iksano_roi``).
 
-Figures from a layout come from run release_1_3, the release build of
-release 1.3 at commit 3e2faa3, unless another run is named. Both
-configurations passed sign-off in that run. Every such figure rests on the
-abstract SRAM views, so it is an estimate.
+Release 1.4 implements the specification's second revision on release
+1.3's layout, by a functional ECO. Its ports, pins, outline, timing budgets
+and LEF are those of release 1.3, so a parent built for release 1.3 takes it
+unchanged apart from the register change and the scan chain below.
+
+Figures from a layout come from run release_1_4, the release run of release
+1.4, unless another run is named. Every such figure rests on the abstract
+SRAM views, so it is an estimate.
 
 Clocks and resets
 -----------------
@@ -134,7 +138,8 @@ Bring-up
    weight words on the weight stream, two beats a word, ending with
    ``wgt_tlast`` on beat 2N - 1. ``STATUS[0]`` rises when the load was whole.
 3. Write ``THRESHOLD``, ``GATE``, ``RETIRE``, ``OFFSET`` and ``BUDGET``, and
-   set ``CONTROL[0]`` to enable the interrupt.
+   set ``CONTROL[0]`` to enable the frame interrupt. Set ``CONTROL[1]`` as
+   well if a stream error is to raise ``irq``.
 4. Stream a frame of 84 tiles with ``pix_tuser`` on its first beat and the
    camera on ``pix_tid``.
 5. On ``irq``, read ``STATUS``. Its bits 15:8 give the sequence number of
@@ -146,6 +151,33 @@ Bring-up
 The engine accepts no beat of a further frame until its map has swapped, so
 the pixel source must tolerate ``pix_tready`` low for the time that rate
 control holds the front map. Weight loads are accepted only between frames.
+
+Revision 2
+----------
+
+Release 1.4 changes the register file only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.3
+     - release 1.4
+   * - ``ID`` (0x00)
+     - 0x524F4901
+     - 0x524F4902
+   * - ``CONTROL`` (0x01)
+     - bit 0 frame interrupt enable, bit 1 reads 0
+     - bit 1 error interrupt enable, read and write, 0 after a core reset
+   * - ``irq``
+     - pending flag and ``CONTROL[0]``
+     - as before, or a weight or pixel error flag and ``CONTROL[1]``
+
+A driver written for release 1.3 that checks the whole ``ID`` sees the new
+revision in the low byte and must accept 0x02. One that writes ``CONTROL``
+with bit 1 clear gets release 1.3's behaviour. One that wrote 1 into bit 1,
+which release 1.3 ignored, now gets an interrupt on a stream error, and must
+clear it with ``ERROR_CLEAR`` or by clearing ``CONTROL[1]``.
 
 Register accesses
 -----------------
@@ -267,10 +299,13 @@ strobe ``scan_out`` within 4 ns of the clock edge.
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop
 passes its data on through its inverting output, so a chain with an odd
 number of flops delivers the shifted pattern inverted. The chain lengths
-follow the layout. The lengths below, which hold all 9,084 scan flops, were
-read by ``make scan-shift`` on the netlist of run release_1_2. In run
-release_1_3 the same check shifted its 664-bit pattern through all 16 chains
-of the new layout and passed.
+follow the layout. The lengths below, which hold all 9,085 scan flops, were
+read by ``make scan-shift`` on the netlist of run release_1_4. The ECO put
+the new ``CONTROL[1]`` register into chain 12, between ``release_request``
+and ``write_control``, so chain 12 grew from 599 to 600 flops and now passes
+the pattern as shifted in, where release 1.3's chain 12 inverted it. A
+parent test built from release 1.3's chain table must take the new length
+and polarity of chain 12.
 
 .. list-table::
    :header-rows: 1
@@ -279,11 +314,11 @@ of the new layout and passed.
      - clock
      - flops per chain
      - pattern at ``scan_out``
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 2, 4, 6, 8, 10
      - ``clk_core``
      - 599
      - inverted
-   * - 1, 3, 5, 7, 9, 11, 13, 14
+   * - 1, 3, 5, 7, 9, 11, 12, 13, 14
      - ``clk_core``
      - 600
      - as shifted in

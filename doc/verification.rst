@@ -222,8 +222,8 @@ Revision 2 of the specification changes the ``ID`` that ``test=registers``,
 ``swap_sweep`` runs read, and the ``CONTROL`` value that ``test=registers``
 reads after writing every bit. Their case files were generated again from
 the changed model, and ``test=error_irq`` was added. These
-runs were made on commit aecd456 with revision 2's model, cases and
-testbench, before they were committed:
+runs were made on commit aecd456 with the model, cases and testbench that
+commit cccb9f0 then committed unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -647,8 +647,8 @@ so no test can catch them:
 
 Run h-function (``signoff run signoff/iksano_roi.toml --only
 lock,design,bench,coverage,mutants -j 4 --out build/signoff/h-function`` on
-commit aecd456 with revision 2's model, cases and testbench, before they were
-committed) covered 100% of the lines and 99.3% of the branches, and drew 54
+commit aecd456 with the model, cases and testbench that commit cccb9f0 then
+committed unchanged) covered 100% of the lines and 99.3% of the branches, and drew 54
 mutants in all, of which four were replaced (three proved equivalent and one
 set aside by rule). It caught 30 of 30 and 18 of 20, and the survivors are
 the two above. The mutant check took 832 s of the run's 14 minutes. Its draw

@@ -10,7 +10,7 @@ eco-rtl: $(ECO_RTL_DIR)/register_file.v
 $(ECO_RTL_DIR)/register_file.v: rtl/register_file.v eco/register_file.patch
 	@mkdir -p $(dir $@)
 	cp rtl/register_file.v $@.new
-	patch --quiet --batch $(realpath $(dir $@))/$(notdir $@).new < eco/register_file.patch
+	patch --quiet --batch "$$(cd $(dir $@) && pwd -P)/$(notdir $@).new" < eco/register_file.patch
 	mv $@.new $@
 
 # Stage inputs by content
