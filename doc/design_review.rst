@@ -624,10 +624,11 @@ RTL, flow, sign-off configurations and records.
        of the changed nets with every other net held as it was
        (``eco/route.tcl``), with the fill taken out and put back.
        ``flow/eco_route.tcl`` and ``flow/eco_nets.tcl`` are unchanged.
-     - run release_1_4: 25 changed nets and 60 neighbours routed, no open
-       net and no router marker, ``routing`` passes in both configurations,
-       ``nets_rerouted`` 78; ``make eco-route-broken`` stops on a copy with
-       an open net
+     - run r14b: 25 changed nets and 60 neighbours routed with no open
+       net and no router marker, ``nets_rerouted`` 78, but ``routing``
+       fails on 22 corner-spacing markers against held nets (open, see
+       ``runs/eco_route_trial.rst``); ``make eco-route-broken`` stops on a
+       copy with an open net
    * - 75
      - The committed register case expected ID 0x524F4901 and CONTROL
        0x00000001 after a write with every bit set, so ``test=registers``
@@ -635,8 +636,8 @@ RTL, flow, sign-off configurations and records.
      - moderate
      - The model's ID, CONTROL mask and interrupt term changed first, and
        the cases were generated again.
-     - ``make model-test``; ``bench`` and ``gatesim`` in run release_1_4, in
-       both configurations
+     - ``make model-test``; ``bench`` (16 of 16) and ``gatesim`` (24 of 24)
+       in run r14b, in both configurations
    * - 76
      - ``frozen`` with placement and clock tree kept reports the new flop as
        an extra sink and each replaced gate as a removed start cell, and a
@@ -647,9 +648,10 @@ RTL, flow, sign-off configurations and records.
        the reason. The start is a copy of release 1.3's final database that
        no ECO step writes. The routing step puts every filler back under
        its own name, and the balance and clock step are not run again.
-     - run release_1_4: ``--only frozen`` without the list fails on exactly
-       the two replaced gates and the new sink, and passes with it,
-       ``cells_moved`` 0
+     - ``--only frozen`` without the list failed on exactly the two
+       replaced gates and the new sink, on the development database
+       (``runs/r14b.rst``), ``cells_moved`` 0; ``frozen`` passes with the
+       list in run r14b
    * - 77
      - The new scan hops are bare flop-to-flop wires, the block's worst
        hold class. A hop at +2 ps passes sign-off but reads about -2 to
@@ -659,8 +661,9 @@ RTL, flow, sign-off configurations and records.
        every changed net, on the global route estimate before detailed
        routing and on sign-off's extraction after it. The new register is
        an RVT flop.
-     - run release_1_4: ``eco-timing`` in both grades; min-delay report
-       through the new and rewired scan pins in the run record
+     - ``make eco-timing`` before detailed routing in run r14b (23.9 ps at
+       FF in both modes) and on the development database's extraction
+       (23.3 ps); sign-off hold at FF +8.4 ps in run r14b
    * - 78
      - Every SDFH shifts through its inverting output, so the chain that
        takes the new flop changes its length and polarity, and a parent
@@ -671,5 +674,5 @@ RTL, flow, sign-off configurations and records.
        ``release_request`` and ``write_control``, so the longest chain stays
        at 600. The integration and release notes give its new length and
        polarity from the chain table.
-     - ``make scan-shift`` on the ECO netlist in run release_1_4: chain 12
-       has 600 flops and passes the pattern as shifted in
+     - ``make scan-shift`` on the ECO netlist of the development database:
+       chain 12 has 600 flops and passes the pattern as shifted in

@@ -11,14 +11,15 @@ up to 1.25 GHz in the 1.25 GHz grade (sign-off configuration
 ``iksano_roi_1250``), or at up to 1.125 GHz, the specification's target, in
 the 1.125 GHz grade (``iksano_roi``).
 
-Release 1.4 implements the specification's second revision on release
-1.3's layout, by a functional ECO. Its ports, pins, outline, timing budgets
-and LEF are those of release 1.3, so a parent built for release 1.3 takes it
-unchanged apart from the register change and the scan chain below.
+Figures from a layout come from run release_1_3, the release build of
+release 1.3 at commit 3e2faa3, unless another run is named. Both
+configurations passed sign-off in that run. Every such figure rests on the
+abstract SRAM views, so it is an estimate.
 
-Figures from a layout come from run release_1_4, the release run of release
-1.4, unless another run is named. Every such figure rests on the abstract
-SRAM views, so it is an estimate.
+The specification's second revision, which release 1.4 will deliver as a
+functional ECO on release 1.3's layout, changes one register and one scan
+chain (see Revision 2 below). Release 1.4 is not signed off yet, so release
+1.3 is the block to integrate.
 
 Clocks and resets
 -----------------
@@ -138,8 +139,8 @@ Bring-up
    weight words on the weight stream, two beats a word, ending with
    ``wgt_tlast`` on beat 2N - 1. ``STATUS[0]`` rises when the load was whole.
 3. Write ``THRESHOLD``, ``GATE``, ``RETIRE``, ``OFFSET`` and ``BUDGET``, and
-   set ``CONTROL[0]`` to enable the frame interrupt. Set ``CONTROL[1]`` as
-   well if a stream error is to raise ``irq``.
+   set ``CONTROL[0]`` to enable the frame interrupt. From release 1.4 on,
+   set ``CONTROL[1]`` as well if a stream error is to raise ``irq``.
 4. Stream a frame of 84 tiles with ``pix_tuser`` on its first beat and the
    camera on ``pix_tid``.
 5. On ``irq``, read ``STATUS``. Its bits 15:8 give the sequence number of
@@ -155,7 +156,9 @@ control holds the front map. Weight loads are accepted only between frames.
 Revision 2
 ----------
 
-Release 1.4 changes the register file only:
+Release 1.4 will change the register file only. Its ports, pins, outline,
+timing budgets and LEF are release 1.3's, so a parent built for release 1.3
+takes it apart from this register change and the scan chain below.
 
 .. list-table::
    :header-rows: 1
@@ -299,13 +302,17 @@ strobe ``scan_out`` within 4 ns of the clock edge.
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop
 passes its data on through its inverting output, so a chain with an odd
 number of flops delivers the shifted pattern inverted. The chain lengths
-follow the layout. The lengths below, which hold all 9,085 scan flops, were
-read by ``make scan-shift`` on the netlist of run release_1_4. The ECO put
-the new ``CONTROL[1]`` register into chain 12, between ``release_request``
-and ``write_control``, so chain 12 grew from 599 to 600 flops and now passes
-the pattern as shifted in, where release 1.3's chain 12 inverted it. A
-parent test built from release 1.3's chain table must take the new length
-and polarity of chain 12.
+follow the layout. The lengths below, which hold all 9,084 scan flops, were
+read by ``make scan-shift`` on the netlist of run release_1_2. In run
+release_1_3 the same check shifted its 664-bit pattern through all 16 chains
+of the new layout and passed.
+
+Release 1.4's ECO puts the new ``CONTROL[1]`` register into chain 12,
+between ``release_request`` and ``write_control``. On the ECO's netlist
+(``runs/r14b.rst``) chain 12 holds 600 flops and passes the pattern as
+shifted in, where release 1.3's chain 12 holds 599 and inverts it. A parent
+test built from release 1.3's chain table must take the new length and
+polarity of chain 12 for release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -314,11 +321,11 @@ and polarity of chain 12.
      - clock
      - flops per chain
      - pattern at ``scan_out``
-   * - 0, 2, 4, 6, 8, 10
+   * - 0, 2, 4, 6, 8, 10, 12
      - ``clk_core``
      - 599
      - inverted
-   * - 1, 3, 5, 7, 9, 11, 12, 13, 14
+   * - 1, 3, 5, 7, 9, 11, 13, 14
      - ``clk_core``
      - 600
      - as shifted in

@@ -1,6 +1,60 @@
 Iksano-ROI release notes
 ========================
 
+Release 1.4 (not signed off)
+----------------------------
+
+Release 1.4 is to deliver the specification's second revision as a
+functional ECO on release 1.3's layout: ``CONTROL[1]`` enables an error
+interrupt, ``irq`` also rises on a weight or pixel error flag while it is
+set, and ``ID`` reads 0x524F4902. Its first release candidate, run r14b
+(``runs/r14b.rst``), failed sign-off on 22 corner-spacing markers of the
+ECO's routing, so release 1.3 stays the signed-off release and no release
+1.4 is delivered.
+
+What is in place on main:
+
+* ``rtl/`` stays release 1.3's RTL, which rebuilds release 1.3's layout,
+  and ``eco/register_file.patch`` holds the revision's change, which
+  ``make eco-rtl`` applies to a copy that the design files name.
+* The model, the generated cases and the testbench carry the revision,
+  with the run ``test=error_irq`` against the model. In run r14b the bench
+  passed in both configurations on the RTL and on both netlists, with 100%
+  line and 99.3% branch coverage. The mutant check of the bench's own run
+  h-function caught 30 of 30 and 18 of 20 (Iksano-ROI verification).
+* ``make eco-patch`` adds 9 cells and replaces 2 in the register file,
+  each named by the register file's signals, places them in filler sites
+  with no start cell moved, routes the changed nets globally, checks 8 ps
+  of hold at FF in both modes on every changed path before detailed
+  routing, and routes the changed nets and their neighbours with every
+  other net held. The new register sits in chain 12, which grows to 600
+  flops and no longer inverts.
+* Both configurations add ``[frozen]`` on a copy of release 1.3's final
+  database, with the two replaced gates and the new clock sink as its
+  exceptions, and compare the final netlist with a synthesis of the changed
+  RTL.
+
+In run r14b, ``equiv``, ``frozen``, ``bench``, ``gatesim``, timing at every
+corner and mode, power and IR passed in both configurations. Setup at SS
+in ``func`` read +12.1 ps at 800 ps and +85.2 ps at 888.88 ps, and hold at
+FF +8.4 ps, as in release 1.3.
+
+Open items:
+
+* ``routing`` and ``drc`` fail in both configurations (22 corner-spacing
+  markers on M2 to M4, 5 of them M3.S.6 in the deck), all between an ECO
+  net and a held net. The router does not judge corner spacing against the
+  held nets' special wires, and routing again in three checked rounds left
+  8 to 10 markers (``runs/eco_route_trial.rst``). The committed step stops
+  on them, so ``make signoff`` stops at the ECO's detailed routing. The
+  rows are in ``signoff/pending``.
+* ``mutants`` and ``rtl`` of ``iksano_roi_1250``, the own checks after
+  sign-off and the views did not run on r14b's database. The LEF comparison
+  with release 1.3 and ``make views-compare`` were not run for release 1.4.
+* The two control mutants that survive since release 1.2 cannot be killed
+  by a test, because each changes the design only where its outputs are
+  not used (Iksano-ROI verification, section Mutants).
+
 Release 1.3
 -----------
 

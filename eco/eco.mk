@@ -68,13 +68,30 @@ $(ECO_WORK)/placed.timing: $(ECO_WORK)/placed.odb eco/timing.tcl
 
 # Detailed routing of the new and changed nets, and the fill put back
 $(STAMPS)/eco_route.sha: FORCE
-	$(call stamp,eco/route.tcl,$(PLACE_DONT_USE))
+	$(call stamp,eco/route.tcl eco/check_route.tcl,$(PLACE_DONT_USE) $(ECO_ROUTE_ROUNDS))
+
+# Each round routes from the placed database, and a check of the routed
+# block as sign-off's routing check does it adds the held net of each marker
+# to the next round
+ECO_ROUTE_ROUNDS := 3
 
 $(ECO_WORK)/routed.odb: $(ECO_WORK)/placed.odb $(ECO_WORK)/placed.timing $(STAMPS)/eco_route.sha
 	@echo "== ECO: detailed routing"
-	@$(ECO_ORFS) RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_route \
-		ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$@.new ECO_CHANGES=$(ECO_WORK)/changes.txt ECO_DRC_REPORT=$(ECO_WORK)/route_drc.rpt run > $(ECO_WORK)/route.log 2>&1; status=$$?; \
-	grep -E '$(ECO_LINES)|DRT-0199' $(ECO_WORK)/route.log; test $$status -eq 0
+	@rm -f $(ECO_WORK)/extra_nets.txt; touch $(ECO_WORK)/extra_nets.txt; \
+	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+		echo "== ECO: routing round $$round"; \
+		$(ECO_ORFS) RUN_SCRIPT=$(abspath eco/route.tcl) RUN_LOG_NAME_STEM=eco_route_$$round \
+			ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$@.new ECO_CHANGES=$(ECO_WORK)/changes.txt ECO_EXTRA_NETS=$(ECO_WORK)/extra_nets.txt \
+			ECO_REROUTED=$(ECO_WORK)/rerouted.txt ECO_DRC_REPORT=$(ECO_WORK)/route_drc.rpt run > $(ECO_WORK)/route_$$round.log 2>&1; status=$$?; \
+		grep -E '$(ECO_LINES)|DRT-0199' $(ECO_WORK)/route_$$round.log | grep -v '^ECO routes .* again'; \
+		test $$status -eq 0 || exit 1; \
+		ECO_ODB=$@.new ECO_REROUTED=$(ECO_WORK)/rerouted.txt ECO_EXTRA_NETS=$(ECO_WORK)/extra_nets.txt ECO_ROUND=$$round \
+			ECO_CHECK_REPORT=$(ECO_WORK)/route_check_$$round.rpt \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/check_route.tcl > $(ECO_WORK)/route_check_$$round.log 2>&1; status=$$?; \
+		grep -E '$(ECO_LINES)' $(ECO_WORK)/route_check_$$round.log | grep -v 'in the next round'; \
+		test $$status -eq 0 && break; \
+		test $$status -eq 2 && test $$round -lt $(ECO_ROUTE_ROUNDS) || { echo "ERROR: markers remain next to the routed nets"; exit 1; }; \
+	done
 	mv $@.new $@
 
 # Final database, netlist, SPEF and GDS of the patched layout

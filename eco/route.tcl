@@ -17,16 +17,7 @@ foreach inst [expr {$check_only ? {} : [$block getInsts]}] {
 }
 puts "ECO took out [llength $fills] filler cells"
 
-# Hold every unchanged net
-# The router would reroute any net that it can, so each unchanged net is made
-# special for the run, with the shapes of its wire as special wires. Its wire
-# and pins are detached and attached again afterwards, exactly as they were,
-# because the router crashes writing the access points of a special net's
-# pins (signal 11 in dbITerm::setAccessPoint). Its global route guides are
-# dropped, since the router stops on the guides of a special net. A net with
-# a wire on M1 or M2 within 0.15 um of a new cell is routed again in its old
-# guides instead, because the sites under a filler carry wires that may now
-# touch a new cell's pins.
+# Read the changed nets and the new cells
 set channel [open $::env(ECO_CHANGES)]
 set changed [dict create]
 set added_boxes {}
@@ -41,6 +32,12 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
+foreach name [dict keys $changed] {
+    if {[$block findNet $name] eq "NULL"} {
+        puts "ERROR: changed net $name is not in $::env(ECO_INPUT_ODB)"
+        exit 1
+    }
+}
 
 # Tell whether a wire has a shape on M1 or M2 within 0.15 um of a new cell
 proc eco_near_new_cells {wire boxes} {
@@ -72,32 +69,25 @@ proc eco_near_new_cells {wire boxes} {
     odb::delete_dbWirePathItr $shape_itr
     return $near
 }
+
+# Hold a net for a routing run
+# The router would reroute any net that it can, so each held net is made
+# special for the run, with the shapes of its wire as special wires. Its wire
+# and pins are detached and attached again afterwards, exactly as they were,
+# because the router crashes writing the access points of a special net's
+# pins (signal 11 in dbITerm::setAccessPoint). Its global route guides are
+# kept aside, since the router stops on the guides of a special net.
+set saved_guides [dict create]
 set held {}
-set neighbours {}
-set shapes 0
-set guided 0
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    if {[dict exists $changed [$net getName]]} {
-        incr guided
-        continue
-    }
+proc eco_hold {net} {
+    global held saved_guides
     set wire [$net getWire]
-    if {$check_only || $wire eq "NULL"} {
-        continue
-    }
-    if {[eco_near_new_cells $wire $added_boxes]} {
-        odb::dbWire_destroy $wire
-        lappend neighbours [$net getName]
-        continue
-    }
     set special [odb::dbSWire_create $net ROUTED]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
     set shape_itr [odb::new_dbWirePathItr]
     $shape_itr begin $wire
+    set shapes 0
     while {[$shape_itr getNextPath $path]} {
         while {[$shape_itr getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
@@ -112,6 +102,14 @@ foreach net [$block getNets] {
         }
     }
     odb::delete_dbWirePathItr $shape_itr
+    if {![dict exists $saved_guides [$net getName]]} {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        }
+        dict set saved_guides [$net getName] $guides
+    }
     foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
     }
@@ -122,22 +120,114 @@ foreach net [$block getNets] {
     }
     $net setSpecial
     lappend held $net $wire $iterms
-}
-if {$guided != [dict size $changed]} {
-    puts "ERROR: $::env(ECO_CHANGES) lists [dict size $changed] nets, of which $guided are in the database"
-    exit 1
-}
-puts "ECO routes $guided changed nets and [llength $neighbours] nets with wires near the new cells, and holds\
-    [expr {[llength $held] / 3}] nets with $shapes shapes"
-foreach name $neighbours {
-    puts "ECO routes again [list $name], which runs near a new cell"
+    return $shapes
 }
 
+# Give the held nets their pins and wires back
+proc eco_release {} {
+    global held
+    foreach {net wire iterms} $held {
+        odb::dbNet_destroySWires $net
+        $net clearSpecial
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        $wire attach $net
+    }
+    set count [expr {[llength $held] / 3}]
+    set held {}
+    return $count
+}
+
+proc eco_restore_guides {net} {
+    global saved_guides
+    foreach guide [dict get $saved_guides [$net getName]] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+}
+
+# Route the changed nets and the nets that run near a new cell
+# A net with a wire on M1 or M2 within 0.15 um of a new cell is routed again
+# in its old guides, because the sites under a filler carry wires that may
+# now touch a new cell's pins.
+set rerouted [dict create]
+foreach name [dict keys $changed] {
+    dict set rerouted $name changed
+}
+foreach net [$block getNets] {
+    if {$check_only || [$net isSpecial] || [dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[eco_near_new_cells [$net getWire] $added_boxes]} {
+        dict set rerouted [$net getName] "near a new cell"
+    }
+}
+
+# Add the nets of earlier rounds' markers
+# The router does not judge corner spacing against a held net's special
+# wires, so a separate check of the routed block finds such pairs, and the
+# next round routes the held net of each pair too.
+if {[info exists ::env(ECO_EXTRA_NETS)] && [file exists $::env(ECO_EXTRA_NETS)]} {
+    set channel [open $::env(ECO_EXTRA_NETS)]
+    foreach line [split [read $channel] "\n"] {
+        if {[llength $line] == 2} {
+            lassign $line name round
+            if {[$block findNet $name] eq "NULL"} {
+                puts "ERROR: net $name of the check of round $round is not in $::env(ECO_INPUT_ODB)"
+                exit 1
+            }
+            if {![dict exists $rerouted $name]} {
+                dict set rerouted $name "in a marker of the check of round $round"
+            }
+        }
+    }
+    close $channel
+}
+
+# Hold every other net, route, and give the held nets back
 if {!$check_only} {
+    set shapes 0
+    dict for {name reason} $rerouted {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $rerouted [$net getName]] && [$net getWire] ne "NULL"} {
+            incr shapes [eco_hold $net]
+        }
+    }
+    puts "ECO routes [dict size $rerouted] nets and holds [expr {[llength $held] / 3}] nets with $shapes shapes"
+    dict for {name reason} $rerouted {
+        if {$reason ne "changed"} {
+            puts "ECO routes [list $name] again, $reason"
+        }
+    }
     detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+    set markers 0
+    if {[file exists $::env(ECO_DRC_REPORT)]} {
+        set channel [open $::env(ECO_DRC_REPORT)]
+        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    if {$markers > 0} {
+        puts "ERROR: the router left $markers markers, see $::env(ECO_DRC_REPORT)"
+        exit 1
+    }
+    puts "ECO gave [eco_release] held nets their pins and wires back"
+    dict for {name guides} $saved_guides {
+        eco_restore_guides [$block findNet $name]
+    }
+    set channel [open $::env(ECO_REROUTED) w]
+    dict for {name reason} $rerouted {
+        puts $channel [list $name $reason]
+    }
+    close $channel
 }
 
-# Stop on an open net or a marker of the router
+# Stop on an open net
 set open {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -148,31 +238,10 @@ if {[llength $open] > 0} {
     puts "ERROR: [llength $open] nets have no wire after routing, first [lindex $open 0]"
     exit 1
 }
-set markers 0
-if {[file exists $::env(ECO_DRC_REPORT)]} {
-    set channel [open $::env(ECO_DRC_REPORT)]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-if {$markers > 0} {
-    puts "ERROR: the router left $markers markers, see $::env(ECO_DRC_REPORT)"
-    exit 1
-}
-puts "ECO routed every net with no router marker"
+puts "ECO routed [dict size $rerouted] nets with no open net and no router marker"
 if {$check_only} {
     exit 0
 }
-
-# Give the held nets their wires back
-foreach {net wire iterms} $held {
-    odb::dbNet_destroySWires $net
-    $net clearSpecial
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    $wire attach $net
-}
-puts "ECO gave [expr {[llength $held] / 3}] held nets their pins and wires back"
 
 # Put the filler cells back in their places, then fill the sites that the
 # replaced cells and the ends of taken fillers left empty

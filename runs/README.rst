@@ -263,6 +263,20 @@ run that decided something is in its own file.
      - 53,124
      - 60,285 after routing
      - 31,255
+   * - r14b
+     - e590495, release 1.4's first candidate, on release 1.3's build
+     - 4
+     - GDS of the ECO, ``make signoff`` FAIL in both grades (``routing``,
+       ``drc``)
+     - +12.1 at 800 ps, +85.2 at 888.88 ps
+     - 0
+     - +21.7 (SS), +8.4 (FF)
+     - 0
+     - 0 router markers, 22 corner-spacing markers in sign-off's routing
+       check, 5 M3.S.6 in the deck
+     - 53,124 (base)
+     - 9 cells added and 2 removed by the ECO
+     - 31,255
 
 Trials on a saved database
 --------------------------
@@ -320,3 +334,12 @@ their own files. They are not flow runs and have no row above.
        sign-off PASS, but ``make clock-skew`` failed on a tree pin at
        60.2 ps at TT; spread before the clock step 42.8 ps at SS against
        46.1 ps, and 27 step swaps; not adopted
+   * - eco_route_trial
+     - release 1.3's final database with the ECO's edits, placed and
+       globally routed
+     - detailed routing of the ECO's changed nets: a router run with every
+       guide routes the whole block, one with the other nets' guides taken
+       off reads 3,786 markers after its first pass, and one with the other
+       nets held as special wires routes 85 nets cleanly but leaves 22
+       corner-spacing markers that only sign-off's check sees; three
+       checked rounds leave 10

@@ -76,7 +76,46 @@ On the same database::
     ECO put 86199 filler cells back and added 23 in the freed sites
 
 The step took 5 min 25 s on 8 threads. The signoff command's ``frozen``
-check then counted 78 nets routed again, and its ``routing`` check passed in
-both configurations (run release_1_4). The held nets keep their wires as
-they were, but they leave the step without global route guides, which no
-later step reads.
+check then counted 78 nets routed again. The held nets keep their wires as
+they were.
+
+Corner spacing against the held nets
+------------------------------------
+
+Run r14b took this step into ``make signoff``, and the sign-off command's
+``routing`` check failed in both configurations, with the deck's M3.S.6 in
+``drc`` at the same places::
+
+    fail rules/Corner_Spacing/M2: 7 ... budget[11] and u_register_file/read_budget at 206.221 100.035 um ...
+    fail rules/Corner_Spacing/M3: 14 ... clknet_leaf_269_clk_core_regs and u_register_file/_0636_ at 201.303 98.340 um ...
+    fail rules/Corner_Spacing/M4: 1 in ...: net2913 and u_register_file/_0636_ at 201.666 98.244 um
+    fail rule/M3.S.6: 5 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (204.29, 96.75) ...
+
+Every marker pairs a routed net with a held one. The router checks spacing
+and shorts against the held nets' special wires but not corner spacing, so
+it reported no marker. ``drt::check_drc`` on the written database, in a box
+around the routed nets, finds the same 22 pairs.
+
+Rounds
+------
+
+The step was then split into rounds: each round routes from the placed
+database, ``eco/check_route.tcl`` checks a box 2 um around the routed nets'
+wires as sign-off's routing check does, and the held net of every marker
+joins the next round. Three rounds on 12 threads took 19 min 48 s and did
+not converge::
+
+    ECO routes 85 nets and holds 60949 nets with 1027001 shapes
+    ECO check of round 1, (96.8 60.7) to (228.3 127.1) um: 22 markers between two nets that touch a routed net, 22 other nets
+    ECO routes 107 nets and holds 60927 nets with 1026078 shapes
+    ECO check of round 2, (96.8 21.6) to (250.0 128.0) um: 8 markers between two nets that touch a routed net, 8 other nets
+    ECO routes 115 nets and holds 60919 nets with 1025618 shapes
+    ECO check of round 3, (96.8 21.6) to (250.0 128.0) um: 10 markers between two nets that touch a routed net, 10 other nets
+    ERROR: markers remain next to the routed nets
+
+Each round moves the routed nets, which then meet other held nets, so the
+rounds do not close the markers. The committed step keeps three rounds and
+stops on the markers that remain, so ``make signoff`` stops there. The next
+attempt should let the router see the held nets as ordinary wires in a box
+around the edit, or route the changed nets in a copy of the block that
+holds only the nearby nets, and check the result in the same way.

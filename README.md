@@ -11,6 +11,15 @@ target, and 1.25 GHz, both at the SS corner.
 
 ![Routed layout](doc/routed.png)
 
+Release 1.4, the specification's second revision (an error interrupt
+enable in `CONTROL[1]` and `ID` 0x524F4902) made as a functional ECO on
+release 1.3's layout, is not signed off. Its first release candidate, run
+r14b at commit e590495, passed every finished check of both configurations
+except `routing` and `drc`, which found 22 corner-spacing markers between
+the ECO's routed nets and the nets that it held (`runs/r14b.rst`,
+`runs/eco_route_trial.rst`, `signoff/pending`). The block to integrate is
+release 1.3.
+
 Release 1.3 (commit 3e2faa3) is signed off in both grades. Its release
 build gave SIGNOFF PASS for `iksano_roi` (the specification's limits at
 888.88 ps) and for `iksano_roi_1250` (the same limits at 800 ps, with the
@@ -32,7 +41,8 @@ and stay buildable from their own commits.
 ## Targets and results
 
 Figures come from the release build of release 1.3 (`runs/release_1_3.rst`,
-commit 3e2faa3). Figures that rest on the abstract SRAM models (timing
+commit 3e2faa3), the signed-off layout. Release 1.4's candidate read the
+same setup and hold within 1.5 ps (`runs/r14b.rst`). Figures that rest on the abstract SRAM models (timing
 through the SRAMs, power, IR drop) are estimates. Rows without a grade
 column entry hold for the one layout.
 
@@ -57,13 +67,15 @@ column entry hold for the one layout.
 | power at TT | | 60.57 mW (38.8 mW of it in the SRAMs) | 67.16 mW (43.0 mW in the SRAMs) | `signoff` power |
 | outline | 2:1 | core 250.02 x 125.01 um, die 254.34 x 127.17 um (32,344 um2), as in release 1.2 | | `signoff` placement and goals |
 
-Acceptance rests on the bench, which ran its eleven runs in the `bench`
+Acceptance of release 1.3 rests on the bench, which ran its eleven runs in the `bench`
 check of both configurations, at 888.89 ps and at 800 ps, on the RTL and
 on both netlists in `gatesim`. Run `test=workload` measured a requantizer
 latency of 13 cycles against the bound of 16. The runs compare their
 results bit-exact with the Python reference model: every layer output that
 a case names, full map reads, track tables and weight words
-(`doc/verification.rst`).
+(`doc/verification.rst`). The bench of revision 2 adds a twelfth run,
+`test=error_irq`, and passed all twelve in both configurations on the RTL
+and on both netlists of release 1.4's candidate (run r14b).
 
 ## What is closed and what is open
 
@@ -75,7 +87,7 @@ Closed:
   `tests/cases/`)
 - RTL of every unit with all eight SRAMs behind wrappers (`rtl/`), with
   `PIXELS` = 4, frozen at commit 3dcd36e
-- self-checking bench of eleven runs, which passes in `signoff` on the RTL
+- self-checking bench of twelve runs (eleven in release 1.3), which passes in `signoff` on the RTL
   and on both netlists in both configurations, with coverage (100% of lines,
   99.3% of branches) and mutants, two more runs of the core reset across the
   map swap's crossing to `irq`, and a table of the required reset tests
@@ -95,8 +107,22 @@ Closed:
 - releases 1.0 to 1.2, each with its release run, and release 1.3 with its
   release build (`runs/`)
 
+- the specification's second revision in the model, cases, bench and
+  interface document, with the RTL change as `eco/register_file.patch`
+  (`make eco-rtl`), and the functional ECO stage in `eco/` with its own
+  hold check, frozen check and synthesis of the changed RTL
+
 Open:
 
+- release 1.4 is not signed off: the ECO's detailed routing leaves
+  corner-spacing markers against the nets that it holds, so `routing` and
+  `drc` fail in both configurations (22 markers on r14b), and the routing
+  step, which now checks its result and routes again in rounds, stops
+  after three rounds with 10 markers left. `make signoff` therefore stops
+  at the ECO's detailed routing. The rows are in `signoff/pending`.
+- for release 1.4, `mutants` in sign-off, the own checks after sign-off,
+  the views and the LEF comparison with release 1.3 have not run on a
+  patched layout
 - the block has not been timed flat in a parent. Hold inside a block has
   read 4 to 6 ps worse there than alone; the block keeps +8.4 ps at FF.
 - the parent's share of the 3% IR limit is 0.47% at 1.25 GHz, against
@@ -124,8 +150,9 @@ Open:
   the bench at 800 ps in `iksano_roi_1250`; `make signoff` runs them in both
 - the two surviving control mutants of release 1.2 survive again
   (`u_detection_decoder.step[2]` and the operand stage's `capture_lane ==
-  lane`, each stuck at 1); the bench is locked for this release, so no test
-  was added
+  lane`, each stuck at 1). With the bench open for revision 2 each was
+  traced, and neither changes an output that the design uses, so no test
+  can kill it (`doc/verification.rst`, section Mutants).
 - the two runs of the core reset at each cycle of the map swap's crossing to
   `irq` (`test=reset_swap_reg_first`, `test=reset_swap_core_first`) run in
   the coverage and mutants checks only, not in `bench` or on the netlists,
@@ -150,17 +177,34 @@ packages and checks the rest.
 | `make report-route` | routed timing in each mode at SS and FF, and the routed picture |
 | `make doc-picture` | the layout picture of this README from the final database (needs ImageMagick) |
 | `make clock-estimate` | the tree stage's clock estimate against the extraction of the routed block, and the routed clock wire per layer |
-| `make route`, `make balance`, `make eco` | detailed routing, the clock step and the stage balance by threshold swaps on the routed block, and the routing ECO of the nets in `flow/eco_nets.tcl` |
-| `make signoff` | builds to GDS, runs `signoff` under both configurations side by side (`signoff/iksano_roi.toml` at 1.125 GHz, `signoff/iksano_roi_1250.toml` at 1.25 GHz), the own checks below and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make route`, `make balance`, `make eco` | detailed routing, the clock step and the stage balance by threshold swaps on the routed block, and the routing ECO of the nets in `flow/eco_nets.tcl`, which build release 1.3's layout |
+| `make eco-rtl` | applies the specification's second revision (`eco/register_file.patch`) to a copy of the register file in `build/eco/rtl`, which the design files name |
+| `make eco-patch` | the functional ECO on release 1.3's final database: edits of `eco/error_irq.tcl`, placement in filler sites and incremental global routing (`eco/place.tcl`), hold of the changed paths on the global route, detailed routing of the changed nets with every other net held (`eco/route.tcl`), final database and GDS under `build/eco`, the frozen check's start copy and a synthesis of the changed RTL |
+| `make eco-timing` | hold (at least 8 ps at FF, both modes) and setup of every path through a net that the ECO changed, on sign-off's extraction of the grade |
+| `make signoff` | builds release 1.3's layout and the ECO to GDS, runs `signoff` under both configurations side by side (`signoff/iksano_roi.toml` at 1.125 GHz, `signoff/iksano_roi_1250.toml` at 1.25 GHz), the own checks below and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views under `build/flow/views` (one LEF, GDS, netlist, SPEF and Liberty set, and the constraints of each grade), each read back, and `make views-compare`, which holds every signal port of the Liberty models to the block within 3 ps |
 | `make views-lef-compare VIEWS_REFERENCE_LEF=...` | the LEF's outline and pins against another release's LEF |
 | `make grid-trial` | rebuilds the power grid on a routed database and solves its static drop at a sign-off run's instance power |
 | `make scan-shift`, `make reset-x` | scan shift simulation through all 16 chains of the final netlist, and the four-state reset simulation of the RTL |
 | `make slvt-share`, `make clock-skew`, `make stage-table`, `make check-final`, `make power-sources` | SLVT share, clock skew, insertion and slew at SS, TT and FF, post-route stage table, floorplan and fanout on the final database, and the IR feed points |
 | `make timing-correlation` | the project's own sessions' setup and hold slack beside sign-off's, within 0.5 ps |
-| `GRADE=iksano_roi` | runs `make stage-table` and `make timing-correlation` at 888.88 ps against that grade's sign-off run; the default, `iksano_roi_1250`, runs them at 800 ps |
+| `GRADE=iksano_roi` | runs `make stage-table`, `make timing-correlation` and `make eco-timing` at 888.88 ps against that grade's sign-off run; the default, `iksano_roi_1250`, runs them at 800 ps |
 | `make <check>-broken` | runs each own check on a damaged copy and passes only if the check fails |
 | `make doc/placed.png` | the layout picture of this file |
 | `python3 model/make_cases.py`, `python3 tests/make_reset_swap.py` | regenerate `tests/cases/` from the model, and the two cases of the core reset across the swap's crossing to `irq` |
 
 Continuous integration runs `.ci/run`, which calls `make ci`.
+
+### Earlier releases
+
+Each release builds from its own commit. Check it out in a fresh clone, link
+or make an empty `build/`, and run `make signoff NUM_CORES=12`:
+
+| release | commit | what it builds |
+|---|---|---|
+| 1.3 | 3e2faa3 | the 1.25 GHz layout of revision 1, signed off in both grades |
+| 1.2 | 64a6875 | the 1.125 GHz layout of revision 1 |
+
+Release 1.4's `make signoff` builds release 1.3's layout on the way
+(`build/flow/final.odb`), from the same `rtl/`, `constraints/` and `flow/`
+files as commit 3e2faa3, before the ECO patches a copy of it.
