@@ -264,7 +264,7 @@ run that decided something is in its own file.
      - 60,285 after routing
      - 31,255
    * - r14b
-     - e590495, release 1.4's first candidate, on release 1.3's build
+     - 76b5b9f, release 1.4's first candidate, on release 1.3's build
      - 4
      - GDS of the ECO, ``make signoff`` FAIL in both grades (``routing``,
        ``drc``)

@@ -23,12 +23,15 @@ came from the development folder, whose synthesis stamp had been renewed by
 hand after commit aecd456 took ``design.json`` out of the synthesis inputs
 (the RTL files themselves are unchanged), and whose stage outputs were then
 touched in order, so ``make`` kept every base stage. ``make signoff
-NUM_CORES=12 SIGNOFF_ARGS=--record`` at commit 12928e0 ran the ECO's edits,
-hold check, routing and final stage, and stopped at the synthesis of the
-changed RTL, because ``eco/eco.mk`` resolved the patch's path before the
-folder existed. Commit e590495 fixed that, and ``make signoff`` at e590495
-in the same folder kept the ECO stages (their inputs are unchanged) and ran
-the synthesis and sign-off. The run was stopped during the mutant checks,
+NUM_CORES=12 SIGNOFF_ARGS=--record`` at an earlier state of the candidate
+ran the ECO's edits, hold check, routing and final stage, and stopped at the
+synthesis of the changed RTL, because ``eco/eco.mk`` resolved the patch's
+path before the folder existed. That state (commit 12928e0, which is not on
+main) differed from commit 76b5b9f only in that recipe and in two sentences
+of the verification document. ``make signoff`` at the fixed files, which
+commit 76b5b9f holds (the run used them as commit e590495, whose message
+was then corrected), in the same folder kept the ECO stages, whose inputs
+are unchanged, and ran the synthesis and sign-off. The run was stopped during the mutant checks,
 once ``routing`` and ``drc`` had failed, so ``rtl`` of ``iksano_roi_1250``,
 ``mutants``, the own checks and the views did not finish.
 

@@ -14,7 +14,7 @@ target, and 1.25 GHz, both at the SS corner.
 Release 1.4, the specification's second revision (an error interrupt
 enable in `CONTROL[1]` and `ID` 0x524F4902) made as a functional ECO on
 release 1.3's layout, is not signed off. Its first release candidate, run
-r14b at commit e590495, passed every finished check of both configurations
+r14b at commit 76b5b9f, passed every finished check of both configurations
 except `routing` and `drc`, which found 22 corner-spacing markers between
 the ECO's routed nets and the nets that it held (`runs/r14b.rst`,
 `runs/eco_route_trial.rst`, `signoff/pending`). The block to integrate is
