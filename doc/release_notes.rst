@@ -54,6 +54,9 @@ Open items:
 * The two control mutants that survive since release 1.2 cannot be killed
   by a test, because each changes the design only where its outputs are
   not used (Iksano-ROI verification, section Mutants).
+* ``eco/route.tcl`` repeats the router-marker check of
+  ``flow/eco_route.tcl``, which stays as it is because it is an input of
+  release 1.3's build.
 
 Release 1.3
 -----------
