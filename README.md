@@ -33,8 +33,8 @@ database in both configurations. Release 1.3 keeps the RTL of release 1.1
 and 1.2 (frozen at commit 3dcd36e), release 1.2's outline, pins, macros,
 grid, placement and clock tree, and repairs and balances the block at
 800 ps from the clock tree stage on (`doc/release_notes.rst`). The commits
-after 3e2faa3 add documents and run records, and change no input of a
-stage that builds the block. Releases 1.2 (commit
+after 3e2faa3 add documents, run records, revision 2 and the ECO, and
+change no file that the stages of release 1.3's layout read. Releases 1.2 (commit
 64a6875), 1.1 (97da30c) and 1.0 (0c306ce) passed their release runs as well
 and stay buildable from their own commits.
 
