@@ -44,8 +44,8 @@ Open items:
 * ``routing`` and ``drc`` fail in both configurations (22 corner-spacing
   markers on M2 to M4, 5 of them M3.S.6 in the deck), all between an ECO
   net and a held net. The router does not judge corner spacing against the
-  held nets' special wires, and routing again in three checked rounds left
-  8 to 10 markers (``runs/eco_route_trial.rst``). The committed step stops
+  held nets' special wires, and routing again in checked rounds left 8 to
+  10 markers after each of six rounds (``runs/eco_route_trial.rst``). The committed step stops
   on them, so ``make signoff`` stops at the ECO's detailed routing. The
   rows are in ``signoff/pending``.
 * ``mutants`` and ``rtl`` of ``iksano_roi_1250``, the own checks after

@@ -113,6 +113,14 @@ not converge::
     ECO check of round 3, (96.8 21.6) to (250.0 128.0) um: 10 markers between two nets that touch a routed net, 10 other nets
     ERROR: markers remain next to the routed nets
 
+A second run of the same step with six rounds (``make ... ECO_ROUTE_ROUNDS=6``,
+40 min on 12 threads) repeated the first three rounds exactly and went on
+with 8, 10 and 8 markers::
+
+    ECO check of round 4, (96.8 21.6) to (250.0 128.0) um: 8 markers between two nets that touch a routed net, 8 other nets
+    ECO check of round 5, (96.8 21.6) to (250.0 128.0) um: 10 markers between two nets that touch a routed net, 7 other nets
+    ECO check of round 6, (96.8 21.6) to (250.0 128.0) um: 8 markers between two nets that touch a routed net, 7 other nets
+
 Each round moves the routed nets, which then meet other held nets, so the
 rounds do not close the markers. The committed step keeps three rounds and
 stops on the markers that remain, so ``make signoff`` stops there. The next

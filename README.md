@@ -118,7 +118,7 @@ Open:
   corner-spacing markers against the nets that it holds, so `routing` and
   `drc` fail in both configurations (22 markers on r14b), and the routing
   step, which now checks its result and routes again in rounds, stops
-  after three rounds with 10 markers left. `make signoff` therefore stops
+  after three rounds with 10 markers left (six rounds left 8). `make signoff` therefore stops
   at the ECO's detailed routing. The rows are in `signoff/pending`.
 - for release 1.4, `mutants` in sign-off, the own checks after sign-off,
   the views and the LEF comparison with release 1.3 have not run on a
