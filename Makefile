@@ -9,14 +9,7 @@ RESULTS := $(FLOW_WORK)/results/asap7/iksano_roi/base
 FLOORPLAN_SCRIPTS := flow/config.mk flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/trace.tcl
 CTS_SCRIPTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/balance_clock.tcl flow/clock_report.tcl
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-# Release 1.3's RTL
-# The layout that the functional ECO patches is built from the RTL in rtl/.
-# The design files name the patched copy of the register file in build/eco,
-# so the base stages take its source instead.
-ECO_RTL_DIR := build/eco/rtl
-RTL_FILES ?= $(patsubst $(ECO_RTL_DIR)/%,rtl/%,$(DESIGN_FILES))
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin. Synthesis maps no flop to a scan flop, and no cell
@@ -49,7 +42,7 @@ final: $(FLOW_WORK)/final.gds
 # the hash changes, so a fresh checkout with new file dates reuses the stages
 # that a kept build folder already holds.
 STAMPS := $(FLOW_WORK)/stamps
-SYNTH_INPUTS := $(RTL_FILES) constraints/iksano_roi_func.sdc flow/config.mk flow/synth_keep.tcl
+SYNTH_INPUTS := $(RTL_FILES) design.json constraints/iksano_roi_func.sdc flow/config.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS := $(FLOORPLAN_SCRIPTS) constraints/iksano_roi_func.sdc
 PLACE_INPUTS := $(PLACE_SCRIPTS) flow/config.mk
 CTS_INPUTS := $(CTS_SCRIPTS) flow/config.mk constraints/iksano_roi_func.sdc
@@ -211,9 +204,9 @@ report-route: | $(FLOW_WORK)/final.gds
 # The layout picture of the README, drawn from the final database and scaled
 # to 700 pixels wide by ImageMagick
 doc-picture:
-	@test -f $(SIGNOFF_BUILD)/final.odb || { echo "no final database at $(SIGNOFF_BUILD)/final.odb"; exit 1; }
+	@test -f $(FLOW_WORK)/final.odb || { echo "no final database at $(FLOW_WORK)/final.odb"; exit 1; }
 	@command -v convert > /dev/null || { echo "doc-picture needs ImageMagick's convert"; exit 1; }
-	PICTURE_ODB=$(SIGNOFF_BUILD)/final.odb PICTURE_PNG=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(FLOW_WORK)/final.odb PICTURE_PNG=$(FLOW_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/route_picture.tcl
 	convert $(FLOW_WORK)/routed.png -resize 700x doc/routed.png
 
@@ -291,21 +284,14 @@ CORE_PERIOD_iksano_roi_1250 := 800
 GRADE ?= iksano_roi_1250
 CORE_PERIOD = $(CORE_PERIOD_$(GRADE))
 
-# Signed-off layout
-# Release 1.3's layout with the functional ECO of the specification's second
-# revision
-SIGNOFF_BUILD := build/eco
-VIEWS_ODB ?= $(SIGNOFF_BUILD)/final.odb
-VIEWS_GDS ?= $(SIGNOFF_BUILD)/final.gds
-
 # Function checks in signoff
 SIGNOFF = signoff run signoff/iksano_roi.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 SIGNOFF_1250 = signoff run signoff/iksano_roi_1250.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-bench: eco-rtl
+bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
-ci-function: eco-rtl
+ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(SIGNOFF_1250) --only lock,design,bench --out build/signoff/ci-function-1250
 
@@ -369,10 +355,10 @@ grid-trial:
 # The two grades are signed off side by side, each on half the threads. Pass
 # SIGNOFF_ARGS=--record to renew runs/signoff.csv.
 OWN_CHECKS := power-sources check-final slvt-share clock-skew scan-shift reset-x
-GRADE_CHECKS := stage-table timing-correlation eco-timing
+GRADE_CHECKS := stage-table timing-correlation
 SIGNOFF_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
-signoff: eco-patch
+signoff: final
 	@failed=""; \
 	echo "== signoff: signoff run, both grades"; \
 	mkdir -p build/signoff; \
@@ -405,7 +391,7 @@ clean-flow:
 
 # Scan shift through every chain of the layout's netlist
 SCANSIM := build/scansim
-SCAN_DB ?= $(SIGNOFF_BUILD)/final.odb
+SCAN_DB ?= $(FLOW_WORK)/final.odb
 SCAN_NETLIST ?= $(SCANSIM)/netlist.v
 
 $(SCANSIM)/netlist.v: FORCE
@@ -423,11 +409,11 @@ scan-shift-broken: $(SCAN_NETLIST)
 	done
 
 # Four-state reset simulation of the RTL
-reset-x: eco-rtl
+reset-x:
 	python3 tb/reset/reset_x.py --build $(SCANSIM)/reset
 
 # Show that the reset check fails on a copy of the RTL with a reset removed
-reset-x-broken: eco-rtl
+reset-x-broken:
 	python3 tb/reset/reset_x.py --broken --build $(SCANSIM)/reset-broken
 
 .PHONY: scan-shift scan-shift-broken reset-x reset-x-broken
@@ -436,10 +422,11 @@ reset-x-broken: eco-rtl
 # The sign-off parasitics are read when that run is newer than the database,
 # and the flow's SPEF otherwise. Each *-broken target passes only when its
 # check reports the miss on a damaged copy of the database.
-POST_ROUTE_ODB ?= $(SIGNOFF_BUILD)/final.odb
+POST_ROUTE_ODB ?= $(FLOW_BUILD)/final.odb
 POST_ROUTE_CHECK_ODB ?= $(POST_ROUTE_ODB)
-POST_ROUTE_FLOORPLAN ?= $(FLOW_BUILD)/results/asap7/iksano_roi/base/2_floorplan.odb
-POST_ROUTE_FLOW_SPEF ?= $(FLOW_BUILD)/results/asap7/iksano_roi/eco/6_final.spef
+POST_ROUTE_RESULTS ?= $(dir $(POST_ROUTE_ODB))results/asap7/iksano_roi/base
+POST_ROUTE_FLOORPLAN ?= $(POST_ROUTE_RESULTS)/2_floorplan.odb
+POST_ROUTE_FLOW_SPEF ?= $(POST_ROUTE_RESULTS)/6_final.spef
 POST_ROUTE_SIGNOFF_SPEF ?= build/signoff/$(GRADE)/parasitics
 POST_ROUTE_STAGE_GROUPS ?= flow/stage_slack.tcl
 POST_ROUTE_BUILD := $(abspath build/postroute)
@@ -585,9 +572,6 @@ check-final-broken: post-route-database
 	else \
 		echo "check-final did not report both damaged copies"; exit 1; \
 	fi
-
-# Functional ECO
-include eco/eco.mk
 
 # Hand-off views
 PYTHON_EXE ?= /opt/eda/bin/python

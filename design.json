@@ -15,7 +15,7 @@
     "rtl/operand_stage.v",
     "rtl/pixel_ingest.v",
     "rtl/register_adapter.v",
-    "build/eco/rtl/register_file.v",
+    "rtl/register_file.v",
     "rtl/requant_lane.v",
     "rtl/requantizer.v",
     "rtl/reset_sync.v",

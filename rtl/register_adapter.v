@@ -29,6 +29,7 @@ module register_adapter (
     wire irq_seen;
 
     reg  request_pin;
+    wire request_next;
 
     (* keep *) reg [3:0] hold_copy;
 
@@ -67,13 +68,17 @@ module register_adapter (
         .data_out (irq_seen)
     );
 
-    // Register the request pin
+    // Register the request pin. A new request is taken only at an edge that
+    // also loads the command fields (hold flag clear), so the fields that go
+    // out with it are the ones that came with it.
+    assign request_next = reg_req & (request_pin | ~hold_copy[1]);
+
     always @(posedge clk_reg) begin
         if (rst) begin
             request_pin <= 1'b0;
         end
         else begin
-            request_pin <= reg_req;
+            request_pin <= request_next;
         end
     end
 
@@ -103,15 +108,18 @@ module register_adapter (
         end
     end
 
-    // Follow the command pins while idle and hold them through a request.
-    // The hold flag is kept in four copies, because each flop's hold mux loads
-    // it twice and a copy must stay under 24 loads.
+    // Follow the command pins while idle, take them at the edge that takes
+    // the request, and hold them until the handshake has ended. A register
+    // reset that ends a request holds them one edge longer, for the core that
+    // may still be taking that request. The hold flag is kept in four copies,
+    // because each flop's hold mux loads it twice and a copy must stay under
+    // 24 loads.
     always @(posedge clk_reg) begin
         if (rst) begin
-            hold_copy <= 4'b0000;
+            hold_copy <= {4{cross_req}};
         end
         else begin
-            hold_copy <= {4{start | cross_req | (reg_ack & request_pin)}};
+            hold_copy <= {4{request_next | start | cross_req | (reg_ack & request_pin)}};
         end
     end
 

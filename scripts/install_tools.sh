@@ -3,7 +3,7 @@
 set -euo pipefail
 
 # Install the Debian packages that the scripts use
-packages="make patch python3 python3-numpy"
+packages="make python3 python3-numpy"
 missing=""
 for package in $packages; do
     if ! dpkg -s "$package" >/dev/null 2>&1; then

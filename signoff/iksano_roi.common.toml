@@ -1,21 +1,8 @@
 # Iksano-ROI sign-off settings shared by both grades
-# Release 1.3's layout with the ECO of the specification's second revision,
-# and a synthesis of the changed RTL
 [files]
-synth = "build/eco/synth.v"
-odb = "build/eco/final.odb"
-gds = "build/eco/final.gds"
-
-# Release 1.3's final database, copied before the ECO reads it
-# The ECO replaces two gates of the register file's read and interrupt logic
-# (an OA211 that took the ID into read data bit 0, and the inverter in front
-# of irq_level), and adds the CONTROL[1] register, the clock tree's one new
-# sink. The fill taken out under the new cells is not compared by the check.
-[frozen]
-start = "build/eco/start.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_register_file._1820_", "u_register_file._2394_", "u_register_file.error_irq_enable$_SDFFE_PP0P_"]
-reason = "replaced by the ECO of the specification's second revision (u_register_file._1820_ by read_data_0_frame_count_oa21, u_register_file._2394_ by irq_level_next_nand2), and the new CONTROL[1] register as the one new clock sink"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # SRAM simulation models, reporting their accesses to the bench
 [[macro]]

@@ -1,7 +1,7 @@
 # Iksano-ROI: the specification's limits for the block iksano_roi
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling, twice the planned 50,000 placed cells
+cells = 50000                      # the specification's planned size, about 50,000 placed cells
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
