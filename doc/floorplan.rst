@@ -424,7 +424,7 @@ within 1 ps of make's one-corner sessions in run clock_trial, and the
 clock-skew check of make is what the block is judged by. It measures each
 mode at SS, TT and FF, and fails on skew over 30 ps at any corner, or on a
 register or tree pin over 54 ps of slew at TT. The hold step at the end of the stage balance then
-restores the 3 ps hold margin that the swaps may take.
+restores the 8 ps hold margin that the swaps may take.
 
 Routing
 -------

@@ -25,10 +25,13 @@ Clocks and resets
 -----------------
 
 Drive ``clk_reg`` at up to 200 MHz, and ``clk_core`` at up to the rate of the
-grade that you integrate. The constraints of the two grades differ only in
-the core period, which also sets the scan ports' budget in ``func`` and the
-bound on the crossings and the reset pins, so each grade has its own SDC in
-the views.
+grade that you integrate. Keep ``clk_core`` at least as fast as ``clk_reg``,
+and the ``clk_reg`` period at most 8 ``clk_core`` periods (``clk_reg`` at
+140.6 MHz or more at 1.125 GHz, 156.25 MHz or more at 1.25 GHz). Outside
+these ratios the register port can return stale or cleared data and lose
+writes. The constraints of the two grades differ only in the core period,
+which also sets the scan ports' budget in ``func`` and the bound on the
+crossings and the reset pins, so each grade has its own SDC in the views.
 
 .. list-table::
    :header-rows: 1
@@ -121,15 +124,15 @@ be held low with both clocks running.
      - 4 ``clk_reg`` cycles
      - the register port adapter and the ``irq`` output register
 
-The streams stop accepting from the fourth ``clk_core`` edge of a core reset
-and accept again 36 edges after its release. The core's state clears 32 core
-cycles after its reset reaches the synchronizer, so that the register port
-has blocked its acknowledge first. A register request made during a core
-reset is held and performed after it. A register reset ends a handshake with
-no acknowledge, and the master repeats the access. The reset pins are timed
-only by a maximum delay of one ``clk_core`` period of the grade (888.88 ps or
-800 ps) from the pin to the synchronizers, in both modes, so a plain
-asynchronous reset tree is enough.
+The Iksano-ROI specification (section Core reset) gives the ``clk_core``
+edges at which the streams stop accepting in a core reset and accept again
+after it. The core's state clears 32 core cycles after its reset reaches the
+synchronizer, so that the register port has blocked its acknowledge first. A
+register request made during a core reset is held and performed after it. A
+register reset ends a handshake with no acknowledge, and the master repeats
+the access. The reset pins are timed only by a maximum delay of one
+``clk_core`` period of the grade (888.88 ps or 800 ps) from the pin to the
+synchronizers, in both modes, so a plain asynchronous reset tree is enough.
 
 Bring-up
 --------
@@ -185,11 +188,11 @@ clear it with ``ERROR_CLEAR`` or by clearing ``CONTROL[1]``.
 Register accesses
 -----------------
 
-Write the layer, threshold and tracker registers only while no frame is
-active (``STATUS[4]`` low). A request that is pending when either reset
-asserts is completed or repeated as the interface document says, and
-``MAP_RELEASE`` and ``IRQ_ACK`` are safe to repeat because they carry the
-sequence number.
+Write the configuration registers only at the times that the interface
+document allows (Iksano-ROI interface, section Where requests meet). A
+request that is pending when either reset asserts is completed or repeated as
+the interface document says, and ``MAP_RELEASE`` and ``IRQ_ACK`` are safe to
+repeat because they carry the sequence number.
 
 Port timing
 -----------

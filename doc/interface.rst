@@ -184,8 +184,10 @@ and a tile is being loaded or a feature bank is free for the next tile, unless
 the frame's 84 tiles have all been accepted and its maps have not yet swapped.
 The same condition holds while the ingest discards beats, because any
 discarded beat could be the ``pix_tuser`` beat that starts a tile. A bank that
-a running tile will need as its next destination does not count as free.
-``pix_tready`` also drops for one cycle before the last beat of a frame.
+a running tile will need as its next destination does not count as free, and
+neither does the last free bank while a loaded tile waits to start. While the
+next beat is the last of a frame and none is accepted, ``pix_tready`` is high
+only in every other cycle.
 
 Weight stream
 -------------
@@ -193,7 +195,9 @@ Weight stream
 A weight load is a burst of ``2 N`` beats, with ``N`` the word count register,
 ending with ``wgt_tlast``. ``wgt_tready`` is a register output, high when the
 core is out of reset and either no frame is active or a load is in progress.
-Beats that arrive while ``wgt_tready`` is low wait at the source.
+Unless a load is in progress, it also drops for one cycle after an accepted
+pixel beat that carries both ``pix_tuser`` and ``pix_tlast``. Beats that
+arrive while ``wgt_tready`` is low wait at the source.
 
 Offset-map port
 ---------------
@@ -217,7 +221,10 @@ The register port is a four-phase handshake on ``clk_reg``. The master raises
 until ``reg_ack`` rises. The block raises ``reg_ack``, with ``reg_rdata``
 valid for a read (zero for a write). The master then lowers ``reg_req``, and
 the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
-An access takes about 5 ``clk_reg`` cycles.
+``reg_ack`` rises 4 to 6 ``clk_reg`` cycles after the ``clk_reg`` edge that
+first samples ``reg_req`` high with both clocks at their rated rates, and
+within 5 ``clk_reg`` cycles plus 6 ``clk_core`` cycles at any allowed ratio
+(Iksano-ROI integration notes, section Clocks and resets).
 
 While the core is in reset, no request is acknowledged. A request made while
 the core is in reset, or pending when it enters reset, is performed after the
@@ -229,8 +236,9 @@ Registers
 ---------
 
 Addresses are word addresses. Unlisted addresses read zero and ignore writes.
-Fields not listed read zero. Every register resets to the value shown on a
-core reset. A register reset leaves them unchanged.
+Fields not listed read zero. Write-only registers read zero. Every register
+resets to the value shown on a core reset. A register reset leaves them
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +352,12 @@ core reset. A register reset leaves them unchanged.
    * - ``[18:16]``
      - camera of the front map
    * - ``[19]``
-     - a tile is running or a bank is loaded
+     - a bank holds a loaded tile, or a tile is running its layers (the
+       decoder, tracker and map builder do not count)
+
+A read shows the flags of one ``clk_core`` edge. A stream beat shows in
+``STATUS[0]``, ``[1]``, ``[2]``, ``[4]`` and ``[7]`` from the second
+``clk_core`` edge at the latest, counting as edge 1 the edge that accepts it.
 
 Interrupt
 ---------
@@ -403,7 +416,9 @@ Where requests meet
      - held pending, performed and acknowledged after the reset
    * - register access during a register reset
      - no acknowledge, the master repeats it
-   * - register write during a tile
-     - takes effect at once; the layer, threshold and tracker registers must
-       be written only while no frame is active, and the engine does not
-       check this
+   * - register write during a frame or a weight load
+     - takes effect at once. ``LAYER0`` to ``LAYER2``, ``THRESHOLD``,
+       ``GATE``, ``RETIRE``, ``OFFSET`` and ``BUDGET`` must be written only
+       while no frame is active (``STATUS[4]`` low), and ``WEIGHT_WORDS``
+       only while no weight load is in progress (``STATUS[7]`` low). The
+       engine does not check this.

@@ -184,7 +184,8 @@ Each pass has three constant words at ``K_base + 3p``, ``K_base + 3p + 1`` and
 ``K_base + 3p + 2``. Channel ``8p + k`` (k = 0 to 7) is in word
 ``K_base + 3p + floor(k / 3)``, slot ``k mod 3``. Slot ``s`` holds the bias in
 bits ``[40s+23:40s]`` and the scale in bits ``[40s+39:40s+24]``. Bits
-``[127:120]`` and slot 2 of the third word are unused.
+``[127:120]`` and slot 2 of the third word are unused. These bits and the
+constant slots of channels ``C_out`` and above may hold any value.
 
 The reference network (4 to 16, 16 to 16 and 16 to 4 channels) takes 36, 144
 and 36 weight words and 6, 6 and 3 constant words, 231 of the 256.
@@ -265,8 +266,11 @@ inner output pixel inside the frame, the pixel is a detection when
 A plateau of equal scores therefore keeps exactly its first pixel in raster
 order. The detection carries the class, the centre (frame x and y of the
 pixel), the width and height (channels 2 and 3, negative values taken as 0,
-in downscaled pixels) and the score. Detections leave the decoder in raster
-order, face before salient region at the same pixel.
+in downscaled pixels) and the score. Detections leave the decoder tile by
+tile, in the order in which the tiles were received, and in raster order of
+the inner pixels within a tile, face before salient region at the same pixel.
+Two neighbouring pixels are never both detections of one class, so a tile
+gives at most 16 detections of each class.
 
 Tracker
 -------
@@ -366,6 +370,18 @@ set. A
 release write releases the front map only when it carries the front map's
 sequence number, so a repeated release has no second effect.
 
+At ``PIXELS`` = 4 the back map is written, and ``STATUS[5]`` set or the maps
+swapped, at most 5,927 ``clk_core`` cycles after the last feature bank write
+of the frame's last tile:
+
+    5,927 = 4 + (1 + 64 x 12 + 1) + 32 x 26 + (16 x 4 + 1) + (1 + 9 x 19 + 255 x 16 + 3) + 1
+
+The terms are the decoder's start, its 64 pixels, 26 tracker cycles for each
+of up to 32 detections, the tracker's end-of-frame step over 16 tracks, the
+builder's nine sums and 255 words, and the swap. The decoder and tracker have
+finished the earlier tiles by then, because a tile's layers take longer than
+the decoding and tracking of one tile.
+
 Each read on the offset-map port carries the front-map select of the cycle in
 which it was sampled, and is answered from that map. Until the first swap
 after a core reset, ``map_rd_data`` reads zero.
@@ -390,7 +406,10 @@ starts, and set at its end only when ``wgt_tlast`` came on beat
 Any other end sets the weight error flag and leaves the weights-loaded flag
 clear. Beats past beat ``2 N - 1`` are accepted and dropped. While a load is
 in progress, no tile starts, and tiles start only while the weights-loaded
-flag is set. The weights stay in the bank across frames and across a register
+flag is set. A frame that starts while the weights are not loaded, or during
+a load that ends with the weight error, runs no tile, and weight beats are
+refused while it is active, so it waits until a core reset. Reset the core to
+recover. The weights stay in the bank across frames and across a register
 reset, and the weights-loaded flag is cleared by a core reset.
 
 Pixel stream framing
@@ -439,13 +458,15 @@ of ``iksano_roi`` sets it to 888.88. The bounds below that are given in
 Core reset
 ~~~~~~~~~~
 
-``rst_core_n`` enters a three-stage synchronizer on ``clk_core``. The stream
-ports stop accepting (``pix_tready`` and ``wgt_tready`` low) from the cycle
-after the synchronizer's output asserts. The core's state is reset 32 cycles
-later, through a 32-stage delay line, so that the register clock domain has
-blocked acknowledges before the core's registers are cleared (see the
-register port below). The core leaves reset 32 cycles after the synchronizer's
-output releases, and the streams accept again in the cycle after that.
+``rst_core_n`` enters a three-stage synchronizer on ``clk_core``, whose output
+stops both streams (``pix_tready`` and ``wgt_tready`` low). The core's state
+is reset 32 cycles later, through a 32-stage delay line, so that the register
+clock domain has blocked acknowledges before the core's registers are cleared
+(see Register port crossing below). The core leaves reset 32 cycles after the
+synchronizer's output releases. Counting as edge 1 the first ``clk_core``
+edge that samples ``rst_core_n`` low, a stream beat can still be accepted at
+edges 1 to 4 and none from edge 5. Counting as edge 1 the first edge that
+samples it high again, beats are accepted again from edge 37.
 
 ``rst_core_n`` must be low for at least 48 ``clk_core`` cycles followed by 4
 ``clk_reg`` cycles (62.7 ns at 1.125 GHz and 58.4 ns at 1.25 GHz, with
@@ -481,10 +502,14 @@ Each handshake signal crosses through a two-stage synchronizer.
 ``rst_core_n`` also enters a three-stage synchronizer on ``clk_reg``. While its
 output shows the core in reset, the adapter raises no ``reg_ack`` and keeps
 its request pending. The request is performed once the core is out of reset,
-and acknowledged then. The core's 32-cycle reset delay (28.4 ns at 1.125 GHz,
-25.6 ns at 1.25 GHz) is longer than that synchronizer's worst latency
-(4 ``clk_reg`` cycles, 20 ns), so an acknowledge that the adapter accepts
-always carries data of the core before its reset.
+and acknowledged then. While the ``clk_reg`` period is at most 8 ``clk_core``
+periods, the core's 32-cycle reset delay (28.4 ns at 1.125 GHz, 25.6 ns at
+1.25 GHz) is at least that synchronizer's worst latency (4 ``clk_reg``
+cycles, 20 ns at 200 MHz), so an acknowledge that the adapter accepts always
+carries data of the core before its reset. The adapter starts its next
+request without waiting to see the core's acknowledge fall, which takes up to
+4 ``clk_core`` cycles, so ``clk_core`` must run at least as fast as
+``clk_reg``.
 
 The interrupt's pending flag, the error flags and both enables live in the
 core, which registers the interrupt level from them (see the interface
@@ -561,7 +586,7 @@ cells, those it found and those it adds, would pass 25%, 3 points under the
 specification's 28%. The flavours share one footprint, so the swaps move no
 wire. A last round swaps the cells of any path that is still under 5 ps of
 setup slack at SS to SLVT, under the same hold guard and cap, and the hold
-round then slows cells on paths under 3 ps of hold slack at FF where their
+round then slows cells on paths under 8 ps of hold slack at FF where their
 setup slack allows. The settings are kept in ``flow/balance.mk``. In run
 release_1_3 the step swapped 2,870 cells and left a spread of 91.0 ps
 against 96.0 ps, with the SLVT share at 6.2%.

@@ -89,7 +89,7 @@ reason = "command fields held from the request's rise until the acknowledge fall
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.cross_rdata"]
-reason = "read data held from the acknowledge's rise until the request falls, captured once the synchronized acknowledge is seen"
+reason = "read data held from the acknowledge's rise until the request falls, captured once the synchronized acknowledge is seen, and cleared by a core reset only after the adapter has blocked acknowledges, while the clk_reg period is at most 8 clk_core periods"
 
 # Scan inserted by the flow
 [[inserted]]
