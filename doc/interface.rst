@@ -5,10 +5,10 @@ This document gives everything that is seen at the ports and registers of
 ``iksano_roi``. The rules behind the results (tiles, layers, requantizer,
 decoder, tracker and map builder) are in the Iksano-ROI specification.
 
-It describes the specification's second revision, which release 1.4 is to
-deliver. Release 1.3, the signed-off release, implements revision 1: its
-``ID`` reads 0x524F4901, ``CONTROL[1]`` reads 0 and is ignored on a write,
-and ``irq`` follows the pending flag and ``CONTROL[0]`` only.
+It describes the specification's second revision, which release 1.4
+implements. Releases 1.0 to 1.3 implement revision 1: their ``ID`` reads
+0x524F4901, ``CONTROL[1]`` reads 0 and is ignored on a write, and ``irq``
+follows the pending flag and ``CONTROL[0]`` only.
 
 Ports
 -----

@@ -100,7 +100,9 @@ writes channels 0 to 7 of each beat into bits ``[63:0]`` and zeros into bits
 ``[127:64]``.
 
 The tile sequencer starts a tile when a bank is loaded, the weights are
-loaded (see below), no weight load is in progress, and a free bank exists.
+loaded (see below), no weight load is in progress, and a free bank is left
+after those held for the running tile's next layer and for a tile whose
+first beat the pixel ingest may be about to accept.
 For each layer it takes the lowest-numbered free bank as destination. The
 source of layer 1 is the loaded bank, and the source of each later layer is
 the previous layer's destination. A source bank is freed when its layer's last
@@ -605,11 +607,12 @@ to spare the target is about 87 ps.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3dcd36e, the netlist that the first routed
-block was built from. Later changes to ``rtl/`` need a new run of the whole
-flow and of sign-off. The block's outline at the freeze is a core of
-250.02 x 125.01 um inside a die of 254.34 x 127.17 um, and both grades keep
-it (Iksano-ROI floorplan, section Outline).
+The RTL of release 1.4 is frozen at commit 04275da, which holds revision 2
+and the register adapter's capture of the command fields with the request.
+Releases 1.1 to 1.3 were built from the RTL of commit 3dcd36e. A change to
+``rtl/`` needs a new run of the whole flow and of sign-off. Every release
+keeps a core of 250.02 x 125.01 um inside a die of 254.34 x 127.17 um
+(Iksano-ROI floorplan, section Outline).
 
 Revisions
 ---------
@@ -636,7 +639,3 @@ implements.
        error flag and ``CONTROL[1]``, registered in the core and synchronized
        to ``clk_reg`` as before. With ``CONTROL[1]`` at 0 the block behaves
        as revision 1 apart from the ``ID``.
-
-Revision 2 is made as a functional ECO on release 1.3's layout. The RTL in
-``rtl/`` stays at revision 1, and the build applies the change in ``eco/`` to
-a copy of the register file, which the design files name.

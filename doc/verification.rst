@@ -58,9 +58,10 @@ Runs
    * - ``test=reset_port``
      - each reset alone and both together in each ``clk_reg`` cycle of a
        register handshake, the core reset and both resets in each
-       ``clk_core`` cycle of one, an access in the first cycle after each
-       reset, minimum lengths, resets in mid-traffic, a core reset during a
-       weight load
+       ``clk_core`` cycle of one, a register reset in each quarter of the
+       first two ``clk_reg`` cycles of a request while the master drives
+       another write, an access in the first cycle after each reset, minimum
+       lengths, resets in mid-traffic, a core reset during a weight load
    * - ``test=reset_frame``
      - a register reset with an interrupt pending, a core reset mid-frame
        with live tracks, map reads right after it, and the next frame against
@@ -436,6 +437,14 @@ ends.
      - covered
    * - in each cycle of a transfer between clocks
      - register
+     - ``test=reset_port``: ``request_reset``
+     - the reset starts in each quarter of the first two ``clk_reg`` cycles
+       of a read and of a write, while the master drives a write of another
+       register. Only the request's own write may change a register (see
+       Request fields over a register reset below).
+     - covered
+   * - in each cycle of a transfer between clocks
+     - register
      - ``test=reset_cross``: ``swap_reset reg 0`` at the first swap, then
        ``irq_sweep``
      - ``swap_reset`` starts the register reset in the ``clk_reg`` cycle
@@ -508,6 +517,31 @@ cycles after the swap already reaches ``irq``, which then shows a pulse of one
 ``clk_reg`` cycle before the reset ends. The specification allows this,
 because the interrupt was raised and then cleared by the reset, and ``irq``
 and ``STATUS`` agree once the reset ends.
+
+Request fields over a register reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register adapter must take the command fields at the ``clk_reg`` edge
+that takes the request, so that a master that is reset with the block, and
+drives anything on the bus during its reset, never has the core perform a
+command that no request carried. ``test=reset_port`` checks this with
+``request_reset 02 07 00005a5a 0a 00001234``, which runs 16 trials with a
+known value in every read-write register (``OFFSET`` at 0x7F7F,
+``THRESHOLD`` at 0x3C1E).
+
+In each trial the master raises a read of ``STATUS``, or a write of 0x5A5A to
+``THRESHOLD``, 0.1 ns after a ``clk_reg`` edge. From the next edge on it
+drives ``reg_req`` low and a write of 0x1234 to ``OFFSET``. ``rst_reg_n``
+falls 0 to 8.75 ns after the request, in steps of 1.25 ns (the start of each
+quarter of the first two ``clk_reg`` cycles), and stays low across 4
+``clk_reg`` edges. The master then reads all 20 registers, and each must hold
+its value from before the request. The one other accepted outcome is 0x5A5A
+in ``THRESHOLD`` after the write, because a request that has reached the core
+is performed there (Iksano-ROI interface, section Register port). A read of
+``STATUS`` changes nothing, and the ``OFFSET`` write came with no request,
+so neither may show. A changed register is written back before the next
+trial. With an adapter that takes the fields one edge after the request, all
+16 trials fail (run request_reset).
 
 Error interrupt
 ---------------

@@ -803,6 +803,18 @@ def case_reset_port():
     case.engine.reset_core()
     case.check_all_registers()
 
+    # A register reset early in a request, while the master drives a write of OFFSET, must leave every register
+    # as it was apart from the request's own write
+    case.log("register reset in each quarter of a request's first two register cycles, with another write driven")
+    case.configure(registers, threshold=0x3C1E, gate=0x27, retire=0x6, offset=0x7F7F, budget=0x5A5, control=0x3)
+    case.set_weight_words(0xA5)
+    case.check_all_registers()
+    case.line(f"request_reset {model.ADDRESS_STATUS:02x} {model.ADDRESS_THRESHOLD:02x} 00005a5a "
+              f"{model.ADDRESS_OFFSET:02x} 00001234")
+    case.check_all_registers()
+    case.core_reset()
+    case.check_all_registers()
+
     # Minimum lengths from a random start state
     for seed in (1, 2, 3):
         case.log(f"random traffic {seed}, then a core reset of the minimum length")

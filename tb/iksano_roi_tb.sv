@@ -1876,6 +1876,120 @@ module iksano_roi_tb;
                  level);
     endtask
 
+    // Registers that a write can change
+    function automatic bit read_write_register(logic [7:0] address);
+        return address == 8'h01 || (address >= 8'h06 && address <= 8'h0B) || (address >= 8'h10 && address <= 8'h12);
+    endfunction
+
+    // Register reset against the command fields of a request. The master raises the request just after a
+    // register edge, and from the next edge on drives reg_req low with a write of another register, as a
+    // master reset with the block may do. The core may perform the request that was made or nothing, so
+    // only the request's own write may change a register.
+    task automatic request_reset_trial(input bit write, input logic [7:0] address, input logic [31:0] value,
+                                       input int quarter, input logic [7:0] pin_address,
+                                       input logic [31:0] pin_value, output bit performed);
+        realtime delay;
+        string kind;
+        string outcome;
+        int changed;
+        int restore[$];
+        delay = quarter * REG_PERIOD / 4.0;
+
+        // Raise the request
+        @(posedge clk_reg);
+        #0.1;
+        reg_req = 1'b1;
+        reg_wr = write;
+        reg_addr = address;
+        reg_wdata = write ? value : 32'h0;
+
+        // Start the reset and change the command pins at the next edge
+        fork
+            begin
+                #(delay);
+                rst_reg_n = 1'b0;
+                repeat (REG_RESET_MIN) @(posedge clk_reg);
+                #1.0;
+                rst_reg_n = 1'b1;
+            end
+            begin
+                @(posedge clk_reg);
+                #0.1;
+                reg_req = 1'b0;
+                reg_wr = 1'b1;
+                reg_addr = pin_address;
+                reg_wdata = pin_value;
+            end
+        join
+        reg_wr = 1'b0;
+        reg_addr = '0;
+        reg_wdata = '0;
+
+        // Compare every register with its value before the request
+        kind = "read";
+        if (write) begin
+            kind = "write";
+        end
+        performed = 1'b0;
+        changed = 0;
+        for (int index = 0; index < 8'h14; index++) begin
+            logic [31:0] data;
+            reg_read(8'(index), data);
+            if (write && 8'(index) == address && data === value) begin
+                performed = 1'b1;
+            end
+            else if (data !== saved_register[index]) begin
+                changed = changed + 1;
+                fail($sformatf("register reset %0.2f ns into a %s of 0x%02h: register 0x%02h reads 0x%08h, expected 0x%08h%s",
+                               delay, kind, address, index, data, saved_register[index],
+                               write && 8'(index) == address ? $sformatf(" or 0x%08h", value) : ""));
+            end
+            if (data !== saved_register[index] && read_write_register(8'(index))) begin
+                restore.push_back(index);
+            end
+        end
+        if (changed != 0) begin
+            outcome = $sformatf("%0d of 20 registers changed", changed);
+        end
+        else if (performed) begin
+            outcome = "the write performed, the other 19 registers kept";
+        end
+        else begin
+            outcome = "20 registers kept";
+        end
+        $display("%s: edge %0d: register reset %0.2f ns into a %s of 0x%02h, %s", test_name, core_edge, delay, kind,
+                 address, outcome);
+
+        // Put back what the trial changed, so that each trial starts from the same values
+        foreach (restore[entry]) begin
+            reg_write(8'(restore[entry]), saved_register[restore[entry]]);
+        end
+    endtask
+
+    // The reset starts in each quarter of the first two register cycles of a read and of a write
+    task automatic request_reset_sweep(input logic [7:0] read_address, input logic [7:0] write_address,
+                                       input logic [31:0] write_value, input logic [7:0] pin_address,
+                                       input logic [31:0] pin_value);
+        int performed_count;
+        wait_core_ready();
+        registers_save();
+        if (saved_register[write_address] === write_value || saved_register[pin_address] === pin_value) begin
+            fail("request_reset: the written values must differ from the registers' own");
+        end
+
+        performed_count = 0;
+        for (int write = 0; write <= 1; write++) begin
+            for (int quarter = 0; quarter < 8; quarter++) begin
+                bit performed;
+                request_reset_trial(write[0], write ? write_address : read_address, write_value, quarter,
+                                    pin_address, pin_value, performed);
+                performed_count = performed_count + performed;
+            end
+        end
+        $display("%s: edge %0d: register reset in 8 quarters of a read of 0x%02h and a write of 0x%02h with a write of 0x%02h driven, the write performed in %0d of 8",
+                 test_name, core_edge, read_address, write_address, pin_address, performed_count);
+    endtask
+
     // Beats offered at every edge after a core reset are taken at the first edge at which the streams are ready
     task automatic first_beats(input bit pixel, input bit weight);
         longint ready_edge;
@@ -2331,6 +2445,17 @@ module iksano_roi_tb;
             end
             "registers_same": begin
                 registers_same();
+            end
+            "request_reset": begin
+                logic [7:0] read_address;
+                logic [7:0] write_address;
+                logic [31:0] write_value;
+                logic [7:0] pin_address;
+                read_address = read_hex();
+                write_address = read_hex();
+                write_value = read_hex();
+                pin_address = read_hex();
+                request_reset_sweep(read_address, write_address, write_value, pin_address, read_hex());
             end
             "first_beats": begin
                 int pixel;
