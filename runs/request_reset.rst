@@ -50,7 +50,7 @@ changed the pins when ``rst_reg_n`` fell instead, with the reset started in
 each quarter of the first nine ``clk_reg`` cycles, also kept every register
 on the RTL of commit 04275da. A standalone trial of the adapter alone, with a
 model of the core that takes the fields 2.4 ns after ``cross_req`` rises and
-the reset started in each eighth of the first two ``clk_reg`` cycles, saw the
+the reset started at eight points of the first ``clk_reg`` cycle, saw the
 request's own command every time on commit 04275da and the later write 8
 times out of 8 on commit 5ca5416.
 
