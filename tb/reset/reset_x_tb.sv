@@ -9,7 +9,7 @@ module reset_x_tb;
     localparam CORE_RESET_CYCLES = 48;
     localparam CORE_RESET_REG_CYCLES = 4;
     localparam REG_RESET_CYCLES = 4;
-    localparam ID_VALUE = 32'h524F4901;
+    localparam ID_VALUE = 32'h524F4902;
     localparam STATUS_VALUE = 32'h00000040;
 
     reg         clk_core = 1'b0;
