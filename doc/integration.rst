@@ -25,9 +25,10 @@ Clocks and resets
 -----------------
 
 Drive ``clk_reg`` at up to 200 MHz, and ``clk_core`` at up to the rate of the
-grade that you integrate. Keep ``clk_core`` at least as fast as ``clk_reg``,
-and the ``clk_reg`` period at most 8 ``clk_core`` periods (``clk_reg`` at
-140.6 MHz or more at 1.125 GHz, 156.25 MHz or more at 1.25 GHz). Outside
+grade that you integrate. Keep ``clk_core`` at least three times as fast as
+``clk_reg``, and the ``clk_reg`` period at most 8 ``clk_core`` periods
+(``clk_reg`` at 140.6 MHz or more at 1.125 GHz, 156.25 MHz or more at
+1.25 GHz). Outside
 these ratios the register port can return stale or cleared data and lose
 writes. The constraints of the two grades differ only in the core period,
 which also sets the scan ports' budget in ``func`` and the bound on the

@@ -220,7 +220,8 @@ The register port is a four-phase handshake on ``clk_reg``. The master raises
 ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata`` and holds them
 until ``reg_ack`` rises. The block raises ``reg_ack``, with ``reg_rdata``
 valid for a read (zero for a write). The master then lowers ``reg_req``, and
-the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
+the block lowers ``reg_ack``. Lower ``reg_req`` within 3 ``clk_reg`` cycles
+after ``reg_ack`` rises. A new request may start once ``reg_ack`` is low.
 ``reg_ack`` rises 4 to 6 ``clk_reg`` cycles after the ``clk_reg`` edge that
 first samples ``reg_req`` high with both clocks at their rated rates, and
 within 5 ``clk_reg`` cycles plus 6 ``clk_core`` cycles at any allowed ratio
@@ -229,8 +230,14 @@ within 5 ``clk_reg`` cycles plus 6 ``clk_core`` cycles at any allowed ratio
 While the core is in reset, no request is acknowledged. A request made while
 the core is in reset, or pending when it enters reset, is performed after the
 core leaves reset, and acknowledged then. A register reset ends the
-handshake with no acknowledge. A request that has already reached the core is
-performed there, and the master repeats it.
+handshake with no acknowledge once it reaches the adapter, 3 ``clk_reg``
+cycles after ``rst_reg_n`` falls. Until then ``reg_ack`` can still rise for
+the request in progress, so ignore ``reg_ack`` while ``rst_reg_n`` is low. A
+request that has already reached the core is performed there, and the master
+repeats it. A master that still holds ``reg_req`` after its acknowledge when
+a register reset ends has that access performed again, and can take its
+acknowledge for the next access, which is why ``reg_req`` must fall within 3
+cycles.
 
 Registers
 ---------

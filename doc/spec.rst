@@ -511,7 +511,11 @@ cycles, 20 ns at 200 MHz), so an acknowledge that the adapter accepts always
 carries data of the core before its reset. The adapter starts its next
 request without waiting to see the core's acknowledge fall, which takes up to
 4 ``clk_core`` cycles, so ``clk_core`` must run at least as fast as
-``clk_reg``.
+``clk_reg``. A register reset can also end a request whose acknowledge is
+still on its way, which the adapter then takes for the next request. In
+trials of the register port alone this left acknowledges out of step at
+clock ratios up to 2.2, so ``clk_core`` must run at least three times as fast
+as ``clk_reg``.
 
 The interrupt's pending flag, the error flags and both enables live in the
 core, which registers the interrupt level from them (see the interface
