@@ -21,7 +21,10 @@ clock pins and the routing ECO stage. Rows 69 to 73 come from the review of
 the 1.25 GHz grade, which worked cases through the plan with release 1.2's
 documents and run records. Rows 74 to 78 come from the review of the
 functional ECO of release 1.4, which worked the change through release 1.3's
-RTL, flow, sign-off configurations and records.
+RTL, flow, sign-off configurations and records. Release 1.4 was then built
+as a new layout from its own RTL, so rows 74, 76 and 77 hold for the ECO
+steps in ``eco/`` only, which the build no longer runs, and the chain of
+row 78 is the new layout's (Iksano-ROI integration notes, section Test).
 
 .. list-table::
    :header-rows: 1

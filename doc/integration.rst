@@ -16,10 +16,10 @@ release 1.3 at commit 3e2faa3, unless another run is named. Both
 configurations passed sign-off in that run. Every such figure rests on the
 abstract SRAM views, so it is an estimate.
 
-The specification's second revision, which release 1.4 will deliver as a
-functional ECO on release 1.3's layout, changes one register and one scan
-chain (see Revision 2 below). Release 1.4 is not signed off yet, so release
-1.3 is the block to integrate.
+The specification's second revision, which release 1.4 will deliver on a
+new layout, changes one register, and the new layout stitches its scan
+chains anew (see Revision 2 below). Release 1.4 is not signed off yet, so
+release 1.3 is the block to integrate.
 
 Clocks and resets
 -----------------
@@ -160,9 +160,10 @@ control holds the front map. Weight loads are accepted only between frames.
 Revision 2
 ----------
 
-Release 1.4 will change the register file only. Its ports, pins, outline,
-timing budgets and LEF are release 1.3's, so a parent built for release 1.3
-takes it apart from this register change and the scan chain below.
+Release 1.4 changes the register file and is laid out anew. Its ports,
+outline, pin order and timing budgets are release 1.3's, since the flow
+fixes them, so a parent built for release 1.3 takes it apart from this
+register change and the scan chains below.
 
 .. list-table::
    :header-rows: 1
@@ -311,13 +312,6 @@ read by ``make scan-shift`` on the netlist of run release_1_2. In run
 release_1_3 the same check shifted its 664-bit pattern through all 16 chains
 of the new layout and passed.
 
-Release 1.4's ECO puts the new ``CONTROL[1]`` register into chain 12,
-between ``release_request`` and ``write_control``. On the ECO's netlist
-(``runs/r14b.rst``) chain 12 holds 600 flops and passes the pattern as
-shifted in, where release 1.3's chain 12 holds 599 and inverts it. A parent
-test built from release 1.3's chain table must take the new length and
-polarity of chain 12 for release 1.4.
-
 .. list-table::
    :header-rows: 1
 
@@ -337,6 +331,12 @@ polarity of chain 12 for release 1.4.
      - ``clk_reg``
      - 91
      - inverted
+
+Release 1.4's layout stitches its chains anew, with one more flop (the
+``CONTROL[1]`` register). On the netlist of its candidate (run r14c) the
+``clk_core`` chains hold 599 or 600 flops and chain 15 holds 91, and chains
+0, 2, 5, 7, 10, 12 and 15 invert the pattern. A parent test built from
+the table above, which is release 1.3's, must take release 1.4's.
 
 Capture has not been simulated, and no test patterns are delivered with the
 block.

@@ -4,59 +4,58 @@ Iksano-ROI release notes
 Release 1.4 (not signed off)
 ----------------------------
 
-Release 1.4 is to deliver the specification's second revision as a
-functional ECO on release 1.3's layout: ``CONTROL[1]`` enables an error
-interrupt, ``irq`` also rises on a weight or pixel error flag while it is
-set, and ``ID`` reads 0x524F4902. Its first release candidate, run r14b
-(``runs/r14b.rst``), failed sign-off on 22 corner-spacing markers of the
-ECO's routing, so release 1.3 stays the signed-off release and no release
-1.4 is delivered.
+Release 1.4 is to deliver the specification's second revision:
+``CONTROL[1]`` enables an error interrupt, ``irq`` also rises on a weight or
+pixel error flag while it is set, and ``ID`` reads 0x524F4902. It also takes
+the register port's command fields with the request, so that a register
+reset just after a request can no longer make the core perform a command
+that no request carried. Both changes are in ``rtl/`` (commit 04275da), and
+the block is laid out anew from synthesis on. Its candidate, run r14c
+(``runs/r14c.rst``), failed sign-off on its clock tree, so release 1.3 stays
+the signed-off release and no release 1.4 is delivered.
 
 What is in place on main:
 
-* ``rtl/`` stays release 1.3's RTL, which rebuilds release 1.3's layout,
-  and ``eco/register_file.patch`` holds the revision's change, which
-  ``make eco-rtl`` applies to a copy that the design files name.
-* The model, the generated cases and the testbench carry the revision,
-  with the run ``test=error_irq`` against the model. In run r14b the bench
-  passed in both configurations on the RTL and on both netlists, with 100%
-  line and 99.3% branch coverage. The mutant check of the bench's own run
-  h-function caught 30 of 30 and 18 of 20 (Iksano-ROI verification).
-* ``make eco-patch`` adds 9 cells and replaces 2 in the register file,
-  each named by the register file's signals, places them in filler sites
-  with no start cell moved, routes the changed nets globally, checks 8 ps
-  of hold at FF in both modes on every changed path before detailed
-  routing, and routes the changed nets and their neighbours with every
-  other net held. The new register sits in chain 12, which grows to 600
-  flops and no longer inverts.
-* Both configurations add ``[frozen]`` on a copy of release 1.3's final
-  database, with the two replaced gates and the new clock sink as its
-  exceptions, and compare the final netlist with a synthesis of the changed
-  RTL.
+* ``rtl/register_file.v`` holds revision 2, and ``rtl/register_adapter.v``
+  registers a new request only at an edge that also loads the command
+  fields, and keeps them one edge past a register reset that ends a
+  request.
+* The model, the generated cases and the bench carry the revision, with the
+  run ``test=error_irq``. ``test=reset_port`` starts a register reset in
+  each quarter of the first two ``clk_reg`` cycles of a read and of a write
+  while the master drives another write, and then reads every register. It
+  fails on the former adapter and passes on the new one
+  (``runs/request_reset.rst``).
+* The interface document and the integration notes give the register
+  port's limits: ``clk_core`` at least three times as fast as ``clk_reg``,
+  ``reg_req`` lowered within 3 ``clk_reg`` cycles of ``reg_ack``, and
+  ``reg_ack`` ignored while ``rst_reg_n`` is low
+  (``runs/register_port_audit.rst``).
+* Sign-off's size check holds the synthesized netlist to 75,000 cells, 1.5
+  times the specification's 50,000, and read 49,598 in both
+  configurations.
+* The functional ECO that first carried the revision onto release 1.3's
+  layout stays in ``eco/``, outside the build, and runs at commit 5ca5416.
 
-In run r14b, ``equiv``, ``frozen``, ``bench``, ``gatesim``, timing at every
-corner and mode, power and IR passed in both configurations. Setup at SS
-in ``func`` read +12.1 ps at 800 ps and +85.2 ps at 888.88 ps, and hold at
-FF +8.4 ps, as in release 1.3.
+In run r14c the layout routed with no router marker and no judged deck
+marker, and both configurations passed every function, logic, power, IR,
+DRC and LVS check, with the bench (16 of 16), gatesim (24 of 24) and the
+mutants (30 of 30, 18 of 20). Setup at SS in ``func`` read +20.5 ps at
+800 ps and +104.2 ps at 888.88 ps, and hold at FF +8.9 ps.
 
 Open items:
 
-* ``routing`` and ``drc`` fail in both configurations (22 corner-spacing
-  markers on M2 to M4, 5 of them M3.S.6 in the deck), all between an ECO
-  net and a held net. The router does not judge corner spacing against the
-  held nets' special wires, and routing again in checked rounds left 8 to
-  10 markers after each of six rounds (``runs/eco_route_trial.rst``). The committed step stops
-  on them, so ``make signoff`` stops at the ECO's detailed routing. The
-  rows are in ``signoff/pending``.
-* ``mutants`` and ``rtl`` of ``iksano_roi_1250``, the own checks after
-  sign-off and the views did not run on r14b's database. The LEF comparison
-  with release 1.3 and ``make views-compare`` were not run for release 1.4.
+* The snapshot clock gate's subtree came out with a late far half: its
+  leaves arrive at up to 455.5 ps at SS, where every other domain ends by
+  410.8 ps. Sign-off fails ``electrical`` on 335 ps of clock slew at the
+  input of ``clock_clone_24`` (limit 320 ps) in both configurations and
+  ``slack`` in ``shift`` at 800 ps (-31.7 ps on the reset pin's paths), and
+  the clock skew is 81.6 ps at SS against 30 ps.
+* ``--release``, the views and the LEF comparison with release 1.3 have not
+  run on a release 1.4 layout.
 * The two control mutants that survive since release 1.2 cannot be killed
   by a test, because each changes the design only where its outputs are
   not used (Iksano-ROI verification, section Mutants).
-* ``eco/route.tcl`` repeats the router-marker check of
-  ``flow/eco_route.tcl``, which stays as it is because it is an input of
-  release 1.3's build.
 
 Release 1.3
 -----------

@@ -277,6 +277,21 @@ run that decided something is in its own file.
      - 53,124 (base)
      - 9 cells added and 2 removed by the ECO
      - 31,255
+   * - r14c
+     - 04275da (layout), 69e822b (sign-off); release 1.4's RTL
+     - 4
+     - GDS, ``make signoff`` FAIL in both grades (``electrical``: clock
+       slew at ``clock_clone_24/A``; ``slack`` in ``shift`` at 800 ps;
+       own check ``clock-skew`` 81.6 ps at SS)
+     - +20.5 at 800 ps, +104.2 at 888.88 ps (``func``); -31.7 in ``shift``
+       at 800 ps
+     - -0.31 ns in ``shift`` at 800 ps, else 0
+     - +8.2 (SS), +8.9 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 53,114
+     - 63,929 after routing
+     - 31,255
 
 Trials on a saved database
 --------------------------
@@ -290,6 +305,14 @@ their own files. They are not flow runs and have no row above.
    * - trial
      - database
      - what it decided
+   * - request_reset
+     - none, bench only
+     - the bench step of a register reset just after a request fails on the
+       adapter of commit 5ca5416 and passes on commit 04275da
+   * - register_port_audit
+     - none, the register port alone in Icarus
+     - the register port's clock ratio, the bound on lowering ``reg_req``
+       and the rule on ``reg_ack`` during a register reset
    * - grid_trial
      - first_pass_tree, routed
      - the power grid of commit f7c0af2 (M5 pairs every 5.4 um, a macro grid

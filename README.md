@@ -11,14 +11,20 @@ target, and 1.25 GHz, both at the SS corner.
 
 ![Routed layout](doc/routed.png)
 
-Release 1.4, the specification's second revision (an error interrupt
-enable in `CONTROL[1]` and `ID` 0x524F4902) made as a functional ECO on
-release 1.3's layout, is not signed off. Its first release candidate, run
-r14b at commit 76b5b9f, passed every finished check of both configurations
-except `routing` and `drc`, which found 22 corner-spacing markers between
-the ECO's routed nets and the nets that it held (`runs/r14b.rst`,
-`runs/eco_route_trial.rst`, `signoff/pending`). The block to integrate is
-release 1.3.
+Release 1.4 is not signed off. Its RTL (`rtl/`, commit 04275da) holds the
+specification's second revision (an error interrupt enable in `CONTROL[1]`
+and `ID` 0x524F4902) and a register adapter that takes the command fields
+at the edge that takes the request, so that a register reset just after a
+request can no longer make the core perform a command that no request
+carried. `make signoff` builds its layout from synthesis on. Its candidate,
+run r14c (layout at 04275da, sign-off at 69e822b), routed clean and passed
+every function, logic, power, IR, DRC and LVS check in both configurations,
+but its clock tree has a late branch under the snapshot clock gate. Sign-off
+fails `electrical` in both configurations (335 ps of slew at the input of
+`clock_clone_24`, against 320 ps) and `slack` in `shift` at 800 ps
+(-31.7 ps on the reset pin's paths), and the own `clock-skew` check reads
+81.6 ps at SS against the specification's 30 ps (`runs/r14c.rst`). The
+block to integrate is release 1.3.
 
 Release 1.3 (commit 3e2faa3) is signed off in both grades. Its release
 build gave SIGNOFF PASS for `iksano_roi` (the specification's limits at
@@ -32,18 +38,22 @@ round at 8 ps. `signoff run ... --release` passed on the release build's
 database in both configurations. Release 1.3 keeps the RTL of release 1.1
 and 1.2 (frozen at commit 3dcd36e), release 1.2's outline, pins, macros,
 grid, placement and clock tree, and repairs and balances the block at
-800 ps from the clock tree stage on (`doc/release_notes.rst`). The commits
-after 3e2faa3 add documents, run records, revision 2 and the ECO, and
-change no file that the stages of release 1.3's layout read. Releases 1.2 (commit
-64a6875), 1.1 (97da30c) and 1.0 (0c306ce) passed their release runs as well
-and stay buildable from their own commits.
+800 ps from the clock tree stage on (`doc/release_notes.rst`). Releases 1.2
+(commit 64a6875), 1.1 (97da30c) and 1.0 (0c306ce) passed their release runs
+as well, and each release builds from its own commit (see Earlier releases
+below).
+
+The functional ECO that first carried revision 2 onto release 1.3's layout
+stays in `eco/`. The build no longer runs it, and it runs at commit 5ca5416
+(`make eco-patch` there), where its routing left corner-spacing markers
+(`runs/r14b.rst`, `runs/eco_route_trial.rst`).
 
 ## Targets and results
 
 Figures come from the release build of release 1.3 (`runs/release_1_3.rst`,
-commit 3e2faa3), the signed-off layout. Release 1.4's candidate read the
-same setup and hold within 1.5 ps (`runs/r14b.rst`). Figures that rest on the abstract SRAM models (timing
-through the SRAMs, power, IR drop) are estimates. Rows without a grade
+commit 3e2faa3), the signed-off layout. Run r14c, release 1.4's candidate,
+has its own table in `runs/r14c.rst`. Figures that rest on the abstract SRAM
+models (timing through the SRAMs, power, IR drop) are estimates. Rows without a grade
 column entry hold for the one layout.
 
 | target | specification | 1.125 GHz grade (`iksano_roi`) | 1.25 GHz grade (`iksano_roi_1250`) | check |
@@ -74,8 +84,13 @@ latency of 13 cycles against the bound of 16. The runs compare their
 results bit-exact with the Python reference model: every layer output that
 a case names, full map reads, track tables and weight words
 (`doc/verification.rst`). The bench of revision 2 adds a twelfth run,
-`test=error_irq`, and passed all twelve in both configurations on the RTL
-and on both netlists of release 1.4's candidate (run r14b).
+`test=error_irq`, and `test=reset_port` now also starts a register reset
+in each quarter of the first two `clk_reg` cycles of a request. All twelve
+passed in both configurations on the RTL and on both netlists of run r14c.
+Sign-off's size check holds the synthesized netlist to 1.5 times the
+specification's 50,000 planned cells. It read 49,598 cells (buffers and ties
+aside) of 53,114 on run r14c's netlist in both configurations, against
+75,000.
 
 ## What is closed and what is open
 
@@ -86,7 +101,8 @@ Closed:
 - Python reference model and the generated bench cases (`model/`,
   `tests/cases/`)
 - RTL of every unit with all eight SRAMs behind wrappers (`rtl/`), with
-  `PIXELS` = 4, frozen at commit 3dcd36e
+  `PIXELS` = 4: release 1.4's RTL, frozen at commit 04275da (releases 1.1
+  to 1.3 at commit 3dcd36e)
 - self-checking bench of twelve runs (eleven in release 1.3), which passes in `signoff` on the RTL
   and on both netlists in both configurations, with coverage (100% of lines,
   99.3% of branches) and mutants, two more runs of the core reset across the
@@ -107,22 +123,37 @@ Closed:
 - releases 1.0 to 1.2, each with its release run, and release 1.3 with its
   release build (`runs/`)
 
-- the specification's second revision in the model, cases, bench and
-  interface document, with the RTL change as `eco/register_file.patch`
-  (`make eco-rtl`), and the functional ECO stage in `eco/` with its own
-  hold check, frozen check and synthesis of the changed RTL
+- the specification's second revision in the RTL, model, cases, bench and
+  interface document, and the register adapter's capture of the command
+  fields with the request, with its bench step in `test=reset_port`
+  (`runs/request_reset.rst`)
+- the register port's rules on the clock ratio, on lowering `reg_req` and
+  on `reg_ack` during a register reset (interface document, Register port;
+  integration notes, Clocks and resets; `runs/register_port_audit.rst`)
 
 Open:
 
-- release 1.4 is not signed off: the ECO's detailed routing leaves
-  corner-spacing markers against the nets that it holds, so `routing` and
-  `drc` fail in both configurations (22 markers on r14b), and the routing
-  step, which now checks its result and routes again in rounds, stops
-  after three rounds with 10 markers left (six rounds left 8). `make signoff` therefore stops
-  at the ECO's detailed routing. The rows are in `signoff/pending`.
-- for release 1.4, `mutants` in sign-off, the own checks after sign-off,
-  the views and the LEF comparison with release 1.3 have not run on a
-  patched layout
+- release 1.4 is not signed off. On run r14c the snapshot clock gate's
+  subtree has a branch buffer at one end of its 146 um spread, and the
+  copies that the tree stage splits off hang on up to 108 um of wire. Its
+  far leaves arrive at up to 455.5 ps at SS where every other domain ends
+  by 410.8 ps, which sets the leaf balance's target late (438.8 ps). Sign-off
+  fails `electrical` (clock slew 335 ps at `clock_clone_24/A`, against
+  320 ps) in both configurations and `slack` in `shift` at 800 ps (-31.7 ps
+  on the reset pin's paths, whose budget starts at the later clock), and the
+  own `clock-skew` check reads 81.6, 89.2 and 95.6 ps at SS, TT and FF.
+  The tree stage needs a fix of that subtree and a new run from the tree
+  stage on (`runs/r14c.rst`).
+- for release 1.4, `--release`, the views and the LEF comparison with
+  release 1.3 have not run
+- the register port's adapter starts a request without waiting for its
+  synchronized acknowledge to fall. The documents' clock ratio (`clk_core`
+  at least three times `clk_reg`) and the 3-cycle bound on lowering
+  `reg_req` keep the port safe, and trials found no failure at the rated
+  clocks, but an adapter that waits would need neither rule
+  (`runs/register_port_audit.rst`). In four-state simulation an unknown
+  `reg_req` at the register reset's release keeps the adapter's request
+  flag unknown until `reg_req` has been low for 3 cycles.
 - the block has not been timed flat in a parent. Hold inside a block has
   read 4 to 6 ps worse there than alone; the block keeps +8.4 ps at FF.
 - the parent's share of the 3% IR limit is 0.47% at 1.25 GHz, against
@@ -130,8 +161,8 @@ Open:
 - the placement at 800 ps gave a clock tree with a slow branch (run g1), so
   the floorplan and placement stages keep the 1.125 GHz period. The cause in
   the tree builder was not traced.
-- the routed tree still needs the clock step: 56.9 ps of skew at SS before
-  it, 29 swaps to 26.2 ps. The two known causes are the estimate's clock
+- the routed tree still needs the clock step: in release 1.3, 56.9 ps of
+  skew at SS before it, 29 swaps to 26.2 ps. The two known causes are the estimate's clock
   capacitance, about 1.7 times the extracted one (`runs/clock_estimate.rst`),
   and the leaf balance that only delays leaves toward its 90th-percentile
   target. Run r5 (`runs/r5.rst`) tried a calibrated estimate and was not
@@ -177,18 +208,15 @@ packages and checks the rest.
 | `make report-route` | routed timing in each mode at SS and FF, and the routed picture |
 | `make doc-picture` | the layout picture of this README from the final database (needs ImageMagick) |
 | `make clock-estimate` | the tree stage's clock estimate against the extraction of the routed block, and the routed clock wire per layer |
-| `make route`, `make balance`, `make eco` | detailed routing, the clock step and the stage balance by threshold swaps on the routed block, and the routing ECO of the nets in `flow/eco_nets.tcl`, which build release 1.3's layout |
-| `make eco-rtl` | applies the specification's second revision (`eco/register_file.patch`) to a copy of the register file in `build/eco/rtl`, which the design files name |
-| `make eco-patch` | the functional ECO on release 1.3's final database: edits of `eco/error_irq.tcl`, placement in filler sites and incremental global routing (`eco/place.tcl`), hold of the changed paths on the global route, detailed routing of the changed nets with every other net held (`eco/route.tcl`), final database and GDS under `build/eco`, the frozen check's start copy and a synthesis of the changed RTL |
-| `make eco-timing` | hold (at least 8 ps at FF, both modes) and setup of every path through a net that the ECO changed, on sign-off's extraction of the grade |
-| `make signoff` | builds release 1.3's layout and the ECO to GDS, runs `signoff` under both configurations side by side (`signoff/iksano_roi.toml` at 1.125 GHz, `signoff/iksano_roi_1250.toml` at 1.25 GHz), the own checks below and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make route`, `make balance`, `make eco` | detailed routing, the clock step and the stage balance by threshold swaps on the routed block, and the routing ECO of the nets in `flow/eco_nets.tcl` (an empty list) |
+| `make signoff` | builds the layout to GDS, runs `signoff` under both configurations side by side (`signoff/iksano_roi.toml` at 1.125 GHz, `signoff/iksano_roi_1250.toml` at 1.25 GHz), the own checks below and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views under `build/flow/views` (one LEF, GDS, netlist, SPEF and Liberty set, and the constraints of each grade), each read back, and `make views-compare`, which holds every signal port of the Liberty models to the block within 3 ps |
 | `make views-lef-compare VIEWS_REFERENCE_LEF=...` | the LEF's outline and pins against another release's LEF |
 | `make grid-trial` | rebuilds the power grid on a routed database and solves its static drop at a sign-off run's instance power |
 | `make scan-shift`, `make reset-x` | scan shift simulation through all 16 chains of the final netlist, and the four-state reset simulation of the RTL |
 | `make slvt-share`, `make clock-skew`, `make stage-table`, `make check-final`, `make power-sources` | SLVT share, clock skew, insertion and slew at SS, TT and FF, post-route stage table, floorplan and fanout on the final database, and the IR feed points |
 | `make timing-correlation` | the project's own sessions' setup and hold slack beside sign-off's, within 0.5 ps |
-| `GRADE=iksano_roi` | runs `make stage-table`, `make timing-correlation` and `make eco-timing` at 888.88 ps against that grade's sign-off run; the default, `iksano_roi_1250`, runs them at 800 ps |
+| `GRADE=iksano_roi` | runs `make stage-table` and `make timing-correlation` at 888.88 ps against that grade's sign-off run; the default, `iksano_roi_1250`, runs them at 800 ps |
 | `make <check>-broken` | runs each own check on a damaged copy and passes only if the check fails |
 | `make doc/placed.png` | the layout picture of this file |
 | `python3 model/make_cases.py`, `python3 tests/make_reset_swap.py` | regenerate `tests/cases/` from the model, and the two cases of the core reset across the swap's crossing to `irq` |
@@ -205,6 +233,7 @@ or make an empty `build/`, and run `make signoff NUM_CORES=12`:
 | 1.3 | 3e2faa3 | the 1.25 GHz layout of revision 1, signed off in both grades |
 | 1.2 | 64a6875 | the 1.125 GHz layout of revision 1 |
 
-Release 1.4's `make signoff` builds release 1.3's layout on the way
-(`build/flow/final.odb`), from the same `rtl/`, `constraints/` and `flow/`
-files as commit 3e2faa3, before the ECO patches a copy of it.
+The functional ECO of revision 2 on release 1.3's layout runs at commit
+5ca5416, where `make signoff` builds release 1.3's layout and then the ECO
+(`make eco-patch`). Its scripts stay in `eco/` at later commits, outside the
+build and CI.
