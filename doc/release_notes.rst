@@ -51,8 +51,8 @@ Open items:
   input of ``clock_clone_24`` (limit 320 ps) in both configurations and
   ``slack`` in ``shift`` at 800 ps (-31.7 ps on the reset pin's paths), and
   the clock skew is 81.6 ps at SS against 30 ps.
-* ``--release``, the views and the LEF comparison with release 1.3 have not
-  run on a release 1.4 layout.
+* ``--release`` has not run on a release 1.4 layout. The views of run r14c
+  passed, and its LEF has release 1.3's outline and 327 pins.
 * The two control mutants that survive since release 1.2 cannot be killed
   by a test, because each changes the design only where its outputs are
   not used (Iksano-ROI verification, section Mutants).

@@ -96,12 +96,41 @@ bound in ``shift`` is one core period from the reference register's clock
 arrival, so the later tree took 43 ps from those paths, which read +29.1 ps
 at 800 ps in release 1.3 and -31.7 ps here.
 
-Two trials of the tree stage alone, on copies of this run's placement, did
-not change it: moving a clock gate's input one level up the tree when its
-flops' mean lay over 10 ps past the balance target found no such gate (the
-late leaves are a part of the snapshot subtree, not the whole), and
-``-balance_levels`` gave the same tree, since the gates hang on their own
-shallow tree. Neither was kept.
+Three trials of the tree stage alone, on copies of this run's placement,
+were judged on the tree stage's own report. None was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - leaf means before the balance, target
+     - balance buffers
+     - flops at SS: insertion mean, skew
+   * - this run
+     - 353.4 to 482.4 ps, 438.8 ps
+     - 1,201
+     - 432.1 ps, 78.7 ps
+   * - a clock gate's input moved one level up when its flops' mean lies
+       over 10 ps past the target
+     - the same (no gate qualified, since the late leaves are a part of the
+       snapshot subtree, not the whole)
+     - 1,201
+     - the same
+   * - ``-balance_levels`` in ``CTS_ARGS``
+     - the same (the gates hang on their own shallow tree)
+     - 1,201
+     - the same
+   * - each split copy placed halfway between its feeding buffer and the
+       centroid of its far half
+     - 353.4 to 450.8 ps, 429.2 ps
+     - 687
+     - 416.9 ps, 74.2 ps (40.7 ps at FF, against 58.5 ps)
+
+The last trial shortens the copies' input wires, but the tree stage's skew
+stays near 75 ps, because each balance buffer also loads the net above its
+leaf and slows the late leaves on it (the latest leaf went from 450.8 to
+480.7 ps over the balance rounds). It was not routed when this record was
+written.
 
 Figures
 -------
@@ -150,7 +179,20 @@ Scan: 16 chains shift the 664-bit pattern through (``make scan-shift``),
 with 599 or 600 flops on each ``clk_core`` chain and 91 on chain 15; chains
 0, 2, 5, 7, 10, 12 and 15 invert the pattern.
 
-Not run: ``--release``, the views (``make views`` had not finished when this
-record was written), and the LEF comparison with release 1.3.
+``make views`` wrote and read back every view, and ``make views-compare``
+passed::
+
+    views-compare ss: PASS, 321 ports compared (1282 figures, 2 held by the mode), worst optimism 2.1 ps (scan_out[6] early fall), limit 3.0 ps, 0 failures
+    views-compare ff: PASS, 321 ports compared (1282 figures, 2 held by the mode), worst optimism 1.2 ps (scan_out[9] early rise), limit 3.0 ps, 0 failures
+
+No build of release 1.3 was on this machine, so ``make views-lef-compare``
+took as its reference an abstract that ``write_abstract_lef`` wrote from
+release 1.3's floorplan database (``make floorplan`` at commit 3e2faa3),
+which places the pins that no later stage moves::
+
+    compare-lef: PASS, size 254.34 x 127.17 um and all 327 pins equal
+
+``make views-lef-compare-broken`` failed on its moved pin, as it must. Not
+run: ``--release``.
 
 The layout picture of this run is ``runs/r14c_routed.png``.

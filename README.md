@@ -144,8 +144,10 @@ Open:
   own `clock-skew` check reads 81.6, 89.2 and 95.6 ps at SS, TT and FF.
   The tree stage needs a fix of that subtree and a new run from the tree
   stage on (`runs/r14c.rst`).
-- for release 1.4, `--release`, the views and the LEF comparison with
-  release 1.3 have not run
+- for release 1.4, `--release` has not run. The views of run r14c passed
+  their read-back and comparison, and its LEF has release 1.3's outline and
+  327 pins (compared with an abstract of release 1.3's floorplan, since no
+  build of release 1.3 was at hand)
 - the register port's adapter starts a request without waiting for its
   synchronized acknowledge to fall. The documents' clock ratio (`clk_core`
   at least three times `clk_reg`) and the 3-cycle bound on lowering
