@@ -23,7 +23,9 @@ routing went through 18,181 markers after the first pass, then 2,068,
 ran on a fresh clone of commit 69e822b beside the project folder, with a
 copy of that build folder, whose stamps kept every stage, since no input of
 the layout changed between the two commits (23 min for both sign-off runs
-side by side).
+side by side). Its ``--record`` rewrote ``runs/signoff.csv`` in that
+clone. The file on main keeps release 1.3's figures, because a failed
+candidate is no reference for a release's ``record`` check.
 
 Sign-off's size check ran on the synthesized netlist first, in both
 configurations (``--only lock,size``), and again in the full runs::
