@@ -9,7 +9,9 @@ file, the core reset and the synchronizers alone in Icarus
 (``runs/register_port_audit/``, RTL of commit 04275da), and read every other
 path in ``rtl/`` that carries a flag with data. No gate-level netlist was
 simulated, and metastability was emulated as a synchronizer that resolves one
-cycle late (``+meta=1``).
+cycle late (``+meta=1``). The benches are trial code kept with this record. They
+repeat the top level's wiring of the adapter and the register file, and
+neither the project's bench nor CI runs them.
 
 The random bench ``xreg_tb.sv`` runs 3,000 to 4,000 accesses against a model
 of the registers, with register resets, core resets or both at their minimum
