@@ -11,6 +11,9 @@ target, and 1.25 GHz, both at the SS corner.
 
 ![Routed layout](doc/routed.png)
 
+The picture shows release 1.3's routed layout. Run r14c's is in
+`runs/r14c_routed.png`.
+
 Release 1.4 is not signed off. Its RTL (`rtl/`, commit 04275da) holds the
 specification's second revision (an error interrupt enable in `CONTROL[1]`
 and `ID` 0x524F4902) and a register adapter that takes the command fields
