@@ -50,7 +50,9 @@ Open items:
   410.8 ps. Sign-off fails ``electrical`` on 335 ps of clock slew at the
   input of ``clock_clone_24`` (limit 320 ps) in both configurations and
   ``slack`` in ``shift`` at 800 ps (-31.7 ps on the reset pin's paths), and
-  the clock skew is 81.6 ps at SS against 30 ps.
+  the clock skew is 81.6 ps at SS against 30 ps. Placing the tree stage's
+  split copies halfway to their loads met sign-off's slew and the shift
+  budget in a trial, and left 48.0 ps of skew (``runs/split_trial.rst``).
 * ``--release`` has not run on a release 1.4 layout. The views of run r14c
   passed, and its LEF has release 1.3's outline and 327 pins.
 * The two control mutants that survive since release 1.2 cannot be killed

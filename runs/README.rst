@@ -305,6 +305,11 @@ their own files. They are not flow runs and have no row above.
    * - trial
      - database
      - what it decided
+   * - split_trial
+     - r14c, placed
+     - split clock copies placed halfway to their loads: routed skew 48.0 ps
+       at SS (r14c 81.6 ps), sign-off's slew and the shift budget at 800 ps
+       met; not in the flow
    * - request_reset
      - none, bench only
      - the bench step of a register reset just after a request fails on the

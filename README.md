@@ -146,7 +146,10 @@ Open:
   on the reset pin's paths, whose budget starts at the later clock), and the
   own `clock-skew` check reads 81.6, 89.2 and 95.6 ps at SS, TT and FF.
   The tree stage needs a fix of that subtree and a new run from the tree
-  stage on (`runs/r14c.rst`).
+  stage on (`runs/r14c.rst`). A trial that places the split copies halfway
+  to their loads passed `electrical` and `slack` and brought the skew to
+  48.0 ps at SS, still over 30 ps, and is not in the flow
+  (`runs/split_trial.rst`).
 - for release 1.4, `--release` has not run. The views of run r14c passed
   their read-back and comparison, and its LEF has release 1.3's outline and
   327 pins (compared with an abstract of release 1.3's floorplan, since no
