@@ -131,8 +131,8 @@ were judged on the tree stage's own report. None was kept.
 The last trial shortens the copies' input wires, but the tree stage's skew
 stays near 75 ps, because each balance buffer also loads the net above its
 leaf and slows the late leaves on it (the latest leaf went from 450.8 to
-480.7 ps over the balance rounds). It was not routed when this record was
-written.
+480.7 ps over the balance rounds). Its routed result is in run
+split_trial.
 
 Figures
 -------
