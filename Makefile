@@ -8,7 +8,7 @@ FLOW_WORK := $(abspath $(FLOW_BUILD))
 RESULTS := $(FLOW_WORK)/results/asap7/iksano_roi/base
 FLOORPLAN_SCRIPTS := flow/config.mk flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan_stitch.tcl flow/trace.tcl
-CTS_SCRIPTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/balance_clock.tcl flow/clock_report.tcl
+CTS_SCRIPTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/gated_subtree.tcl flow/balance_clock.tcl flow/clock_report.tcl
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.

@@ -62,6 +62,9 @@ foreach entry $::sram_clock_pins {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Build the branch levels of widely spread clock-gate subtrees again
+source $::env(FLOW_SCRIPTS)/gated_subtree.tcl
+
 # Move upper tree buffers toward their loads
 # The tree builder left some branch buffers 60 to 80 um from the leaf buffers
 # that they drive (clkbuf_6_15__f_clk_core_regs), and those leaves came about
@@ -238,9 +241,12 @@ estimate_parasitics -placement
 # Some branch buffers drive leaf buffers spread over 60 to 150 um, and the
 # routed block read up to 98.9 ps of slew at TT at the far leaves of such a
 # net under the snapshot clock gate. Each upper net whose estimated slew at
-# a load exceeds 55 ps gets a copy of its driver at the centroid of its far
-# half, fed from the same input net, so that the tree keeps its depth. A net
-# fed by a clock gate is left alone, because a copy would load the gate.
+# a load exceeds 55 ps gets a copy of its driver for its far half, fed from
+# the same input net, so that the tree keeps its depth. The copy stands
+# halfway between the feeding buffer and the far half's centroid: at the
+# centroid, run r14c hung one copy on 108 um of wire, which read 335 ps of
+# slew at its input. A net fed by a clock gate is left alone, because a copy
+# would load the gate.
 set split_slew 55.0
 set clones 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -289,14 +295,14 @@ for {set round 1} {$round <= 3} {incr round} {
             puts [format "Clock net %s reads %.1f ps, fed by a clock gate or the port, not split" [$net getName] $worst_slew]
             continue
         }
-        lappend slow_nets [list $net $driver $feed_net $loads]
+        lappend slow_nets [list $net $driver $feed_net $feed_driver $loads]
     }
     if {[llength $slow_nets] == 0} {
         break
     }
 
     foreach entry $slow_nets {
-        lassign $entry net driver feed_net loads
+        lassign $entry net driver feed_net feed_driver loads
 
         # Order the loads along the longer side and move the far half
         set keyed {}
@@ -329,8 +335,14 @@ for {set round 1} {$round <= 3} {incr round} {
         set clone [odb::dbInst_create $block $master clock_clone_$clones]
         set clone_net [odb::dbNet_create $block clock_clone_net_$clones]
         $clone_net setSigType CLOCK
-        $clone setLocation [expr {int($sum_x / $count - [$master getWidth] / 2)}] \
-            [expr {int($sum_y / $count - [$master getHeight] / 2)}]
+
+        # Place the copy halfway between the feeding buffer and the far
+        # half's centroid, so that its input and output wires share the length
+        lassign [$feed_driver getAvgXY] found feed_x feed_y
+        set clone_x [expr {($feed_x + $sum_x / $count) / 2}]
+        set clone_y [expr {($feed_y + $sum_y / $count) / 2}]
+        $clone setLocation [expr {int($clone_x - [$master getWidth] / 2)}] \
+            [expr {int($clone_y - [$master getHeight] / 2)}]
         $clone setPlacementStatus PLACED
         foreach mterm [$master getMTerms] {
             if {[$mterm getSigType] ne "SIGNAL"} {
