@@ -313,6 +313,24 @@ root and balances it against the register tree with delay buffers. Each
 gate then drives a subtree of two to four levels. Leaf clusters hold at most
 10 sinks within 25 um.
 
+Below a clock gate the builder's branch buffers can stand far from the
+leaves that they serve. On the placement of release 1.4 it put the eight
+last branch buffers of the snapshot gate's subtree (780 flops, leaf buffers
+from x = 61 to 245 um) between x = 147 and 207 um, and one of them drove
+leaf buffers 111 um apart. Where a last branch net under a clock gate
+spreads its loads over more than 60 um, the post-tree hook builds that
+subtree's branch levels again (``flow/gated_subtree.tcl``). The loads of the
+last level are halved by count across the longer side of each part until
+there is one part for each branch buffer, and each load then moves to the
+part with the nearest centroid until none moves, so that a few far leaves
+get a part of their own. Each branch buffer drives one part from its
+centroid, and the level above groups those buffers the same way. The
+subtree keeps its buffers and its depth. On release 1.4's placement only
+the snapshot subtree qualifies, and the tree stage's skew at SS was
+47.5 ps with the rebuild and 74.2 ps without it (run tree_rebuild). The same rebuild of the ungated register
+tree made it later (78.6 ps), since its six levels came out with uneven
+loads, so the register tree keeps the builder's branches.
+
 The builder still leaves the mean arrival of its leaf clusters spread over
 about 85 ps at SS, because some of its lowest branch buffers drive leaves
 60 to 80 um away and the gated subtrees come out early. The post-tree hook
@@ -347,9 +365,12 @@ input and output wires share the length.
 Some upper nets spread their leaf buffers over 60 to 150 um, and in release
 1.1 the far inputs of such a net under the snapshot clock gate read 98.9 ps
 at TT. After the grouping, every upper net whose estimated slew exceeds
-55 ps at a load at SS is split. A copy of its driver is placed at the
-centroid of its far half and fed from the same net, so the tree keeps its
-depth, and the split repeats up to three times. A net fed by a clock gate or
+55 ps at a load at SS is split. A copy of its driver, fed from the same
+net so that the tree keeps its depth, takes the far half of the loads, and
+the split repeats up to three times. The copy stands halfway between the
+buffer that feeds it and the far half's centroid, so that its input and
+output wires share the length: at the centroid, run r14c hung one copy on
+108 um of wire, whose input read 335 ps of slew on the routed block. A net fed by a clock gate or
 by the port is reported and left alone, because a copy would load the gate.
 On release 1.1's placement (trial tree1), the split made 15 copies, and the
 worst estimated slew at TT fell to 42.8 ps at the register and SRAM clock

@@ -305,6 +305,11 @@ their own files. They are not flow runs and have no row above.
    * - trial
      - database
      - what it decided
+   * - tree_rebuild
+     - r14c, placed
+     - the snapshot gate's branch levels built again from its leaf buffers:
+       tree stage skew 47.5 ps at SS (r14c 78.7 ps, split_trial 74.2 ps);
+       the same rebuild of the register tree read 78.6 ps and was not taken
    * - split_trial
      - r14c, placed
      - split clock copies placed halfway to their loads: routed skew 48.0 ps
