@@ -370,7 +370,12 @@ net so that the tree keeps its depth, takes the far half of the loads, and
 the split repeats up to three times. The copy stands halfway between the
 buffer that feeds it and the far half's centroid, so that its input and
 output wires share the length: at the centroid, run r14c hung one copy on
-108 um of wire, whose input read 335 ps of slew on the routed block. A net fed by a clock gate or
+108 um of wire, whose input read 335 ps of slew on the routed block. The
+split does not reach a feeding net that the copies of several slow nets
+share: in run r14d eleven copies stood together 40 um from the register
+tree's branch buffer ``clkbuf_5_7_0_clk_core_regs``, and their inputs read
+up to 86.8 ps at TT on the routed block, over the 54 ps target (34 tree
+pins over it in all). A net fed by a clock gate or
 by the port is reported and left alone, because a copy would load the gate.
 On release 1.1's placement (trial tree1), the split made 15 copies, and the
 worst estimated slew at TT fell to 42.8 ps at the register and SRAM clock

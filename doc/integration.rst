@@ -11,15 +11,14 @@ up to 1.25 GHz in the 1.25 GHz grade (sign-off configuration
 ``iksano_roi_1250``), or at up to 1.125 GHz, the specification's target, in
 the 1.125 GHz grade (``iksano_roi``).
 
-Figures from a layout come from run release_1_3, the release build of
-release 1.3 at commit 3e2faa3, unless another run is named. Both
-configurations passed sign-off in that run. Every such figure rests on the
-abstract SRAM views, so it is an estimate.
-
-The specification's second revision, which release 1.4 will deliver on a
-new layout, changes one register, and the new layout stitches its scan
-chains anew (see Revision 2 below). Release 1.4 is not signed off yet, so
-release 1.3 is the block to integrate.
+Release 1.4 (commit 42d170e) is the block to integrate. It delivers the
+specification's second revision on a new layout, which changes one register
+and stitches the scan chains anew (see Revision 2 below). Figures from a
+layout come from run r14d, release 1.4's layout, where a section names it,
+and otherwise from run release_1_3, the release build of release 1.3 at
+commit 3e2faa3; each section says which. Both configurations passed
+sign-off in both runs. Every such figure rests on the abstract SRAM views,
+so it is an estimate.
 
 Clocks and resets
 -----------------
@@ -70,40 +69,42 @@ grades, because they do not depend on the period.
      - range at the SRAM clock pins, estimate (ps)
    * - ``clk_core``
      - SS
-     - 360.8
-     - 347.0 to 372.8
-     - 363.3 to 385.0
+     - 372.8
+     - 358.9 to 384.7
+     - 370.4 to 383.5
    * - ``clk_core``
      - TT
-     - 273.1
-     - 261.0 to 282.5
-     - 275.1 to 293.0
+     - 281.1
+     - 269.8 to 292.0
+     - 279.2 to 293.1
    * - ``clk_core``
      - FF
-     - 224.2
-     - 211.7 to 232.6
-     - 225.9 to 241.9
+     - 229.9
+     - 219.2 to 244.4
+     - 228.1 to 243.8
    * - ``clk_reg``
      - SS
-     - 73.8
-     - 73.1 to 75.4
+     - 75.1
+     - 74.3 to 76.5
      -
    * - ``clk_reg``
      - TT
-     - 54.3
-     - 53.6 to 56.0
+     - 55.3
+     - 54.3 to 56.8
      -
    * - ``clk_reg``
      - FF
-     - 43.0
-     - 42.2 to 44.7
+     - 43.6
+     - 42.5 to 45.3
      -
 
-The figures were measured by ``make clock-skew`` in run release_1_3 on the
-final database with the sign-off parasitics, in ``func``. Sign-off's port
-register skew in that run counts from the same mean (360.8 ps at SS).
-Release 1.2 read 364.5 ps at SS and 225.1 ps at FF. Note that the mean
-insertion of ``clk_core`` falls by 136.6 ps from SS to FF. If your tree is
+The figures were measured by ``make clock-skew`` in run r14d (release 1.4)
+on the final database with the sign-off parasitics, in ``func``. Sign-off's
+port register skew in that run counts from the same mean (372.8 ps at SS).
+Release 1.3 read 360.8 ps at SS and 224.2 ps at FF, so a parent balanced to
+release 1.3 sees release 1.4's registers 12.0 ps later at SS and 5.7 ps
+later at FF. Note that the mean insertion of ``clk_core`` falls by 142.9 ps
+from SS to FF. If your tree is
 balanced at one corner only, the residue at the other corner must fit your
 own port timing.
 
@@ -163,7 +164,8 @@ Revision 2
 Release 1.4 changes the register file and is laid out anew. Its ports,
 outline, pin order and timing budgets are release 1.3's, since the flow
 fixes them, so a parent built for release 1.3 takes it apart from this
-register change and the scan chains below.
+register change, the scan chains (section Test) and its clock insertion,
+12.0 ps later at SS (Clocks and resets).
 
 .. list-table::
    :header-rows: 1
@@ -264,31 +266,32 @@ modes, because hold does not depend on the period.
    :header-rows: 1
 
    * - corner
+     - worst hold slack, release 1.4 (ps)
      - worst hold slack, release 1.3 (ps)
-     - worst hold slack, release 1.2 (ps)
    * - SS
+     - +22.1
      - +22.8
-     - +10.6
    * - TT
+     - +20.7
      - +18.3
-     - +12.1
    * - FF
+     - +9.8
      - +8.4
-     - +7.8
 
-The worst path at FF is a scan hop inside the block, from
-``u_tracker/held_y[1]`` to ``u_operand_stage/buffer[0].set[3].word[83]``.
-Hold inside a block typically reads 4 to 6 ps worse when the block is timed
-flat, and the block keeps +8.4 ps for that. It has not been timed flat in a
+In release 1.3 the worst path at FF was a scan hop inside the block, from
+``u_tracker/held_y[1]`` to ``u_operand_stage/buffer[0].set[3].word[83]``;
+release 1.4's worst path was not traced here. Hold inside a block typically
+reads 4 to 6 ps worse when the block is timed flat, and release 1.4 keeps
++9.8 ps for that. It has not been timed flat in a
 parent, so time it flat, with its netlist and SPEF, before you rely on its
 hold, inside the block as well as at its ports.
 
 The budgets were checked with every input driven by ``BUFx2_ASAP7_75t_L`` and
 every output loaded with 5 fF. Drive each input at least that strongly, and
 keep each output's load at 5 fF or below, or time the port again with your
-own driver and load. Sign-off read 11.0 ps of skew across the ``clk_core``
-registers on port paths, and the ``clk_reg`` flops arrive within 2.5 ps of
-one another at every corner.
+own driver and load. Sign-off read 12.8 ps of skew across the ``clk_core``
+registers on port paths in release 1.4 (11.0 ps in release 1.3), and the
+``clk_reg`` flops arrive within 2.8 ps of one another at every corner.
 
 The SDC of each mode sources the sign-off command's ``sdc.tcl``, which places
 every port delay at the mean clock arrival of the block's registers. Outside
@@ -307,10 +310,9 @@ strobe ``scan_out`` within 4 ns of the clock edge.
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop
 passes its data on through its inverting output, so a chain with an odd
 number of flops delivers the shifted pattern inverted. The chain lengths
-follow the layout. The lengths below, which hold all 9,084 scan flops, were
-read by ``make scan-shift`` on the netlist of run release_1_2. In run
-release_1_3 the same check shifted its 664-bit pattern through all 16 chains
-of the new layout and passed.
+follow the layout. The lengths below, which hold all 9,085 scan flops of
+release 1.4, were read from the final database of run r14d, where ``make
+scan-shift`` shifted a 664-bit pattern through all 16 chains and passed.
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +321,11 @@ of the new layout and passed.
      - clock
      - flops per chain
      - pattern at ``scan_out``
-   * - 0, 2, 4, 6, 8, 10, 12
+   * - 0, 2, 5, 7, 10, 12
      - ``clk_core``
      - 599
      - inverted
-   * - 1, 3, 5, 7, 9, 11, 13, 14
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
      - ``clk_core``
      - 600
      - as shifted in
@@ -332,11 +334,9 @@ of the new layout and passed.
      - 91
      - inverted
 
-Release 1.4's layout stitches its chains anew, with one more flop (the
-``CONTROL[1]`` register). On the netlist of its candidate (run r14c) the
-``clk_core`` chains hold 599 or 600 flops and chain 15 holds 91, and chains
-0, 2, 5, 7, 10, 12 and 15 invert the pattern. A parent test built from
-the table above, which is release 1.3's, must take release 1.4's.
+Release 1.3 had 9,084 scan flops, with 599 on chains 0, 2, 4, 6, 8, 10 and
+12. Release 1.4 adds the ``CONTROL[1]`` register and stitches its chains
+anew, so a parent test built for release 1.3 must take this table.
 
 Capture has not been simulated, and no test patterns are delivered with the
 block.
@@ -431,20 +431,20 @@ the block's drop, and with it your share, depends on the grade.
      - block's drop on the worst rail, estimate
      - drop left to your grid up to the feed points
    * - 1.125 GHz
-     - 60.57 mW
+     - 61.27 mW
      - 38.8 mW
-     - 2.29% (16.0 mV)
-     - 0.71%
+     - 2.30% (16.1 mV)
+     - 0.70%
    * - 1.25 GHz
-     - 67.16 mW
+     - 67.94 mW
      - 43.0 mW
-     - 2.53% (17.7 mV)
-     - 0.47%
+     - 2.55% (17.8 mV)
+     - 0.45%
 
-Note that your share shrinks from 0.71% to 0.47% in the 1.25 GHz grade.
-Release 1.2 left 0.71%, as the 1.125 GHz grade does. If the 3% is to hold
-from your bumps to the cells with the block at 1.25 GHz, your grid may drop
-at most 0.47% up to the feed points.
+The figures are release 1.4's (run r14d). Note that your share shrinks from
+0.70% to 0.45% in the 1.25 GHz grade; release 1.3 left 0.71% and 0.47%. If
+the 3% is to hold from your bumps to the cells with the block at 1.25 GHz,
+your grid may drop at most 0.45% up to the feed points.
 
 The SRAM power counts the fakeram Liberty's own power on top of the macro
 power that the IR analysis is given. That is the specification's 2.0, 1.2
@@ -455,8 +455,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the final database under
-``build/flow/views/``, and ``make signoff`` runs it. The views of release 1.3
-were made by run release_1_3 at commit 3e2faa3. Both grades use the same
+``build/flow/views/``, and ``make signoff`` runs it. The views of release 1.4
+were made by run r14d at commit 73322dc. Both grades use the same
 views, except for the SDC and the stage table, of which there is one for each
 grade.
 
@@ -499,7 +499,10 @@ To check that the LEF of another release has the same outline and pins, run
 size and every pin's direction, use and shapes, and fails on any difference.
 On release 1.3's views against release 1.2's it read the same size and all
 327 pins (``compare-lef: PASS, size 254.34 x 127.17 um and all 327 pins
-equal``), run on release_1_3's build folder after the run.
+equal``), run on release_1_3's build folder after the run. Release 1.4's LEF
+(run r14d) read the same against an abstract written from release 1.3's
+floorplan database and against run r14c's LEF, since no build of release 1.3
+was on the machine.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -609,7 +612,9 @@ the same but for input setup at FF, 1.1 ps). ``make views-compare`` itself sets 
 reads release 1.1's models up to 76.8 ps optimistic at SS and 42.2 ps at FF.
 Release 1.3's models were compared on run release_1_3's database by ``make
 views-compare`` in the same way, and the record of that run gives their
-figures.
+figures. Release 1.4's models, on run r14d's database, read a worst
+optimism of 1.7 ps at SS (``map_rd_data[37]`` early fall) and 1.1 ps at FF
+(``wgt_tready`` early fall), against the limit of 3.0 ps.
 
 .. list-table::
    :header-rows: 1

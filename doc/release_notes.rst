@@ -1,20 +1,40 @@
 Iksano-ROI release notes
 ========================
 
-Release 1.4 (not signed off)
-----------------------------
+Release 1.4
+-----------
 
-Release 1.4 is to deliver the specification's second revision:
+Release 1.4 (commit 42d170e) delivers the specification's second revision:
 ``CONTROL[1]`` enables an error interrupt, ``irq`` also rises on a weight or
 pixel error flag while it is set, and ``ID`` reads 0x524F4902. It also takes
 the register port's command fields with the request, so that a register
 reset just after a request can no longer make the core perform a command
 that no request carried. Both changes are in ``rtl/`` (commit 04275da), and
-the block is laid out anew from synthesis on. Its candidate, run r14c
-(``runs/r14c.rst``), failed sign-off on its clock tree, so release 1.3 stays
-the signed-off release and no release 1.4 is delivered.
+the block is laid out anew from synthesis on, with release 1.3's outline,
+pins and timing budgets.
 
-What is in place on main:
+Its layout is run r14d (``runs/r14d.rst``): ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` at commit 73322dc, whose layout inputs the release
+commit keeps. Both configurations passed::
+
+    SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iksano_roi_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/NAME.toml --release -j 6`` then ran on a copy of that
+build folder, from a clean clone of the release commit 42d170e with the
+run's ``runs/signoff.csv``, for both configurations side by side::
+
+    SIGNOFF PASS iksano_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iksano_roi_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed but ``clock-skew``, which passed its skew limit
+(25.8, 22.2 and 25.2 ps at SS, TT and FF, against 30 ps) and failed the
+project's 54 ps target for the slew at the pins inside the clock tree at TT
+(86.8 ps); see the open items. The views passed their read-back and
+comparison (worst optimism 1.7 ps at SS, 1.1 ps at FF), and the LEF has
+release 1.3's outline and 327 pins.
+
+What changed:
 
 * ``rtl/register_file.v`` holds revision 2, and ``rtl/register_adapter.v``
   registers a new request only at an edge that also loads the command
@@ -31,33 +51,80 @@ What is in place on main:
   ``reg_req`` lowered within 3 ``clk_reg`` cycles of ``reg_ack``, and
   ``reg_ack`` ignored while ``rst_reg_n`` is low
   (``runs/register_port_audit.rst``).
+* The tree stage builds the branch levels of a clock-gate subtree again
+  from its leaf buffers where the tree builder left a last branch net
+  spread over more than 60 um (``flow/gated_subtree.tcl``), and places the
+  copies that split slow upper clock nets halfway between their feeding
+  buffer and their loads. On release 1.4's placement the first layout, run
+  r14c, had the snapshot gate's branch buffers bunched at one end of its
+  780 flops and failed sign-off on clock slew (335 ps) and on the reset
+  pins' shift budget at 800 ps, with 81.6 ps of skew (``runs/r14c.rst``).
+  With the change the tree stage read 47.5 ps of skew at SS instead of
+  78.7 ps (``runs/tree_rebuild.rst``), and the routed block 53.7 ps before
+  the clock step and 25.8 ps after sign-off's extraction.
+* The scan chains are stitched anew: 599 flops on chains 0, 2, 5, 7, 10 and
+  12, 600 on the other ``clk_core`` chains and 91 on chain 15, so chains 0,
+  2, 5, 7, 10, 12 and 15 invert the pattern (integration notes, Port
+  timing).
 * Sign-off's size check holds the synthesized netlist to 75,000 cells, 1.5
-  times the specification's 50,000, and read 49,598 in both
-  configurations.
+  times the specification's 50,000, and read 49,598.
 * The functional ECO that first carried the revision onto release 1.3's
   layout stays in ``eco/``, outside the build, and runs at commit 5ca5416.
 
-In run r14c the layout routed with no router marker and no judged deck
-marker, and both configurations passed every function, logic, power, IR,
-DRC and LVS check, with the bench (16 of 16), gatesim (24 of 24) and the
-mutants (30 of 30, 18 of 20). Setup at SS in ``func`` read +20.5 ps at
-800 ps and +104.2 ps at 888.88 ps, and hold at FF +8.9 ps.
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.3
+     - release 1.4
+   * - setup WNS in ``func`` at SS, 888.88 ps / 800 ps
+     - +83.6 / +12.1 ps
+     - +59.7 / +13.7 ps
+   * - setup WNS in ``shift`` at SS, 888.88 ps / 800 ps
+     - +118.0 / +29.1 ps
+     - +101.7 / +12.9 ps
+   * - hold WNS at SS / TT / FF
+     - +22.8 / +18.3 / +8.4 ps
+     - +22.1 / +20.7 / +9.8 ps
+   * - clock skew at SS / TT / FF, mean insertion at SS
+     - 25.9 / 21.5 / 20.9 ps, 360.8 ps
+     - 25.8 / 22.2 / 25.2 ps, 372.8 ps
+   * - clock slew at TT: register pins, tree pins
+     - 39.2, 49.4 ps
+     - 41.1, 86.8 ps
+   * - stage spread at 800 ps
+     - 91.0 ps against 96.0 ps
+     - 90.9 ps against 96.0 ps
+   * - SLVT share
+     - 6.2%
+     - 6.2%
+   * - placed cells (logic cells)
+     - 60,285 (49,604)
+     - 60,654 (49,598)
+   * - power at TT, 1.125 / 1.25 GHz
+     - 60.57 / 67.16 mW
+     - 61.27 / 67.94 mW
+   * - static IR drop, 1.125 / 1.25 GHz
+     - 2.29% / 2.53%
+     - 2.30% / 2.55%
 
 Open items:
 
-* The snapshot clock gate's subtree came out with a late far half: its
-  leaves arrive at up to 455.5 ps at SS, where every other domain ends by
-  410.8 ps. Sign-off fails ``electrical`` on 335 ps of clock slew at the
-  input of ``clock_clone_24`` (limit 320 ps) in both configurations and
-  ``slack`` in ``shift`` at 800 ps (-31.7 ps on the reset pin's paths), and
-  the clock skew is 81.6 ps at SS against 30 ps. Placing the tree stage's
-  split copies halfway to their loads met sign-off's slew and the shift
-  budget in a trial, and left 48.0 ps of skew (``runs/split_trial.rst``).
-* ``--release`` has not run on a release 1.4 layout. The views of run r14c
-  passed, and its LEF has release 1.3's outline and 327 pins.
+* The own ``clock-skew`` check fails on slew inside the clock tree: 34 of
+  its 4,981 pins read over the project's 54 ps at TT, up to 86.8 ps at the
+  inputs of eleven split copies that one register-tree branch buffer feeds
+  from 40 um away. Sign-off's 60 ps limit at the register and SRAM clock
+  pins holds (41.1 ps). The register tree's level-5 branch buffers stand 40
+  to 70 um from their leaves, and the split step did not split the copies'
+  shared feeding net. A fix needs a new run from the tree stage on.
+* The tree stage's leaf balance puts its buffers in front of a leaf net's
+  driver even where that net also feeds tree buffers, which delays every
+  leaf below that branch.
 * The two control mutants that survive since release 1.2 cannot be killed
   by a test, because each changes the design only where its outputs are
   not used (Iksano-ROI verification, section Mutants).
+* Release 1.3's open items on flat timing in a parent, the parent's IR share
+  at 1.25 GHz, the placement period, the clock step and the models stand.
 
 Release 1.3
 -----------

@@ -292,6 +292,21 @@ run that decided something is in its own file.
      - 53,114
      - 63,929 after routing
      - 31,255
+   * - r14d
+     - 73322dc (layout and sign-off); release 1.4 (42d170e)
+     - 4
+     - GDS, ``make signoff``: SIGNOFF PASS in both grades; own check
+       ``clock-skew`` FAIL on tree-pin slew at TT (86.8 ps against the
+       project's 54 ps), skew 25.8 ps at SS
+     - +13.7 at 800 ps, +59.7 at 888.88 ps (``func``); +12.9 in ``shift``
+       at 800 ps
+     - 0
+     - +22.1 (SS), +9.8 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 53,114
+     - 60,654 after routing
+     - 31,255
 
 Trials on a saved database
 --------------------------
