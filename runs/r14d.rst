@@ -173,6 +173,15 @@ their leaves; the rebuild of run tree_rebuild leaves that tree as the
 builder made it. Sign-off's clock-pin limit (60 ps) holds at every register
 and SRAM clock pin (41.1 ps at TT).
 
+A trial on this run's balanced block (trial code, not in the tree) moved
+``clkbuf_5_7_0``, ``clkbuf_5_6_0`` and ``clkbuf_5_4_0_clk_core_regs``
+halfway toward the centroids of their loads (18 um for the first),
+legalized them with every other cell locked and routed their input and
+output nets again.
+The detailed router worked over the whole block (2,261 markers at 30% of
+its first pass, 11 min in, 19 GB) and was stopped, so no figure came of
+it; a fix of these nets is left to a new run from the tree stage on.
+
 A clock ECO stage for the routed block, which puts buffers in front of the
 drivers of early leaves, was written and started on a copy of this run's
 routed block. It planned 334 buffers (leaf means at SS of 351.4 to
