@@ -89,6 +89,12 @@ module register_adapter (
     // The accept term is kept as one net, so that the synchronized acknowledge
     // drives one gate rather than every read data enable. It is not copied,
     // because copies of a synchronizer output could resolve differently.
+    // An accepted request raises reg_ack only while the master still holds it.
+    // A request that a register reset ended and the master still held is
+    // started again when the reset ends; if the master has lowered it before
+    // its acknowledge comes, no reg_ack is raised, so that acknowledge cannot
+    // reach the master's next request, which waits in the pins until the hold
+    // flag falls.
     assign accept = cross_req & ack_seen & ~core_blocked;
 
     always @(posedge clk_reg) begin
@@ -101,7 +107,7 @@ module register_adapter (
         end
         else if (accept) begin
             cross_req <= 1'b0;
-            reg_ack <= 1'b1;
+            reg_ack <= request_next;
         end
         else if (reg_ack & ~request_pin) begin
             reg_ack <= 1'b0;
