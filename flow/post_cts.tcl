@@ -245,11 +245,16 @@ estimate_parasitics -placement
 # the same input net, so that the tree keeps its depth. The copy stands
 # halfway between the feeding buffer and the far half's centroid: at the
 # centroid, run r14c hung one copy on 108 um of wire, which read 335 ps of
-# slew at its input. A net fed by a clock gate is left alone, because a copy
-# would load the gate.
+# slew at its input. The copies load the feeding net, so the rounds go on
+# until no upper net is slow: after three rounds, release 1.4's block kept
+# 16 buffers on clknet_5_7_0_clk_core_regs (81.5 ps here, 86.8 ps routed at
+# TT). A net fed by a clock gate is split only while the gate drives that
+# net's buffer alone, and its copy stands beside that buffer, so that the
+# gate's own wire does not grow.
 set split_slew 55.0
+set split_rounds 8
 set clones 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $split_rounds + 1} {incr round} {
     set slow_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -284,25 +289,40 @@ for {set round 1} {$round <= 3} {incr round} {
             }
         }
         set feed_driver "NULL"
+        set feed_loads 0
         if {$feed_net ne "NULL"} {
             foreach iterm [$feed_net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     set feed_driver $iterm
+                } elseif {[$iterm isInputSignal]} {
+                    incr feed_loads
                 }
             }
         }
-        if {$feed_driver eq "NULL" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
-            puts [format "Clock net %s reads %.1f ps, fed by a clock gate or the port, not split" [$net getName] $worst_slew]
+        if {$feed_driver eq "NULL"} {
+            puts [format "Clock net %s reads %.1f ps, fed by the port, not split" [$net getName] $worst_slew]
             continue
         }
-        lappend slow_nets [list $net $driver $feed_net $feed_driver $loads]
+        set feed_master [[$feed_driver getInst] getMaster]
+        set gate_fed [string match ICG* [$feed_master getName]]
+        if {!$gate_fed && ![string match BUF* [$feed_master getName]]} {
+            puts [format "Clock net %s reads %.1f ps, fed by %s, not split" [$net getName] $worst_slew [$feed_master getName]]
+            continue
+        }
+        if {$gate_fed && $feed_loads > 1} {
+            puts [format "Clock net %s reads %.1f ps, fed by a clock gate with %d loads, not split" [$net getName] \
+                $worst_slew $feed_loads]
+            continue
+        }
+        lappend slow_nets [list $net $driver $feed_net $feed_driver $loads $gate_fed]
     }
-    if {[llength $slow_nets] == 0} {
+    puts [format "Split round %d: %d upper clock nets over %.0f ps" $round [llength $slow_nets] $split_slew]
+    if {[llength $slow_nets] == 0 || $round > $split_rounds} {
         break
     }
 
     foreach entry $slow_nets {
-        lassign $entry net driver feed_net feed_driver loads
+        lassign $entry net driver feed_net feed_driver loads gate_fed
 
         # Order the loads along the longer side and move the far half
         set keyed {}
@@ -341,6 +361,10 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign [$feed_driver getAvgXY] found feed_x feed_y
         set clone_x [expr {($feed_x + $sum_x / $count) / 2}]
         set clone_y [expr {($feed_y + $sum_y / $count) / 2}]
+        if {$gate_fed} {
+            set clone_x $driver_x
+            set clone_y $driver_y
+        }
         $clone setLocation [expr {int($clone_x - [$master getWidth] / 2)}] \
             [expr {int($clone_y - [$master getHeight] / 2)}]
         $clone setPlacementStatus PLACED
@@ -365,6 +389,9 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
 }
 puts "Split slow upper clock nets with $clones copies of their drivers"
+if {[llength $slow_nets] > 0} {
+    puts [format "Split: %d upper clock nets still over %.0f ps after %d rounds" [llength $slow_nets] $split_slew $split_rounds]
+}
 
 # Delay the early leaves of the core tree
 source $::env(FLOW_SCRIPTS)/balance_clock.tcl
