@@ -445,6 +445,20 @@ ends.
      - covered
    * - in each cycle of a transfer between clocks
      - register
+     - ``test=reset_port``: ``held_reset 4 16 08 07 0a 00002143``
+     - the master holds an acknowledged read of ``GATE`` (0x5A) for 4 to 16
+       ``clk_reg`` cycles, and the reset starts 0.1 ns into each quarter of a
+       ``clk_reg`` cycle from the acknowledge to the fall of ``reg_req`` (546
+       trials). The master keeps
+       its request over the reset and waits for ``reg_ack`` low after lowering
+       it. A repeat of the held read may be acknowledged while it is held and
+       must return 0x5A. The next read of ``THRESHOLD`` must return 0x1234,
+       and a write of ``OFFSET`` must be acknowledged with zero read data and
+       read back, in either order. With an adapter that raises ``reg_ack`` for
+       every accepted request, the run fails from a hold of 8 cycles.
+     - covered
+   * - in each cycle of a transfer between clocks
+     - register
      - ``test=reset_cross``: ``swap_reset reg 0`` at the first swap, then
        ``irq_sweep``
      - ``swap_reset`` starts the register reset in the ``clk_reg`` cycle

@@ -783,7 +783,7 @@ def case_registers():
 
 
 def case_reset_port():
-    case = Case("reset_port", 300_000)
+    case = Case("reset_port", 500_000)
     bank, registers, words = identity_network()
 
     # Resets inside register handshakes
@@ -811,6 +811,16 @@ def case_reset_port():
     case.check_all_registers()
     case.line(f"request_reset {model.ADDRESS_STATUS:02x} {model.ADDRESS_THRESHOLD:02x} 00005a5a "
               f"{model.ADDRESS_OFFSET:02x} 00001234")
+    case.check_all_registers()
+
+    # A register reset while the master still holds an acknowledged read of GATE may repeat that read, but the
+    # repeat's acknowledge must not reach the read of THRESHOLD and the write of OFFSET that follow
+    case.log("register reset in each quarter of a held read of GATE, then a read and a write read back")
+    case.write(model.ADDRESS_GATE, 0x5A)
+    case.write(model.ADDRESS_THRESHOLD, 0x1234)
+    case.check_all_registers()
+    case.line(f"held_reset 4 16 {model.ADDRESS_GATE:02x} {model.ADDRESS_THRESHOLD:02x} {model.ADDRESS_OFFSET:02x} "
+              f"00002143")
     case.check_all_registers()
     case.core_reset()
     case.check_all_registers()

@@ -183,6 +183,7 @@ module iksano_roi_tb;
     longint reg_core_fall_edge = 0;
     longint reg_core_rise_edge = -1000;
     bit reg_ack_before = 1'b0;
+    bit reg_req_before = 1'b0;
     bit irq_before = 1'b0;
     longint irq_rise_core_edge = -1;
     longint irq_rise_reg_edge = -1;
@@ -211,7 +212,9 @@ module iksano_roi_tb;
                                              : reg_edge <= reg_core_rise_edge + 2;
         if (core_ready) begin
             // The adapter still answers during the first edges of its own reset, while the master has let go.
-            if (reg_ack === 1'b1 && !reg_ack_before && reg_req !== 1'b1
+            // Judge a new reg_ack against reg_req at the edge that raised it, one edge before this one, because
+            // a master that lowers reg_req without waiting for reg_ack may do so in between.
+            if (reg_ack === 1'b1 && !reg_ack_before && reg_req_before !== 1'b1
                     && !(reg_pin_low && reg_edge < reg_fall_edge + REG_BLOCK_EDGES)) begin
                 fail("reg_ack rose without a request");
             end
@@ -226,6 +229,7 @@ module iksano_roi_tb;
             end
         end
         reg_ack_before = (reg_ack === 1'b1);
+        reg_req_before = (reg_req === 1'b1);
         if (irq === 1'b1 && !irq_before) begin
             irq_rise_core_edge = core_edge;
             irq_rise_reg_edge = reg_edge;
@@ -1990,6 +1994,147 @@ module iksano_roi_tb;
                  test_name, core_edge, read_address, write_address, pin_address, performed_count);
     endtask
 
+    // Register reset while the master still holds a read that has been acknowledged. The master is not reset
+    // with the block, so it keeps reg_req and the command up for the whole hold, ignores reg_ack while
+    // rst_reg_n is low, and after lowering reg_req waits for reg_ack low before its next access. The held
+    // read may be performed and acknowledged again while it is held, but that acknowledge must not reach the
+    // read and the write that follow. The write goes first in odd quarters, so that both can meet it.
+    task automatic held_reset_trial(input int hold, input int quarter, input logic [7:0] held_address,
+                                    input logic [7:0] read_address, input logic [7:0] write_address,
+                                    input logic [31:0] write_value, output bit repeated);
+        realtime delay;
+        string trial;
+        int waited;
+        delay = 0.1 + quarter * REG_PERIOD / 4.0;
+        trial = $sformatf("read of 0x%02h held %0d cycles, reset %0.2f ns after reg_ack", held_address, hold, delay);
+        repeated = 1'b0;
+
+        // Read the held register
+        @(negedge clk_reg);
+        reg_req = 1'b1;
+        reg_wr = 1'b0;
+        reg_addr = held_address;
+        reg_wdata = '0;
+        waited = 0;
+        do begin
+            @(posedge clk_reg);
+            waited = waited + 1;
+        end while (reg_ack !== 1'b1 && waited <= REG_TIMEOUT);
+        if (reg_ack !== 1'b1) begin
+            fail($sformatf("no reg_ack for the read of 0x%02h to hold", held_address));
+        end
+        else if (reg_rdata !== saved_register[held_address]) begin
+            fail($sformatf("held read of 0x%02h gave 0x%08h, expected 0x%08h", held_address, reg_rdata,
+                           saved_register[held_address]));
+        end
+
+        // Reset in the given quarter of the hold, while the master keeps the request up
+        fork
+            begin
+                #(delay);
+                rst_reg_n = 1'b0;
+                repeat (REG_RESET_MIN) @(posedge clk_reg);
+                #1.0;
+                rst_reg_n = 1'b1;
+            end
+            begin
+                bit ack_before;
+                ack_before = 1'b1;
+                for (int edges = 1; edges <= hold + REG_TIMEOUT; edges++) begin
+                    @(posedge clk_reg);
+
+                    // Count a new reg_ack after the reset as a repeat of the held read
+                    if (rst_reg_n === 1'b1 && reg_ack === 1'b1 && !ack_before) begin
+                        repeated = 1'b1;
+                        if (reg_rdata !== saved_register[held_address]) begin
+                            fail($sformatf("%s: the repeat gave 0x%08h, expected 0x%08h", trial, reg_rdata,
+                                           saved_register[held_address]));
+                        end
+                    end
+                    ack_before = (reg_ack === 1'b1 || rst_reg_n !== 1'b1);
+
+                    // Lower the request after the hold, then wait for reg_ack low with the reset released
+                    if (edges == hold) begin
+                        @(negedge clk_reg);
+                        reg_req = 1'b0;
+                        reg_addr = '0;
+                    end
+                    else if (edges > hold && rst_reg_n === 1'b1 && reg_ack === 1'b0) begin
+                        break;
+                    end
+                end
+                if (reg_ack !== 1'b0) begin
+                    fail($sformatf("%s: reg_ack stuck high", trial));
+                end
+            end
+        join
+
+        // Read another register, and write one and read it back
+        if (quarter % 2 == 0) begin
+            held_reset_read(read_address, trial);
+            held_reset_write(write_address, write_value, trial);
+        end
+        else begin
+            held_reset_write(write_address, write_value, trial);
+            held_reset_read(read_address, trial);
+        end
+    endtask
+
+    task automatic held_reset_read(input logic [7:0] address, input string trial);
+        logic [31:0] data;
+        reg_read(address, data);
+        if (data !== saved_register[address]) begin
+            fail($sformatf("%s: the next read of 0x%02h gave 0x%08h, expected 0x%08h", trial, address, data,
+                           saved_register[address]));
+        end
+    endtask
+
+    // Write a register, read it back, and put back its value, so that each trial starts alike
+    task automatic held_reset_write(input logic [7:0] address, input logic [31:0] value, input string trial);
+        logic [31:0] data;
+        reg_write(address, value);
+        reg_read(address, data);
+        if (data !== value) begin
+            fail($sformatf("%s: 0x%02h reads 0x%08h after the next write of 0x%08h", trial, address, data, value));
+        end
+        if (data !== saved_register[address]) begin
+            reg_write(address, saved_register[address]);
+        end
+    endtask
+
+    // The reset starts in each quarter register cycle from the acknowledge of the held read to the fall of
+    // reg_req, for each hold from first to last register cycles
+    task automatic held_reset_sweep(input int first, input int last, input logic [7:0] held_address,
+                                    input logic [7:0] read_address, input logic [7:0] write_address,
+                                    input logic [31:0] write_value);
+        int trials;
+        int repeats;
+        wait_core_ready();
+        registers_save();
+        if (saved_register[held_address] === saved_register[read_address]
+                || saved_register[write_address] === write_value) begin
+            fail("held_reset: the registers and the written value must differ");
+        end
+
+        trials = 0;
+        repeats = 0;
+        for (int hold = first; hold <= last; hold++) begin
+            int hold_repeats;
+            hold_repeats = 0;
+            for (int quarter = 0; quarter < 4 * hold + 2; quarter++) begin
+                bit repeated;
+                held_reset_trial(hold, quarter, held_address, read_address, write_address, write_value, repeated);
+                hold_repeats = hold_repeats + repeated;
+            end
+            trials = trials + 4 * hold + 2;
+            repeats = repeats + hold_repeats;
+            $display("%s: edge %0d: read of 0x%02h held %0d register cycles after reg_ack, register reset in %0d quarters, the read acknowledged again in %0d",
+                     test_name, core_edge, held_address, hold, 4 * hold + 2, hold_repeats);
+        end
+        $display("%s: edge %0d: %0d register resets across a held read of 0x%02h, %0d repeats acknowledged while held, each followed by a read of 0x%02h and a write of 0x%02h read back",
+                 test_name, core_edge, trials, held_address, repeats, read_address, write_address);
+    endtask
+
     // Beats offered at every edge after a core reset are taken at the first edge at which the streams are ready
     task automatic first_beats(input bit pixel, input bit weight);
         longint ready_edge;
@@ -2456,6 +2601,19 @@ module iksano_roi_tb;
                 write_value = read_hex();
                 pin_address = read_hex();
                 request_reset_sweep(read_address, write_address, write_value, pin_address, read_hex());
+            end
+            "held_reset": begin
+                int first;
+                int last;
+                logic [7:0] held_address;
+                logic [7:0] read_address;
+                logic [7:0] write_address;
+                first = read_int();
+                last = read_int();
+                held_address = read_hex();
+                read_address = read_hex();
+                write_address = read_hex();
+                held_reset_sweep(first, last, held_address, read_address, write_address, read_hex());
             end
             "first_beats": begin
                 int pixel;
