@@ -220,8 +220,7 @@ The register port is a four-phase handshake on ``clk_reg``. The master raises
 ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata`` and holds them
 until ``reg_ack`` rises. The block raises ``reg_ack``, with ``reg_rdata``
 valid for a read (zero for a write). The master then lowers ``reg_req``, and
-the block lowers ``reg_ack``. Lower ``reg_req`` within 3 ``clk_reg`` cycles
-after ``reg_ack`` rises. A new request may start once ``reg_ack`` is low.
+the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
 ``reg_ack`` rises 4 to 6 ``clk_reg`` cycles after the ``clk_reg`` edge that
 first samples ``reg_req`` high with both clocks at their rated rates, and
 within 5 ``clk_reg`` cycles plus 6 ``clk_core`` cycles at any allowed ratio
@@ -234,10 +233,11 @@ handshake with no acknowledge once it reaches the adapter, 3 ``clk_reg``
 cycles after ``rst_reg_n`` falls. Until then ``reg_ack`` can still rise for
 the request in progress, so ignore ``reg_ack`` while ``rst_reg_n`` is low. A
 request that has already reached the core is performed there, and the master
-repeats it. A master that still holds ``reg_req`` after its acknowledge when
-a register reset ends has that access performed again, and can take its
-acknowledge for the next access, which is why ``reg_req`` must fall within 3
-cycles.
+repeats it. A request that the master still holds when a register reset ends,
+acknowledged or not, is performed again, and ``reg_ack`` rises for it only
+while the master still holds it. Once the master has lowered ``reg_req``, that
+acknowledge is dropped, and the master's next request waits until the repeat
+has ended and is then performed and acknowledged with its own data.
 
 Registers
 ---------
@@ -362,9 +362,9 @@ unchanged.
      - a bank holds a loaded tile, or a tile is running its layers (the
        decoder, tracker and map builder do not count)
 
-A read shows the flags of one ``clk_core`` edge. A stream beat shows in
-``STATUS[0]``, ``[1]``, ``[2]``, ``[4]`` and ``[7]`` from the second
-``clk_core`` edge at the latest, counting as edge 1 the edge that accepts it.
+A read takes all ``STATUS`` flags at one ``clk_core`` edge. Counting as edge
+1 the edge that accepts a stream beat, a read taken at edge 3 or later shows
+that beat in ``STATUS[0]``, ``[1]``, ``[2]``, ``[4]`` and ``[7]``.
 
 Interrupt
 ---------

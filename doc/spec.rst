@@ -372,17 +372,22 @@ set. A
 release write releases the front map only when it carries the front map's
 sequence number, so a repeated release has no second effect.
 
-At ``PIXELS`` = 4 the back map is written, and ``STATUS[5]`` set or the maps
-swapped, at most 5,927 ``clk_core`` cycles after the last feature bank write
-of the frame's last tile:
+At every accepted ``PIXELS`` the back map is written, and ``STATUS[5]`` set
+or the maps swapped, at most 5,927 ``clk_core`` cycles after the last feature
+bank write of the frame's last tile:
 
     5,927 = 4 + (1 + 64 x 12 + 1) + 32 x 26 + (16 x 4 + 1) + (1 + 9 x 19 + 255 x 16 + 3) + 1
 
 The terms are the decoder's start, its 64 pixels, 26 tracker cycles for each
 of up to 32 detections, the tracker's end-of-frame step over 16 tracks, the
-builder's nine sums and 255 words, and the swap. The decoder and tracker have
-finished the earlier tiles by then, because a tile's layers take longer than
-the decoding and tracking of one tile.
+builder's nine sums and 255 words, and the swap. None of them depends on
+``PIXELS``. The decoder and tracker have finished the earlier tiles by then,
+because a tile's layers take longer than the decoding and tracking of one
+tile. With the smallest layers (one input channel, one output channel in
+layers 1 and 2, four in layer 3) the three layers span at least 3,951 cycles
+at any accepted ``PIXELS`` (3,951 at 4, 3,957 at 2, 3,990 at 3 and 3,993 at
+5, from the span formula of section Schedule and throughput), and decoding
+and tracking one tile take at most 4 + 770 + 32 x 26 = 1,606 cycles.
 
 Each read on the offset-map port carries the front-map select of the cycle in
 which it was sampled, and is answered from that map. Until the first swap
@@ -512,10 +517,17 @@ carries data of the core before its reset. The adapter starts its next
 request without waiting to see the core's acknowledge fall, which takes up to
 4 ``clk_core`` cycles, so ``clk_core`` must run at least as fast as
 ``clk_reg``. A register reset can also end a request whose acknowledge is
-still on its way, which the adapter then takes for the next request. In
-trials of the register port alone this left acknowledges out of step at
-clock ratios up to 2.2, so ``clk_core`` must run at least three times as fast
-as ``clk_reg``.
+still on its way, which the adapter then takes for the next request unless
+``clk_core`` runs at least three times as fast as ``clk_reg`` (Iksano-ROI
+integration notes, section Clocks and resets).
+
+A register reset clears the adapter's registered request pin, so a request
+that the master still holds when the reset ends is taken as a new one and
+performed again. When its acknowledge comes back, the adapter raises
+``reg_ack`` only if the master still holds the request. A master that has
+already lowered it, and raised its next request, gets no acknowledge for the
+repeat, and the adapter takes the next request only once the repeat's
+handshake with the core has ended.
 
 The interrupt's pending flag, the error flags and both enables live in the
 core, which registers the interrupt level from them (see the interface
