@@ -1885,6 +1885,15 @@ module iksano_roi_tb;
         return address == 8'h01 || (address >= 8'h06 && address <= 8'h0B) || (address >= 8'h10 && address <= 8'h12);
     endfunction
 
+    // Hold rst_reg_n low for the minimum length, starting after a delay
+    task automatic reg_reset_after(input realtime delay);
+        #(delay);
+        rst_reg_n = 1'b0;
+        repeat (REG_RESET_MIN) @(posedge clk_reg);
+        #1.0;
+        rst_reg_n = 1'b1;
+    endtask
+
     // Register reset against the command fields of a request. The master raises the request just after a
     // register edge, and from the next edge on drives reg_req low with a write of another register, as a
     // master reset with the block may do. The core may perform the request that was made or nothing, so
@@ -1910,11 +1919,7 @@ module iksano_roi_tb;
         // Start the reset and change the command pins at the next edge
         fork
             begin
-                #(delay);
-                rst_reg_n = 1'b0;
-                repeat (REG_RESET_MIN) @(posedge clk_reg);
-                #1.0;
-                rst_reg_n = 1'b1;
+                reg_reset_after(delay);
             end
             begin
                 @(posedge clk_reg);
@@ -2031,11 +2036,7 @@ module iksano_roi_tb;
         // Reset in the given quarter of the hold, while the master keeps the request up
         fork
             begin
-                #(delay);
-                rst_reg_n = 1'b0;
-                repeat (REG_RESET_MIN) @(posedge clk_reg);
-                #1.0;
-                rst_reg_n = 1'b1;
+                reg_reset_after(delay);
             end
             begin
                 bit ack_before;
