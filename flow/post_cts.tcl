@@ -246,11 +246,9 @@ estimate_parasitics -placement
 # halfway between the feeding buffer and the far half's centroid: at the
 # centroid, run r14c hung one copy on 108 um of wire, which read 335 ps of
 # slew at its input. The copies load the feeding net, so the rounds go on
-# until no upper net is slow: after three rounds, release 1.4's block kept
-# 16 buffers on clknet_5_7_0_clk_core_regs (81.5 ps here, 86.8 ps routed at
-# TT). A net fed by a clock gate is split only while the gate drives that
-# net's buffer alone, and its copy stands beside that buffer, so that the
-# gate's own wire does not grow.
+# until no upper net is slow. A net fed by a clock gate is split only while
+# the gate drives that net's buffer alone, and its copy stands beside that
+# buffer, so that the gate's own wire does not grow.
 set split_slew 55.0
 set split_rounds 8
 set clones 0
@@ -387,11 +385,50 @@ for {set round 1} {$round <= $split_rounds + 1} {incr round} {
     }
     detailed_placement
     estimate_parasitics -placement
+
+    # Time the edited tree afresh
+    # The copies are made by database edits, after which the slews read here
+    # were those of an earlier state. Without this, release 1.4's tree stage
+    # made 69 copies and still left clknet_5_7_0_clk_core_regs at 81.5 ps
+    # (86.8 ps routed at TT), and on release 1.5's placement the step made 54
+    # and left six nets at 65 to 85 ps. With fresh slews it made 13.
+    sta::delays_invalid
+    sta::find_delays
 }
 puts "Split slow upper clock nets with $clones copies of their drivers"
 if {[llength $slow_nets] > 0} {
     puts [format "Split: %d upper clock nets still over %.0f ps after %d rounds" [llength $slow_nets] $split_slew $split_rounds]
 }
+
+# Upsize slow clock gates
+# An ICGx1 drives its subtree's top buffer at up to 87 ps of slew at SS, and
+# the snapshot gate's 780 flops came about 30 ps after the rest of the tree,
+# which the leaf balance cannot take back. An ICGx2 there moved them about
+# 24 ps earlier on the tree stage's estimate.
+set gates 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match ICGx1_* $name]} {
+        continue
+    }
+    set worst 0.0
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+        }
+    }
+    if {$worst > $split_slew} {
+        replace_cell [sta::find_instance [$inst getName]] [regsub {^ICGx1_} $name ICGx2_]
+        puts [format "Clock gate %s reads %.1f ps at its loads, upsized" [$inst getName] $worst]
+        incr gates
+    }
+}
+puts "Upsized $gates clock gates"
+estimate_parasitics -placement
 
 # Delay the early leaves of the core tree
 source $::env(FLOW_SCRIPTS)/balance_clock.tcl
