@@ -339,7 +339,9 @@ percentile of the leaf means as the target and puts BUFx2 buffers in front
 of each earlier leaf's driver, one per round, until every leaf lies within
 12 ps of the target. About 520 buffers bring the skew at the flops from
 87 ps to 51 ps at SS before repair. The late tenth of the leaves is not
-touched, so it sets the remaining skew.
+touched, so it sets the remaining skew. Where an early leaf net also feeds
+tree buffers, the buffer goes in front of that net's registers alone, since
+buffering its driver delays every leaf below it as well.
 
 The tree stage's transition target is 54 ps at TT at every pin of the tree,
 10% under sign-off's 60 ps limit for clock pins. The far-pin groups and the
@@ -367,21 +369,24 @@ Some upper nets spread their leaf buffers over 60 to 150 um, and in release
 at TT. After the grouping, every upper net whose estimated slew exceeds
 55 ps at a load at SS is split. A copy of its driver, fed from the same
 net so that the tree keeps its depth, takes the far half of the loads, and
-the split repeats up to three times. The copy stands halfway between the
-buffer that feeds it and the far half's centroid, so that its input and
-output wires share the length: at the centroid, run r14c hung one copy on
-108 um of wire, whose input read 335 ps of slew on the routed block. The
-split does not reach a feeding net that the copies of several slow nets
-share: in run r14d eleven copies stood together 40 um from the register
-tree's branch buffer ``clkbuf_5_7_0_clk_core_regs``, and their inputs read
-up to 86.8 ps at TT on the routed block, over the 54 ps target (34 tree
-pins over it in all). A net fed by a clock gate or
-by the port is reported and left alone, because a copy would load the gate.
-On release 1.1's placement (trial tree1), the split made 15 copies, and the
-worst estimated slew at TT fell to 42.8 ps at the register and SRAM clock
-pins and 47.2 ps inside the tree. The port's own input pin reads 76.6 ps on
-the estimate, which comes from the port driver that the constraints assume.
-The balancing comes after both steps.
+the split repeats until no upper net is over 55 ps, for up to eight rounds.
+The copies are made by database edits, so the delays are found again after
+each round: without that, the next round read the slews of an earlier state
+and the split left upper nets at 65 to 85 ps (run tree_split). The copy
+stands halfway between the buffer that feeds it and the far half's centroid,
+so that its input and output wires share the length: at the centroid, run
+r14c hung one copy on 108 um of wire, whose input read 335 ps of slew on the
+routed block. A net fed by a clock gate is split only while the gate drives
+that net's buffer alone, and then its copy stands beside that buffer, so
+that the gate's own wire does not grow. A net fed by the port is reported
+and left alone. The port's own input pin reads about 108 ps on the SS
+estimate, which comes from the port driver that the constraints assume.
+
+Each ICGx1 whose gated net reads over 55 ps at SS then becomes an ICGx2. The
+snapshot gate drives its subtree's top buffer at about 87 ps on the estimate
+with an ICGx1, and its 780 flops came last in the tree, where the leaf
+balance cannot reach them. An ICGx2 moves them about 24 ps earlier. The
+leaf balancing comes after these steps.
 
 After the tree is built, the constraints are read again with the tree in
 place, so that the port budgets count from the mean clock arrival at the
