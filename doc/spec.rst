@@ -623,9 +623,11 @@ to spare the target is about 87 ps.
 RTL freeze
 ----------
 
-The RTL of release 1.4 is frozen at commit 04275da, which holds revision 2
-and the register adapter's capture of the command fields with the request.
-Releases 1.1 to 1.3 were built from the RTL of commit 3dcd36e. A change to
+The RTL of release 1.5 is frozen at commit ba56ee8, which holds revision 2,
+the register adapter's capture of the command fields with the request, and
+its acknowledge only for a request that the master still holds. Release 1.4
+was built from the RTL of commit 04275da, and releases 1.1 to 1.3 from that
+of commit 3dcd36e. A change to
 ``rtl/`` needs a new run of the whole flow and of sign-off. Every release
 keeps a core of 250.02 x 125.01 um inside a die of 254.34 x 127.17 um
 (Iksano-ROI floorplan, section Outline).

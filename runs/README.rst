@@ -320,6 +320,18 @@ their own files. They are not flow runs and have no row above.
    * - trial
      - database
      - what it decided
+   * - tree_split
+     - r15, placed
+     - the split step finds the delays again after each round (13 copies
+       instead of 54, no upper net of two or more loads over 55 ps at SS),
+       the leaf balance buffers only the registers of a leaf net that also
+       feeds tree buffers, and slow ICGx1 clock gates become ICGx2 (the
+       snapshot subtree about 24 ps earlier)
+   * - held_reset
+     - none, bench only
+     - the bench step of a register reset across a held, acknowledged read
+       fails on the adapter before commit ba56ee8 (120 of 546 trials) and
+       passes on ba56ee8
    * - tree_rebuild
      - r14c, placed
      - the snapshot gate's branch levels built again from its leaf buffers:
