@@ -25,6 +25,11 @@ RTL, flow, sign-off configurations and records. Release 1.4 was then built
 as a new layout from its own RTL, so rows 74, 76 and 77 hold for the ECO
 steps in ``eco/`` only, which the build no longer runs, and the chain of
 row 78 is the new layout's (Iksano-ROI integration notes, section Test).
+Rows 79 to 88 come from the review of release 1.5's changes: the register
+adapter's acknowledge of a request held across a register reset, and the
+tree stage's split, clock gate upsizing and leaf balance. The reviewer read
+the requirements and the changed sections of the interface, specification
+and floorplan documents only.
 
 .. list-table::
    :header-rows: 1
@@ -679,3 +684,116 @@ row 78 is the new layout's (Iksano-ROI integration notes, section Test).
        polarity from the chain table.
      - ``make scan-shift`` on the ECO netlist of the development database:
        chain 12 has 600 flops and passes the pattern as shifted in
+   * - 79
+     - The master lowers ``reg_req`` as the repeat's acknowledge arrives. If
+       the adapter loaded ``reg_ack`` from its registered request pin alone,
+       ``reg_ack`` would rise one edge after ``reg_req`` fell and the master's
+       next request would take it, with the repeat's data. A master that
+       lowers and raises ``reg_req`` again between two edges would pass a
+       check of the level alone.
+     - serious
+     - Wrong for the RTL, whose ``reg_ack`` comes from ``reg_req`` as
+       sampled at the acknowledge's own edge and-ed with the registered
+       request pin, which stays low from the first edge that samples
+       ``reg_req`` low while the command fields are held. The specification
+       (Register port crossing) and the interface (Register port) now state
+       the rule edge by edge.
+     - ``test=reset_port`` ``held_reset``: 546 placements of the reset over
+       holds of 4 to 16 cycles, the next request raised at the first edge
+       that samples ``reg_ack`` low; passes on commit ba56ee8 and fails on
+       the adapter before it (``runs/held_reset.rst``)
+   * - 80
+     - A request that waits behind a dropped repeat is acknowledged later
+       than the interface's 4 to 6 cycles from its first sample, and the end
+       of the repeat was not defined.
+     - moderate
+     - The interface says that the next request is taken 2 ``clk_reg``
+       cycles after the repeat's core acknowledge reaches the adapter, and
+       gives up to 12 cycles from its first sample at the rated rates. The
+       figure is derived from the adapter's logic (the repeat's acknowledge
+       at most 6 cycles after it was taken, the next request sampled at the
+       earliest 2 cycles after that, and its own 4 to 6 cycles).
+     - derived, not measured: ``held_reset`` checks data and acknowledges,
+       not this latency
+   * - 81
+     - The end of a register reset is not defined at the port, so whether a
+       request held near the rise of ``rst_reg_n`` is repeated is not
+       either.
+     - moderate
+     - The interface says that the adapter leaves the reset 3 ``clk_reg``
+       cycles after ``rst_reg_n`` rises (its three-stage synchronizer) and
+       that a request held at the next edge is taken as new.
+     - ``held_reset`` places the reset's start in every quarter cycle of the
+       hold, so its end falls before, at and after the fall of ``reg_req``
+   * - 82
+     - Below a clock ratio of 3, a stale core acknowledge would reach the
+       repeat, against the interface's "performed again".
+     - moderate
+     - Wrong for the allowed clocks: the integration notes (Clocks and
+       resets) require ``clk_core`` at least three times as fast as
+       ``clk_reg``, and the specification refers to that rule. An adapter
+       that waits for the core to be idle after a register reset would drop
+       the rule; it is listed as open in the README.
+     - both grades' bench runs at their rated clocks
+       (``runs/register_port_audit.rst`` for the ratio)
+   * - 83
+     - A master that holds a write through the reset and also repeats it, as
+       the interface tells a master whose request reached the core, can
+       have the write performed three times.
+     - moderate
+     - The interface now says that a master that holds its request through
+       the reset must not repeat it. Repeating a write is harmless for the
+       configuration registers, and ``MAP_RELEASE`` and ``IRQ_ACK`` carry
+       the sequence number; a repeated ``ERROR_CLEAR`` clears again any
+       flag set in between (integration notes, Register accesses).
+     - ``held_reset`` (a held read); a held write is not tested
+   * - 84
+     - The slew target and the own check are set at TT, while the
+       requirements ask for the tree to meet the limit at the slow corner.
+     - serious
+     - Wrong for this design: the requirement applies where the SDC limits
+       the slew on clock paths, and the constraints set no such limit.
+       Sign-off's clock slew limit is 60 ps at TT. ``make clock-skew`` reads
+       every tree pin at SS, TT and FF in both modes and holds TT to 54 ps,
+       and the tree stage steers by SS estimates.
+     - ``make clock-skew`` in run r15 (``runs/r15.rst``)
+   * - 85
+     - The port net reads about 108 ps at SS on the estimate, so the split
+       could never reach its stop condition, and the end after eight rounds
+       was not said.
+     - serious
+     - The split counts upper nets with two or more loads only, so the port
+       net (one load) does not hold it; the floorplan document now says so
+       and that the stage reports the nets left after eight rounds. The
+       port pin's slew follows the port driver that the constraints assume,
+       and the routed block reads it at TT in ``make clock-skew``.
+     - run r15's tree stage: the split stopped in its third round with no
+       net left; ``make clock-skew`` in run r15
+   * - 86
+     - A split under a clock gate doubles the gate's load before the ICGx2
+       step, and the nets of the clock gates' own tree are never checked by
+       the split.
+     - moderate
+     - The ICGx2 step reads the gated net after the split, so a doubled load
+       is upsized. The gates' own tree is left to the builder and read on
+       the routed block by ``make clock-skew``; the floorplan document says
+       so and words the rule as a net whose driver is fed by a gate.
+     - run r15's tree stage (two gates upsized, no gate-fed net split);
+       ``make clock-skew`` in run r15
+   * - 87
+     - The leaf balance's BUFx2 in front of the registers alone has no rule
+       for SRAM clock pins and no slew check.
+     - moderate
+     - The buffer takes every sink of the net that the balance times,
+       SRAM clock pins with the registers, at their centroid. Its slew is
+       read on the routed block by ``make clock-skew`` (register, SRAM and
+       tree pins).
+     - run r15: two such buffers; ``make clock-skew``
+   * - 88
+     - The clock step's description counts 12 SLVT buffers after the step
+       where it names 10 swaps.
+     - minor
+     - The counts are gone from the floorplan document, since release 1.2's
+       database is not on this machine to trace them, and the sentence says
+       which cells keep another flavour than LVT.
+     - none

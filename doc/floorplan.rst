@@ -369,17 +369,20 @@ Some upper nets spread their leaf buffers over 60 to 150 um, and in release
 at TT. After the grouping, every upper net whose estimated slew exceeds
 55 ps at a load at SS is split. A copy of its driver, fed from the same
 net so that the tree keeps its depth, takes the far half of the loads, and
-the split repeats until no upper net is over 55 ps, for up to eight rounds.
+the split repeats until no upper net with two or more loads is over 55 ps,
+for up to eight rounds, after which the stage reports the nets left.
 The copies are made by database edits, so the delays are found again after
 each round: without that, the next round read the slews of an earlier state
 and the split left upper nets at 65 to 85 ps (run tree_split). The copy
 stands halfway between the buffer that feeds it and the far half's centroid,
 so that its input and output wires share the length: at the centroid, run
 r14c hung one copy on 108 um of wire, whose input read 335 ps of slew on the
-routed block. A net fed by a clock gate is split only while the gate drives
-that net's buffer alone, and then its copy stands beside that buffer, so
-that the gate's own wire does not grow. A net fed by the port is reported
-and left alone. The port's own input pin reads about 108 ps on the SS
+routed block. A net whose driver is fed by a clock gate is split only while
+the gate drives that driver alone, and then the copy stands beside the
+driver, so that the gate's own wire does not grow. A net whose driver is fed
+by the port is reported and left alone, and so are the nets of the clock
+gates' own tree, whose loads are gates. ``make clock-skew`` reads every pin
+of the routed tree, these included. The port's own input pin reads about 108 ps on the SS
 estimate, which comes from the port driver that the constraints assume.
 
 Each ICGx1 whose gated net reads over 55 ps at SS then becomes an ICGx2. The
@@ -445,8 +448,8 @@ gates' tree, two buffers inside gated subtrees and a driver copy. It slowed 11 t
 ``u_tracker`` gate's subtree (its first buffer and three of its leaves), the
 snapshot clock gate, two upper branch buffers, a driver copy and three
 far-pin buffers. Every other clock cell stays LVT, the flavour of the tree
-builder, so after the step the cells that drive clock nets in both trees
-are 2,016 LVT, 12 SLVT and 10 RVT buffers and 30 LVT and 1 RVT clock gates.
+builder, or the SLVT of a buffer that the tree stage's repair put on the
+port net.
 
 The step reads both corners in one session in ``func``. Each corner's
 midpoint arrival is taken from the latest and earliest arrivals, divided by

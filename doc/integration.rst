@@ -196,7 +196,11 @@ Write the configuration registers only at the times that the interface
 document allows (Iksano-ROI interface, section Where requests meet). A
 request that is pending when either reset asserts is completed or repeated as
 the interface document says, and ``MAP_RELEASE`` and ``IRQ_ACK`` are safe to
-repeat because they carry the sequence number.
+repeat because they carry the sequence number. A master that keeps its
+request up through a register reset has it performed again and must not
+repeat it itself. A repeated ``ERROR_CLEAR`` clears again any error flag
+that was set between the two, so read ``STATUS`` after a register reset
+that met an ``ERROR_CLEAR``.
 
 Port timing
 -----------

@@ -233,11 +233,17 @@ handshake with no acknowledge once it reaches the adapter, 3 ``clk_reg``
 cycles after ``rst_reg_n`` falls. Until then ``reg_ack`` can still rise for
 the request in progress, so ignore ``reg_ack`` while ``rst_reg_n`` is low. A
 request that has already reached the core is performed there, and the master
-repeats it. A request that the master still holds when a register reset ends,
-acknowledged or not, is performed again, and ``reg_ack`` rises for it only
-while the master still holds it. Once the master has lowered ``reg_req``, that
-acknowledge is dropped, and the master's next request waits until the repeat
-has ended and is then performed and acknowledged with its own data.
+repeats it. The adapter leaves a register reset 3 ``clk_reg`` cycles after
+``rst_reg_n`` rises. A request that the master holds at the next
+``clk_reg`` edge, acknowledged or not, is taken as a new one and performed
+again, so a master that holds its request through the reset must not
+repeat it. ``reg_ack`` rises for the repeat only at an edge that samples
+``reg_req`` high, and only if no edge since the repeat was taken has sampled
+it low. Otherwise the repeat's acknowledge is dropped, and the master's next
+request is taken 2 ``clk_reg`` cycles after the core's acknowledge of the
+repeat has reached the adapter. Its ``reg_ack`` then rises as for any
+request, which at the rated rates is up to 12 ``clk_reg`` cycles after the
+edge that first samples it.
 
 Registers
 ---------

@@ -523,11 +523,14 @@ integration notes, section Clocks and resets).
 
 A register reset clears the adapter's registered request pin, so a request
 that the master still holds when the reset ends is taken as a new one and
-performed again. When its acknowledge comes back, the adapter raises
-``reg_ack`` only if the master still holds the request. A master that has
-already lowered it, and raised its next request, gets no acknowledge for the
-repeat, and the adapter takes the next request only once the repeat's
-handshake with the core has ended.
+performed again. When its acknowledge comes back, the adapter loads
+``reg_ack`` from ``reg_req`` as sampled at that edge, and-ed with the
+registered request pin, which falls at the first edge that samples
+``reg_req`` low and stays low while the command fields are held. A master
+that has lowered the request, and perhaps raised its next one, therefore
+gets no acknowledge for the repeat. The adapter takes the next request at
+the second edge after it has accepted the repeat's acknowledge, when the
+hold on the command fields has fallen.
 
 The interrupt's pending flag, the error flags and both enables live in the
 core, which registers the interrupt level from them (see the interface
