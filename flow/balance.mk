@@ -21,8 +21,11 @@ BALANCE_FLOP_SETUP_GUARD := 60
 BALANCE_SETUP_MARGIN := 5
 
 # Clock step
+# Release 1.5's routed block needed more than 40 steps: they took the skew
+# from 51.5 to 29.9 ps at SS, still falling by about 0.3 ps a step, which
+# make clock-skew read as 30.7 ps against its 30 ps limit.
 BALANCE_CLOCK_TARGET := 24
-BALANCE_CLOCK_STEPS := 40
+BALANCE_CLOCK_STEPS := 80
 BALANCE_CLOCK_SLEW := 54
 BALANCE_CLOCK_SETUP_FLOOR := 30
 BALANCE_CLOCK_HOLD_FLOOR := 0
