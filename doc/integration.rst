@@ -11,10 +11,12 @@ up to 1.25 GHz in the 1.25 GHz grade (sign-off configuration
 ``iksano_roi_1250``), or at up to 1.125 GHz, the specification's target, in
 the 1.125 GHz grade (``iksano_roi``).
 
-Release 1.4 (commit 42d170e) is the block to integrate. It delivers the
-specification's second revision on a new layout, which changes one register
-and stitches the scan chains anew (see Revision 2 below). Figures from a
-layout come from run r14d, release 1.4's layout, where a section names it,
+Release 1.5 (commit e4195f6) is the block to integrate. It delivers the
+specification's second revision (see Revision 2 below) with the register
+port's acknowledge given only to a request that the master still holds
+(section Register accesses), on a new layout. Figures from a layout come
+from run r15, release 1.5's layout, where a section names it, then from
+run r14d, release 1.4's layout,
 and otherwise from run release_1_3, the release build of release 1.3 at
 commit 3e2faa3; each section says which. Both configurations passed
 sign-off in both runs. Every such figure rests on the abstract SRAM views,
@@ -69,41 +71,41 @@ grades, because they do not depend on the period.
      - range at the SRAM clock pins, estimate (ps)
    * - ``clk_core``
      - SS
-     - 372.8
-     - 358.9 to 384.7
-     - 370.4 to 383.5
+     - 369.2
+     - 354.4 to 380.1
+     - 370.7 to 394.3
    * - ``clk_core``
      - TT
-     - 281.1
-     - 269.8 to 292.0
-     - 279.2 to 293.1
+     - 278.6
+     - 266.1 to 288.6
+     - 279.7 to 298.1
    * - ``clk_core``
      - FF
-     - 229.9
-     - 219.2 to 244.4
-     - 228.1 to 243.8
+     - 228.1
+     - 215.9 to 238.0
+     - 228.9 to 244.5
    * - ``clk_reg``
      - SS
-     - 75.1
-     - 74.3 to 76.5
+     - 74.2
+     - 73.5 to 75.3
      -
    * - ``clk_reg``
      - TT
-     - 55.3
-     - 54.3 to 56.8
+     - 54.6
+     - 53.9 to 55.7
      -
    * - ``clk_reg``
      - FF
-     - 43.6
-     - 42.5 to 45.3
+     - 43.1
+     - 42.3 to 44.3
      -
 
-The figures were measured by ``make clock-skew`` in run r14d (release 1.4)
+The figures were measured by ``make clock-skew`` in run r15 (release 1.5)
 on the final database with the sign-off parasitics, in ``func``. Sign-off's
-port register skew in that run counts from the same mean (372.8 ps at SS).
-Release 1.3 read 360.8 ps at SS and 224.2 ps at FF, so a parent balanced to
-release 1.3 sees release 1.4's registers 12.0 ps later at SS and 5.7 ps
-later at FF. Note that the mean insertion of ``clk_core`` falls by 142.9 ps
+port register skew in that run counts from the same mean (369.2 ps at SS).
+Release 1.4 read 372.8 ps at SS and 229.9 ps at FF, so a parent balanced to
+release 1.4 sees release 1.5's registers 3.6 ps earlier at SS and 1.8 ps
+earlier at FF. Note that the mean insertion of ``clk_core`` falls by 142.9 ps
 from SS to FF. If your tree is
 balanced at one corner only, the residue at the other corner must fit your
 own port timing.
@@ -160,6 +162,11 @@ control holds the front map. Weight loads are accepted only between frames.
 
 Revision 2
 ----------
+
+Release 1.5 keeps release 1.4's registers, ports, pins, outline, budgets
+and scan chains. It changes the register port's behaviour over a register
+reset only (Register accesses below), and its clock insertion is its own
+(Clocks and resets).
 
 Release 1.4 changes the register file and is laid out anew. Its ports,
 outline, pin order and timing budgets are release 1.3's, since the flow
@@ -270,31 +277,32 @@ modes, because hold does not depend on the period.
    :header-rows: 1
 
    * - corner
+     - worst hold slack, release 1.5 (ps)
      - worst hold slack, release 1.4 (ps)
-     - worst hold slack, release 1.3 (ps)
    * - SS
+     - +15.8
      - +22.1
-     - +22.8
    * - TT
+     - +15.5
      - +20.7
-     - +18.3
    * - FF
+     - +9.6
      - +9.8
-     - +8.4
 
 In release 1.3 the worst path at FF was a scan hop inside the block, from
 ``u_tracker/held_y[1]`` to ``u_operand_stage/buffer[0].set[3].word[83]``;
-release 1.4's worst path was not traced here. Hold inside a block typically
-reads 4 to 6 ps worse when the block is timed flat, and release 1.4 keeps
-+9.8 ps for that. It has not been timed flat in a
+in release 1.5 the worst hold path at SS and TT is the scan input hop from
+``scan_in[11]`` to ``u_operand_stage/weight_word[107]``, and the one at FF
+was not traced here. Hold inside a block typically reads 4 to 6 ps worse
+when the block is timed flat, and release 1.5 keeps +9.6 ps for that. It has not been timed flat in a
 parent, so time it flat, with its netlist and SPEF, before you rely on its
 hold, inside the block as well as at its ports.
 
 The budgets were checked with every input driven by ``BUFx2_ASAP7_75t_L`` and
 every output loaded with 5 fF. Drive each input at least that strongly, and
 keep each output's load at 5 fF or below, or time the port again with your
-own driver and load. Sign-off read 12.8 ps of skew across the ``clk_core``
-registers on port paths in release 1.4 (11.0 ps in release 1.3), and the
+own driver and load. Sign-off read 10.8 ps of skew across the ``clk_core``
+registers on port paths in release 1.5 (12.8 ps in release 1.4), and the
 ``clk_reg`` flops arrive within 2.8 ps of one another at every corner.
 
 The SDC of each mode sources the sign-off command's ``sdc.tcl``, which places
@@ -315,8 +323,9 @@ The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop
 passes its data on through its inverting output, so a chain with an odd
 number of flops delivers the shifted pattern inverted. The chain lengths
 follow the layout. The lengths below, which hold all 9,085 scan flops of
-release 1.4, were read from the final database of run r14d, where ``make
-scan-shift`` shifted a 664-bit pattern through all 16 chains and passed.
+releases 1.4 and 1.5, were read from the final databases of runs r14d and
+r15, where ``make scan-shift`` shifted a 664-bit pattern through all 16
+chains and passed.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,87 @@
 Iksano-ROI release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 (commit e4195f6) mends the register port: a register reset
+clears the adapter's registered request pin, so a request that the master
+still holds when the reset ends is performed again, and its acknowledge
+could reach the master's next access (a read of ``THRESHOLD`` returned
+``GATE``'s value). The adapter now raises ``reg_ack`` only for a request
+that the master still holds (``rtl/register_adapter.v``, commit ba56ee8),
+and the interface's rule to lower ``reg_req`` within 3 ``clk_reg`` cycles
+is gone. The block is laid out anew from synthesis on, with release 1.2's
+outline, pins and timing budgets.
+
+Its layout is run r15 (``runs/r15.rst``): ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` at commit 8451229, whose layout inputs the release
+commit keeps. Both configurations passed, and every own check passed::
+
+    SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iksano_roi_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The views passed their read-back and comparison (worst optimism 1.9 ps at
+SS, 1.3 ps at FF), and ``make views-lef-compare`` read release 1.4's outline
+and all 327 pins.
+
+What changed:
+
+* ``test=reset_port`` holds an acknowledged read 4 to 16 ``clk_reg`` cycles
+  over a register reset started in each quarter cycle, then reads another
+  register and writes one back (546 trials). It fails on release 1.4's
+  adapter and passes on release 1.5's (``runs/held_reset.rst``).
+* The tree stage finds the delays again after each round of the split of
+  slow upper clock nets. It had read stale slews: release 1.4's tree kept
+  16 loads on ``clknet_5_7_0_clk_core_regs``, 86.8 ps at TT routed. The leaf
+  balance buffers only the registers of a leaf net that also feeds tree
+  buffers, and ICGx1 clock gates whose gated net reads over 55 ps become
+  ICGx2 (``runs/tree_split.rst``). The clock step may take 80 steps.
+* The scan chains are those of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.4
+     - release 1.5
+   * - setup WNS in ``func`` at SS, 888.88 ps / 800 ps
+     - +59.7 / +13.7 ps
+     - +101.9 / +26.8 ps
+   * - setup WNS in ``shift`` at SS, 888.88 ps / 800 ps
+     - +101.7 / +12.9 ps
+     - +89.1 / +0.2 ps
+   * - hold WNS at SS / TT / FF
+     - +22.1 / +20.7 / +9.8 ps
+     - +15.8 / +15.5 / +9.6 ps
+   * - clock skew at SS / TT / FF, mean insertion at SS
+     - 25.8 / 22.2 / 25.2 ps, 372.8 ps
+     - 25.7 / 22.5 / 22.0 ps, 369.2 ps
+   * - clock slew at TT: register pins, tree pins
+     - 41.1, 86.8 ps
+     - 47.5, 52.4 ps
+   * - stage spread at 800 ps
+     - 90.9 ps against 96.0 ps
+     - 90.6 ps against 96.0 ps
+   * - SLVT share
+     - 6.2%
+     - 6.5%
+   * - power at TT, 1.125 / 1.25 GHz
+     - 61.27 / 67.94 mW
+     - 60.79 / 67.41 mW
+   * - static IR drop, 1.125 / 1.25 GHz
+     - 2.30% / 2.55%
+     - 2.29% / 2.54%
+
+Open items:
+
+* The reset pins' shift budget at 800 ps holds by 0.2 ps at SS.
+* The latency of a request that waits behind a dropped repeat is derived,
+  not measured, and a held write over a register reset is not tested.
+* Release 1.4's open items on flat timing in a parent, the parent's IR share
+  at 1.25 GHz, the placement period, the clock step, the models and the two
+  surviving control mutants stand.
+
 Release 1.4
 -----------
 

@@ -308,6 +308,21 @@ run that decided something is in its own file.
      - 60,654 after routing
      - 31,255
 
+   * - r15
+     - 8451229 (layout and sign-off); release 1.5 (e4195f6)
+     - 4
+     - GDS, ``make signoff``: SIGNOFF PASS in both grades, every own check
+       passed; skew 25.7 ps at SS, tree-pin slew 52.4 ps at TT
+     - +26.8 at 800 ps, +101.9 at 888.88 ps (``func``); +0.2 in ``shift``
+       at 800 ps
+     - 0
+     - +15.8 (SS), +9.6 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 53,116
+     - 60,278 logic cells after routing
+     - 31,255
+
 Trials on a saved database
 --------------------------
 

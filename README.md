@@ -11,41 +11,35 @@ target, and 1.25 GHz, both at the SS corner.
 
 ![Routed layout](doc/routed.png)
 
-The picture shows release 1.4's routed layout (run r14d). Run r14c's is in
+The picture shows release 1.5's routed layout (run r15). Run r14c's is in
 `runs/r14c_routed.png`.
 
-Release 1.4 (commit 42d170e) is the block to integrate. Its RTL (`rtl/`,
-frozen at commit 04275da) holds the specification's second revision (an
-error interrupt enable in `CONTROL[1]` and `ID` 0x524F4902) and a register
-adapter that takes the command fields at the edge that takes the request,
-so that a register reset just after a request can no longer make the core
-perform a command that no request carried. It is laid out anew from
-synthesis on. Its layout, run r14d (`make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record` at commit 73322dc, whose layout inputs the release
-commit keeps), gave SIGNOFF PASS for `iksano_roi` (the specification's
-limits at 888.88 ps) and for `iksano_roi_1250` (the same limits at 800 ps)
-(`runs/r14d.rst`). `signoff run ... --release` on that database, from a clean clone of the
-release commit, passed in both configurations (29 passed each). Of the own checks, every one passed
-except `clock-skew`: the skew is 25.8, 22.2 and 25.2 ps at SS, TT and FF
-against 30 ps, but 34 pins inside the clock tree, on five nets, read up to
-86.8 ps of slew at TT against the project's 54 ps target for tree pins (see
-Open). The sign-off command's clock slew limit, 60 ps at every
-register and SRAM clock pin, holds at 41.1 ps.
+Release 1.5 (commit e4195f6) is the block to integrate. Its RTL (`rtl/`,
+frozen at commit ba56ee8) holds the specification's second revision and a
+register adapter that raises `reg_ack` only for a request that the master
+still holds, so a request that a register reset makes the block perform
+again can no longer pass its acknowledge to the master's next access
+(`runs/held_reset.rst`). It is laid out anew from synthesis on, with
+release 1.2's outline, pins and budgets. Its layout, run r15 (`make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record` at commit 8451229, whose layout inputs
+the release commit keeps), gave SIGNOFF PASS for `iksano_roi` (the
+specification's limits at 888.88 ps) and for `iksano_roi_1250` (the same
+limits at 800 ps), and every own check passed (`runs/r15.rst`), the clock
+tree's slew included: 52.4 ps at the worst tree pin at TT against the
+project's 54 ps. `signoff run ... --release` on that database from a clean
+clone of the release commit is reported below.
 
-The new layout needed a change of the tree stage. On release 1.4's
-placement the tree builder left the snapshot clock gate's last branch
-buffers bunched at one end of its 780 flops, so run r14c, the first layout
-of this RTL, failed sign-off on clock slew and on the reset pins' shift
-budget and read 81.6 ps of skew (`runs/r14c.rst`). The tree stage now builds
-such a subtree's branch levels again from its leaf buffers and places split
-clock copies halfway to their loads (`runs/tree_rebuild.rst`,
-`runs/split_trial.rst`).
+The tree stage changed for this layout (`runs/tree_split.rst`): the split of
+slow upper clock nets finds the delays again after each round (it had read
+stale slews, which left release 1.4's tree at 86.8 ps), the leaf balance
+buffers only the registers of a leaf net that also feeds tree buffers, and
+slow ICGx1 clock gates become ICGx2. The clock step may take 80 steps.
 
-Release 1.3 (commit 3e2faa3) was the release before: revision 1 of the
-register file, signed off in both grades (`runs/release_1_3.rst`). Releases
-1.2 (commit 64a6875), 1.1 (97da30c) and 1.0 (0c306ce) passed their release
-runs as well, and each release builds from its own commit (see Earlier
-releases below).
+Release 1.4 (commit 42d170e) was the release before: revision 2, signed
+off in both grades, with the own `clock-skew` check failing on tree-pin
+slew (`runs/r14d.rst`). Releases 1.3 (commit 3e2faa3), 1.2 (64a6875), 1.1
+(97da30c) and 1.0 (0c306ce) passed their release runs as well, and each
+release builds from its own commit (see Earlier releases below).
 
 The functional ECO that first carried revision 2 onto release 1.3's layout
 stays in `eco/`. The build no longer runs it, and it runs at commit 5ca5416
@@ -54,33 +48,33 @@ stays in `eco/`. The build no longer runs it, and it runs at commit 5ca5416
 
 ## Targets and results
 
-Figures come from run r14d (`runs/r14d.rst`), release 1.4's layout, and its
-sign-off runs at commit 73322dc. Figures that rest on the abstract SRAM
+Figures come from run r15 (`runs/r15.rst`), release 1.5's layout, and its
+sign-off runs at commit 8451229. Figures that rest on the abstract SRAM
 models (timing through the SRAMs, power, IR drop) are estimates. Rows
 without a grade column entry hold for the one layout.
 
 | target | specification | 1.125 GHz grade (`iksano_roi`) | 1.25 GHz grade (`iksano_roi_1250`) | check |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 888.88 ps (faster grade 800 ps) | +59.7 ps setup, extracted (TNS 0) | +13.7 ps setup, extracted (TNS 0) | `signoff` slack |
-| hold | met at FF | +9.8 ps at FF, +22.1 ps at SS | the same | `signoff` slack |
-| scan shift at 100 MHz | met | +101.7 ps setup at SS | +12.9 ps setup at SS; 16 chains shift a pattern through | `signoff`, `make scan-shift` |
-| placed cells | about 50,000 | 60,654 after routing (49,598 logic cells) | | `signoff` placement |
+| core clock at SS, 0.63 V, 100 C | 888.88 ps (faster grade 800 ps) | +101.9 ps setup, extracted (TNS 0) | +26.8 ps setup, extracted (TNS 0) | `signoff` slack |
+| hold | met at FF | +9.6 ps at FF, +15.8 ps at SS | the same | `signoff` slack |
+| scan shift at 100 MHz | met | +89.1 ps setup at SS | +0.2 ps setup at SS (the reset pin's bound); 16 chains shift a pattern through | `signoff`, `make scan-shift` |
+| placed cells | about 50,000 | 60,278 logic cells after routing | | `signoff` placement |
 | pixels in parallel | 2 to 8, nearest 50,000 placed cells | 4 | | `runs/trial_netlist.rst` |
 | cycles per pixel group, 16-to-16 layer | at most 288 | 288 (72 x 4) | 288 | bench `test=workload` |
 | requantizer latency | at most 16 cycles | 13 | 13 | bench `test=workload` |
-| stage balance | slack spread within 12% of the period | 90.9 ps against 106.6 ps | 90.9 ps against 96.0 ps: multiply 178.8 ps, the other stages 87.9 to 95.7 ps | `make stage-table` |
+| stage balance | slack spread within 12% of the period | 90.6 ps against 106.6 ps | 90.6 ps against 96.0 ps | `make stage-table` |
 | register fanout | at most 24 sinks | worst 24 sinks | | `make check-final` |
-| utilization at the floorplan | 54% | 54.0% with release 1.2's fixed outline (57.4% after routing) | | `signoff` placement |
-| SLVT share | at most 28% of cells | 6.2% | | `make slvt-share` |
-| clock skew and insertion | under 30 ps, about 300 ps | 25.8, 22.2 and 25.2 ps at SS, TT and FF; 358.9 to 384.7 ps at SS (mean 372.8) | | `make clock-skew` |
-| clock slew | at most 60 ps at TT (project: 54 ps at every tree pin) | 41.1 ps at the register clock pins, 37.2 ps at the SRAM clock pins; inside the tree 86.8 ps, over the project's target (see Open) | | `signoff` clocks, `make clock-skew` |
-| port register skew | within the bar of `signoff` | 12.8 ps | 12.8 ps | `signoff` clocks |
-| static IR drop | at most 3% per rail | 2.30% (16.1 mV) | 2.55% (17.8 mV) | `signoff` ir |
+| utilization at the floorplan | 54% | 54.0% with release 1.2's fixed outline | | `signoff` placement |
+| SLVT share | at most 28% of cells | 6.5% | | `make slvt-share` |
+| clock skew and insertion | under 30 ps, about 300 ps | 25.7, 22.5 and 22.0 ps at SS, TT and FF; 354.4 to 380.1 ps at SS (mean 369.2) | | `make clock-skew` |
+| clock slew | at most 60 ps at TT (project: 54 ps at every tree pin) | 47.5 ps at the register clock pins, 47.1 ps at the SRAM clock pins, 52.4 ps inside the tree | | `signoff` clocks, `make clock-skew` |
+| port register skew | within the bar of `signoff` | 10.8 ps | 10.8 ps | `signoff` clocks |
+| static IR drop | at most 3% per rail | 2.29% (16.0 mV) | 2.54% (17.8 mV) | `signoff` ir |
 | DRC, LVS | clean | no marker beyond a stock block's; LVS clean | the same | `signoff` drc, lvs |
-| power at TT | | 61.27 mW (38.8 mW of it in the SRAMs) | 67.94 mW (43.0 mW in the SRAMs) | `signoff` power |
+| power at TT | | 60.79 mW (38.8 mW of it in the SRAMs) | 67.41 mW (43.0 mW in the SRAMs) | `signoff` power |
 | outline | 2:1 | core 250.02 x 125.01 um, die 254.34 x 127.17 um (32,344 um2), as in release 1.2 | | `signoff` placement and goals |
 
-Acceptance of release 1.4 rests on the bench, which ran its twelve runs in
+Acceptance of release 1.5 rests on the bench, which ran its twelve runs in
 the `bench` check of both configurations, at 888.89 ps and at 800 ps, on
 the RTL and on both netlists in `gatesim` (16 of 16 and 24 of 24 items).
 Run `test=workload` measured a requantizer latency of 13 cycles against the
@@ -88,10 +82,10 @@ bound of 16. The runs compare their results bit-exact with the Python
 reference model: every layer output that a case names, full map reads,
 track tables and weight words (`doc/verification.rst`). Revision 2 adds the
 run `test=error_irq`, and `test=reset_port` also starts a register reset in
-each quarter of the first two `clk_reg` cycles of a request. Sign-off's size
-check holds the synthesized netlist to 1.5 times the specification's
-50,000 planned cells: it read 49,598 cells (buffers and ties aside) of
-53,114, against 75,000.
+each quarter of the first two `clk_reg` cycles of a request and across a
+held, acknowledged request. Sign-off's size check holds the synthesized
+netlist to 1.5 times the specification's 50,000 planned cells: it read
+49,600 cells (buffers and ties aside) of 53,116, against 75,000.
 
 ## What is closed and what is open
 
@@ -102,8 +96,8 @@ Closed:
 - Python reference model and the generated bench cases (`model/`,
   `tests/cases/`)
 - RTL of every unit with all eight SRAMs behind wrappers (`rtl/`), with
-  `PIXELS` = 4: release 1.4's RTL, frozen at commit 04275da (releases 1.1
-  to 1.3 at commit 3dcd36e)
+  `PIXELS` = 4: release 1.5's RTL, frozen at commit ba56ee8 (release 1.4
+  at commit 04275da, releases 1.1 to 1.3 at commit 3dcd36e)
 - self-checking bench of twelve runs (eleven in release 1.3), which passes in `signoff` on the RTL
   and on both netlists in both configurations, with coverage (100% of lines,
   99.3% of branches) and mutants, two more runs of the core reset across the
@@ -122,50 +116,45 @@ Closed:
   four-state reset, SLVT share, clock skew and slew, stage table, floorplan
   and fanout, and the correlation of the project's sessions with sign-off
 - releases 1.0 to 1.2, each with its release run, release 1.3 with its
-  release build, and release 1.4 with its layout run r14d (`runs/`)
+  release build, release 1.4 with its layout run r14d, and release 1.5 with
+  its layout run r15 (`runs/`)
+- the register adapter's acknowledge only for a request that the master
+  still holds, with its bench step `held_reset` in `test=reset_port`
+  (`runs/held_reset.rst`), laid out and signed off in both grades, every
+  own check passing
 - the specification's second revision in the RTL, model, cases, bench and
   interface document, and the register adapter's capture of the command
   fields with the request, with its bench step in `test=reset_port`
   (`runs/request_reset.rst`), laid out and signed off in both grades
-- the register port's rules on the clock ratio, on lowering `reg_req` and
-  on `reg_ack` during a register reset (interface document, Register port;
-  integration notes, Clocks and resets; `runs/register_port_audit.rst`)
+- the register port's rules on the clock ratio and on `reg_ack` during a
+  register reset, and what a request still held when a register reset ends
+  does (interface document, Register port; integration notes, Clocks and
+  resets; `runs/register_port_audit.rst`)
 
 Open:
 
-- the own `clock-skew` check fails on release 1.4's tree-pin slew at TT.
-  The register tree's branch buffer `clkbuf_5_7_0_clk_core_regs` drives
-  eleven split clock copies that stand together 40 um from it, halfway to
-  their leaves, and their inputs read 80.9 to 86.8 ps; those of
-  `clkbuf_5_6_0_clk_core_regs` read up to 60.7 ps. In all 34 of the
-  clock tree's 4,981 pins read over 54 ps at TT in `func`, on five nets
-  (19 over 60 ps, all on those two). The
-  project's target is 54 ps at every tree pin at TT; sign-off's 60 ps at
-  the register and SRAM clock pins holds (41.1 ps). The split step
-  did not split the copies' shared feeding net, and the register tree's
-  level-5 branch buffers stand 40 to 70 um from their leaves, which the rebuild of the clock-gate subtrees
-  leaves as they are (`runs/r14d.rst`). A fix needs a new run from the tree
-  stage on.
-- the tree stage's leaf balance puts its buffers in front of a leaf net's
-  driver even where that net also feeds tree buffers, which delays every
-  leaf below that branch (`runs/r14d.rst`)
 - the register port's adapter starts a request without waiting for its
-  synchronized acknowledge to fall. The documents' clock ratio (`clk_core`
-  at least three times `clk_reg`) and the 3-cycle bound on lowering
-  `reg_req` keep the port safe, and trials found no failure at the rated
-  clocks, but an adapter that waits would need neither rule
-  (`runs/register_port_audit.rst`). In four-state simulation an unknown
+  synchronized acknowledge to fall, or for the core to be idle after a
+  register reset. The documents' clock ratio (`clk_core` at least three
+  times `clk_reg`) keeps the port safe, but an adapter that waits would not
+  need it (`runs/register_port_audit.rst`). The latency of a request that
+  waits behind a dropped repeat (up to 12 `clk_reg` cycles at the rated
+  rates) is derived, not measured, and a held write across a register reset
+  is not tested. In four-state simulation an unknown
   `reg_req` at the register reset's release keeps the adapter's request
   flag unknown until `reg_req` has been low for 3 cycles.
 - the block has not been timed flat in a parent. Hold inside a block has
-  read 4 to 6 ps worse there than alone; the block keeps +9.8 ps at FF.
-- the parent's share of the 3% IR limit is 0.47% at 1.25 GHz, against
+  read 4 to 6 ps worse there than alone; the block keeps +9.6 ps at FF.
+- the reset pins' shift budget at 800 ps holds by 0.2 ps at SS
+  (`rst_core_n` to the requantizer lane 2 clock gate's enable)
+- the parent's share of the 3% IR limit is 0.46% at 1.25 GHz, against
   0.71% at 1.125 GHz (integration notes, Supply and IR drop)
 - the placement at 800 ps gave a clock tree with a slow branch (run g1), so
   the floorplan and placement stages keep the 1.125 GHz period. The cause in
   the tree builder was not traced.
-- the routed tree still needs the clock step: in release 1.4, 53.7 ps of
-  skew at SS before it, 40 swaps to 24.5 ps (release 1.3: 56.9 to 26.2 ps).
+- the routed tree still needs the clock step: in release 1.5, 51.5 ps of
+  skew at SS before it, 59 swaps in 71 steps to 24.7 ps (release 1.4: 53.7
+  to 24.5 ps in 40).
   The two known causes are the estimate's clock capacitance, about 1.7
   times the extracted one (`runs/clock_estimate.rst`), and the leaf balance
   that only delays leaves toward its 90th-percentile target. Run r5
@@ -230,7 +219,8 @@ or make an empty `build/`, and run `make signoff NUM_CORES=12`:
 
 | release | commit | what it builds |
 |---|---|---|
-| 1.4 | 42d170e | the layout of revision 2, signed off in both grades (the layout inputs of later commits are the same until the README says otherwise) |
+| 1.5 | e4195f6 | the layout of revision 2 with the adapter's acknowledge only for a held request, signed off in both grades with every own check (the layout inputs of later commits are the same until the README says otherwise) |
+| 1.4 | 42d170e | the layout of revision 2, signed off in both grades |
 | 1.3 | 3e2faa3 | the 1.25 GHz layout of revision 1, signed off in both grades |
 | 1.2 | 64a6875 | the 1.125 GHz layout of revision 1 |
 
