@@ -21,6 +21,13 @@ commit keeps. Both configurations passed, and every own check passed::
     SIGNOFF PASS iksano_roi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS iksano_roi_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/NAME.toml --release -j 6`` then ran on a copy of that
+build folder, from a clean clone of the release commit e4195f6 with the
+run's ``runs/signoff.csv``, for both configurations side by side::
+
+    SIGNOFF PASS iksano_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iksano_roi_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The views passed their read-back and comparison (worst optimism 1.9 ps at
 SS, 1.3 ps at FF), and ``make views-lef-compare`` read release 1.4's outline
 and all 327 pins.

@@ -72,6 +72,14 @@ each grade passed::
     CLOCK clk_core func  TT   slew   SRAM clock pins 47.1 ps  (limit 54)  PASS
     CLOCK clk_core func  FF   flops  8994  insertion  215.9 to  238.0 ps, mean  228.1  skew  22.0 ps (limit 30)  PASS
 
+``signoff run signoff/NAME.toml --release -j 6`` for both configurations
+side by side, on a copy of this build folder from a clean clone of the
+release commit e4195f6, whose ``runs/signoff.csv`` holds this run's
+``--record`` figures (42 min)::
+
+    SIGNOFF PASS iksano_roi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iksano_roi_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The lines of ``shift`` are the same. The worst tree pin at TT is the input
 of a buffer that the tree stage's repair put on the clock port's net, and
 its slew follows the port driver that the constraints assume.

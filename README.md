@@ -26,8 +26,9 @@ the release commit keeps), gave SIGNOFF PASS for `iksano_roi` (the
 specification's limits at 888.88 ps) and for `iksano_roi_1250` (the same
 limits at 800 ps), and every own check passed (`runs/r15.rst`), the clock
 tree's slew included: 52.4 ps at the worst tree pin at TT against the
-project's 54 ps. `signoff run ... --release` on that database from a clean
-clone of the release commit is reported below.
+project's 54 ps. `signoff run ... --release` on that database, from a clean
+clone of the release commit, passed in both configurations (29 passed
+each).
 
 The tree stage changed for this layout (`runs/tree_split.rst`): the split of
 slow upper clock nets finds the delays again after each round (it had read
